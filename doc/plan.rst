@@ -1,0 +1,336 @@
+Pikake-XC switch core specification
+===================================
+
+The Pikake-XC switch core is the space stage of a time-space-time cross-connect
+for STM-16 line cards. It switches 32 ingress ports to 32 egress ports. Each
+port is 36 bits wide (four bytes, each with odd parity in bit 8) and carries one
+AU-3 timeslot in every cycle of the 77.76 MHz core clock. Timeslots rotate
+through 48 positions, and the frame-start input restarts the rotation.
+
+The space switch is a 32x32 Waksman network of nine stages and 129 2x2
+elements. It is bit-sliced into four identical hardened partitions
+(``xc_slice``, instances ``u_slice0`` to ``u_slice3``), one per byte with its
+parity bit, all steered by the same settings word. The top level (``xc_core``)
+holds the settings memory, the connection map, the looping engine that turns
+the map into settings, frame and page control, the APB interface, the root
+clock gates and the clock tree.
+
+Ports and registers are given in the interface specification
+(``doc/interface.rst``). This document gives the structure, timing and
+floorplan.
+
+Levels
+------
+
+========= =========== ======================= ===========================
+Level     Module      Instances               Estimated standard cells
+========= =========== ======================= ===========================
+top       ``xc_core`` 1                       12,000 own cells, six SRAMs
+partition ``xc_slice`` ``u_slice0`` to ``u_slice3`` 12,500 each
+========= =========== ======================= ===========================
+
+Partition ``k`` carries byte ``k`` of every port: bit ``9p + i`` of its
+``ingress_data`` and ``egress_data`` is bit ``36p + 9k + i`` of the top's buses.
+
+Waksman network
+---------------
+
+Lanes are numbered 0 to 31 and equal the port numbers at ingress and at egress.
+The network is built recursively. Level ``s`` (1 to 4) splits each block of
+``n = 2^(6-s)`` consecutive lanes (32, 16, 8 and 4 lanes) into an upper and a
+lower subnetwork of ``n/2`` lanes. Stage ``s`` is the input column of level
+``s``, stage 5 is the column of 2x2 middle elements, and stage ``10 - s`` is the
+output column of level ``s``.
+
+Each element has an upper and a lower input and output. Setting bit 0 is
+straight (upper to upper), 1 is cross.
+
+=========== =========================================== =====================================
+Stage       Element ``e`` of block ``b`` (local lanes)  Element number in the stage
+=========== =========================================== =====================================
+``s`` = 1-4 inputs ``2e``, ``2e+1``; outputs ``e`` (upper), ``n/2 + e`` (lower); ``e`` = 0 to ``n/2 - 1`` ``b*(n/2) + e``
+5           inputs and outputs ``2e``, ``2e+1``         ``e``
+``10 - s``  inputs ``e`` (upper), ``n/2 + e`` (lower); outputs ``2e``, ``2e+1``; ``e`` = 1 to ``n/2 - 1`` ``b*(n/2 - 1) + e - 1``
+=========== =========================================== =====================================
+
+Element ``e = 0`` of each block in an output column is absent and always
+straight, which is the Waksman reduction. The stages have 16, 16, 16, 16, 16,
+8, 12, 14 and 15 elements, 129 in all. Local lane ``j`` of block ``b`` is
+global lane ``b*n + j``.
+
+Looping algorithm
+~~~~~~~~~~~~~~~~~
+
+For one block, each connection (input ``a`` to output ``c``) is given to the
+upper or the lower subnetwork. The two outputs of an output element, and the
+two inputs of an input element, must use different subnetworks, and the fixed
+element's upper output (local output 0) must use the upper subnetwork. The
+engine colours the outputs loop by loop:
+
+1. Take the lowest output element of the block whose outputs are not yet
+   coloured. Colour its even output upper.
+2. From an output ``o`` of colour ``x``, colour its partner ``o ^ 1`` with the
+   other colour. The input ``i`` that feeds ``o ^ 1`` has that colour, so its
+   partner input ``i ^ 1`` has colour ``x``, and the output ``o'`` that
+   ``i ^ 1`` feeds gets colour ``x``.
+3. Continue from ``o'`` until ``o'`` is already coloured, then return to 1.
+
+An input element is straight when its even input goes upper. An output
+element is straight when its even output comes from upper. The connection
+``a -> c`` then becomes ``a >> 1 -> c >> 1`` in its subnetwork. A middle
+element is straight when local input 0 feeds local output 0.
+
+Permutation completion
+~~~~~~~~~~~~~~~~~~~~~~
+
+The map gives each equipped output an input. Unequipped outputs, in ascending
+order, take the inputs that no equipped output uses, in ascending order. The
+result is a full permutation, so unequipped outputs carry a real input with its
+parity intact.
+
+Data path and latency
+---------------------
+
+Every partition input and output is registered at the partition boundary. A
+word presented at the ingress pins in cycle 0 moves as follows.
+
+====== ================================ =============================================
+Edge   Data (partition)                 Settings of its slot
+====== ================================ =============================================
+1      ingress register                 slot counter and page select (top)
+2      align register 1                 SRAM read port captures ``{page, slot}``
+3      align register 2                 capture register at each SRAM's read port
+4      align register 3                 partition settings input register
+5-13   network ranks 1 to 9             stage ``k`` settings delivered at edge ``3 + k``
+====== ================================ =============================================
+
+Rank 9 is the egress register, so the port-to-port latency is 13 cycles for
+every port and slot. The parameter ``RANKS`` (5 to 9) removes ranks after
+stages 1, 3, 5 and 7 in that order; a stage without a rank shares its cycle
+with the next, its settings skew follows, and the latency is ``RANKS + 4``.
+The design is built with ``RANKS = 9``. No register may be added to this path,
+because the egress framers fix the alignment.
+
+The SRAM read data leave the macro after the falling edge, which leaves half a
+cycle to the capture register. That register therefore sits at the read-port
+pins, and the full cycle from edge 3 to edge 4 carries the settings across the
+die to the four partitions.
+
+Settings word
+-------------
+
+A settings word is 160 bits, held as five 32-bit words in ``u_settings0`` to
+``u_settings4`` (SRAM ``m`` holds bits ``32m`` to ``32m + 31``). Element bits
+are grouped by stage. A group that spans two SRAMs is split, and each piece
+has its own odd parity bit, so a piece lies in one SRAM.
+
+====== ========== ===================================================
+SRAM   Bits       Contents
+====== ========== ===================================================
+0      15:0       stage 1 elements 0-15
+0      16         parity of stage 1
+0      27:17      stage 2 elements 0-10
+0      28         parity of stage 2, elements 0-10
+0      31:29      address check
+1      4:0        stage 2 elements 11-15
+1      5          parity of stage 2, elements 11-15
+1      21:6       stage 3 elements 0-15
+1      22         parity of stage 3
+1      27:23      stage 4 elements 0-4
+1      28         parity of stage 4, elements 0-4
+1      31:29      address check
+2      10:0       stage 4 elements 5-15
+2      11         parity of stage 4, elements 5-15
+2      27:12      stage 5 elements 0-15
+2      28         parity of stage 5
+2      31:29      address check
+3      7:0        stage 6 elements 0-7
+3      8          parity of stage 6
+3      20:9       stage 7 elements 0-11
+3      21         parity of stage 7
+3      27:22      stage 8 elements 0-5
+3      28         parity of stage 8, elements 0-5
+3      31:29      address check
+4      7:0        stage 8 elements 6-13
+4      8          parity of stage 8, elements 6-13
+4      23:9       stage 9 elements 0-14
+4      24         parity of stage 9
+4      31:25      tag: bit 31 page, bits 30:25 slot
+====== ========== ===================================================
+
+Each parity bit makes its piece (element bits and parity bit) odd. Bits 28:0
+of SRAMs 0 to 3 and bits 24:0 of SRAM 4 form the 141-bit partition settings
+bus: partition bit ``29m + j`` is bit ``j`` of SRAM ``m``. Bits 86:0 hold stages
+1 to 5 and bits 140:87 stages 6 to 9.
+
+The tag and the address checks protect the read address of each SRAM
+separately. The address of a word is ``a = {page, slot}`` (7 bits, the SRAM
+address is ``64 * page + slot``). The address check is ``h[j] = XOR of a[q]
+for every q where bit j of (q + 1) is 1``, for ``j`` = 0 to 2. Its seven
+columns are distinct and non-zero, so any read address that differs from the
+expected one in one or two bits changes the check.
+
+Memories
+--------
+
+================================= ========================================= ============================================== ====================================
+Instance                          Macro                                     Port 0 (read/write)                            Port 1 (read)
+================================= ========================================= ============================================== ====================================
+``u_settings0`` - ``u_settings4`` ``sky130_sram_1kbyte_1rw1r_32x256_8``     engine writes the shadow page (engine clock)   read every cycle at ``{page, slot}``
+``u_map``                         ``sky130_sram_2kbyte_1rw1r_32x512_8``     APB reads and writes (core clock)              engine reads (engine clock)
+================================= ========================================= ============================================== ====================================
+
+Settings words for page ``p`` and slot ``s`` lie at address ``64p + s``. The map
+holds one byte per output and slot, four outputs a word: output ``4j + b`` of
+slot ``s`` is byte ``b`` of word ``8s + j`` (384 words). Map words 384 to 511
+are not used. SRAMs are not reset. Every register that drives an SRAM pin takes
+the synchronous core reset only, so all pins change on one clock edge.
+
+Settings read
+-------------
+
+While the active page is valid and has an equipped connection, every read
+port reads ``{page, slot}`` in every cycle. Otherwise the read ports are
+deselected and the capture registers hold, so the settings fan-out does not
+toggle at idle. A valid bit travels with the settings word to the partitions.
+
+The top compares the tag and the four address checks of every valid word with
+an independent copy of the slot counter and page select, which is driven from
+``frame_start`` and the swap control on its own and is kept apart from the
+main copy in synthesis. A mismatch sets the address alarm. It detects a fault
+in either counter, in the address paths and in each SRAM's decoder.
+
+Partition checks
+----------------
+
+Each partition checks every settings parity piece at the stage that uses it,
+after the skew registers, and each egress byte's parity at the egress
+register. Only valid words are checked: a valid bit runs beside the data and is
+cleared at a stage whose settings are not valid. Each partition counts
+egress parity errors per port and cycles with a settings parity error, in
+16-bit saturating counters.
+
+Looping engine
+--------------
+
+A commit starts the engine on the shadow page. For each slot, in a fixed
+schedule of 192 cycles, the engine:
+
+1. reads the eight map words of the slot on the map's port 1 and checks the
+   parity of every entry,
+2. rejects an input selected by two equipped outputs,
+3. completes the permutation,
+4. runs the looping algorithm for levels 1 to 4 and sets the middle stage,
+5. builds the 160-bit word with parity, tag and address checks in one register,
+6. passes the input numbers 0 to 31 through the nine stages as that register
+   sets them and compares each output with the completed permutation,
+7. writes that same register to the five settings SRAMs.
+
+Parity is generated before the route check, and the word that is checked is
+the word that is written, so an upset anywhere in the engine is caught either
+by the route check or by the partitions' parity checks.
+
+A fill takes exactly ``48 * 192 = 9,216`` engine cycles, within one 9,720-cycle
+frame. The schedule does not depend on the map. An error (map parity, an input
+selected twice, a failed route check) stops the fill at the slot where it is
+found, records the code, slot and output, and leaves the shadow page invalid.
+The first error in output order within the slot is reported; at one output,
+parity comes before a duplicate.
+
+Pages, swap and idle
+--------------------
+
+The shadow page is the page that is not active. A commit marks it invalid and
+not equipped and starts a fill. A fill that completes marks the shadow page
+valid, records whether any entry of any slot was equipped, and arms the swap.
+At the next frame start the page select flips together with the slot
+counter's restart, so slot 0 of the new frame reads the new page at every
+stage while the last slots of the old frame keep the old page. A frame start
+sampled on the edge that arms the swap does not flip the page.
+
+A cancel stops a running fill or disarms an armed swap, and leaves the shadow
+page invalid. A cancel sampled on the same edge as the frame start that would
+flip the page wins: the page does not flip.
+
+Commits and map writes are refused from a commit until the swap has happened,
+the fill has stopped on an error, or a cancel has been accepted.
+
+Clocks, resets and modes
+------------------------
+
+========= ======== ============== =============== ============ =====================================================
+Clock     Port     Period (func)  Period (shift)  Reset        Contents
+========= ======== ============== =============== ============ =====================================================
+``clk``   ``clk``  12.86 ns       50 ns           ``rst_n``    data path, settings path, engine, counters, core side of the APB bridge
+``pclk``  ``pclk`` 40 ns          50 ns           ``presetn``  APB side of the bridge
+========= ======== ============== =============== ============ =====================================================
+
+The two clocks are asynchronous. ``rst_n`` is sampled by a two-stage
+synchroniser on ``clk``, and its output is a synchronous reset for every
+register of the ``clk`` domain, the partitions included (they receive it as a
+registered input). Assertion and release are therefore both synchronous, and
+``clk`` must run while ``rst_n`` is low. ``presetn`` is asserted
+asynchronously and released through a two-stage synchroniser on ``pclk``.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks
+run at 20 MHz, and the root clock gates pass the clock through their test
+enable.
+
+A core reset alone stops traffic, marks both pages invalid, clears the swap
+and fill state, clears every counter and alarm in the top and in the
+partitions, and makes the APB interface answer every access with PSLVERR
+until the core is out of reset. An APB reset alone leaves traffic, pages and a
+running fill untouched.
+
+Root clock gates
+----------------
+
+Five clock gates (``sky130_fd_sc_hd__sdlclkp_4`` behind a wrapper) sit at the root
+of the ``clk`` tree, one for each partition branch and one for the engine.
+Their enables are registers in the ungated part of the top.
+
+A partition branch runs while any of the following holds: the active page is
+valid and equipped; a fill is running or a swap is armed (from the commit on,
+so the branch runs long before the flip that it serves); for 24 cycles after
+any page flip; during a counter access; while the synchronised core reset is
+asserted and for 4 cycles after it is released.
+
+The engine branch runs during a fill, for 2 cycles after it stops, and during
+reset and 4 cycles after it. With no connection equipped only the slot
+counter, the APB bridge, the ungated control and the tree trunk run.
+
+Protection spans
+----------------
+
+Data parity is generated by the ingress line blocks and is never regenerated,
+so each partition's egress parity check lies inside the data span. Settings
+parity is written by the engine, so the SRAMs, capture registers, fan-out and
+skew registers lie inside the settings span, and the checker sits at the point
+of use. Map parity is written by software and checked by the engine, which
+then generates settings parity before its route check. The route check covers
+the looping logic, since it compares the finished word with the map entries
+whose parity was checked. The tag and address checks cover the slot counter,
+the page select and each SRAM's address path, which parity cannot see.
+
+Floorplan
+---------
+
+The die is a rectangle of about 1.3:1. The partitions are full-height columns,
+slices 0 and 1 west of a central spine and slices 2 and 3 east of it, with
+plain channels of at most 25 um between neighbours. Each slice's ingress pins
+lie on the die's south edge under its partition in port order, and its egress
+pins on the north edge above it. APB, frame start, alarms, resets, clocks and
+scan are on the west edge.
+
+Inside a partition the lanes run across its width and the stages are stacked
+from south (ingress and align registers, stage 1 to 5 settings pins) to north
+(egress register, parity checks, counters, stage 6 to 9 settings pins).
+
+The spine holds the six SRAMs in two columns with channels of at least 60 um,
+each read port facing the logic channel that holds its capture registers. The
+engine sits beside the map SRAM. Partitions route on met1 to met4 and have
+power pins on met4 straps; the top routes on met1 to met5 and joins partitions
+and SRAMs with met5 straps. The static drop limit of 3% per rail is shared as
+2% for the top and 1% for a partition.
+
+The figures derived from the measured areas are in ``runs/``.
