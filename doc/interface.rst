@@ -213,7 +213,8 @@ ERROR_SLOT and ERROR_OUTPUT are set, the MAP alarm is set, and the shadow
 page stays invalid. The active page and traffic are not affected. The error
 reported is the one at the lowest output of the lowest slot; at one output a
 parity error is reported before a duplicate. A duplicate is reported at the
-higher of the two outputs.
+higher of the two outputs, and a failed route check at the lowest output
+that the new word routes wrongly.
 
 Where requests meet
 -------------------

@@ -131,26 +131,26 @@ SRAM   Bits       Contents
 0      16         parity of stage 1
 0      27:17      stage 2 elements 0-10
 0      28         parity of stage 2, elements 0-10
-0      31:29      address check
+0      31:29      address check h[2:0] (h[0] in bit 29)
 1      4:0        stage 2 elements 11-15
 1      5          parity of stage 2, elements 11-15
 1      21:6       stage 3 elements 0-15
 1      22         parity of stage 3
 1      27:23      stage 4 elements 0-4
 1      28         parity of stage 4, elements 0-4
-1      31:29      address check
+1      31:29      address check h[2:0] (h[0] in bit 29)
 2      10:0       stage 4 elements 5-15
 2      11         parity of stage 4, elements 5-15
 2      27:12      stage 5 elements 0-15
 2      28         parity of stage 5
-2      31:29      address check
+2      31:29      address check h[2:0] (h[0] in bit 29)
 3      7:0        stage 6 elements 0-7
 3      8          parity of stage 6
 3      20:9       stage 7 elements 0-11
 3      21         parity of stage 7
 3      27:22      stage 8 elements 0-5
 3      28         parity of stage 8, elements 0-5
-3      31:29      address check
+3      31:29      address check h[2:0] (h[0] in bit 29)
 4      7:0        stage 8 elements 6-13
 4      8          parity of stage 8, elements 6-13
 4      23:9       stage 9 elements 0-14

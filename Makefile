@@ -1,0 +1,94 @@
+BUILD = build
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD PDK_ROOT FLOW_HOME
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+
+SLICE = $(BUILD)/xc_slice
+SLICE_RTL = rtl/xc_pkg.sv rtl/xc_waksman_stage.sv $(sort $(wildcard rtl/xc_slice*.sv))
+CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
+
+.PHONY: all ci synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-cases clean
+
+all: place-slice slice-views check-slice
+
+ci: gpl-slice check-slice-gpl check-cases
+
+-include flow/xc_core.mk
+
+# synthesis
+synth-slice: $(SLICE)/1_synth.v
+synth-core: $(BUILD)/xc_core/1_synth.v
+
+$(SLICE)/1_synth.v: flow/synth.tcl $(SLICE_RTL)
+	mkdir -p $(SLICE)/logs
+	LEVEL=xc_slice RTL_FILES="$(SLICE_RTL)" $(YOSYS) -q -l $(SLICE)/logs/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/xc_core/1_synth.v: flow/synth.tcl $(CORE_RTL)
+	mkdir -p $(BUILD)/xc_core/logs
+	LEVEL=xc_core RTL_FILES="$(CORE_RTL)" $(YOSYS) -q -l $(BUILD)/xc_core/logs/1_synth.log -c flow/synth.tcl
+
+# partition floorplan, scan cells and power grid
+floorplan-slice: $(SLICE)/3_pdn.odb
+
+$(SLICE)/2_floorplan.odb: flow/xc_slice_floorplan.tcl flow/xc_slice_common.tcl $(SLICE)/1_synth.v
+	$(OPENROAD_RUN) -log $(SLICE)/logs/2_floorplan.log flow/xc_slice_floorplan.tcl
+
+$(SLICE)/2_scan.odb: flow/xc_slice_scan.tcl flow/xc_slice_common.tcl $(SLICE)/2_floorplan.odb
+	$(OPENROAD_RUN) -log $(SLICE)/logs/2_scan.log flow/xc_slice_scan.tcl
+
+$(SLICE)/3_pdn.odb: flow/xc_slice_pdn.tcl flow/xc_slice_common.tcl $(SLICE)/2_scan.odb
+	$(OPENROAD_RUN) -log $(SLICE)/logs/3_pdn.log flow/xc_slice_pdn.tcl
+
+# placement
+gpl-slice: $(SLICE)/4_place_global.odb
+place-slice: $(SLICE)/5_place.odb $(SLICE)/reports/5_place_func_slow.txt $(SLICE)/reports/5_place_func_fast.txt \
+	$(SLICE)/reports/5_place_shift_slow.txt $(SLICE)/reports/5_place_shift_fast.txt
+
+$(SLICE)/4_place_global.odb: flow/xc_slice_global_place.tcl flow/xc_slice_common.tcl constraints/xc_slice_func.sdc $(SLICE)/3_pdn.odb
+	$(OPENROAD_RUN) -log $(SLICE)/logs/4_place_global.log flow/xc_slice_global_place.tcl
+
+$(SLICE)/5_place.odb: flow/xc_slice_place.tcl flow/xc_slice_common.tcl constraints/xc_slice_func.sdc $(SLICE)/4_place_global.odb
+	$(OPENROAD_RUN) -log $(SLICE)/logs/5_place.log flow/xc_slice_place.tcl
+
+$(SLICE)/reports/5_place_%.txt: flow/xc_slice_report.tcl flow/xc_slice_common.tcl $(SLICE_SDC) $(SLICE)/5_place.odb
+	STAGE=5_place MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	$(OPENROAD_RUN) -log $(SLICE)/logs/5_place_$*.log flow/xc_slice_report.tcl
+
+# views for the top
+slice-views: $(SLICE)/xc_slice.lef $(SLICE)/xc_slice_slow.lib $(SLICE)/xc_slice_fast.lib
+
+# the timing model must not count an input driver into its arcs
+$(SLICE)/xc_slice_views.sdc: constraints/xc_slice_func.sdc
+	grep -v set_driving_cell $< > $@
+
+$(SLICE)/xc_slice_%.lib: flow/xc_slice_views.tcl flow/xc_slice_common.tcl $(SLICE)/xc_slice_views.sdc $(SLICE)/5_place.odb
+	CORNER=$* $(OPENROAD_RUN) -log $(SLICE)/logs/views_$*.log flow/xc_slice_views.tcl
+
+$(SLICE)/xc_slice.lef: flow/xc_slice_abstract.tcl flow/xc_slice_common.tcl $(SLICE)/5_place.odb
+	$(OPENROAD_RUN) -log $(SLICE)/logs/abstract.log flow/xc_slice_abstract.tcl
+
+# floorplan checks
+check-slice: $(SLICE)/3_pdn.odb $(SLICE)/5_place.odb
+	CHECK_INPUT=$(SLICE)/3_pdn.odb CHECK_UTILIZATION=48 $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(SLICE)/5_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+check-slice-gpl: $(SLICE)/3_pdn.odb $(SLICE)/4_place_global.odb
+	CHECK_INPUT=$(SLICE)/3_pdn.odb CHECK_UTILIZATION=48 $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(SLICE)/4_place_global.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# every partition case is a bad floorplan, and the check must refuse it
+check-cases:
+	for case in tests/cases/xc_slice_*.def; do \
+		if CHECK_INPUT=$$case CHECK_UTILIZATION=48 $(OPENROAD_RUN) flow/check_floorplan.tcl; then \
+			echo "$$case was accepted"; exit 1; \
+		fi; \
+	done
+
+clean:
+	rm -rf $(SLICE) $(BUILD)/xc_core
