@@ -55,7 +55,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=engine",
+      "+test=swap",
+      "+test=errors",
+      "+test=resets",
+      "+test=frames",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

@@ -44,7 +44,14 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=engine",
+      "+test=swap",
+      "+test=errors",
+      "+test=resets",
+      "+test=frames",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",

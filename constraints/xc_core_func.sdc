@@ -1,0 +1,106 @@
+# clocks
+create_clock -name clk -period 12.86 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.4 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the srams have only a typical view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
+
+# scan_en stays free in the flow, which gives the shift paths hold repair, and sign-off holds it low
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_load 0.010 [all_outputs]
+
+# no driver meets the 0.04 ns limit of the sram pins, so they are held to this one
+set_max_transition 0.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# clk interface
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 6.4 [get_ports ingress_data*]
+set_input_delay {*}$outside -min 0.0 [get_ports ingress_data*]
+set_output_delay {*}$outside -max 6.4 [get_ports egress_data*]
+set_output_delay {*}$outside -min 0.0 [get_ports egress_data*]
+set_input_delay {*}$outside -max 5.8 [get_ports frame_start]
+set_input_delay {*}$outside -min 0.0 [get_ports frame_start]
+set_output_delay {*}$outside -max 5.1 [get_ports alarm_*]
+set_output_delay {*}$outside -min 0.0 [get_ports alarm_*]
+set_input_delay {*}$outside -max 6.4 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# scan chains 0 to 18
+set scan_inputs [get_ports scan_en]
+set scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$outside -max 6.4 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 6.4 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# pclk interface
+set outside [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$outside -max 18.0 $apb_inputs
+set_input_delay {*}$outside -min 0.0 $apb_inputs
+set_output_delay {*}$outside -max 18.0 $apb_outputs
+set_output_delay {*}$outside -min 0.0 $apb_outputs
+set_input_delay {*}$outside -max 6.4 [get_ports presetn]
+set_input_delay {*}$outside -min 0.0 [get_ports presetn]
+
+# scan chain 19
+set_input_delay {*}$outside -max 6.4 [get_ports {scan_in[19]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$outside -max 6.4 [get_ports {scan_out[19]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[19]}]
+
+# resets
+# both resets are asynchronous inputs and get a bound in place of the cycle
+set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn]
+# rst_n also clears the core_ready synchroniser on pclk, which has no removal relation to clk
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks pclk]
+
+# apb bridge, pclk to clk
+# request level into its two-stage synchroniser
+set request [get_pins u_apb_port.request_reg/CLK]
+set request_sync [get_pins u_apb_core.u_request_sync.first_reg/D]
+set_max_delay 12.86 -ignore_clock_latency -from $request -to $request_sync
+set_false_path -hold -from $request -to $request_sync
+# holding registers, stable from before the request until the acknowledge
+set holding [get_pins {u_apb_port.address*_reg/CLK u_apb_port.write_reg/CLK u_apb_port.write_data*_reg/CLK u_apb_port.strobe*_reg/CLK}]
+set_max_delay 12.86 -ignore_clock_latency -from $holding -to [get_clocks clk]
+set_false_path -hold -from $holding -to [get_clocks clk]
+
+# apb bridge, clk to pclk
+# acknowledge level into its two-stage synchroniser
+set ack [get_pins u_apb_core.ack_reg/CLK]
+set ack_sync [get_pins u_apb_port.u_ack_sync.first_reg/D]
+set_max_delay 12.86 -ignore_clock_latency -from $ack -to $ack_sync
+set_false_path -hold -from $ack -to $ack_sync
+# read data and error, stable from before the acknowledge until the request falls
+set response [get_pins {u_apb_core.response_data*_reg/CLK u_apb_core.response_error_reg/CLK}]
+set response_capture [get_pins {u_apb_port.prdata*_reg/D u_apb_port.pslverr_reg/D}]
+set_max_delay 12.86 -ignore_clock_latency -from $response -to $response_capture
+set_false_path -hold -from $response -to $response_capture
+# synchronised core reset into the core_ready synchroniser
+set core_reset [get_pins u_core_reset_sync.q_reg/CLK]
+set core_ready_sync [get_pins u_apb_port.u_ready_sync.first_reg/D]
+set_max_delay 12.86 -ignore_clock_latency -from $core_reset -to $core_ready_sync
+set_false_path -hold -from $core_reset -to $core_ready_sync

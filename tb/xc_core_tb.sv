@@ -1,0 +1,1685 @@
+`timescale 1ns/1ps
+
+module xc_core_tb;
+
+  localparam int PORTS = 32;
+  localparam int WIDTH = 36 * PORTS;
+  localparam int SLOTS = 48;
+  localparam int ENTRIES = PORTS * SLOTS;
+  localparam int MAP_WORDS = 384;
+  localparam int SLOT_CYCLES = 192;
+  localparam int FILL_CYCLES = SLOTS * SLOT_CYCLES;
+  localparam int FRAME_CYCLES = 9720;
+  localparam int LATENCY = 13;
+  localparam int RING = 64;
+  localparam int LOG_WORDS = 1 << 20;
+  localparam int CASES = 16;
+  localparam int NONE = -1;
+  localparam int REPORT_LIMIT = 25;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] ALARM_ADDRESS = 12'h00C;
+  localparam logic [11:0] MAP_ADDRESS = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h5843_0001;
+  localparam logic [31:0] COMMIT = 32'h1;
+  localparam logic [31:0] CANCEL = 32'h2;
+
+  localparam int ACTIVE_PAGE = 0;
+  localparam int ACTIVE_VALID = 1;
+  localparam int ACTIVE_EQUIPPED = 2;
+  localparam int SHADOW_VALID = 3;
+  localparam int FILL_BUSY = 4;
+  localparam int SWAP_ARMED = 5;
+  localparam int FILL_ERROR = 6;
+  localparam int SWAP_DONE = 7;
+  localparam logic [31:0] STATUS_DEFINED = 32'h1F3F_03FF;
+  localparam logic [31:0] ERROR_FIELDS = 32'h1F3F_0340;
+  localparam logic [31:0] ALARM_DEFINED = 32'h0000_03FF;
+
+  localparam int NO_CHECK = 0;
+  localparam int STRICT = 1;
+  localparam int EITHER = 2;
+
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic frame_start = 0;
+  logic [WIDTH-1:0] ingress_data = '0;
+  wire [WIDTH-1:0] egress_data;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [3:0] alarm_settings;
+  wire [3:0] alarm_parity;
+  wire alarm_map;
+  wire alarm_address;
+  logic scan_en = 0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  // port copies
+  // Stimulus written from class methods does not wake the design's continuous
+  // logic in this simulator, so module code copies it to the ports well ahead
+  // of each clock edge.
+  logic dut_rst_n = 0;
+  logic dut_presetn = 0;
+  logic dut_frame_start = 0;
+  logic [WIDTH-1:0] dut_ingress_data = '0;
+  logic dut_apb_psel = 0;
+  logic dut_apb_penable = 0;
+  logic dut_apb_pwrite = 0;
+  logic [11:0] dut_apb_paddr = '0;
+  logic [31:0] dut_apb_pwdata = '0;
+  logic [3:0] dut_apb_pstrb = '0;
+  logic dut_scan_en = 0;
+  logic [19:0] dut_scan_in = '0;
+
+
+  xc_core dut (
+    .clk(clk),
+    .rst_n(dut_rst_n),
+    .pclk(pclk),
+    .presetn(dut_presetn),
+    .frame_start(dut_frame_start),
+    .ingress_data(dut_ingress_data),
+    .egress_data(egress_data),
+    .apb_psel(dut_apb_psel),
+    .apb_penable(dut_apb_penable),
+    .apb_pwrite(dut_apb_pwrite),
+    .apb_paddr(dut_apb_paddr),
+    .apb_pwdata(dut_apb_pwdata),
+    .apb_pstrb(dut_apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .alarm_settings(alarm_settings),
+    .alarm_parity(alarm_parity),
+    .alarm_map(alarm_map),
+    .alarm_address(alarm_address),
+    .scan_en(dut_scan_en),
+    .scan_in(dut_scan_in),
+    .scan_out(scan_out)
+  );
+
+  real clk_period = 12.86;
+  real pclk_period = 40.0;
+  bit running = 1;
+
+  initial begin
+    while (running) begin
+      dut_rst_n = rst_n;
+      dut_presetn = presetn;
+      dut_frame_start = frame_start;
+      dut_ingress_data = ingress_data;
+      dut_apb_psel = apb_psel;
+      dut_apb_penable = apb_penable;
+      dut_apb_pwrite = apb_pwrite;
+      dut_apb_paddr = apb_paddr;
+      dut_apb_pwdata = apb_pwdata;
+      dut_apb_pstrb = apb_pstrb;
+      dut_scan_en = scan_en;
+      dut_scan_in = scan_in;
+      #1;
+    end
+  end
+
+  int cycle = 0;
+
+  int errors = 0;
+  int watchdog_cycles = 100000;
+  string test_name = "workload";
+  string case_directory = "tests/cases";
+
+  // test cases
+  string case_name [CASES];
+  int case_count = 0;
+  logic [31:0] map_of [CASES][MAP_WORDS];
+  logic [4:0] perm_of [CASES][ENTRIES];
+  logic [31:0] status_of [CASES];
+  logic [31:0] file_words [ENTRIES];
+  logic [4:0] completion [PORTS];
+
+  // traffic model
+  int slot = 0;
+  int next_frame = -1;
+  int frame_period = FRAME_CYCLES;
+  bit hold_frames = 0;
+  int frames = 0;
+  int active_case = NONE;
+  bit active_valid = 0;
+  bit active_equipped = 0;
+  bit expected_page = 0;
+  bit armed_known = 0;
+  int armed_case = NONE;
+  bit armed_equipped = 0;
+  bit uncertain_pending = 0;
+  bit uncertain = 0;
+  int uncertain_new = NONE;
+  int uncertain_old = NONE;
+  int uncertain_from = 0;
+  bit measuring = 0;
+  int window_words = 0;
+  longint window_correct = 0;
+  int checked_words = 0;
+
+  int ring_word [RING];
+  logic [WIDTH-1:0] ring_data [RING];
+  logic [WIDTH-1:0] ring_egress [RING];
+  int ring_slot [RING];
+  int ring_mode [RING];
+  int ring_case [RING];
+  int ring_other [RING];
+  bit ring_measured [RING];
+  bit match_new [LOG_WORDS];
+  bit match_old [LOG_WORDS];
+
+  // parity error injection and what it should cause
+  logic [3:0] inject_bytes [PORTS];
+  int inject_from = 0;
+  int inject_until = 0;
+  int expected_count [4][PORTS + 1];
+  logic [3:0] parity_events = '0;
+  bit map_event = 0;
+  bit alarm_watch = 0;
+
+  bit apb_reset_watch = 0;
+
+  // apb master
+  int apb_start = 0;
+  int apb_end = 0;
+  int apb_transfers = 0;
+  bit apb_aborted = 0;
+
+  // map
+  logic [31:0] map_shadow [MAP_WORDS];
+  bit map_known [MAP_WORDS];
+  int map_case = NONE;
+
+  // commit, fill and swap
+  int commit_low = 0;
+  int commit_high = 0;
+  int fill_case = NONE;
+  int fill_upper_max = 0;
+  bit fill_armed = 0;
+
+  // timed tasks would be inlined at every call, so they are static methods of a class,
+  // which are compiled once
+  class bench;
+
+    static function void fail(input string message);
+      errors++;
+      if (errors <= REPORT_LIMIT) begin
+        $display("ERROR cycle %0d: %s", cycle, message);
+      end
+    endfunction
+
+    static function void note(input string message);
+      $display("NOTE cycle %0d: %s", cycle, message);
+    endfunction
+
+    static function bit file_exists(input string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0) begin
+        return 0;
+      end
+      $fclose(handle);
+      return 1;
+    endfunction
+
+    static function logic [7:0] map_entry(input int index, input int slot_number, input int egress_port);
+      return map_of[index][8 * slot_number + egress_port / 4][8 * (egress_port % 4) +: 8];
+    endfunction
+
+    static function bit case_equipped(input int index);
+      return status_of[index][ACTIVE_EQUIPPED];
+    endfunction
+
+    static function bit case_fails(input int index);
+      return status_of[index][FILL_ERROR];
+    endfunction
+
+    // equipped outputs first, then the unused inputs in ascending order
+    static function void complete_slot(input int index, input int slot_number);
+      bit used [PORTS];
+      int next_free;
+      logic [7:0] entry;
+      for (int port = 0; port < PORTS; port++) begin
+        used[port] = 0;
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        entry = map_entry(index, slot_number, port);
+        if (entry[5]) begin
+          used[entry[4:0]] = 1;
+        end
+      end
+      next_free = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        entry = map_entry(index, slot_number, port);
+        if (entry[5]) begin
+          completion[port] = entry[4:0];
+        end else begin
+          while (next_free < PORTS && used[next_free]) begin
+            next_free++;
+          end
+          completion[port] = 5'(next_free);
+          next_free++;
+        end
+      end
+    endfunction
+
+    static function bit map_has_connection(input int index);
+      for (int slot_number = 0; slot_number < SLOTS; slot_number++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if ((map_entry(index, slot_number, port) & 8'h20) != 0) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // the perm file and the completion rule must agree
+    static function void cross_check(input int index);
+      int mismatches;
+      mismatches = 0;
+      if (!case_fails(index) && map_has_connection(index) != case_equipped(index)) begin
+        fail($sformatf("case %s: status file equipped bit %0d disagrees with its map", case_name[index], case_equipped(index)));
+      end
+      if (case_fails(index) || !case_equipped(index)) begin
+        return;
+      end
+      for (int slot_number = 0; slot_number < SLOTS; slot_number++) begin
+        complete_slot(index, slot_number);
+        for (int port = 0; port < PORTS; port++) begin
+          if (completion[port] != perm_of[index][PORTS * slot_number + port]) begin
+            mismatches++;
+          end
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("case %s: %0d perm entries differ from the completed map", case_name[index], mismatches));
+      end
+    endfunction
+
+    static function int find_case(input string name);
+      for (int index = 0; index < case_count; index++) begin
+        if (case_name[index] == name) begin
+          return index;
+        end
+      end
+      return NONE;
+    endfunction
+
+    static task load_case(input string name, output int index);
+      string prefix;
+      index = find_case(name);
+      if (index != NONE) begin
+        return;
+      end
+      prefix = {case_directory, "/", name};
+      if (!file_exists({prefix, ".map.hex"}) || !file_exists({prefix, ".status.hex"})) begin
+        $display("BENCH FAIL test case %s is missing", prefix);
+        $finish;
+      end
+      index = case_count;
+      case_count++;
+      case_name[index] = name;
+
+      $readmemh({prefix, ".status.hex"}, file_words);
+      status_of[index] = file_words[0];
+
+      file_words[MAP_WORDS - 1] = 32'hDEAD_BEEF;
+      $readmemh({prefix, ".map.hex"}, file_words);
+      if (file_words[MAP_WORDS - 1] == 32'hDEAD_BEEF) begin
+        fail($sformatf("%s.map.hex is short", prefix));
+      end
+      for (int word = 0; word < MAP_WORDS; word++) begin
+        map_of[index][word] = file_words[word];
+      end
+
+      // a map that fails its fill has no perm file
+      if (case_fails(index)) begin
+        return;
+      end
+      if (!file_exists({prefix, ".perm.hex"})) begin
+        $display("BENCH FAIL test case %s has no perm file", prefix);
+        $finish;
+      end
+      for (int line = 0; line < ENTRIES; line++) begin
+        file_words[line] = 32'hFFFF_FFFF;
+      end
+      $readmemh({prefix, ".perm.hex"}, file_words);
+      for (int line = 0; line < ENTRIES; line++) begin
+        if (file_words[line] > 31) begin
+          fail($sformatf("%s.perm.hex line %0d holds %h", prefix, line, file_words[line]));
+        end
+        perm_of[index][line] = file_words[line][4:0];
+      end
+      cross_check(index);
+    endtask
+
+    // same map with outputs 0 and 1 exchanged in every slot
+    static function int make_variant(input int base);
+      int index;
+      logic [31:0] word;
+      index = case_count;
+      case_count++;
+      case_name[index] = {case_name[base], "_exchanged"};
+      status_of[index] = status_of[base];
+      for (int word_index = 0; word_index < MAP_WORDS; word_index++) begin
+        word = map_of[base][word_index];
+        if (word_index % 8 == 0) begin
+          word = {word[31:16], word[7:0], word[15:8]};
+        end
+        map_of[index][word_index] = word;
+      end
+      for (int slot_number = 0; slot_number < SLOTS; slot_number++) begin
+        complete_slot(index, slot_number);
+        for (int port = 0; port < PORTS; port++) begin
+          perm_of[index][PORTS * slot_number + port] = completion[port];
+        end
+      end
+      return index;
+    endfunction
+
+    static function bit word_matches(input logic [WIDTH-1:0] egress, input int entry, input int index);
+      int slot_number;
+      if (index == NONE) begin
+        return 1;
+      end
+      slot_number = ring_slot[entry];
+      for (int port = 0; port < PORTS; port++) begin
+        if (egress[36 * port +: 36] !== ring_data[entry][36 * perm_of[index][PORTS * slot_number + port] +: 36]) begin
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    static function void sample_egress();
+      logic [WIDTH-1:0] egress;
+      int word;
+      int entry;
+      int correct;
+      int source;
+      egress = egress_data;
+      ring_egress[cycle % RING] = egress;
+      word = cycle - LATENCY;
+      if (word < 0) begin
+        return;
+      end
+      entry = word % RING;
+      if (ring_word[entry] != word) begin
+        return;
+      end
+
+      if (ring_measured[entry]) begin
+        window_words++;
+      end
+      if (ring_mode[entry] == STRICT) begin
+        correct = 0;
+        for (int port = 0; port < PORTS; port++) begin
+          source = perm_of[ring_case[entry]][PORTS * ring_slot[entry] + port];
+          if (egress[36 * port +: 36] === ring_data[entry][36 * source +: 36]) begin
+            correct++;
+          end else if (errors >= REPORT_LIMIT) begin
+            errors++;
+          end else begin
+            fail($sformatf("word %0d slot %0d egress %0d is %h, expected %h from input %0d (%s)",
+                           word, ring_slot[entry], port, egress[36 * port +: 36], ring_data[entry][36 * source +: 36],
+                           source, case_name[ring_case[entry]]));
+          end
+        end
+        checked_words++;
+        if (ring_measured[entry]) begin
+          window_correct += correct;
+        end
+      end else if (ring_mode[entry] == EITHER) begin
+        match_new[word % LOG_WORDS] = word_matches(egress, entry, ring_case[entry]);
+        match_old[word % LOG_WORDS] = word_matches(egress, entry, ring_other[entry]);
+      end
+    endfunction
+
+    static function void count_injection(input int port, input int k);
+      int egress_port;
+      if (uncertain) begin
+        fail("bench: parity error injected while the page is uncertain");
+        return;
+      end
+      if (active_case == NONE) begin
+        return;
+      end
+      egress_port = NONE;
+      for (int candidate = 0; candidate < PORTS; candidate++) begin
+        if (perm_of[active_case][PORTS * slot + candidate] == 5'(port)) begin
+          egress_port = candidate;
+        end
+      end
+      if (expected_count[k][egress_port] < 16'hFFFF) begin
+        expected_count[k][egress_port]++;
+      end
+      parity_events[k] = 1;
+    endfunction
+
+    static function void present_word();
+      logic [WIDTH-1:0] data;
+      logic [31:0] random;
+      logic [8:0] value;
+      int word;
+      int entry;
+      bit start;
+      word = cycle;
+      start = 0;
+      if (word == next_frame) begin
+        if (hold_frames) begin
+          next_frame = word + 1;
+        end else begin
+          start = 1;
+        end
+      end
+
+      if (start) begin
+        slot = 0;
+        frames++;
+        next_frame = frame_period > 0 ? word + frame_period : -1;
+        if (armed_known) begin
+          active_case = armed_case;
+          active_valid = 1;
+          active_equipped = armed_equipped;
+          expected_page = ~expected_page;
+          armed_known = 0;
+        end else if (uncertain_pending) begin
+          uncertain = 1;
+          uncertain_pending = 0;
+          uncertain_from = word;
+        end
+      end else begin
+        slot = (slot + 1) % SLOTS;
+      end
+
+      for (int port = 0; port < PORTS; port++) begin
+        random = $urandom;
+        for (int k = 0; k < 4; k++) begin
+          value[7:0] = random[8 * k +: 8];
+          value[8] = ~^random[8 * k +: 8];
+          if (word >= inject_from && word < inject_until && inject_bytes[port][k]) begin
+            value[8] = ~value[8];
+            count_injection(port, k);
+          end
+          data[36 * port + 9 * k +: 9] = value;
+        end
+      end
+
+      entry = word % RING;
+      ring_word[entry] = word;
+      ring_data[entry] = data;
+      ring_slot[entry] = slot;
+      ring_measured[entry] = measuring;
+      ring_case[entry] = active_case;
+      ring_other[entry] = NONE;
+      if (uncertain) begin
+        ring_mode[entry] = EITHER;
+        ring_case[entry] = uncertain_new;
+        ring_other[entry] = uncertain_old;
+      end else if (active_case != NONE && rst_n) begin
+        ring_mode[entry] = STRICT;
+      end else begin
+        ring_mode[entry] = NO_CHECK;
+      end
+
+      frame_start = start;
+      ingress_data = data;
+    endfunction
+
+    // settings and address alarms have no cause in any test
+    static function void watch_alarms();
+      if (!alarm_watch) begin
+        return;
+      end
+      if (alarm_settings !== 4'b0) begin
+        fail($sformatf("alarm_settings is %b", alarm_settings));
+      end
+      if (alarm_address !== 1'b0) begin
+        fail("alarm_address is set");
+      end
+      if ((alarm_parity & ~parity_events) !== 4'b0) begin
+        fail($sformatf("alarm_parity is %b, only %b had errors", alarm_parity, parity_events));
+      end
+      if (alarm_map !== 1'b0 && !map_event) begin
+        fail("alarm_map is set without a failed fill");
+      end
+    endfunction
+
+    static task wait_cycles(input int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    static task wait_until(input int target);
+      while (cycle < target) begin
+        @(negedge clk);
+      end
+    endtask
+
+    static task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+      int waited;
+      read_data = '0;
+      error = 1;
+      apb_aborted = 0;
+      @(negedge pclk);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = write;
+      apb_paddr = address;
+      apb_pwdata = write ? data : $urandom;
+      apb_pstrb = write ? strobe : 4'b0;
+      apb_start = cycle;
+      apb_transfers++;
+      @(negedge pclk);
+      apb_penable = 1;
+      waited = 0;
+      forever begin
+        #1;
+        if (!presetn) begin
+          apb_aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        waited++;
+        if (waited > 1000) begin
+          $display("BENCH FAIL APB access to %h never completed", address);
+          $finish;
+        end
+        @(negedge pclk);
+      end
+      if (apb_aborted) begin
+        apb_psel = 0;
+        apb_penable = 0;
+        return;
+      end
+      read_data = apb_prdata;
+      error = apb_pslverr;
+      apb_end = cycle;
+      if (!write && error && read_data !== 32'h0) begin
+        fail($sformatf("read of %h answered with PSLVERR returned %h", address, read_data));
+      end
+      @(posedge pclk);
+      #1;
+      apb_psel = 0;
+      apb_penable = 0;
+    endtask
+
+    static task reg_read(input logic [11:0] address, output logic [31:0] data);
+      bit error;
+      apb_transfer(0, address, '0, '0, data, error);
+      if (error) begin
+        fail($sformatf("read of %h answered with PSLVERR", address));
+      end
+    endtask
+
+    static task reg_write(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      bit error;
+      apb_transfer(1, address, data, 4'hF, unused, error);
+      if (error) begin
+        fail($sformatf("write of %h to %h answered with PSLVERR", data, address));
+      end
+    endtask
+
+    static task expect_read_error(input logic [11:0] address);
+      logic [31:0] data;
+      bit error;
+      apb_transfer(0, address, '0, '0, data, error);
+      if (!error) begin
+        fail($sformatf("read of %h was not refused", address));
+      end
+    endtask
+
+    static task expect_write_error(input logic [11:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      bit error;
+      apb_transfer(1, address, data, 4'hF, unused, error);
+      if (!error) begin
+        fail($sformatf("write of %h to %h was not refused", data, address));
+      end
+    endtask
+
+    static task expect_register(input logic [11:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected) begin
+        fail($sformatf("%s: %h reads %h, expected %h", what, address, data, expected));
+      end
+    endtask
+
+    static function string status_text(input logic [31:0] status);
+      return $sformatf("page %0d valid %0d equipped %0d shadow %0d busy %0d armed %0d error %0d done %0d code %0d slot %0d output %0d",
+                       status[0], status[1], status[2], status[3], status[4], status[5], status[6], status[7],
+                       status[9:8], status[21:16], status[28:24]);
+    endfunction
+
+    static task read_status(output logic [31:0] status);
+      reg_read(STATUS_ADDRESS, status);
+      if ((status & ~STATUS_DEFINED) != 0) begin
+        fail($sformatf("STATUS undefined bits set: %h", status));
+      end
+    endtask
+
+    static task expect_status(input logic [31:0] mask, input logic [31:0] expected, input string what);
+      logic [31:0] status;
+      read_status(status);
+      if ((status & mask) !== (expected & mask)) begin
+        fail($sformatf("%s: STATUS is %s, expected %s under mask %h", what, status_text(status), status_text(expected), mask));
+      end
+    endtask
+
+    static function logic [31:0] page_state();
+      logic [31:0] state;
+      state = '0;
+      state[ACTIVE_PAGE] = expected_page;
+      state[ACTIVE_VALID] = active_valid;
+      state[ACTIVE_EQUIPPED] = active_equipped;
+      return state;
+    endfunction
+
+    static task expect_alarm(input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(ALARM_ADDRESS, data);
+      if (data !== expected) begin
+        fail($sformatf("%s: ALARM reads %h, expected %h", what, data, expected));
+      end
+      if ({alarm_address, alarm_map, alarm_parity, alarm_settings} !== data[9:0]) begin
+        fail($sformatf("%s: alarm outputs %b differ from ALARM %h", what,
+                       {alarm_address, alarm_map, alarm_parity, alarm_settings}, data));
+      end
+    endtask
+
+    static function logic [11:0] map_address(input int word);
+      return MAP_ADDRESS + 12'(4 * word);
+    endfunction
+
+    static task write_map_word(input int word, input logic [31:0] value);
+      reg_write(map_address(word), value);
+      map_shadow[word] = value;
+      map_known[word] = 1;
+    endtask
+
+    static task load_map(input int index);
+      for (int word = 0; word < MAP_WORDS; word++) begin
+        if (!map_known[word] || map_shadow[word] !== map_of[index][word]) begin
+          write_map_word(word, map_of[index][word]);
+        end
+      end
+      map_case = index;
+    endtask
+
+    static task expect_map(input int first, input int last);
+      for (int word = first; word <= last; word++) begin
+        expect_register(map_address(word), map_shadow[word], $sformatf("map word %0d", word));
+      end
+    endtask
+
+    static task commit_map();
+      logic [31:0] unused;
+      logic [31:0] expected;
+      bit error;
+      if (case_fails(map_case)) begin
+        map_event = 1;
+      end
+      apb_transfer(1, CONTROL_ADDRESS, COMMIT, 4'hF, unused, error);
+      if (error) begin
+        fail($sformatf("commit of %s refused", case_name[map_case]));
+      end
+      commit_low = apb_start + 1;
+      commit_high = apb_end;
+      fill_case = map_case;
+      fill_armed = 0;
+      expected = page_state();
+      expected[FILL_BUSY] = 1;
+      expect_status(32'hFFFF_FFFF, expected, "after commit");
+    endtask
+
+    static task expect_commit_refused();
+      expect_write_error(CONTROL_ADDRESS, COMMIT);
+    endtask
+
+    // poll STATUS around the expected end of the fill and bracket its length
+    static task await_fill();
+      logic [31:0] expected;
+      logic [31:0] status;
+      bit stops;
+      int earliest;
+      int latest;
+      int busy_start;
+      int lower;
+      int upper;
+      expected = status_of[fill_case];
+      stops = case_fails(fill_case);
+      if (stops) begin
+        earliest = commit_low + SLOT_CYCLES * int'(expected[21:16]);
+        latest = commit_high + SLOT_CYCLES * (int'(expected[21:16]) + 2);
+      end else begin
+        earliest = commit_low + FILL_CYCLES;
+        latest = commit_high + FILL_CYCLES;
+      end
+      wait_until(earliest - 100);
+      hold_frames = 1;
+      wait_until(earliest - 60);
+      busy_start = NONE;
+      forever begin
+        read_status(status);
+        if (!status[FILL_BUSY]) begin
+          break;
+        end
+        busy_start = apb_start;
+        if (cycle > latest + 400) begin
+          fail($sformatf("fill of %s still busy at cycle %0d", case_name[fill_case], cycle));
+          hold_frames = 0;
+          return;
+        end
+      end
+      if (busy_start == NONE) begin
+        fail("bench: the fill ended before the first poll");
+        busy_start = commit_high;
+      end
+      lower = busy_start - commit_high;
+      upper = apb_end - commit_low;
+
+      if (stops) begin
+        if (upper < SLOT_CYCLES * int'(expected[21:16]) || lower > SLOT_CYCLES * (int'(expected[21:16]) + 2)) begin
+          fail($sformatf("fill of %s stopped after %0d to %0d cycles, not in slot %0d", case_name[fill_case],
+                         lower, upper, expected[21:16]));
+        end
+        if ((status & ERROR_FIELDS) !== (expected & ERROR_FIELDS) || status[SWAP_ARMED] || status[SHADOW_VALID]) begin
+          fail($sformatf("fill of %s stopped with STATUS %s, expected %s", case_name[fill_case], status_text(status),
+                         status_text(expected)));
+        end
+      end else begin
+        note($sformatf("fill of %s took %0d to %0d cycles", case_name[fill_case], lower, upper));
+        if (lower > FILL_CYCLES + 1 || upper < FILL_CYCLES - 1) begin
+          fail($sformatf("fill of %s took %0d to %0d cycles, not %0d", case_name[fill_case], lower, upper, FILL_CYCLES));
+        end
+        if (upper > fill_upper_max) begin
+          fill_upper_max = upper;
+        end
+        if (!status[SWAP_ARMED] || !status[SHADOW_VALID] || status[FILL_ERROR] || status[9:8] != 0) begin
+          fail($sformatf("fill of %s ended with STATUS %s", case_name[fill_case], status_text(status)));
+        end
+        armed_case = case_equipped(fill_case) ? fill_case : NONE;
+        armed_equipped = case_equipped(fill_case);
+        armed_known = 1;
+        fill_armed = 1;
+      end
+      if ((status & 32'h7) !== page_state()) begin
+        fail($sformatf("active page changed during the fill: %s", status_text(status)));
+      end
+      hold_frames = 0;
+    endtask
+
+    static task swap_now();
+      int target;
+      logic [31:0] expected;
+      if (armed_known) begin
+        target = cycle + 3;
+        next_frame = target;
+        wait_until(target + 2);
+      end
+      expected = page_state();
+      expected[SWAP_DONE] = 1;
+      expect_status(32'h0000_00F7, expected, "after the swap");
+    endtask
+
+    static task fill_and_swap(input int index);
+      load_map(index);
+      commit_map();
+      await_fill();
+      if (fill_armed) begin
+        swap_now();
+      end
+    endtask
+
+    // an open flip is checked against both pages and settled by STATUS
+    static task open_flip(input int index, input int word);
+      uncertain_new = case_equipped(index) ? index : NONE;
+      uncertain_old = active_case;
+      uncertain_pending = 1;
+      next_frame = word;
+    endtask
+
+    static task settle_flip(input bit flipped, input int index);
+      int last;
+      int first_bad;
+      @(negedge clk);
+      last = cycle;
+      if (!uncertain) begin
+        uncertain_pending = 0;
+        return;
+      end
+      uncertain = 0;
+      if (flipped) begin
+        active_case = uncertain_new;
+        active_valid = 1;
+        active_equipped = case_equipped(index);
+        expected_page = ~expected_page;
+      end
+      wait_cycles(LATENCY + 3);
+      first_bad = NONE;
+      for (int word = uncertain_from; word < last; word++) begin
+        if (flipped ? !match_new[word % LOG_WORDS] : !match_old[word % LOG_WORDS]) begin
+          if (first_bad == NONE) begin
+            first_bad = word;
+          end
+        end
+      end
+      if (first_bad != NONE) begin
+        fail($sformatf("after the frame start at word %0d, word %0d (slot %0d) is not on the %s page", uncertain_from,
+                       first_bad, (first_bad - uncertain_from) % SLOTS, flipped ? "new" : "old"));
+      end
+    endtask
+
+    static task core_reset(input int length);
+      @(negedge clk);
+      alarm_watch = 0;
+      rst_n = 0;
+      reset_model();
+      wait_cycles(length);
+      rst_n = 1;
+      // past the window of 3 clk and 3 pclk cycles in which an access may still be refused
+      wait_cycles(16);
+      alarm_watch = 1;
+    endtask
+
+    static function void reset_model();
+      active_case = NONE;
+      active_valid = 0;
+      active_equipped = 0;
+      expected_page = 0;
+      armed_known = 0;
+      uncertain = 0;
+      uncertain_pending = 0;
+      fill_armed = 0;
+      for (int entry = 0; entry < RING; entry++) begin
+        ring_mode[entry] = NO_CHECK;
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port <= PORTS; port++) begin
+          expected_count[k][port] = 0;
+        end
+      end
+      parity_events = '0;
+      map_event = 0;
+    endfunction
+
+    static task power_on();
+      rst_n = 0;
+      presetn = 0;
+      wait_cycles(20);
+      apb_reset_watch = 1;
+      @(negedge pclk);
+      presetn = 1;
+      @(negedge clk);
+      rst_n = 1;
+      repeat (4) @(negedge pclk);
+      wait_cycles(4);
+      alarm_watch = 1;
+      if ({alarm_address, alarm_map, alarm_parity, alarm_settings} !== 10'b0) begin
+        fail("alarms not 0 after reset");
+      end
+      expect_register(ID_ADDRESS, ID_VALUE, "ID");
+      expect_status(32'hFFFF_FFFF, 32'h0, "after reset");
+      expect_alarm(32'h0, "after reset");
+    endtask
+
+    // parity errors on one port and its bytes for a number of words
+    static task inject(input int port, input logic [3:0] bytes, input int count);
+      wait_until(inject_until + 1);
+      for (int other = 0; other < PORTS; other++) begin
+        inject_bytes[other] = '0;
+      end
+      inject_bytes[port] = bytes;
+      inject_from = cycle + 2;
+      inject_until = inject_from + count;
+    endtask
+
+    static function logic [11:0] counter_address(input int k, input int port);
+      return 12'h200 + 12'(256 * k) + 12'(4 * port);
+    endfunction
+
+    static task expect_counter(input int k, input int port);
+      expect_register(counter_address(k, port), 32'(expected_count[k][port]), $sformatf("counter of partition %0d port %0d", k, port));
+    endtask
+
+    static task expect_counters();
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port <= PORTS; port++) begin
+          expect_counter(k, port);
+        end
+      end
+    endtask
+
+    static task clear_alarms(input logic [31:0] bits);
+      reg_write(ALARM_ADDRESS, bits);
+      parity_events = parity_events & ~bits[7:4];
+      if (bits[8]) begin
+        map_event = 0;
+      end
+    endtask
+
+    // runs
+    static task run_workload();
+      int index;
+      int latency;
+      int found;
+      bit all;
+      watchdog_cycles = 40000;
+      power_on();
+      load_case("full_random", index);
+      fill_and_swap(index);
+
+      wait_cycles(LATENCY + 8);
+      measuring = 1;
+      wait_cycles(3000);
+      measuring = 0;
+      wait_cycles(LATENCY + 2);
+
+      // latency from the first egress cycle that carries each sampled word
+      latency = NONE;
+      for (int sample = 0; sample < 8; sample++) begin
+        int word;
+        int entry;
+        word = cycle - 50 + sample;
+        entry = word % RING;
+        found = NONE;
+        for (int delay = 1; delay <= 40 && found == NONE; delay++) begin
+          all = 1;
+          for (int port = 0; port < PORTS; port++) begin
+            if (ring_egress[(word + delay) % RING][36 * port +: 36] !== ring_data[entry][36 * perm_of[index][PORTS * ring_slot[entry] + port] +: 36]) begin
+              all = 0;
+            end
+          end
+          if (all) begin
+            found = delay;
+          end
+        end
+        if (ring_word[entry] != word || found == NONE || (latency != NONE && found != latency)) begin
+          fail($sformatf("latency of word %0d not found or not constant (%0d)", word, found));
+        end
+        latency = found;
+      end
+      if (latency != LATENCY) begin
+        fail($sformatf("latency is %0d cycles, not %0d", latency, LATENCY));
+      end
+
+      expect_alarm(32'h0, "after the workload");
+      if (window_words < 2900) begin
+        fail($sformatf("measured window holds only %0d words", window_words));
+      end
+      if (window_correct == longint'(PORTS) * window_words) begin
+        $display("FIGURE words_per_cycle %0d", PORTS);
+      end else begin
+        $display("FIGURE words_per_cycle %0.3f", real'(window_correct) / real'(window_words));
+      end
+      $display("FIGURE latency_cycles %0d", latency);
+    endtask
+
+    static task run_idle();
+      int index;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit error;
+      watchdog_cycles = 40000;
+      power_on();
+      load_case("none", index);
+
+      // register map and refusals
+      expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL");
+      expect_write_error(ID_ADDRESS, 32'h1);
+      expect_write_error(STATUS_ADDRESS, 32'hFFFF_FFFF);
+      expect_read_error(12'h010);
+      expect_read_error(12'h1FC);
+      expect_read_error(12'h284);
+      expect_read_error(12'h3FC);
+      expect_read_error(12'h584);
+      expect_read_error(12'h600);
+      expect_read_error(12'h7FC);
+      expect_read_error(12'hE00);
+      expect_read_error(12'hFFC);
+      expect_write_error(12'h284, 32'h0);
+      expect_register(ID_ADDRESS | 12'h3, ID_VALUE, "ID with low address bits set");
+      expect_counter(0, 0);
+      expect_counter(3, 32);
+
+      load_map(index);
+      expect_map(0, 7);
+
+      // byte strobes on map writes
+      apb_transfer(1, map_address(5), 32'hA5C3_E1F0, 4'b0101, unused, error);
+      if (error) begin
+        fail("strobed map write refused");
+      end
+      data = map_shadow[5];
+      data[7:0] = 8'hF0;
+      data[23:16] = 8'hC3;
+      map_shadow[5] = data;
+      expect_map(5, 5);
+      write_map_word(5, map_of[index][5]);
+
+      // parity errors in words that are not valid are not counted
+      inject(2, 4'b1111, 30);
+      wait_cycles(40);
+      expect_counter(0, 2);
+      expect_alarm(32'h0, "errors before any page");
+
+      commit_map();
+      expect_status(32'h0000_0007, 32'h0, "during the fill of an empty map");
+      await_fill();
+      swap_now();
+      expect_status(32'hFFFF_FFFF, 32'h0000_0082 | (32'(expected_page)), "empty page active");
+
+      inject(7, 4'b1010, 40);
+      wait_cycles(2000);
+      expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL");
+      reg_write(CONTROL_ADDRESS, 32'h0);
+      reg_write(CONTROL_ADDRESS, CANCEL);
+      expect_status(32'hFFFF_FFFF, 32'h0000_0082 | (32'(expected_page)), "after a cancel with nothing running");
+      expect_alarm(32'h0, "idle");
+      expect_counters();
+    endtask
+
+    static task run_engine();
+      int index;
+      string names [3];
+      watchdog_cycles = 90000;
+      names = '{"hardest", "partial", "one_connection"};
+      power_on();
+      foreach (names[position]) begin
+        load_case(names[position], index);
+        fill_and_swap(index);
+        wait_cycles(3 * SLOTS);
+        if (checked_words == 0) begin
+          fail("no traffic checked");
+        end
+      end
+      expect_alarm(32'h0, "after the engine run");
+      if (fill_upper_max > 200 * SLOTS) begin
+        fail($sformatf("fill took up to %0d cycles, more than 200 a slot", fill_upper_max));
+      end
+      $display("FIGURE engine_cycles_per_slot %0.2f", real'(fill_upper_max) / real'(SLOTS));
+    endtask
+
+    // sweep the frame start over the arming edge, keeping the offset between calls
+    static task sweep_arming(input int index, input int attempts, input bit from_idle, inout int offset);
+      int alternate;
+      int chosen;
+      int target;
+      int flips;
+      logic [31:0] status;
+      bit flipped;
+      alternate = make_variant(index);
+      flips = 0;
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        chosen = index;
+        if (from_idle) begin
+          core_reset(20);
+          expect_status(32'hFFFF_FFFF, 32'h0, "after core reset");
+        end else if (active_case == index) begin
+          chosen = alternate;
+        end
+        load_map(chosen);
+        frame_period = 0;
+        next_frame = -1;
+        commit_map();
+        target = commit_high + FILL_CYCLES + offset;
+        open_flip(chosen, target);
+        wait_until(target + 30);
+        read_status(status);
+        flipped = status[ACTIVE_PAGE] != expected_page;
+        note($sformatf("frame start %0d cycles after commit %0d..%0d: %0s", target - commit_high, commit_low, commit_high,
+                       flipped ? "flip" : "no flip"));
+        if (flipped && target < commit_low + FILL_CYCLES) begin
+          fail("page flipped on a frame start before the fill completed");
+        end
+        if (!flipped && target >= commit_high + FILL_CYCLES) begin
+          fail("frame start after the arming edge did not flip");
+        end
+        if (flipped != status[SWAP_DONE] || status[FILL_BUSY] || status[SWAP_ARMED] == flipped || !status[SHADOW_VALID] && !flipped) begin
+          fail($sformatf("STATUS after the arming frame start: %s", status_text(status)));
+        end
+        settle_flip(flipped, chosen);
+        if (!flipped) begin
+          armed_case = case_equipped(chosen) ? chosen : NONE;
+          armed_equipped = case_equipped(chosen);
+          armed_known = 1;
+          swap_now();
+        end
+        flips += flipped;
+        wait_cycles(2 * SLOTS);
+        offset += flipped ? -1 : 1;
+      end
+      frame_period = FRAME_CYCLES;
+      next_frame = cycle + 100;
+      if (flips == 0 || flips == attempts) begin
+        note("the sweep did not cross the arming edge");
+      end
+    endtask
+
+    static task run_swap();
+      int first;
+      int second;
+      int third;
+      int offset;
+      watchdog_cycles = 200000;
+      power_on();
+      load_case("full_random", first);
+      load_case("full_random2", second);
+      load_case("reversal", third);
+      fill_and_swap(first);
+      wait_cycles(100);
+      fill_and_swap(second);
+      wait_cycles(100);
+      fill_and_swap(first);
+      wait_cycles(100);
+      fill_and_swap(third);
+      wait_cycles(100);
+
+      // fill ending just before a frame start, from an idle page
+      offset = -6;
+      sweep_arming(third, 6, 1, offset);
+      expect_alarm(32'h0, "after the swaps");
+    endtask
+
+    static task run_errors();
+      int base;
+      int parity_case;
+      int duplicate_case;
+      int fixed_case;
+      logic [31:0] expected;
+      logic [31:0] status;
+      logic [31:0] data;
+      watchdog_cycles = 140000;
+      power_on();
+      load_case("full_random", base);
+      load_case("parity_error", parity_case);
+      load_case("dup_error", duplicate_case);
+      load_case("dup_fixed", fixed_case);
+      fill_and_swap(base);
+
+      // ingress parity errors
+      inject(3, 4'b0001, 10);
+      inject(17, 4'b0100, 3);
+      inject(30, 4'b1000, 7);
+      inject(8, 4'b0110, 1);
+      inject(3, 4'b0001, 2);
+      wait_cycles(40);
+      expect_counters();
+      expect_alarm({22'b0, 2'b00, parity_events, 4'b0}, "after parity errors");
+      reg_write(ALARM_ADDRESS, 32'h0);
+      expect_alarm({22'b0, 2'b00, parity_events, 4'b0}, "after writing 0 to ALARM");
+      clear_alarms(32'h0000_00F0);
+      expect_alarm(32'h0, "after clearing ALARM");
+
+      // map parity error, with refusals during the fill
+      load_map(parity_case);
+      commit_map();
+      expect_write_error(map_address(100), ~map_shadow[100]);
+      expect_commit_refused();
+      expect_map(100, 100);
+      await_fill();
+      wait_cycles(4);
+      expect_alarm(32'h0000_0100, "after the parity error fill");
+      next_frame = cycle + 3;
+      wait_cycles(20);
+      expect_status(32'h0000_00FF, page_state() | 32'h40, "frame start after the failed fill");
+      clear_alarms(32'h0000_0100);
+      expect_alarm(32'h0, "after clearing the map alarm");
+
+      // duplicate, then corrected
+      load_map(duplicate_case);
+      commit_map();
+      await_fill();
+      wait_cycles(4);
+      expect_alarm(32'h0000_0100, "after the duplicate fill");
+      clear_alarms(32'h0000_0100);
+      load_map(fixed_case);
+      commit_map();
+      await_fill();
+      expect_write_error(map_address(3), ~map_shadow[3]);
+      expect_commit_refused();
+      expect_map(3, 3);
+      swap_now();
+      wait_cycles(2 * SLOTS);
+
+      // armed swap withheld and cancelled, then committed again
+      load_map(base);
+      commit_map();
+      frame_period = 0;
+      next_frame = -1;
+      await_fill();
+      expect_commit_refused();
+      armed_known = 0;
+      reg_write(CONTROL_ADDRESS, CANCEL);
+      expected = page_state();
+      expect_status(32'h0000_00FF, expected, "after cancelling the armed swap");
+      next_frame = cycle + 3;
+      wait_cycles(2 * SLOTS);
+      expect_status(32'h0000_00FF, expected, "frame start after the cancel");
+      commit_map();
+      await_fill();
+      frame_period = FRAME_CYCLES;
+      swap_now();
+
+      // cancel during a fill
+      load_map(fixed_case);
+      commit_map();
+      wait_cycles(1500);
+      reg_write(CONTROL_ADDRESS, CANCEL);
+      expect_status(32'h0000_03FF, page_state(), "after cancelling a fill");
+      wait_cycles(2 * SLOTS);
+      expect_alarm(32'h0, "after the error run");
+    endtask
+
+    static task run_resets();
+      int base;
+      int variant;
+      int words [4];
+      logic [31:0] data;
+      logic [31:0] unused;
+      logic [31:0] status;
+      bit error;
+      bit performed;
+      watchdog_cycles = 120000;
+      power_on();
+      load_case("full_random", base);
+      variant = make_variant(base);
+      fill_and_swap(base);
+
+      inject(3, 4'b0001, 20);
+      inject(17, 4'b1000, 5);
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (expected_count[k][port] != 0) begin
+            expect_counter(k, port);
+          end
+        end
+      end
+
+      // core reset in traffic, access during reset and right after it
+      @(negedge clk);
+      alarm_watch = 0;
+      rst_n = 0;
+      reset_model();
+      wait_cycles(4);
+      expect_read_error(ID_ADDRESS);
+      wait_cycles(16);
+      rst_n = 1;
+      apb_transfer(0, counter_address(0, 3), '0, '0, data, error);
+      if (!error && data !== 32'h0) begin
+        fail($sformatf("counter read right after core reset returned %h", data));
+      end
+      wait_cycles(4);
+      alarm_watch = 1;
+      expect_status(32'hFFFF_FFFF, 32'h0, "after core reset in traffic");
+      expect_alarm(32'h0, "after core reset");
+      expect_counters();
+
+      // core reset during map writes
+      words = '{17, 130, 255, 383};
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        fork
+          apb_transfer(1, map_address(words[attempt]), ~map_shadow[words[attempt]], 4'hF, unused, error);
+          begin
+            wait (apb_psel);
+            wait_cycles(1 + 3 * attempt);
+            alarm_watch = 0;
+            rst_n = 0;
+            reset_model();
+          end
+        join
+        wait_cycles(20);
+        rst_n = 1;
+        wait_cycles(4);
+        alarm_watch = 1;
+        reg_read(map_address(words[attempt]), data);
+        performed = data === ~map_shadow[words[attempt]];
+        note($sformatf("map write with core reset %0d cycles in: %0s, %0s", 1 + 3 * attempt, error ? "PSLVERR" : "OKAY",
+                       performed ? "performed" : "not performed"));
+        if (!performed && data !== map_shadow[words[attempt]]) begin
+          fail($sformatf("map word %0d is %h after a write cut by reset, neither old nor new", words[attempt], data));
+        end
+        if (!error && !performed) begin
+          fail($sformatf("map write answered OKAY was not performed"));
+        end
+        map_shadow[words[attempt]] = data;
+      end
+      expect_map(0, MAP_WORDS - 1);
+
+      // access in the first cycle after core reset
+      @(negedge clk);
+      rst_n = 0;
+      alarm_watch = 0;
+      wait_cycles(20);
+      rst_n = 1;
+      apb_transfer(1, map_address(words[0]), map_of[base][words[0]], 4'hF, unused, error);
+      if (!error) begin
+        map_shadow[words[0]] = map_of[base][words[0]];
+      end
+      wait_cycles(4);
+      alarm_watch = 1;
+      expect_map(words[0], words[0]);
+      load_map(base);
+
+      // core reset during a fill
+      commit_map();
+      wait_cycles(3000);
+      core_reset(20);
+      expect_status(32'hFFFF_FFFF, 32'h0, "after core reset during a fill");
+      next_frame = cycle + 5;
+      wait_until(commit_high + FILL_CYCLES + 50);
+      expect_status(32'hFFFF_FFFF, 32'h0, "after the time the cut fill would have ended");
+      fill_and_swap(base);
+
+      // apb reset during a map write, in traffic
+      fork
+        apb_transfer(1, map_address(40), ~map_shadow[40], 4'hF, unused, error);
+        begin
+          wait (apb_psel);
+          @(negedge pclk);
+          @(negedge pclk);
+          presetn = 0;
+        end
+      join
+      repeat (5) @(negedge pclk);
+      presetn = 1;
+      apb_transfer(1, map_address(41), ~map_shadow[41], 4'hF, unused, error);
+      if (error) begin
+        fail("first access after APB reset answered with PSLVERR");
+      end
+      map_shadow[41] = ~map_shadow[41];
+      reg_read(map_address(40), data);
+      if (data !== map_shadow[40] && data !== ~map_shadow[40]) begin
+        fail($sformatf("map word 40 is %h after a write cut by APB reset", data));
+      end
+      map_shadow[40] = data;
+      expect_map(41, 41);
+      expect_register(ID_ADDRESS, ID_VALUE, "ID after APB reset");
+      load_map(variant);
+
+      // apb reset during a fill
+      commit_map();
+      wait_cycles(2500);
+      @(negedge pclk);
+      presetn = 0;
+      repeat (4) @(negedge pclk);
+      presetn = 1;
+      read_status(status);
+      if (!status[FILL_BUSY]) begin
+        fail($sformatf("fill stopped by APB reset: %s", status_text(status)));
+      end
+      await_fill();
+      swap_now();
+      wait_cycles(2 * SLOTS);
+      expect_alarm(32'h0, "after the reset run");
+    endtask
+
+    // cancel racing the frame start that would flip the page
+    static task cancel_race(input int index, input int alternate, input int offset);
+      int chosen;
+      int target;
+      int cancel_start;
+      int cancel_end;
+      logic [31:0] status;
+      logic [31:0] unused;
+      bit error;
+      bit flipped;
+      chosen = active_case == index ? alternate : index;
+      load_map(chosen);
+      commit_map();
+      frame_period = 0;
+      next_frame = -1;
+      await_fill();
+      armed_known = 0;
+      open_flip(chosen, -1);
+      fork
+        apb_transfer(1, CONTROL_ADDRESS, CANCEL, 4'hF, unused, error);
+        begin
+          wait (apb_psel);
+          target = cycle + offset;
+          next_frame = target;
+        end
+      join
+      cancel_start = apb_start;
+      cancel_end = apb_end;
+      if (error) begin
+        fail("cancel refused");
+      end
+      wait_until(target + 10);
+      read_status(status);
+      flipped = status[ACTIVE_PAGE] != expected_page;
+      note($sformatf("frame start %0d cycles after the cancel started: %0s", target - cancel_start, flipped ? "flip" : "no flip"));
+      if (flipped && target >= cancel_end) begin
+        fail("page flipped although the cancel came first");
+      end
+      if (!flipped && target + 1 < cancel_start) begin
+        fail("page did not flip although the frame start came first");
+      end
+      if (status[SWAP_DONE] != flipped || status[SWAP_ARMED] || status[FILL_BUSY] || !flipped && status[SHADOW_VALID]) begin
+        fail($sformatf("STATUS after cancel and frame start: %s", status_text(status)));
+      end
+      settle_flip(flipped, chosen);
+      next_frame = cycle + 3;
+      wait_cycles(2 * SLOTS);
+      expect_status(32'h0000_00F7, page_state() | (32'(flipped) << SWAP_DONE), "frame start after the race");
+      frame_period = FRAME_CYCLES;
+    endtask
+
+    static task run_frames();
+      int base;
+      int variant;
+      int offset;
+      watchdog_cycles = 200000;
+      power_on();
+      load_case("full_random", base);
+      variant = make_variant(base);
+      fill_and_swap(base);
+
+      // early, late and missing frame starts
+      next_frame = cycle + 100;
+      wait_cycles(150);
+      frame_period = 0;
+      next_frame = -1;
+      wait_cycles(5 * SLOTS + 17);
+      next_frame = cycle + 7;
+      wait_cycles(30);
+      frame_period = 1;
+      next_frame = cycle + 3;
+      wait_cycles(8);
+      frame_period = 0;
+      next_frame = cycle + 21;
+      wait_cycles(100);
+      frame_period = 1000;
+      next_frame = cycle + 200;
+
+      // frame starts during a fill
+      fill_and_swap(variant);
+      frame_period = FRAME_CYCLES;
+      wait_cycles(2 * SLOTS);
+
+      // frame start at the arming edge, old page valid
+      offset = -6;
+      sweep_arming(base, 4, 0, offset);
+
+      // cancel against the flipping frame start
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        cancel_race(base, variant, 3 + 3 * attempt);
+      end
+      expect_alarm(32'h0, "after the frame run");
+    endtask
+
+    static task run_counters();
+      int identity;
+      int empty;
+      int clear_start;
+      int clear_end;
+      int lowest;
+      int highest;
+      logic [31:0] data;
+      watchdog_cycles = 160000;
+      power_on();
+      load_case("identity", identity);
+      load_case("none", empty);
+      fill_and_swap(identity);
+
+      // saturation
+      inject(5, 4'b0100, 65600);
+      wait_until(inject_until + 40);
+      expect_counter(2, 5);
+      expect_counters();
+      if (expected_count[2][5] != 32'hFFFF) begin
+        fail("bench: counter not saturated");
+      end
+
+      // clear by write
+      reg_write(counter_address(2, 5), 32'h1234_5678);
+      expected_count[2][5] = 0;
+      expect_counter(2, 5);
+
+      // clear against a stream of increments, and the alarm likewise
+      clear_alarms(32'h0000_00F0);
+      inject(9, 4'b0010, 600);
+      wait_cycles(200);
+      reg_write(counter_address(1, 9), 32'h0);
+      clear_start = apb_start;
+      clear_end = apb_end;
+      reg_write(ALARM_ADDRESS, 32'h0000_0020);
+      wait_until(inject_until + 40);
+      expect_alarm(32'h0000_0020, "ALARM cleared against errors");
+      reg_read(counter_address(1, 9), data);
+      highest = inject_until - (clear_start + 1 - LATENCY - 6) + 1;
+      lowest = inject_until - (clear_end + 6 - LATENCY) - 1;
+      if (int'(data) < lowest || int'(data) > highest) begin
+        fail($sformatf("counter cleared against increments reads %0d, expected %0d to %0d", data, lowest, highest));
+      end
+      expected_count[1][9] = int'(data);
+
+      inject(20, 4'b1000, 9);
+      inject(0, 4'b0001, 4);
+      inject(5, 4'b0100, 100);
+      wait_cycles(40);
+      expect_counters();
+
+      // reads with the partitions idle
+      fill_and_swap(empty);
+      wait_cycles(100);
+      inject(20, 4'b1111, 50);
+      wait_cycles(100);
+      expect_counters();
+      expect_status(32'h0000_0007, page_state(), "idle page");
+    endtask
+
+    static task finish_bench();
+      running = 0;
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d errors", errors);
+        $finish;
+      end
+    endtask
+
+  endclass
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    while (running) begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // pclk starts on an odd picosecond so that its edges never meet those of clk
+  initial begin
+    #3.217;
+    while (running) begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  initial begin
+    for (int entry = 0; entry < RING; entry++) begin
+      ring_word[entry] = -1;
+      ring_mode[entry] = NO_CHECK;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      inject_bytes[port] = '0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      for (int port = 0; port <= PORTS; port++) begin
+        expected_count[k][port] = 0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (running) begin
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
+        $finish;
+      end
+      bench::sample_egress();
+      bench::present_word();
+      bench::watch_alarms();
+    end
+  end
+
+  // apb held quiet while presetn is low
+  always @(posedge pclk) begin
+    if (apb_reset_watch && !presetn) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0) begin
+        bench::fail($sformatf("APB outputs not held at 0 in APB reset: pready %b pslverr %b prdata %h",
+                              apb_pready, apb_pslverr, apb_prdata));
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_directory));
+    if (!bench::file_exists({case_directory, "/none.map.hex"}) && bench::file_exists({"../../", case_directory, "/none.map.hex"})) begin
+      case_directory = {"../../", case_directory};
+    end
+    bench::note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
+    case (test_name)
+      "workload": bench::run_workload();
+      "idle": bench::run_idle();
+      "engine": bench::run_engine();
+      "swap": bench::run_swap();
+      "errors": bench::run_errors();
+      "resets": bench::run_resets();
+      "frames": bench::run_frames();
+      "counters": bench::run_counters();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    bench::wait_cycles(LATENCY + 4);
+    bench::finish_bench();
+  end
+
+endmodule
