@@ -3,38 +3,38 @@ Pikake-XC switch core interface
 
 This is what is seen at the ports and registers of ``xc_core`` and of its
 partition ``xc_slice``. Structure and timing inside the block are in the
-specification (``doc/plan.rst``).
+Pikake-XC switch core specification.
 
 Top-level ports
 ---------------
 
-==================== ===== ====== ======== ==== =====================================================
-Port                 Dir   Width  Clock    Edge Description
-==================== ===== ====== ======== ==== =====================================================
-``clk``              in    1               west core clock, 77.76 MHz
-``rst_n``            in    1               west core reset, active low
-``pclk``             in    1               west APB clock, 25 MHz, asynchronous to ``clk``
-``presetn``          in    1               west APB reset, active low
-``frame_start``      in    1      ``clk``  west 1 with the ingress word of slot 0
+==================== ===== ====== ======== ===== =====================================================
+Port                 Dir   Width  Clock    Edge  Description
+==================== ===== ====== ======== ===== =====================================================
+``clk``              in    1               west  core clock, 77.76 MHz
+``rst_n``            in    1               west  core reset, active low
+``pclk``             in    1               west  APB clock, 25 MHz, asynchronous to ``clk``
+``presetn``          in    1               west  APB reset, active low
+``frame_start``      in    1      ``clk``  west  1 with the ingress word of slot 0
 ``ingress_data``     in    1152   ``clk``  south bit ``36p + 9b + i``: bit ``i`` of byte ``b`` of port ``p``
 ``egress_data``      out   1152   ``clk``  north same layout as ``ingress_data``
-``apb_psel``         in    1      ``pclk`` west APB select
-``apb_penable``      in    1      ``pclk`` west APB enable
-``apb_pwrite``       in    1      ``pclk`` west APB write
-``apb_paddr``        in    12     ``pclk`` west byte address; bits 1:0 are ignored
-``apb_pwdata``       in    32     ``pclk`` west write data
-``apb_pstrb``        in    4      ``pclk`` west byte strobes, used by map writes
-``apb_prdata``       out   32     ``pclk`` west read data
-``apb_pready``       out   1      ``pclk`` west ready
-``apb_pslverr``      out   1      ``pclk`` west error response
-``alarm_settings``   out   4      ``clk``  west bit ``k``: partition ``k`` found a settings parity error
-``alarm_parity``     out   4      ``clk``  west bit ``k``: partition ``k`` found an egress parity error
-``alarm_map``        out   1      ``clk``  west the last fill stopped on an error
-``alarm_address``    out   1      ``clk``  west a settings word's tag or address check failed
-``scan_en``          in    1               west scan shift enable, 0 in functional mode
-``scan_in``          in    20              west scan chain inputs
-``scan_out``         out   20              west scan chain outputs
-==================== ===== ====== ======== ==== =====================================================
+``apb_psel``         in    1      ``pclk`` west  APB select
+``apb_penable``      in    1      ``pclk`` west  APB enable
+``apb_pwrite``       in    1      ``pclk`` west  APB write
+``apb_paddr``        in    12     ``pclk`` west  byte address; bits 1:0 are ignored
+``apb_pwdata``       in    32     ``pclk`` west  write data
+``apb_pstrb``        in    4      ``pclk`` west  byte strobes, used by map writes
+``apb_prdata``       out   32     ``pclk`` west  read data
+``apb_pready``       out   1      ``pclk`` west  ready
+``apb_pslverr``      out   1      ``pclk`` west  error response
+``alarm_settings``   out   4      ``clk``  west  bit ``k``: partition ``k`` found a settings parity error
+``alarm_parity``     out   4      ``clk``  west  bit ``k``: partition ``k`` found an egress parity error
+``alarm_map``        out   1      ``clk``  west  the last fill stopped on an error
+``alarm_address``    out   1      ``clk``  west  a settings word's tag or address check failed
+``scan_en``          in    1               west  scan shift enable, 0 in functional mode
+``scan_in``          in    20              west  scan chain inputs
+``scan_out``         out   20              west  scan chain outputs
+==================== ===== ====== ======== ===== =====================================================
 
 Bit 8 of every byte is odd parity over the byte (nine bits with an odd number
 of ones). The core never regenerates it.
@@ -80,9 +80,9 @@ APB access
 
 The APB interface follows APB4 with wait states. The ``pclk`` side passes each
 access to the ``clk`` side through a four-phase handshake, and
-``apb_pready`` stays low until the ``clk`` side has performed it. A read
-of a register takes about 2 ``pclk`` and 3 ``clk`` cycles of handshake, a
-counter read a few ``clk`` cycles more. No access is performed twice or in
+``apb_pready`` stays low until the ``clk`` side has performed it. At the
+nominal clocks a register access has 4 wait states, a map access 5 and a
+counter access 6. No access is performed twice or in
 part.
 
 The address space is 4 KB. An access to an address that holds nothing, a
@@ -203,10 +203,11 @@ Commit, fill and cancel
 
 A commit starts a fill of the shadow page. The fill reads each slot's entries
 from the map, checks their parity, rejects an input selected by two equipped
-outputs, computes and checks the settings, and writes them. It takes exactly
-9,216 ``clk`` cycles from the edge at which the ``clk`` side performs the
-commit, for every map. STATUS.FILL_BUSY is 1 meanwhile and SWAP_ARMED
-becomes 1 when it completes.
+outputs, computes and checks the settings, and writes them. The engine takes
+exactly 9,216 cycles for every map. STATUS.FILL_BUSY rises on the edge at
+which the ``clk`` side performs the commit, and SWAP_ARMED rises exactly
+9,218 ``clk`` cycles later, as FILL_BUSY falls (one cycle to start the engine
+and one to register its completion).
 
 On an error the fill stops: FILL_BUSY falls, FILL_ERROR, ERROR_CODE,
 ERROR_SLOT and ERROR_OUTPUT are set, the MAP alarm is set, and the shadow
@@ -272,24 +273,24 @@ An APB reset (``presetn`` low) alone:
 Partition ports (``xc_slice``)
 ------------------------------
 
-==================== ===== ====== ===== ===========================================================
-Port                 Dir   Width  Edge  Description
-==================== ===== ====== ===== ===========================================================
-``clk``              in    1      centre gated core clock from the partition's root gate
-``rst_n``            in    1      south synchronised core reset, active low, registered inside
-``ingress_data``     in    288    south bit ``9p + i``: bit ``i`` of this byte of port ``p``
-``egress_data``      out   288    north same layout
-``settings_data``    in    141    south (86:0), north (140:87) settings bus, see the specification
-``settings_valid``   in    1      south the settings word is valid
-``counter_select``   in    6      north 0-31 port counter, 32 settings counter
-``counter_clear``    in    1      north clear the selected counter
-``counter_data``     out   16     north selected counter
-``alarm_settings``   out   1      north a settings parity error in this cycle
-``alarm_parity``     out   1      north an egress parity error in this cycle
-``scan_en``          in    1      south scan shift enable
-``scan_in``          in    4      south scan chain inputs
-``scan_out``         out   4      north scan chain outputs
-==================== ===== ====== ===== ===========================================================
+==================== ===== ====== ============ ========================================================
+Port                 Dir   Width  Edge         Description
+==================== ===== ====== ============ ========================================================
+``clk``              in    1      centre       gated core clock from the partition's root gate
+``rst_n``            in    1      south        synchronised core reset, active low, registered inside
+``ingress_data``     in    288    south        bit ``9p + i``: bit ``i`` of this byte of port ``p``
+``egress_data``      out   288    north        same layout
+``settings_data``    in    141    south, north settings bus: bits 86:0 south, 140:87 north
+``settings_valid``   in    1      south        the settings word is valid
+``counter_select``   in    6      north        0-31 port counter, 32 settings counter
+``counter_clear``    in    1      north        clear the selected counter
+``counter_data``     out   16     north        selected counter
+``alarm_settings``   out   1      north        a settings parity error in this cycle
+``alarm_parity``     out   1      north        an egress parity error in this cycle
+``scan_en``          in    1      south        scan shift enable
+``scan_in``          in    4      south        scan chain inputs
+``scan_out``         out   4      north        scan chain outputs
+==================== ===== ====== ============ ========================================================
 
 Every input is registered on entry and every output leaves a register.
 ``counter_data`` gives the counter that ``counter_select`` named two edges

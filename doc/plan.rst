@@ -15,19 +15,18 @@ holds the settings memory, the connection map, the looping engine that turns
 the map into settings, frame and page control, the APB interface, the root
 clock gates and the clock tree.
 
-Ports and registers are given in the interface specification
-(``doc/interface.rst``). This document gives the structure, timing and
-floorplan.
+Ports and registers are given in the Pikake-XC switch core interface
+specification. This document gives the structure, timing and floorplan.
 
 Levels
 ------
 
-========= =========== ======================= ===========================
-Level     Module      Instances               Estimated standard cells
-========= =========== ======================= ===========================
-top       ``xc_core`` 1                       12,000 own cells, six SRAMs
-partition ``xc_slice`` ``u_slice0`` to ``u_slice3`` 12,500 each
-========= =========== ======================= ===========================
+========= ============ ============================= ===========================
+Level     Module       Instances                     Estimated standard cells
+========= ============ ============================= ===========================
+top       ``xc_core``  1                             12,000 own cells, six SRAMs
+partition ``xc_slice`` ``u_slice0`` to ``u_slice3``  12,500 each
+========= ============ ============================= ===========================
 
 Partition ``k`` carries byte ``k`` of every port: bit ``9p + i`` of its
 ``ingress_data`` and ``egress_data`` is bit ``36p + 9k + i`` of the top's buses.
@@ -45,13 +44,23 @@ output column of level ``s``.
 Each element has an upper and a lower input and output. Setting bit 0 is
 straight (upper to upper), 1 is cross.
 
-=========== =========================================== =====================================
-Stage       Element ``e`` of block ``b`` (local lanes)  Element number in the stage
-=========== =========================================== =====================================
-``s`` = 1-4 inputs ``2e``, ``2e+1``; outputs ``e`` (upper), ``n/2 + e`` (lower); ``e`` = 0 to ``n/2 - 1`` ``b*(n/2) + e``
-5           inputs and outputs ``2e``, ``2e+1``         ``e``
-``10 - s``  inputs ``e`` (upper), ``n/2 + e`` (lower); outputs ``2e``, ``2e+1``; ``e`` = 1 to ``n/2 - 1`` ``b*(n/2 - 1) + e - 1``
-=========== =========================================== =====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Element ``e`` of block ``b`` (local lanes)
+     - Element number in the stage
+   * - ``s`` = 1 to 4
+     - inputs ``2e`` and ``2e+1``, outputs ``e`` (upper) and ``n/2 + e``
+       (lower), for ``e`` = 0 to ``n/2 - 1``
+     - ``b*(n/2) + e``
+   * - 5
+     - inputs and outputs ``2e`` and ``2e+1``
+     - ``e``
+   * - ``10 - s``
+     - inputs ``e`` (upper) and ``n/2 + e`` (lower), outputs ``2e`` and
+       ``2e+1``, for ``e`` = 1 to ``n/2 - 1``
+     - ``b*(n/2 - 1) + e - 1``
 
 Element ``e = 0`` of each block in an output column is absent and always
 straight, which is the Waksman reduction. The stages have 16, 16, 16, 16, 16,
@@ -230,6 +239,25 @@ Parity is generated before the route check, and the word that is checked is
 the word that is written, so an upset anywhere in the engine is caught either
 by the route check or by the partitions' parity checks.
 
+The schedule of one slot, in cycles counted from the edge at which the
+engine samples its start (slot ``s`` begins at cycle ``192s``):
+
+========= ========== ===================================================================
+Cycles    Phase      Work
+========= ========== ===================================================================
+0-7       read       map word ``8s + c`` presented on the map's port 1
+2-9       check      each captured word's four entries checked for parity and duplicates
+10-41     complete   one output a cycle: an unequipped output takes the lowest free input
+42        prepare    working permutation and inverse loaded
+43-174    loop       levels 1 to 4, 33 cycles each (16 steps of two cycles, one relabel)
+175       middle     middle-stage bits into the word register
+176       parity     piece parities, address checks and tag into the word register
+177       route      input numbers through the nine stages of the word register
+178       decide     route-check result; write set up unless it failed
+179       write      the SRAMs sample the word register at the next edge
+180-191   pad        idle
+========= ========== ===================================================================
+
 A fill takes exactly ``48 * 192 = 9,216`` engine cycles, within one 9,720-cycle
 frame. The schedule does not depend on the map. An error (map parity, an input
 selected twice, a failed route check) stops the fill at the slot where it is
@@ -311,6 +339,28 @@ then generates settings parity before its route check. The route check covers
 the looping logic, since it compares the finished word with the map entries
 whose parity was checked. The tag and address checks cover the slot counter,
 the page select and each SRAM's address path, which parity cannot see.
+
+Timing budgets
+--------------
+
+The top-level port budgets are the specification's: ingress 6.4 ns, egress
+6.4 ns, frame start 5.8 ns, alarms 5.1 ns and APB 18 ns, each counted from the
+mean clock arrival at the port registers. Every partition input and output is
+registered, so a partition port carries one top-level wire and its buffers on
+one side of the boundary and one partition wire on the other.
+
+========================= ========= ========= ===================================================
+Partition port            Max (ns)  Min (ns)  Derivation
+========================= ========= ========= ===================================================
+``ingress_data``          8.0       0.5       top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
+``settings_*``            8.0       0.5       capture register at the SRAM read port, across the die in one cycle
+``counter_*``, ``rst_n``  8.0       0.5       top registers in the spine
+``egress_data``           8.0       0.5       1.6 ns of top wiring ahead of the 6.4 ns egress budget
+other outputs             8.0       0.5       top registers in the spine
+========================= ========= ========= ===================================================
+
+The 0.5 ns minimum is the shortest top path between a partition pin and a
+top register. In shift mode every port has 20 ns.
 
 Floorplan
 ---------

@@ -1,18 +1,3 @@
-// Partition xc_slice: one byte lane (9 bits) of all 32 ports through the
-// nine-stage Waksman network, with settings skew, settings and egress parity
-// checks, and the partition's error counters.
-//
-// Edges for a word presented at ingress_data in cycle 0 (RANKS = 9):
-//   1 ingress register, 2-4 align registers 1-3, 5-13 ranks 1-9
-//   (rank 9 is the egress register). The settings word of its slot is
-//   presented in cycle 3 and taken by the settings input register at edge 4;
-//   stage k uses that register delayed by k-1 cycles.
-// RANKS < 9 removes the ranks after stages 1, 3, 5 and 7 in that order; a
-// stage without a rank shares its cycle with the next and the latency is
-// RANKS + 4.
-//
-// rst_n is registered once (rst_q) and used as a synchronous active-low reset
-// of the control state only.
 module xc_slice #(
   parameter int RANKS = 9
 ) (
@@ -102,9 +87,7 @@ module xc_slice #(
     $error("xc_slice: RANKS must be 5 to 9");
   end
 
-  // ---------------------------------------------------------------------------
-  // Boundary registers
-  // ---------------------------------------------------------------------------
+  // boundary registers
 
   logic rst_q;
   always_ff @(posedge clk) begin
@@ -144,9 +127,7 @@ module xc_slice #(
     end
   end
 
-  // ---------------------------------------------------------------------------
-  // Network stages, their settings skew and settings parity checks
-  // ---------------------------------------------------------------------------
+  // network stages, their settings skew and settings parity checks
 
   logic [xc_pkg::PIECES-1:0] piece_error;
 
@@ -247,9 +228,7 @@ module xc_slice #(
   assign egress_data = g_stage[9].lanes_next;
   assign egress_valid = g_stage[9].valid_next;
 
-  // ---------------------------------------------------------------------------
-  // Egress parity check, error flags and alarms
-  // ---------------------------------------------------------------------------
+  // egress parity check, error flags and alarms
 
   logic [LANES-1:0] lane_error;
   always_comb begin
@@ -280,9 +259,7 @@ module xc_slice #(
   assign alarm_settings = alarm_settings_q;
   assign alarm_parity = alarm_parity_q;
 
-  // ---------------------------------------------------------------------------
-  // Counters and readout
-  // ---------------------------------------------------------------------------
+  // counters and readout
 
   logic [5:0] select_q;
   logic clear_q;
@@ -332,10 +309,7 @@ module xc_slice #(
 
   assign counter_data = counter_data_q;
 
-  // ---------------------------------------------------------------------------
-  // Scan: chains are stitched by the flow; scan_en and scan_in are not read
-  // in RTL
-  // ---------------------------------------------------------------------------
+  // scan chains are stitched by the flow, so scan_en and scan_in are not read here
 
   assign scan_out = '0;
 
