@@ -41,6 +41,16 @@ module xc_core_tb;
   localparam int NO_CHECK = 0;
   localparam int STRICT = 1;
   localparam int EITHER = 2;
+  localparam int EXCHANGED = 3;
+
+  localparam int FAULTS = 32;
+  localparam int SINGLE_FAULTS = 19;
+  localparam int SATURATION_FAULT = SINGLE_FAULTS;
+  localparam int RESET_FAULT = SINGLE_FAULTS + 1;
+  localparam int FAULT_START = 40000;
+  localparam int FAULT_SPACING = 1000;
+  localparam int FAULT_LENGTH = 480;
+  localparam int SATURATION_WORDS = 65600;
 
   logic clk = 0;
   logic pclk = 0;
@@ -183,13 +193,24 @@ module xc_core_tb;
   bit match_old [LOG_WORDS];
 
   // parity error injection and what it should cause
-  logic [3:0] inject_bytes [PORTS];
+  int inject_length [PORTS][4];
   int inject_from = 0;
   int inject_until = 0;
+  int egress_of [PORTS];
   int expected_count [4][PORTS + 1];
   logic [3:0] parity_events = '0;
   bit map_event = 0;
   bit alarm_watch = 0;
+
+  // settings faults planted in the SRAM models by +sram_fault
+  int fault_total = 0;
+  int fault_sram [FAULTS];
+  int fault_bit [FAULTS];
+  int fault_address [FAULTS];
+  int fault_from [FAULTS];
+  int fault_until [FAULTS];
+  logic [3:0] settings_events = '0;
+  bit address_event = 0;
 
   bit apb_reset_watch = 0;
 
@@ -447,11 +468,37 @@ module xc_core_tb;
       end else if (ring_mode[entry] == EITHER) begin
         match_new[word % LOG_WORDS] = word_matches(egress, entry, ring_case[entry]);
         match_old[word % LOG_WORDS] = word_matches(egress, entry, ring_other[entry]);
+      end else if (ring_mode[entry] == EXCHANGED) begin
+        check_exchanged(egress, entry);
       end
     endfunction
 
+    // an inverted element bit exchanges the two words that pass through the element
+    static function void check_exchanged(input logic [WIDTH-1:0] egress, input int entry);
+      int wrong [PORTS];
+      int count;
+      int source;
+      count = 0;
+      for (int port = 0; port < PORTS; port++) begin
+        source = perm_of[ring_case[entry]][PORTS * ring_slot[entry] + port];
+        if (egress[36 * port +: 36] !== ring_data[entry][36 * source +: 36]) begin
+          wrong[count] = port;
+          count++;
+        end
+      end
+      if (count != 2 || egress[36 * wrong[0] +: 36] !== expected_word(entry, wrong[1])
+          || egress[36 * wrong[1] +: 36] !== expected_word(entry, wrong[0])) begin
+        fail($sformatf("word %0d slot %0d with an inverted element bit: %0d egress ports differ, not two exchanged",
+                       ring_word[entry], ring_slot[entry], count));
+      end
+      checked_words++;
+    endfunction
+
+    static function logic [35:0] expected_word(input int entry, input int port);
+      return ring_data[entry][36 * perm_of[ring_case[entry]][PORTS * ring_slot[entry] + port] +: 36];
+    endfunction
+
     static function void count_injection(input int port, input int k);
-      int egress_port;
       if (uncertain) begin
         fail("bench: parity error injected while the page is uncertain");
         return;
@@ -459,16 +506,52 @@ module xc_core_tb;
       if (active_case == NONE) begin
         return;
       end
-      egress_port = NONE;
-      for (int candidate = 0; candidate < PORTS; candidate++) begin
-        if (perm_of[active_case][PORTS * slot + candidate] == 5'(port)) begin
-          egress_port = candidate;
-        end
-      end
-      if (expected_count[k][egress_port] < 16'hFFFF) begin
-        expected_count[k][egress_port]++;
+      if (expected_count[k][egress_of[port]] < 16'hFFFF) begin
+        expected_count[k][egress_of[port]]++;
       end
       parity_events[k] = 1;
+    endfunction
+
+    // settings bus bits are 28:0 of SRAMs 0 to 3 and 24:0 of SRAM 4, the rest is tag and address check
+    static function bit settings_bit(input int sram, input int bit_index);
+      return sram < 4 ? bit_index <= 28 : bit_index <= 24;
+    endfunction
+
+    static function bit piece_parity_bit(input int sram, input int bit_index);
+      case (sram)
+        0: return bit_index == 16 || bit_index == 28;
+        1: return bit_index == 5 || bit_index == 22 || bit_index == 28;
+        2: return bit_index == 11 || bit_index == 28;
+        3: return bit_index == 8 || bit_index == 21 || bit_index == 28;
+        default: return bit_index == 8 || bit_index == 24;
+      endcase
+    endfunction
+
+    // the SRAMs capture the address of a word two edges after it is presented
+    static function int apply_faults(input int word);
+      int result;
+      result = NO_CHECK;
+      if (active_case == NONE || uncertain) begin
+        return result;
+      end
+      for (int index = 0; index < fault_total; index++) begin
+        if (word + 2 >= fault_from[index] && word + 2 < fault_until[index] && fault_address[index] == 64 * int'(expected_page) + slot) begin
+          if (!settings_bit(fault_sram[index], fault_bit[index])) begin
+            address_event = 1;
+          end else begin
+            settings_events = 4'hF;
+            for (int k = 0; k < 4; k++) begin
+              if (expected_count[k][PORTS] < 16'hFFFF) begin
+                expected_count[k][PORTS]++;
+              end
+            end
+            if (!piece_parity_bit(fault_sram[index], fault_bit[index])) begin
+              result = EXCHANGED;
+            end
+          end
+        end
+      end
+      return result;
     endfunction
 
     static function void present_word();
@@ -507,12 +590,17 @@ module xc_core_tb;
         slot = (slot + 1) % SLOTS;
       end
 
+      if (active_case != NONE) begin
+        for (int port = 0; port < PORTS; port++) begin
+          egress_of[perm_of[active_case][PORTS * slot + port]] = port;
+        end
+      end
       for (int port = 0; port < PORTS; port++) begin
         random = $urandom;
         for (int k = 0; k < 4; k++) begin
           value[7:0] = random[8 * k +: 8];
           value[8] = ~^random[8 * k +: 8];
-          if (word >= inject_from && word < inject_until && inject_bytes[port][k]) begin
+          if (word >= inject_from && word < inject_from + inject_length[port][k]) begin
             value[8] = ~value[8];
             count_injection(port, k);
           end
@@ -532,7 +620,7 @@ module xc_core_tb;
         ring_case[entry] = uncertain_new;
         ring_other[entry] = uncertain_old;
       end else if (active_case != NONE && rst_n) begin
-        ring_mode[entry] = STRICT;
+        ring_mode[entry] = fault_total != 0 && apply_faults(word) == EXCHANGED ? EXCHANGED : STRICT;
       end else begin
         ring_mode[entry] = NO_CHECK;
       end
@@ -541,16 +629,15 @@ module xc_core_tb;
       ingress_data = data;
     endfunction
 
-    // settings and address alarms have no cause in any test
     static function void watch_alarms();
       if (!alarm_watch) begin
         return;
       end
-      if (alarm_settings !== 4'b0) begin
-        fail($sformatf("alarm_settings is %b", alarm_settings));
+      if ((alarm_settings & ~settings_events) !== 4'b0) begin
+        fail($sformatf("alarm_settings is %b without a settings fault", alarm_settings));
       end
-      if (alarm_address !== 1'b0) begin
-        fail("alarm_address is set");
+      if (alarm_address !== 1'b0 && !address_event) begin
+        fail("alarm_address is set without an address fault");
       end
       if ((alarm_parity & ~parity_events) !== 4'b0) begin
         fail($sformatf("alarm_parity is %b, only %b had errors", alarm_parity, parity_events));
@@ -919,6 +1006,8 @@ module xc_core_tb;
         end
       end
       parity_events = '0;
+      settings_events = '0;
+      address_event = 0;
       map_event = 0;
     endfunction
 
@@ -946,11 +1035,27 @@ module xc_core_tb;
     static task inject(input int port, input logic [3:0] bytes, input int count);
       wait_until(inject_until + 1);
       for (int other = 0; other < PORTS; other++) begin
-        inject_bytes[other] = '0;
+        for (int k = 0; k < 4; k++) begin
+          inject_length[other][k] = other == port && bytes[k] ? count : 0;
+        end
       end
-      inject_bytes[port] = bytes;
       inject_from = cycle + 2;
       inject_until = inject_from + count;
+    endtask
+
+    // byte k of port p gets first + p * port_step + k * byte_step errors in a row
+    static task inject_spread(input int first, input int port_step, input int byte_step);
+      wait_until(inject_until + 1);
+      inject_from = cycle + 2;
+      inject_until = inject_from;
+      for (int port = 0; port < PORTS; port++) begin
+        for (int k = 0; k < 4; k++) begin
+          inject_length[port][k] = first + port * port_step + k * byte_step;
+          if (inject_from + inject_length[port][k] > inject_until) begin
+            inject_until = inject_from + inject_length[port][k];
+          end
+        end
+      end
     endtask
 
     static function logic [11:0] counter_address(input int k, input int port);
@@ -971,7 +1076,11 @@ module xc_core_tb;
 
     static task clear_alarms(input logic [31:0] bits);
       reg_write(ALARM_ADDRESS, bits);
+      settings_events = settings_events & ~bits[3:0];
       parity_events = parity_events & ~bits[7:4];
+      if (bits[9]) begin
+        address_event = 0;
+      end
       if (bits[8]) begin
         map_event = 0;
       end
@@ -1536,25 +1645,58 @@ module xc_core_tb;
       int lowest;
       int highest;
       logic [31:0] data;
-      watchdog_cycles = 160000;
+      watchdog_cycles = 200000;
       power_on();
       load_case("identity", identity);
       load_case("none", empty);
       fill_and_swap(identity);
 
-      // saturation
-      inject(5, 4'b0100, 65600);
+      // a different count in every port counter, with errors on every lane
+      inject_spread(1, 1, PORTS);
       wait_until(inject_until + 40);
-      expect_counter(2, 5);
       expect_counters();
-      if (expected_count[2][5] != 32'hFFFF) begin
-        fail("bench: counter not saturated");
+      expect_alarm(32'h0000_00F0, "after errors on every lane");
+
+      // reads with the partitions idle
+      fill_and_swap(empty);
+      wait_cycles(100);
+      inject(20, 4'b1111, 50);
+      wait_cycles(100);
+      expect_counters();
+      expect_status(32'h0000_0007, page_state(), "idle page");
+
+      // clears with the partitions idle
+      for (int k = 0; k < 4; k++) begin
+        for (int port = k; port < PORTS; port += 4) begin
+          reg_write(counter_address(k, port), 32'h0);
+          expected_count[k][port] = 0;
+          expect_counter(k, port);
+          expect_counter(k, port + 1);
+        end
       end
 
-      // clear by write
-      reg_write(counter_address(2, 5), 32'h1234_5678);
-      expected_count[2][5] = 0;
-      expect_counter(2, 5);
+      // saturation of every port counter
+      fill_and_swap(identity);
+      inject_spread(SATURATION_WORDS, 0, 0);
+      wait_until(inject_until + 40);
+      expect_counters();
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (expected_count[k][port] != 32'hFFFF) begin
+            fail($sformatf("bench: counter of partition %0d port %0d not saturated", k, port));
+          end
+        end
+      end
+
+      // clear one counter at a time, the next one keeps its count
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          reg_write(counter_address(k, port), 32'h1234_5678 ^ 32'(port));
+          expected_count[k][port] = 0;
+          expect_counter(k, port);
+          expect_counter(port < PORTS - 1 || k == 3 ? k : k + 1, port < PORTS - 1 ? port + 1 : (k == 3 ? PORTS : 0));
+        end
+      end
 
       // clear against a stream of increments, and the alarm likewise
       clear_alarms(32'h0000_00F0);
@@ -1579,14 +1721,131 @@ module xc_core_tb;
       inject(5, 4'b0100, 100);
       wait_cycles(40);
       expect_counters();
+    endtask
 
-      // reads with the partitions idle
-      fill_and_swap(empty);
-      wait_cycles(100);
-      inject(20, 4'b1111, 50);
-      wait_cycles(100);
+    static function void add_fault(input int sram, input int bit_index, input int slot_number, input int from, input int length);
+      fault_sram[fault_total] = sram;
+      fault_bit[fault_total] = bit_index;
+      fault_address[fault_total] = 64 + slot_number;
+      fault_from[fault_total] = from;
+      fault_until[fault_total] = from + length;
+      fault_total++;
+    endfunction
+
+    // one element bit of every parity piece, a piece parity bit, the address checks and two tag bits,
+    // then a fault in slot 0 for saturation and one that a core reset cuts
+    static function void plan_faults();
+      int sram_of [SINGLE_FAULTS];
+      int bit_of [SINGLE_FAULTS];
+      sram_of = '{0, 0, 1, 1, 1, 2, 2, 3, 3, 3, 4, 4, 2, 0, 1, 2, 3, 4, 4};
+      bit_of = '{5, 22, 2, 14, 25, 6, 19, 3, 15, 24, 4, 17, 28, 29, 30, 31, 29, 25, 31};
+      fault_total = 0;
+      for (int index = 0; index < SINGLE_FAULTS; index++) begin
+        add_fault(sram_of[index], bit_of[index], (7 * index + 1) % SLOTS, FAULT_START + index * FAULT_SPACING, FAULT_LENGTH);
+      end
+      add_fault(3, 10, 0, FAULT_START + (SINGLE_FAULTS + 6) * FAULT_SPACING, SATURATION_WORDS);
+      add_fault(1, 8, 20, fault_until[SATURATION_FAULT] + 3000, 10000);
+    endfunction
+
+    static function string fault_text();
+      string text;
+      text = "";
+      for (int index = 0; index < fault_total; index++) begin
+        text = {text, index == 0 ? "" : ",", $sformatf("u_settings%0d:%0d:%0d:%0d:%0d", fault_sram[index], fault_bit[index],
+                                                        fault_address[index], fault_from[index], fault_until[index])};
+      end
+      return text;
+    endfunction
+
+    static task await_fault(input int index, input int lead);
+      if (cycle > fault_from[index] - lead) begin
+        fail($sformatf("bench: fault %0d began before the test reached it", index));
+      end
+      wait_until(fault_from[index] - lead);
+    endtask
+
+    static task run_faults();
+      int base;
+      int counted;
+      string given;
+      logic [31:0] expected;
+      watchdog_cycles = 160000;
+      plan_faults();
+      given = "";
+      void'($value$plusargs("sram_fault=%s", given));
+      if (given != fault_text()) begin
+        $display("BENCH FAIL the faults run needs +sram_fault=%s", fault_text());
+        $finish;
+      end
+      power_on();
+      load_case("full_random", base);
+      fill_and_swap(base);
+      if (expected_page != 1) begin
+        fail("bench: the faults lie in page 1, which is not active");
+      end
+
+      // one fault at a time
+      for (int index = 0; index < SINGLE_FAULTS; index++) begin
+        await_fault(index, 20);
+        counted = expected_count[0][PORTS];
+        wait_until(fault_until[index] + LATENCY + 10);
+        if (settings_bit(fault_sram[index], fault_bit[index])) begin
+          expected = 32'h0000_000F;
+          if (expected_count[0][PORTS] != counted + FAULT_LENGTH / SLOTS) begin
+            fail($sformatf("bench: fault %0d hit %0d words, not %0d", index, expected_count[0][PORTS] - counted, FAULT_LENGTH / SLOTS));
+          end
+        end else begin
+          expected = 32'h0000_0200;
+        end
+        expect_alarm(expected, $sformatf("after fault %0d in SRAM %0d bit %0d", index, fault_sram[index], fault_bit[index]));
+        for (int k = 0; k < 4; k++) begin
+          expect_counter(k, PORTS);
+        end
+        clear_alarms(expected);
+        expect_alarm(32'h0, $sformatf("after clearing the alarm of fault %0d", index));
+      end
       expect_counters();
-      expect_status(32'h0000_0007, page_state(), "idle page");
+
+      // settings counters to saturation, with slot 0 in every word
+      await_fault(SATURATION_FAULT, 100);
+      frame_period = 1;
+      next_frame = cycle + 3;
+      wait_until(fault_until[SATURATION_FAULT] + LATENCY + 10);
+      frame_period = FRAME_CYCLES;
+      next_frame = cycle + 3;
+      expect_alarm(32'h0000_000F, "after the saturating fault");
+      clear_alarms(32'h0000_000F);
+      for (int k = 0; k < 4; k++) begin
+        if (expected_count[k][PORTS] != 32'hFFFF) begin
+          fail($sformatf("bench: settings counter at %0d, not saturated", expected_count[k][PORTS]));
+        end
+        expect_counter(k, PORTS);
+      end
+
+      // clear one settings counter at a time
+      for (int k = 0; k < 4; k++) begin
+        reg_write(counter_address(k, PORTS), 32'hFFFF_FFFF);
+        expected_count[k][PORTS] = 0;
+        expect_counter(k, PORTS);
+        expect_counter(k < 3 ? k + 1 : k, k < 3 ? PORTS : PORTS - 1);
+      end
+
+      // core reset while settings and parity errors are counted
+      await_fault(RESET_FAULT, 50);
+      inject(9, 4'b1111, 6000);
+      wait_until(fault_from[RESET_FAULT] + 2000);
+      expect_counter(0, PORTS);
+      expect_counter(3, PORTS);
+      if (expected_count[3][PORTS] == 0 || parity_events != 4'hF) begin
+        fail("bench: no errors counted before the core reset");
+      end
+      wait_until(fault_from[RESET_FAULT] + 4000);
+      core_reset(20);
+      expect_alarm(32'h0, "after core reset during error counting");
+      expect_counters();
+      if (cycle > fault_until[RESET_FAULT]) begin
+        fail("bench: the fault window closed before the counters were read");
+      end
     endtask
 
     static task finish_bench();
@@ -1629,7 +1888,9 @@ module xc_core_tb;
       ring_mode[entry] = NO_CHECK;
     end
     for (int port = 0; port < PORTS; port++) begin
-      inject_bytes[port] = '0;
+      for (int k = 0; k < 4; k++) begin
+        inject_length[port][k] = 0;
+      end
     end
     for (int k = 0; k < 4; k++) begin
       for (int port = 0; port <= PORTS; port++) begin
@@ -1676,6 +1937,7 @@ module xc_core_tb;
       "resets": bench::run_resets();
       "frames": bench::run_frames();
       "counters": bench::run_counters();
+      "faults": bench::run_faults();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_cycles(LATENCY + 4);
