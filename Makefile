@@ -6,18 +6,31 @@ export BUILD PDK_ROOT FLOW_HOME
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
 OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+
+# content stamps: a stage is redone when the content of a committed input
+# changes, not its date, so a fresh checkout reuses a build folder
+STAMP = $(BUILD)/stamps
+stamp = $(patsubst %,$(STAMP)/%.md5,$(1))
+
+$(STAMP)/%.md5: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $* | cmp -s - $@ || md5sum $* > $@
+
+FORCE:
 
 SLICE = $(BUILD)/xc_slice
 SLICE_RTL = rtl/xc_pkg.sv rtl/xc_waksman_stage.sv $(sort $(wildcard rtl/xc_slice*.sv))
 CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
-.PHONY: all ci synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-cases clean
+.PHONY: all ci model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-cases \
+	early-slice early-core clean
 
 all: place-slice slice-views check-slice
 
-ci: gpl-slice check-slice-gpl check-cases
+ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core early-core
 
 -include flow/xc_core.mk
 
@@ -25,24 +38,24 @@ ci: gpl-slice check-slice-gpl check-cases
 synth-slice: $(SLICE)/1_synth.v
 synth-core: $(BUILD)/xc_core/1_synth.v
 
-$(SLICE)/1_synth.v: flow/synth.tcl $(SLICE_RTL)
+$(SLICE)/1_synth.v: $(call stamp,flow/synth.tcl) $(call stamp,$(SLICE_RTL))
 	mkdir -p $(SLICE)/logs
 	LEVEL=xc_slice RTL_FILES="$(SLICE_RTL)" $(YOSYS) -q -l $(SLICE)/logs/1_synth.log -c flow/synth.tcl
 
-$(BUILD)/xc_core/1_synth.v: flow/synth.tcl $(CORE_RTL)
+$(BUILD)/xc_core/1_synth.v: $(call stamp,flow/synth.tcl) $(call stamp,$(CORE_RTL))
 	mkdir -p $(BUILD)/xc_core/logs
 	LEVEL=xc_core RTL_FILES="$(CORE_RTL)" $(YOSYS) -q -l $(BUILD)/xc_core/logs/1_synth.log -c flow/synth.tcl
 
 # partition floorplan, scan cells and power grid
 floorplan-slice: $(SLICE)/3_pdn.odb
 
-$(SLICE)/2_floorplan.odb: flow/xc_slice_floorplan.tcl flow/xc_slice_common.tcl $(SLICE)/1_synth.v
+$(SLICE)/2_floorplan.odb: $(call stamp,flow/xc_slice_floorplan.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE)/1_synth.v
 	$(OPENROAD_RUN) -log $(SLICE)/logs/2_floorplan.log flow/xc_slice_floorplan.tcl
 
-$(SLICE)/2_scan.odb: flow/xc_slice_scan.tcl flow/xc_slice_common.tcl $(SLICE)/2_floorplan.odb
+$(SLICE)/2_scan.odb: $(call stamp,flow/xc_slice_scan.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE)/2_floorplan.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/2_scan.log flow/xc_slice_scan.tcl
 
-$(SLICE)/3_pdn.odb: flow/xc_slice_pdn.tcl flow/xc_slice_common.tcl $(SLICE)/2_scan.odb
+$(SLICE)/3_pdn.odb: $(call stamp,flow/xc_slice_pdn.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE)/2_scan.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/3_pdn.log flow/xc_slice_pdn.tcl
 
 # placement
@@ -50,27 +63,27 @@ gpl-slice: $(SLICE)/4_place_global.odb
 place-slice: $(SLICE)/5_place.odb $(SLICE)/reports/5_place_func_slow.txt $(SLICE)/reports/5_place_func_fast.txt \
 	$(SLICE)/reports/5_place_shift_slow.txt $(SLICE)/reports/5_place_shift_fast.txt
 
-$(SLICE)/4_place_global.odb: flow/xc_slice_global_place.tcl flow/xc_slice_common.tcl constraints/xc_slice_func.sdc $(SLICE)/3_pdn.odb
+$(SLICE)/4_place_global.odb: $(call stamp,flow/xc_slice_global_place.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,constraints/xc_slice_func.sdc) $(SLICE)/3_pdn.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/4_place_global.log flow/xc_slice_global_place.tcl
 
-$(SLICE)/5_place.odb: flow/xc_slice_place.tcl flow/xc_slice_common.tcl constraints/xc_slice_func.sdc $(SLICE)/4_place_global.odb
+$(SLICE)/5_place.odb: $(call stamp,flow/xc_slice_place.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,constraints/xc_slice_func.sdc) $(SLICE)/4_place_global.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/5_place.log flow/xc_slice_place.tcl
 
-$(SLICE)/reports/5_place_%.txt: flow/xc_slice_report.tcl flow/xc_slice_common.tcl $(SLICE_SDC) $(SLICE)/5_place.odb
+$(SLICE)/reports/5_place_%.txt: $(call stamp,flow/xc_slice_report.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,$(SLICE_SDC)) $(SLICE)/5_place.odb
 	STAGE=5_place MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	$(OPENROAD_RUN) -log $(SLICE)/logs/5_place_$*.log flow/xc_slice_report.tcl
 
 # views for the top
-slice-views: $(SLICE)/xc_slice.lef $(SLICE)/xc_slice_slow.lib $(SLICE)/xc_slice_fast.lib
+slice-views: $(SLICE)/xc_slice.lef $(SLICE)/xc_slice_slow.lib $(SLICE)/xc_slice_typical.lib $(SLICE)/xc_slice_fast.lib
 
-# the timing model must not count an input driver into its arcs
-$(SLICE)/xc_slice_views.sdc: constraints/xc_slice_func.sdc
-	grep -v set_driving_cell $< > $@
+# the timing model must not count an input driver into its arcs, and keeps the scan arcs for both modes
+$(SLICE)/xc_slice_views.sdc: $(call stamp,constraints/xc_slice_func.sdc)
+	grep -v -e set_driving_cell -e set_case_analysis constraints/xc_slice_func.sdc > $@
 
-$(SLICE)/xc_slice_%.lib: flow/xc_slice_views.tcl flow/xc_slice_common.tcl $(SLICE)/xc_slice_views.sdc $(SLICE)/5_place.odb
+$(SLICE)/xc_slice_%.lib: $(call stamp,flow/xc_slice_views.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE)/xc_slice_views.sdc $(SLICE)/5_place.odb
 	CORNER=$* $(OPENROAD_RUN) -log $(SLICE)/logs/views_$*.log flow/xc_slice_views.tcl
 
-$(SLICE)/xc_slice.lef: flow/xc_slice_abstract.tcl flow/xc_slice_common.tcl $(SLICE)/5_place.odb
+$(SLICE)/xc_slice.lef: $(call stamp,flow/xc_slice_abstract.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE)/5_place.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/abstract.log flow/xc_slice_abstract.tcl
 
 # floorplan checks
@@ -90,5 +103,29 @@ check-cases:
 		fi; \
 	done
 
+# reference model self-check, and the committed cases equal to their generator's output
+model-check:
+	python3 model/xc_model.py
+	python3 model/make_cases.py
+	git diff --exit-code -- tests/cases
+
+# sign-off function checks at both levels
+function-slice:
+	$(SIGNOFF) run signoff/xc_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/so_function_slice
+
+function-core:
+	$(SIGNOFF) run signoff/xc_core.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/so_function_core
+
+# early sign-off, constraints and taps ahead of routing
+EARLY_SLICE ?= $(SLICE)/4_place_global.odb
+EARLY_CORE ?= $(BUILD)/xc_core/5_place.odb
+
+early-slice: $(EARLY_SLICE)
+	$(SIGNOFF) run signoff/xc_slice.toml --early $(EARLY_SLICE) --out $(BUILD)/so_early_slice
+
+# the top's configuration reads every partition view
+early-core: $(EARLY_CORE) slice-views
+	$(SIGNOFF) run signoff/xc_core.toml --early $(EARLY_CORE) --out $(BUILD)/so_early_core
+
 clean:
-	rm -rf $(SLICE) $(BUILD)/xc_core
+	rm -rf $(SLICE) $(BUILD)/xc_core $(BUILD)/so_early_slice $(BUILD)/so_early_core

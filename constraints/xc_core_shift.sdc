@@ -18,7 +18,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # no driver meets the 0.04 ns limit of the sram pins, so they are held to this one
@@ -28,7 +28,7 @@ source /opt/signoff/sdc.tcl
 
 # clk ports
 set outside [at_mean_arrival clk]
-set clk_inputs [get_ports {ingress_data[*] frame_start rst_n scan_en}]
+set clk_inputs [get_ports {ingress_data[*] frame_start scan_en}]
 set clk_outputs [get_ports {egress_data[*] alarm_*}]
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend clk_inputs [get_ports "scan_in\[$chain\]"]
@@ -41,7 +41,7 @@ set_output_delay {*}$outside -min 0.0 $clk_outputs
 
 # pclk ports, scan chain 19 included
 set outside [at_mean_arrival pclk]
-set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] presetn scan_in[19]}]
+set pclk_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] scan_in[19]}]
 set pclk_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[19]}]
 set_input_delay {*}$outside -max 20.0 $pclk_inputs
 set_input_delay {*}$outside -min 0.0 $pclk_inputs
@@ -50,10 +50,17 @@ set_output_delay {*}$outside -min 0.0 $pclk_outputs
 
 # resets
 # both resets are asynchronous inputs and get a bound in place of the cycle
+# their budget stays at the functional 6.4 ns, since the 20 ns of the shift ports would use up the bound
+set_input_delay {*}[at_mean_arrival clk] -max 6.4 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival pclk] -max 6.4 [get_ports presetn]
+set_input_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports presetn]
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn]
 # rst_n also clears the core_ready synchroniser on pclk, which has no removal relation to clk
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks pclk]
+# presetn clears only its own synchroniser, whose second stage resolves the release, so removal is not checked
+set_false_path -hold -from [get_ports presetn]
 
 # apb bridge, pclk to clk
 # request level into its two-stage synchroniser

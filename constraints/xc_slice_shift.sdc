@@ -19,7 +19,7 @@ set_timing_derate -late 1.05 -net_delay
 set_max_transition 1.5 [current_design]
 
 # port drive and load
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # port budgets

@@ -22,6 +22,16 @@ hierarchy -check -top $level
 
 synth -flatten -top $level
 
+# the partitions are hardened with their defaults, and their views take no parameters
+if {$level eq "xc_core"} {
+  tee -q -o $out/slice_cells.il dump t:xc_slice
+  set channel [open $out/slice_cells.il]
+  foreach {line parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $channel]] {
+    setparam -unset $parameter t:xc_slice
+  }
+  close $channel
+}
+
 # keep register names
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*

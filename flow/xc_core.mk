@@ -9,6 +9,7 @@ CORE_DIR ?= $(BUILD)/xc_core
 CORE_NETLIST ?= $(CORE_DIR)/1_synth.v
 SLICE_VIEWS ?= $(BUILD)/xc_slice
 CORE_SDC ?= constraints/xc_core_func.sdc
+stamp ?= $(1)
 
 # sram views without the 0.04 ns pin slew limit, which stops repair_design at the slow corner
 CORE_SRAM_LIBS = \
@@ -26,18 +27,22 @@ CORE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CORE_DIR=$(CORE_DIR
 
 floorplan-core: $(CORE_DIR)/3_pdn.odb
 
-place-core: $(CORE_DIR)/5_place.odb
+place-core: $(CORE_DIR)/5_place.odb $(CORE_DIR)/reports/5_place_func_slow.txt $(CORE_DIR)/reports/5_place_shift_slow.txt
 
 $(CORE_DIR)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	mkdir -p $(@D)
 	sed '/^ *max_transition *: *0\.04 *;/d' $< > $@
 
-$(CORE_DIR)/2_floorplan.odb: flow/xc_core_floorplan.tcl flow/xc_core_load.tcl $(CORE_VIEWS)
+$(CORE_DIR)/2_floorplan.odb: $(call stamp,flow/xc_core_floorplan.tcl) $(call stamp,flow/xc_core_load.tcl) $(CORE_VIEWS)
 	mkdir -p $(CORE_DIR)/logs
 	$(CORE_RUN) -log $(CORE_DIR)/logs/2_floorplan.log flow/xc_core_floorplan.tcl
 
-$(CORE_DIR)/3_pdn.odb: flow/xc_core_pdn.tcl $(CORE_DIR)/2_floorplan.odb
+$(CORE_DIR)/3_pdn.odb: $(call stamp,flow/xc_core_pdn.tcl) $(CORE_DIR)/2_floorplan.odb
 	$(CORE_RUN) -log $(CORE_DIR)/logs/3_pdn.log flow/xc_core_pdn.tcl
 
-$(CORE_DIR)/5_place.odb: flow/xc_core_place.tcl flow/xc_core_load.tcl $(CORE_SDC) $(CORE_DIR)/3_pdn.odb
+$(CORE_DIR)/5_place.odb: $(call stamp,flow/xc_core_place.tcl) $(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) $(CORE_DIR)/3_pdn.odb
 	$(CORE_RUN) -log $(CORE_DIR)/logs/5_place.log flow/xc_core_place.tcl
+
+$(CORE_DIR)/reports/5_place_%_slow.txt $(CORE_DIR)/reports/5_place_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/xc_core_load.tcl) \
+		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/5_place.odb
+	STAGE=5_place MODE=$* $(CORE_RUN) -log $(CORE_DIR)/logs/5_place_$*.log flow/xc_core_report.tcl

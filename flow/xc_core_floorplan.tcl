@@ -79,6 +79,10 @@ set core_width [snap [expr {$die_target / $die_height - 2 * $margin_x}] 0.46]
 set spine_min [expr {$west_width + $gap + $east_width + 2 * $side_min}]
 set core_width [expr {max($core_width, 2 * $strip + 4 * $slice_width + 2 * $channel + $spine_min)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
+# the partition height is derived for this aspect, and a top that has grown or shrunk moves it
+if {abs($die_width / $die_height - $aspect) > 0.03} {
+    error [format "die %.2f x %.2f um is not about %.1f:1, derive the partition height again" $die_width $die_height $aspect]
+}
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

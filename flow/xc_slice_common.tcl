@@ -5,6 +5,7 @@ file mkdir $reports
 
 set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set liberty(slow) $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set liberty(typical) $lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set liberty(fast) $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set dont_use {*__probe* *__lpflow* *__sdlclkp* *__dlclkp*}
 

@@ -7,8 +7,10 @@ source $platform/setRC.tcl
 read_sdc_strict constraints/xc_slice_func.sdc
 
 estimate_parasitics -placement
-repair_design
-# the scan enable reaches every flop, and slew repair alone leaves it a chain
+# repair passes over a net held by case analysis, and the scan enable still needs its buffers
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 report_design_area
 
