@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow from the committed scripts. WNS and TNS are
+setup at the slow corner (ss_100C_1v60) in functional mode, hold is the worst
+hold slack at the fast corner (ff_n40C_1v95), all in ns with ideal clocks and
+estimated parasitics until a clock tree is built. Overflow and DRC count need
+routing, which no run has reached yet.
+
+===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
+Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um2)       Record
+===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
+1     xc_slice synthesis  n/a      n/a        n/a     n/a        n/a    146,663          001-first-synthesis.rst
+1     xc_core  synthesis  n/a      n/a        n/a     n/a        n/a    69,145 own       001-first-synthesis.rst
+2     xc_slice placement  -2.07    -3049.6    +0.17   n/a        n/a    187,968          002-slice-placement.rst
+3     xc_slice placement  +2.51    0.00       +0.17   n/a        n/a    187,968          002-slice-placement.rst
+4     xc_core  placement  -2.610   -8.244     -0.100  n/a        n/a    160,859 own      003-top-placement.rst
+5     xc_slice placement  +1.40    0.00       +0.17   n/a        n/a    199,889          003-top-placement.rst
+5     xc_core  placement  +0.152   0.00       -0.005  n/a        n/a    186,266 own      003-top-placement.rst
+===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
+
+Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
+functional mode; run 5 is the 1.3:1 floorplan with the scan enable held.

@@ -1,0 +1,101 @@
+# Pikake-XC switch core
+
+Pikake-XC is the space stage of a time-space-time cross-connect for STM-16
+line cards: a 32x32 Waksman network (nine stages, 129 2x2 elements) that
+switches 32 ingress ports of 36 bits (four bytes with odd parity) to 32 egress
+ports, one AU-3 timeslot every cycle of a 77.76 MHz clock, in a 48-slot
+rotation. A hardware looping engine turns the connection map into network
+settings, and a hitless page swap at frame start puts a new map into service.
+The block is built in sky130hd as four hardened byte-slice partitions
+(`xc_slice`) and a top level (`xc_core`) with six SRAMs.
+
+![Placed top level](runs/xc_core_place.png)
+
+The design is **not signed off**. The RTL, testbench, constraints and the flow
+through placement are in place at both levels. Clock trees, routing, the
+whole sign-off run and the project's own measurement scripts are open, and
+each open item stands in `signoff/pending` with its figure.
+
+## Targets and measured results
+
+Figures are from commit a6ae14b (flow) and f745b47 (testbench); the run of
+each is named. Layout figures are after placement, with ideal clocks and
+estimated parasitics. The SRAMs have a typical-only timing model, so every
+timing figure on an SRAM path is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 32 words per cycle | 32 | `signoff run --only bench`, workload |
+| Port-to-port latency | 13 cycles, equal for all | 13 | same |
+| Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
+| Partition cells | 12,500 planned, RANKS 5 to 9 | 10,615 at RANKS = 9 | runs/001-first-synthesis.rst |
+| Top own cells | 12,000 planned | 7,357 | runs/001-first-synthesis.rst |
+| Partition utilization | 48% | 47.9% at the floorplan | runs/003-top-placement.rst |
+| Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
+| Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
+| Partition channels | at most 25 um | 20.24 um | runs/003-top-placement.rst |
+| Setup, ss 1.60 V 100 C, 12.86 ns | slack >= 0 | +1.40 ns partition, +0.152 ns top (placed) | runs/003-top-placement.rst |
+| Hold, ff | slack >= 0 | +0.17 ns partition, -0.005 ns top (placed, before hold repair) | runs/003-top-placement.rst |
+| Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
+| Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
+| Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | not built | |
+| Hold buffers | under 8% of cell area | not built | |
+| Idle power ratio | at most 15% | not measured | |
+| Static IR drop | 2% top, 1% partition | not measured | |
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
+| `doc/interface.rst` | ports, registers and the outcome where requests meet |
+| `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | self-checking testbench and behavioural SRAM models |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configurations and locked limits |
+| `runs/` | run table, run records and report excerpts |
+
+## Tools
+
+The flow needs Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA,
+Verilator, Icarus Verilog, Python 3, the sky130A PDK with the
+sky130_sram_macros (`PDK_ROOT`), the sky130hd platform files of
+OpenROAD-flow-scripts (`FLOW_HOME`), and the `signoff` command, which is the
+project's sign-off: only its SIGNOFF PASS counts as signed off.
+
+## Test command
+
+    make ci
+
+It runs the model's self-check, the sign-off checks of the lock, design
+description, testbench and mutants at both levels, synthesis of both levels,
+the partition flow through global placement with its floorplan check, and the
+early sign-off of both levels. `.ci/run` installs what it needs and calls it.
+
+## Building
+
+    make place-slice slice-views place-core
+
+builds both levels through placement under `build/` (a link to a cache
+folder is fine). Every stage writes its own database and is redone when its
+inputs change.
+
+## Status
+
+| Area | State |
+|---|---|
+| Specification, interface, review table | written |
+| RTL, both levels | complete; bench passes all nine runs |
+| Constraints | `func` and `shift` at both levels; early sign-off passes at both levels |
+| Partition flow | synthesis, floorplan, scan replacement and stitching, power grid, placement, views |
+| Top flow | synthesis, floorplan, power grid, placement |
+| Clock trees, routing, GDS | not run |
+| Whole sign-off run | not run |
+| Own scripts (tap spread, flat timing, idle power, scan shift, four-state reset) | not written |
+
+Open items stand in `signoff/pending`. The sign-off command accepts one list
+of open items, so the testbench's known gaps and the mutants that no port can
+show stand there too.
