@@ -383,4 +383,22 @@ power pins on met4 straps; the top routes on met1 to met5 and joins partitions
 and SRAMs with met5 straps. The static drop limit of 3% per rail is shared as
 2% for the top and 1% for a partition.
 
-The figures derived from the measured areas are in ``runs/``.
+The outlines follow from the synthesised areas. The partition's cells after
+scan replacement take 178,093 um2, so at 48% a partition needs 0.371 mm2. The
+top's cells and SRAMs take 69,155 + 1,238,101 um2, so at 44% the top needs
+2.971 mm2 outside the partitions. The die is therefore about 4.54 mm2, and at
+1.3:1 it is 1,869 um high. Less the top core margin (19.04 um) and a pin band
+of 54.4 um at each end, and the partition's own margins, the partition core
+is 629 rows high.
+
+================= ========================================= ===============================
+Outline           Size                                      Note
+================= ========================================= ===============================
+partition core    217.12 x 1,710.88 um                      629 rows, 47.9% at the floorplan
+partition die     228.16 x 1,721.76 um
+die               2,430.64 x 1,868.64 um                    4.542 mm2, 1.301:1
+partition columns x = 50.14, 298.54, 1,903.94, 2,152.34 um  20.24 um channels
+================= ========================================= ===============================
+
+These outlines are fixed at RTL freeze. The run records give the placed
+figures.
