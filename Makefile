@@ -20,17 +20,19 @@ $(STAMP)/%.md5: FORCE
 
 FORCE:
 
+.PRECIOUS: $(STAMP)/%.md5
+
 SLICE = $(BUILD)/xc_slice
 SLICE_RTL = rtl/xc_pkg.sv rtl/xc_waksman_stage.sv $(sort $(wildcard rtl/xc_slice*.sv))
 CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
-.PHONY: all ci model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-cases \
+.PHONY: all ci model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-cases \
 	early-slice early-core clean
 
 all: place-slice slice-views check-slice
 
-ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core early-core
+ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core
 
 -include flow/xc_core.mk
 
@@ -89,19 +91,35 @@ $(SLICE)/xc_slice.lef: $(call stamp,flow/xc_slice_abstract.tcl) $(call stamp,flo
 # floorplan checks
 check-slice: $(SLICE)/3_pdn.odb $(SLICE)/5_place.odb
 	CHECK_INPUT=$(SLICE)/3_pdn.odb CHECK_UTILIZATION=48 $(OPENROAD_RUN) flow/check_floorplan.tcl
-	CHECK_INPUT=$(SLICE)/5_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(SLICE)/5_place.odb CHECK_SCAN_CHAINS=4 $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 check-slice-gpl: $(SLICE)/3_pdn.odb $(SLICE)/4_place_global.odb
 	CHECK_INPUT=$(SLICE)/3_pdn.odb CHECK_UTILIZATION=48 $(OPENROAD_RUN) flow/check_floorplan.tcl
-	CHECK_INPUT=$(SLICE)/4_place_global.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(SLICE)/4_place_global.odb CHECK_SCAN_CHAINS=4 $(OPENROAD_RUN) flow/check_floorplan.tcl
 
-# every partition case is a bad floorplan, and the check must refuse it
-check-cases:
-	for case in tests/cases/xc_slice_*.def; do \
-		if CHECK_INPUT=$$case CHECK_UTILIZATION=48 $(OPENROAD_RUN) flow/check_floorplan.tcl; then \
-			echo "$$case was accepted"; exit 1; \
-		fi; \
-	done
+check-core: $(BUILD)/xc_core/3_pdn.odb $(BUILD)/xc_core/5_place.odb
+	CHECK_INPUT=$(BUILD)/xc_core/3_pdn.odb CHECK_UTILIZATION=44 $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(BUILD)/xc_core/5_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+# every case is a bad floorplan or a damaged copy of a database, and the check must refuse it for the reason given
+CASE_DIR = $(BUILD)/check_cases
+refuse = if CHECK_INPUT=$(1) $(2) $(OPENROAD_RUN) flow/check_floorplan.tcl > $(CASE_DIR)/$(notdir $(1)).log; then \
+		echo "$(1) was accepted"; exit 1; \
+	fi; \
+	grep -F 'FAIL: $(3)' $(CASE_DIR)/$(notdir $(1)).log || { echo "$(1) was refused without: $(3)"; exit 1; }
+
+check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
+	mkdir -p $(CASE_DIR)
+	CASE_INPUT=$(SLICE)/4_place_global.odb CASE_OUTPUT=$(CASE_DIR)/xc_slice_chain_broken.odb \
+		$(OPENROAD_RUN) tests/cases/xc_slice_chain_broken.tcl
+	CASE_INPUT=$(BUILD)/xc_core/3_pdn.odb CASE_OUTPUT=$(CASE_DIR)/xc_core_sram_turned.odb \
+		$(OPENROAD_RUN) tests/cases/xc_core_sram_turned.tcl
+	CASE_INPUT=$(BUILD)/xc_core/3_pdn.odb CASE_OUTPUT=$(CASE_DIR)/xc_core_egress_pin_moved.odb \
+		$(OPENROAD_RUN) tests/cases/xc_core_egress_pin_moved.tcl
+	$(call refuse,tests/cases/xc_slice_ingress_pin_west.def,CHECK_UTILIZATION=48,pin ingress_data[0] is on the west edge)
+	$(call refuse,$(CASE_DIR)/xc_slice_chain_broken.odb,CHECK_SCAN_CHAINS=4,scan chain 2 is broken after)
+	$(call refuse,$(CASE_DIR)/xc_core_sram_turned.odb,CHECK_UTILIZATION=44,read port of u_settings1.u_sram faces north)
+	$(call refuse,$(CASE_DIR)/xc_core_egress_pin_moved.odb,CHECK_UTILIZATION=44,pin egress_data[13] is not above u_slice1)
 
 # reference model self-check, and the committed cases equal to their generator's output
 model-check:

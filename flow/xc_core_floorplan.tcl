@@ -87,6 +87,7 @@ initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/make_tracks.tcl
+set_routing_layers -signal met1-met5 -clock met1-met5
 
 # partition columns
 set band [snap [expr {($core_height - $slice_height) / 2}] 2.72]
