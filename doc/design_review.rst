@@ -36,8 +36,8 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - serious
      - Every partition gate is on while the synchronised core reset is
        asserted and for 4 cycles after its release.
-     - Four-state reset simulation; ``resets``: counters read 0 right after
-       a reset in mid-traffic.
+     - Four-state reset simulation; ``resets`` and ``faults``: counters
+       and alarms read 0 right after a reset in mid-traffic.
    * - R3
      - From an idle page, a fill that ends just before a frame start flips
        the page before the registered gate enable lets the partition clock
@@ -127,15 +127,17 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - A second slot counter and page select, driven from frame start and the
        swap control and kept apart in synthesis, supplies the expected
        address.
-     - Mutants in either counter; ``frames`` checks that the address alarm
-       stays clear in normal operation.
+     - Mutants in either counter; ``faults`` flips tag bits in the SRAM
+       model and sees the address alarm, and every other run checks that
+       it stays clear.
    * - S3
      - One tag in one SRAM cannot see an address fault of the other four, and
        one parity bit per stage misses an even number of wrong bits.
      - serious
      - SRAMs 0 to 3 each hold a 3-bit address check of ``{page, slot}`` and
        SRAM 4 the full tag. All five are compared on every valid read.
-     - Model self-check of the check code; mutants in the read path.
+     - Model self-check of the check code (every one- and two-bit address
+       difference); ``faults`` flips each SRAM's check bits in turn.
    * - S4
      - A cancel decoded on the edge of the flipping frame start could flip
        the page onto a page that the cancel marks invalid, and all traffic
