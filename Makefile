@@ -28,11 +28,11 @@ CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
 .PHONY: all ci model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-cases \
-	early-slice early-core clean
+	early-slice early-core reset-sim scan-sim clean
 
 all: place-slice slice-views check-slice
 
-ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core
+ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim scan-sim
 
 -include flow/xc_core.mk
 
@@ -120,6 +120,28 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 	$(call refuse,$(CASE_DIR)/xc_slice_chain_broken.odb,CHECK_SCAN_CHAINS=4,scan chain 2 is broken after)
 	$(call refuse,$(CASE_DIR)/xc_core_sram_turned.odb,CHECK_UTILIZATION=44,read port of u_settings1.u_sram faces north)
 	$(call refuse,$(CASE_DIR)/xc_core_egress_pin_moved.odb,CHECK_UTILIZATION=44,pin egress_data[13] is not above u_slice1)
+
+# four-state reset of the synthesised netlists, then a reset that is too short and must leave the alarms unknown
+RESET_SIM = $(BUILD)/reset_sim
+
+reset-sim: $(BUILD)/xc_core/1_synth.v $(SLICE)/1_synth.v
+	tests/four_state_reset/run.sh
+	if tests/four_state_reset/run.sh +reset_cycles=1 > $(RESET_SIM)/short_reset.log; then \
+		echo "a reset of one clk cycle was accepted"; exit 1; \
+	fi; \
+	grep -F 'FAIL: alarm_settings has 4 unknown bits of 4' $(RESET_SIM)/short_reset.log || { echo "the short reset failed without unknown alarms"; exit 1; }
+
+# shift through the partition's chains, then through a copy with chains 2 and 3 crossed
+SCAN_SIM = $(BUILD)/scan_sim
+
+scan-sim: $(SLICE)/5_place.odb
+	tests/scan_shift/run.sh xc_slice
+	CASE_INPUT=$(SLICE)/5_place.odb CASE_OUTPUT=$(SCAN_SIM)/xc_slice_scan_crossed.odb \
+		$(OPENROAD_RUN) tests/cases/xc_slice_scan_crossed.tcl
+	if tests/scan_shift/run.sh xc_slice $(SCAN_SIM)/xc_slice_scan_crossed.odb > $(SCAN_SIM)/xc_slice_scan_crossed.log; then \
+		echo "crossed chains were accepted"; exit 1; \
+	fi; \
+	grep -F 'chain 2: scan_out never repeats scan_in, FAIL' $(SCAN_SIM)/xc_slice_scan_crossed.log || { echo "the crossed chains failed without chain 2"; exit 1; }
 
 # reference model self-check, and the committed cases equal to their generator's output
 model-check:
