@@ -1,6 +1,6 @@
 source [file dirname [info script]]/xc_core_load.tcl
 
-read_db $core_dir/3_pdn.odb
+read_db $core_dir/3_scan.odb
 read_sdc $::env(CORE_SDC)
 source $platform/setRC.tcl
 # port buffering and repair pass over an input held by case analysis, and scan_en still needs both
@@ -20,6 +20,92 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # rebuffering the settings fan-out inside timing-driven placement stops with RSZ-2008, so the top is
 # placed for wire length and repaired after
 global_placement -density 0.6 -pad_left 1 -pad_right 1
+
+# scan chains by location
+# every chain runs nearest neighbour from its scan_in pin, and its scan_out buffer takes the last flop in place
+# of the tie cell
+proc stitch {chain flops} {
+    set block [ord::get_db_block]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $previous
+    }
+    set pin [[lindex [$scan_in getBPins] 0] getBBox]
+    set x [$pin xCenter]
+    set y [$pin yCenter]
+    set order {}
+    while {[llength $flops] > 0} {
+        set nearest 0
+        set shortest inf
+        set index 0
+        foreach flop $flops {
+            set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+            if {$distance < $shortest} {
+                set nearest $index
+                set shortest $distance
+            }
+            incr index
+        }
+        lassign [lindex $flops $nearest] inst x y
+        set flops [lreplace $flops $nearest $nearest]
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [[$inst findITerm Q] getNet]
+        lappend order [$inst getName]
+    }
+
+    set buffer [[[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput] getInst]
+    set buffer_input [$buffer findITerm A]
+    set tie [$buffer_input getNet]
+    set tie_cell [[$tie getFirstOutput] getInst]
+    if {![string match sky130_fd_sc_hd__conb_* [[$tie_cell getMaster] getName]]} {
+        error "scan_out\[$chain\] is not tied off in the netlist"
+    }
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    if {[llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+        odb::dbInst_destroy $tie_cell
+        odb::dbNet_destroy $tie
+    }
+    puts "scan chain $chain: [llength $order] flops, [lindex $order 0] to [lindex $order end]"
+}
+
+# clock of every clock net, the root gates pass clk in shift
+set block [ord::get_db_block]
+set clock_of [dict create]
+dict set clock_of [[$block findBTerm clk] getNet] clk
+dict set clock_of [[$block findBTerm pclk] getNet] pclk
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        dict set clock_of [[$inst findITerm GCLK] getNet] [dict get $clock_of [[$inst findITerm CLK] getNet]]
+    }
+}
+
+set clk_flops {}
+set pclk_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $clock_of $clock_net]} {
+        error "[$inst getName] is clocked by [$clock_net getName], neither clk nor pclk"
+    }
+    lappend [dict get $clock_of $clock_net]_flops [concat $inst [$inst getLocation]]
+}
+
+# chains 16 to 18 take the clk flops in three bands from south to north, chain 19 the pclk flops
+# the engine's gated flops and the top's own share the clk chains without lockup latches, because every one
+# takes the rising edge of clk
+set clk_flops [lsort -integer -index 2 $clk_flops]
+set length [expr {int(ceil([llength $clk_flops] / 3.0))}]
+for {set band 0} {$band < 3} {incr band} {
+    stitch [expr {16 + $band}] [lrange $clk_flops [expr {$band * $length}] [expr {($band + 1) * $length - 1}]]
+}
+stitch 19 $pclk_flops
 
 # electrical repair
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI

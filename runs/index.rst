@@ -17,7 +17,10 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 4     xc_core  placement  -2.610   -8.244     -0.100  n/a        n/a    160,859 own      003-top-placement.rst
 5     xc_slice placement  +1.40    0.00       +0.17   n/a        n/a    199,889          003-top-placement.rst
 5     xc_core  placement  +0.152   0.00       -0.005  n/a        n/a    186,266 own      003-top-placement.rst
+6     xc_core  placement  +0.142   0.00       +0.010  n/a        n/a    195,438 own      004-top-scan.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
+Top areas are its own cells with taps, without the SRAMs and partitions.
 Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
-functional mode; run 5 is the 1.3:1 floorplan with the scan enable held.
+functional mode; run 5 is the 1.3:1 floorplan with the scan enable held, and
+run 6 adds the top's own scan chains.

@@ -34,8 +34,8 @@ timing figure on an SRAM path is an estimate.
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
 | Partition channels | at most 25 um | 20.24 um | runs/003-top-placement.rst |
-| Setup, ss 1.60 V 100 C, 12.86 ns | slack >= 0 | +1.40 ns partition, +0.152 ns top (placed) | runs/003-top-placement.rst |
-| Hold, ff | slack >= 0 | +0.17 ns partition, -0.005 ns top (placed, before hold repair) | runs/003-top-placement.rst |
+| Setup, ss 1.60 V 100 C, 12.86 ns | slack >= 0 | +1.40 ns partition, +0.142 ns top (placed) | runs/003-top-placement.rst, runs/004-top-scan.rst |
+| Hold, ff | slack >= 0 | +0.17 ns partition, +0.010 ns top (placed, ideal clocks) | runs/003-top-placement.rst, runs/004-top-scan.rst |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
 | Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | not built | |
@@ -91,7 +91,7 @@ inputs change.
 | RTL, both levels | complete; bench passes all nine runs |
 | Constraints | `func` and `shift` at both levels; early sign-off passes at both levels |
 | Partition flow | synthesis, floorplan, scan replacement and stitching, power grid, placement, views |
-| Top flow | synthesis, floorplan, power grid, placement |
+| Top flow | synthesis, floorplan, power grid, scan replacement and stitching (chains 16 to 19), placement |
 | Clock trees, routing, GDS | not run |
 | Whole sign-off run | not run |
 | Own scripts (tap spread, flat timing, idle power, scan shift, four-state reset) | not written |
