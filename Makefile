@@ -99,7 +99,7 @@ check-slice-gpl: $(SLICE)/3_pdn.odb $(SLICE)/4_place_global.odb
 
 check-core: $(BUILD)/xc_core/3_pdn.odb $(BUILD)/xc_core/5_place.odb
 	CHECK_INPUT=$(BUILD)/xc_core/3_pdn.odb CHECK_UTILIZATION=44 $(OPENROAD_RUN) flow/check_floorplan.tcl
-	CHECK_INPUT=$(BUILD)/xc_core/5_place.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(BUILD)/xc_core/5_place.odb CHECK_SCAN_FIRST=16 CHECK_SCAN_CHAINS=4 $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # every case is a bad floorplan or a damaged copy of a database, and the check must refuse it for the reason given
 CASE_DIR = $(BUILD)/check_cases

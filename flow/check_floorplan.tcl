@@ -435,7 +435,9 @@ proc scan_loads {net} {
 if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
   set chain_of [dict create]
   set lengths {}
-  for {set chain 0} {$chain < $::env(CHECK_SCAN_CHAINS)} {incr chain} {
+  # the top's own chains follow the partitions' chains 0 to 15
+  set first_chain [expr {[info exists ::env(CHECK_SCAN_FIRST)] ? $::env(CHECK_SCAN_FIRST) : 0}]
+  for {set chain $first_chain} {$chain < $first_chain + $::env(CHECK_SCAN_CHAINS)} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
       lappend failures "scan chain $chain has no scan_in\[$chain\]"
