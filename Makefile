@@ -1,4 +1,5 @@
 BUILD = build
+.DEFAULT_GOAL := all
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -35,6 +36,7 @@ all: place-slice slice-views check-slice
 ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim scan-sim
 
 -include flow/xc_core.mk
+-include flow/xc_slice_back.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v

@@ -4,8 +4,10 @@ Runs
 Each row is one run of the flow from the committed scripts. WNS and TNS are
 setup at the slow corner (ss_100C_1v60) in functional mode, hold is the worst
 hold slack at the fast corner (ff_n40C_1v95), all in ns with ideal clocks and
-estimated parasitics until a clock tree is built. Overflow and DRC count need
-routing, which no run has reached yet.
+estimated parasitics until a clock tree is built (run 7 has a propagated
+tree). Overflow is global routing's total; the DRC count is the detailed
+router's count after its last pass; n/r marks a figure that the run did not
+report.
 
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um2)       Record
@@ -18,6 +20,9 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 5     xc_slice placement  +1.40    0.00       +0.17   n/a        n/a    199,889          003-top-placement.rst
 5     xc_core  placement  +0.152   0.00       -0.005  n/a        n/a    186,266 own      003-top-placement.rst
 6     xc_core  placement  +0.142   0.00       +0.010  n/a        n/a    195,438 own      004-top-scan.rst
+7     xc_slice cts        +1.381   0.00       +0.081  n/a        n/a    203,058          005-slice-cts-route.rst
+7     xc_slice groute     n/r      n/r        n/r     2,061      n/a    203,058          005-slice-cts-route.rst
+7     xc_slice droute     n/r      n/r        n/r     2,061      20,929 203,058          005-slice-cts-route.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.

@@ -1,0 +1,15 @@
+source flow/xc_slice_common.tcl
+
+set corner $::env(CORNER)
+
+read_db $build/final.odb
+read_corners $corner
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc_strict $build/xc_slice_views.sdc
+
+# write_timing_model adds source latency to every arc
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name xc_slice_$corner -cell_name xc_slice $build/final/xc_slice_$corner.lib

@@ -1,0 +1,61 @@
+source flow/xc_slice_common.tcl
+
+read_db $build/6_cts.odb
+read_corners {slow fast}
+set_dont_use [get_lib_cells $dont_use]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc_strict constraints/xc_slice_func.sdc
+
+# global route
+# the tall column needs several times more vertical than horizontal tracks, so met2 and met4 keep their
+# full capacity and only the horizontal layers are derated
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.0
+set_global_routing_layer_adjustment met3 0.3
+set_global_routing_layer_adjustment met4 0.0
+set congestion $reports/7_congestion.rpt
+global_route -congestion_iterations 20 -congestion_report_file $congestion -allow_congestion -verbose
+
+# overflow by band, south to north
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set bands 10
+set band_height [expr {double([$core dy]) / $dbu / $bands}]
+set overflow [lrepeat $bands 0]
+set channel [open $congestion]
+foreach line [split [read $channel] \n] {
+  regexp {overflow:(\d+)} $line -> count
+  if {[regexp {bbox = \(\S+, (\S+)\) - \(\S+, (\S+)\)} $line -> y_low y_high]} {
+    set band [expr {int((($y_low + $y_high) / 2 - double([$core yMin]) / $dbu) / $band_height)}]
+    set band [expr {max(0, min($bands - 1, $band))}]
+    lset overflow $band [expr {[lindex $overflow $band] + $count}]
+  }
+}
+close $channel
+for {set band 0} {$band < $bands} {incr band} {
+  puts [format "band %d (%.0f to %.0f um): overflow %d" $band \
+    [expr {$band * $band_height}] [expr {($band + 1) * $band_height}] [lindex $overflow $band]]
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# detailed route
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
+
+# antennas
+# diodes at global route move cells, and rerouting them through the congested middle of the column fails
+# (GRT-0232), so they go in on the detailed routes as in the stock flow, with fill after them
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2
+  detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/7_antennas.txt
+puts "router violations: [drt::detailed_route_num_drvs]"
+
+write_db $build/7_route.odb
