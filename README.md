@@ -18,8 +18,8 @@ each open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Figures are from commit a6ae14b (flow) and f745b47 (testbench); the run of
-each is named. Layout figures are after placement, with ideal clocks and
+Figures are from commits f745b47 (testbench), a6ae14b and 2b5e353 (flow)
+and 2f65770 (partition back end); the run of each is named. Layout figures are after placement, with ideal clocks and
 estimated parasitics. The SRAMs have a typical-only timing model, so every
 timing figure on an SRAM path is an estimate.
 
@@ -38,8 +38,8 @@ timing figure on an SRAM path is an estimate.
 | Hold, ff | slack >= 0 | +0.17 ns partition, +0.010 ns top (placed, ideal clocks) | runs/003-top-placement.rst, runs/004-top-scan.rst |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | not built | |
-| Hold buffers | under 8% of cell area | not built | |
+| Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | partition tree only: insertion 1.87 to 2.33 ns, skew 0.46 ns (slow); no H-tree yet | runs/005-slice-cts-route.rst |
+| Hold buffers | under 8% of cell area | partition 0.52%; top not built | runs/005-slice-cts-route.rst |
 | Idle power ratio | at most 15% | not measured | |
 | Static IR drop | 2% top, 1% partition | not measured | |
 
@@ -61,7 +61,8 @@ timing figure on an SRAM path is an estimate.
 ## Tools
 
 The flow needs Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, Python 3, the sky130A PDK with the
+Verilator, Icarus Verilog, Python 3, KLayout (its Python module streams the
+GDS), the sky130A PDK with the
 sky130_sram_macros (`PDK_ROOT`), the sky130hd platform files of
 OpenROAD-flow-scripts (`FLOW_HOME`), and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off.
@@ -70,18 +71,24 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
     make ci
 
-It runs the model's self-check, the sign-off checks of the lock, design
-description, testbench and mutants at both levels, synthesis of both levels,
-the partition flow through global placement with its floorplan check, and the
-early sign-off of both levels. `.ci/run` installs what it needs and calls it.
+It runs the model's self-check and regenerates the test cases, the sign-off
+checks of lock, design description, testbench, mutants and coverage at both
+levels, synthesis of both levels, the partition flow through placement and
+the top flow through placement with their floorplan and scan checks and
+damaged cases, the early sign-off of both levels, the four-state reset
+simulation and the partition scan shift simulation. `.ci/run` installs what
+it needs and calls it. From a clean clone it took about 17 minutes on 4
+threads.
 
 ## Building
 
     make place-slice slice-views place-core
+    make cts-slice route-slice final-slice
 
-builds both levels through placement under `build/` (a link to a cache
-folder is fine). Every stage writes its own database and is redone when its
-inputs change.
+build both levels through placement, then the partition's clock tree,
+routing and GDS, under `build/` (a link to a cache folder is fine). Every
+stage writes its own database. A stage is redone when the content of a
+committed input changes (stamps under `build/stamps`), not its date.
 
 ## Status
 
@@ -92,9 +99,9 @@ inputs change.
 | Constraints | `func` and `shift` at both levels; early sign-off passes at both levels |
 | Partition flow | synthesis, floorplan, scan replacement and stitching, power grid, placement, views |
 | Top flow | synthesis, floorplan, power grid, scan replacement and stitching (chains 16 to 19), placement |
-| Clock trees, routing, GDS | not run |
+| Clock trees, routing, GDS | partition tree built; partition routing does not converge (2,061 global-route overflows, runs/005); top tree not written |
 | Whole sign-off run | not run |
-| Own scripts (tap spread, flat timing, idle power, scan shift, four-state reset) | not written |
+| Own scripts | floorplan and scan check, four-state reset simulation and partition scan shift pass; tap spread, flat timing and idle power not written |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
