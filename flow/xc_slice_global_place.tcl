@@ -16,12 +16,22 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# stage bands
+source flow/xc_slice_bands.tcl
+
 # the target leaves room above 48% for repair and the clock tree
 global_placement -timing_driven -routability_driven -density 0.56 -skip_io
 
+# the bands fill the core, and the later repair and clock buffers join no group, so the groups only steer
+# global placement and legalisation starts from the banded positions
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 # scan chains by location
 # chain c takes the c-th quarter of the flops from west to east, and runs from south to north turning at every row
-set block [ord::get_db_block]
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
