@@ -28,7 +28,7 @@ SLICE_RTL = rtl/xc_pkg.sv rtl/xc_waksman_stage.sv $(sort $(wildcard rtl/xc_slice
 CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
-.PHONY: all ci model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-cases \
+.PHONY: all ci picture model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-cases \
 	early-slice early-core reset-sim scan-sim clean
 
 all: place-slice slice-views check-slice
@@ -171,3 +171,10 @@ early-core: $(EARLY_CORE) slice-views
 
 clean:
 	rm -rf $(SLICE) $(BUILD)/xc_core $(BUILD)/so_early_slice $(BUILD)/so_early_core
+
+# the README's picture of the placed top, drawn from the database
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+picture: $(BUILD)/xc_core/5_place.odb
+	ODB=$(BUILD)/xc_core/5_place.odb OUT=$(BUILD)/xc_core/reports/layout.txt $(OPENROAD_RUN) flow/layout_dump.tcl
+	$(PYTHON) flow/layout_picture.py $(BUILD)/xc_core/reports/layout.txt runs/xc_core_place.png 900

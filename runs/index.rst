@@ -23,6 +23,10 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 7     xc_slice cts        +1.381   0.00       +0.081  n/a        n/a    203,058          005-slice-cts-route.rst
 7     xc_slice groute     n/r      n/r        n/r     2,061      n/a    203,058          005-slice-cts-route.rst
 7     xc_slice droute     n/r      n/r        n/r     2,061      20,929 203,058          005-slice-cts-route.rst
+8     xc_slice placement  +2.89    0.00       +0.17   n/a        n/a    191,281          006-slice-bands.rst
+8     xc_slice cts        +1.975   0.00       +0.098  n/a        n/a    191,281          006-slice-bands.rst
+8     xc_slice groute     +2.010   0.00       +0.106  0          n/a    191,281          006-slice-bands.rst
+8     xc_core  placement  +0.252   0.00       +0.010  n/a        n/a    n/r              006-slice-bands.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.

@@ -9,7 +9,7 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Placed top level](runs/xc_core_place.png)
+![Placed top level: partitions in blue, SRAMs in red, standard cells in green (drawn by make picture)](runs/xc_core_place.png)
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow
 through placement are in place at both levels. Clock trees, routing, the
@@ -19,7 +19,8 @@ each open item stands in `signoff/pending` with its figure.
 ## Targets and measured results
 
 Figures are from commits f745b47 (testbench), a6ae14b and 2b5e353 (flow)
-and 2f65770 (partition back end); the run of each is named. Layout figures are after placement, with ideal clocks and
+2f65770 (partition back end) and 6a2ad25 (stage bands); the run of each is
+named. Layout figures are after placement, with ideal clocks and
 estimated parasitics. The SRAMs have a typical-only timing model, so every
 timing figure on an SRAM path is an estimate.
 
@@ -34,12 +35,12 @@ timing figure on an SRAM path is an estimate.
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
 | Partition channels | at most 25 um | 20.24 um | runs/003-top-placement.rst |
-| Setup, ss 1.60 V 100 C, 12.86 ns | slack >= 0 | +1.40 ns partition, +0.142 ns top (placed) | runs/003-top-placement.rst, runs/004-top-scan.rst |
-| Hold, ff | slack >= 0 | +0.17 ns partition, +0.010 ns top (placed, ideal clocks) | runs/003-top-placement.rst, runs/004-top-scan.rst |
+| Setup, ss 1.60 V 100 C, 12.86 ns | slack >= 0 | placed: +2.89 ns partition, +0.252 ns top; partition after its tree +1.975 ns | runs/006-slice-bands.rst |
+| Hold, ff | slack >= 0 | placed: +0.17 ns partition, +0.010 ns top (ideal clocks); partition after its tree +0.098 ns | runs/006-slice-bands.rst |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | partition tree only: insertion 1.87 to 2.33 ns, skew 0.46 ns (slow); no H-tree yet | runs/005-slice-cts-route.rst |
-| Hold buffers | under 8% of cell area | partition 0.52%; top not built | runs/005-slice-cts-route.rst |
+| Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | partition tree only: insertion 1.89 to 2.27 ns, skew 0.39 ns (slow); no H-tree yet | runs/006-slice-bands.rst |
+| Hold buffers | under 8% of cell area | partition 1.85%; top not built | runs/006-slice-bands.rst |
 | Idle power ratio | at most 15% | not measured | |
 | Static IR drop | 2% top, 1% partition | not measured | |
 
@@ -99,7 +100,7 @@ committed input changes (stamps under `build/stamps`), not its date.
 | Constraints | `func` and `shift` at both levels; early sign-off passes at both levels |
 | Partition flow | synthesis, floorplan, scan replacement and stitching, power grid, placement, views |
 | Top flow | synthesis, floorplan, power grid, scan replacement and stitching (chains 16 to 19), placement |
-| Clock trees, routing, GDS | partition tree built; partition routing does not converge (2,061 global-route overflows, runs/005); top tree not written |
+| Clock trees, routing, GDS | partition tree built; partition global routing clear after the stage bands (runs/006), detailed routing not finished; top tree not written |
 | Whole sign-off run | not run |
 | Own scripts | floorplan and scan check, four-state reset simulation and partition scan shift pass; tap spread, flat timing and idle power not written |
 
