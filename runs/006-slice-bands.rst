@@ -57,3 +57,15 @@ setup (slow) and +0.17 ns hold (fast) in functional mode, and the top,
 placed on the new partition views, at +0.252 ns setup and +0.010 ns hold.
 The floorplan and scan checks, the scan shift simulation and the top's early
 sign-off passed on that build.
+
+Detailed routing of the banded development build converged where run 7 did
+not. The router's markers after each pass were:
+
+::
+
+   17,809  10,123  9,397  2,069  724  484  372  238  182  144
+
+against 37,541, 23,018 and 20,929 for the first three passes of run 7. The
+run was still going at ten passes when this record was written, so it has no
+final marker count, antenna result or extracted timing yet.
+

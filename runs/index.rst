@@ -7,7 +7,7 @@ hold slack at the fast corner (ff_n40C_1v95), all in ns with ideal clocks and
 estimated parasitics until a clock tree is built (run 7 has a propagated
 tree). Overflow is global routing's total; the DRC count is the detailed
 router's count after its last pass; n/r marks a figure that the run did not
-report.
+report. The DRC count of a run still going is its last pass's count.
 
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um2)       Record
@@ -27,6 +27,7 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 8     xc_slice cts        +1.975   0.00       +0.098  n/a        n/a    191,281          006-slice-bands.rst
 8     xc_slice groute     +2.010   0.00       +0.106  0          n/a    191,281          006-slice-bands.rst
 8     xc_core  placement  +0.252   0.00       +0.010  n/a        n/a    n/r              006-slice-bands.rst
+8     xc_slice droute     n/r      n/r        n/r     0          144    191,281          006-slice-bands.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.

@@ -78,8 +78,8 @@ levels, synthesis of both levels, the partition flow through placement and
 the top flow through placement with their floorplan and scan checks and
 damaged cases, the early sign-off of both levels, the four-state reset
 simulation and the partition scan shift simulation. `.ci/run` installs what
-it needs and calls it. From a clean clone it took about 17 minutes on 4
-threads.
+it needs and calls it. From a clean clone it passed in 17 min 37 s on 4
+threads (commit 929d522).
 
 ## Building
 
@@ -100,7 +100,7 @@ committed input changes (stamps under `build/stamps`), not its date.
 | Constraints | `func` and `shift` at both levels; early sign-off passes at both levels |
 | Partition flow | synthesis, floorplan, scan replacement and stitching, power grid, placement, views |
 | Top flow | synthesis, floorplan, power grid, scan replacement and stitching (chains 16 to 19), placement |
-| Clock trees, routing, GDS | partition tree built; partition global routing clear after the stage bands (runs/006), detailed routing not finished; top tree not written |
+| Clock trees, routing, GDS | partition tree built; partition global routing clear after the stage bands, detailed routing converging (144 markers after ten passes, runs/006) but not finished; top tree not written |
 | Whole sign-off run | not run |
 | Own scripts | floorplan and scan check, four-state reset simulation and partition scan shift pass; tap spread, flat timing and idle power not written |
 
