@@ -35,8 +35,9 @@ all: place-slice slice-views check-slice
 
 ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim scan-sim
 
--include flow/xc_core.mk
--include flow/xc_slice_back.mk
+include flow/xc_core.mk
+include flow/xc_slice_back.mk
+include tests/scan_shift/rules.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v
@@ -167,7 +168,7 @@ early-slice: $(EARLY_SLICE)
 
 # the top's configuration reads every partition view
 early-core: $(EARLY_CORE) slice-views
-	$(SIGNOFF) run signoff/xc_core.toml --early $(EARLY_CORE) --out $(BUILD)/so_early_core
+	$(SIGNOFF) run signoff/xc_core.toml --early $(EARLY_CORE) -D slice_views=$(SLICE) --out $(BUILD)/so_early_core
 
 clean:
 	rm -rf $(SLICE) $(BUILD)/xc_core $(BUILD)/so_early_slice $(BUILD)/so_early_core
@@ -178,3 +179,20 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 picture: $(BUILD)/xc_core/5_place.odb
 	ODB=$(BUILD)/xc_core/5_place.odb OUT=$(BUILD)/xc_core/reports/layout.txt $(OPENROAD_RUN) flow/layout_dump.tcl
 	$(PYTHON) flow/layout_picture.py $(BUILD)/xc_core/reports/layout.txt runs/xc_core_place.png 900
+
+# every level to gds, the whole sign-off at each, then the project's own scripts on the final databases
+# each step runs even when an earlier one fails, and the target fails if any did
+SIGNOFF_STEPS = \
+	"$(SIGNOFF) run signoff/xc_slice.toml -j $(THREADS)" \
+	"$(SIGNOFF) run signoff/xc_core.toml -j $(THREADS)" \
+	"$(MAKE) reset-sim" \
+	"$(MAKE) scan-sim" \
+	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \
+	"$(MAKE) flat-timing" \
+	"$(MAKE) idle-power"
+
+.PHONY: signoff
+signoff: final-slice final-core
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; sh -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; exit $$failed

@@ -49,3 +49,51 @@ $(CORE_DIR)/5_place.odb: $(call stamp,flow/xc_core_place.tcl) $(call stamp,flow/
 $(CORE_DIR)/reports/5_place_%_slow.txt $(CORE_DIR)/reports/5_place_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/xc_core_load.tcl) \
 		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/5_place.odb
 	STAGE=5_place MODE=$* $(CORE_RUN) -log $(CORE_DIR)/logs/5_place_$*.log flow/xc_core_report.tcl
+
+# back end on the routed partition's views, each corner written in a session of its own
+# floorplan and placement take the placed partition's views, whose outline and pins are the same
+SLICE_FINAL ?= $(BUILD)/xc_slice/final
+CORE_FINAL_VIEWS = $(SLICE_FINAL)/xc_slice_slow.lib $(SLICE_FINAL)/xc_slice_fast.lib \
+	$(SLICE_FINAL)/xc_slice_latency_slow.txt $(SLICE_FINAL)/xc_slice_latency_fast.txt
+CORE_BACK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CORE_DIR=$(CORE_DIR) \
+	CORE_NETLIST=$(CORE_NETLIST) SLICE_VIEWS=$(SLICE_FINAL) CORE_SDC=$(CORE_SDC) \
+	$(OPENROAD) -no_init -exit -threads $(THREADS)
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+.PHONY: cts-core route-core final-core
+
+cts-core: $(CORE_DIR)/6_cts.odb $(CORE_DIR)/reports/6_cts_func_slow.txt $(CORE_DIR)/reports/6_cts_shift_slow.txt
+route-core: $(CORE_DIR)/7_route.odb $(CORE_DIR)/reports/7_route_func_slow.txt $(CORE_DIR)/reports/7_route_shift_slow.txt
+final-core: $(CORE_DIR)/final.gds $(CORE_DIR)/final.v
+
+$(CORE_DIR)/6_1_cts.odb: $(call stamp,flow/xc_core_cts.tcl) $(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) \
+		$(CORE_DIR)/5_place.odb $(CORE_FINAL_VIEWS)
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_1_cts.log flow/xc_core_cts.tcl
+
+$(CORE_DIR)/6_cts.odb: $(call stamp,flow/xc_core_cts_shift.tcl) $(call stamp,constraints/xc_core_shift.sdc) $(CORE_DIR)/6_1_cts.odb
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_2_cts_shift.log flow/xc_core_cts_shift.tcl
+
+$(CORE_DIR)/7_route.odb: $(call stamp,flow/xc_core_route.tcl) $(CORE_DIR)/6_cts.odb
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_route.log flow/xc_core_route.tcl
+
+$(CORE_DIR)/reports/6_cts_%_slow.txt $(CORE_DIR)/reports/6_cts_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) \
+		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/6_cts.odb
+	STAGE=6_cts MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_cts_$*.log flow/xc_core_report.tcl
+
+$(CORE_DIR)/reports/7_route_%_slow.txt $(CORE_DIR)/reports/7_route_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) \
+		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/7_route.odb
+	STAGE=7_route MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_route_$*.log flow/xc_core_report.tcl
+
+$(CORE_DIR)/final.odb $(CORE_DIR)/final.def $(CORE_DIR)/final.v &: $(call stamp,flow/xc_core_finish.tcl) $(CORE_DIR)/7_route.odb
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/final.log flow/xc_core_finish.tcl
+
+$(CORE_DIR)/final.gds: $(call stamp,flow/merge_gds.py) $(CORE_DIR)/final.def $(SLICE_BACK)/final.gds
+	klayout -zz -r flow/merge_gds.py -rd top=xc_core \
+		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
+		-rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+			$(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+			$(SLICE_VIEWS)/xc_slice.lef)" \
+		-rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+			$(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+			$(abspath $(SLICE_BACK)/final.gds)" \
+		-rd def_file=$(CORE_DIR)/final.def -rd out=$@ > $(CORE_DIR)/logs/final_gds.log

@@ -5,9 +5,17 @@ set mode $::env(MODE)
 set reports $core_dir/reports
 
 read_db $core_dir/$stage.odb
-read_sdc constraints/xc_core_$mode.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# parasitics ahead of the sdc, which picks its reference register by them
+if {$stage eq "7_route"} {
+    define_process_corner -ext_model_index 0 slow
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+set ::clock_tree_built [expr {$stage ne "5_place"}]
+read_sdc constraints/xc_core_$mode.sdc
 
 set check $reports/${stage}_${mode}_check_setup.txt
 check_setup -verbose > $check

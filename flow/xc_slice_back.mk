@@ -44,8 +44,8 @@ $(SLICE_BACK)/final.odb $(SLICE_BACK)/final.def $(SLICE_BACK)/final.v $(SLICE_BA
 	$(OPENROAD_RUN) -log $(SLICE_BACK)/logs/final.log flow/xc_slice_finish.tcl
 
 # cell layouts from the kit, layers by the platform's technology file
-$(SLICE_BACK)/final.gds: flow/xc_slice_gds.py $(SLICE_BACK)/final.def
-	$(KLAYOUT) -zz -r flow/xc_slice_gds.py -rd top=xc_slice \
+$(SLICE_BACK)/final.gds: flow/merge_gds.py $(SLICE_BACK)/final.def
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd top=xc_slice \
 		-rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 		-rd lefs="$(abspath $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef)" \
 		-rd gds_files=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \

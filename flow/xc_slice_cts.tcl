@@ -6,6 +6,12 @@ set_dont_use [get_lib_cells $dont_use]
 source $platform/setRC.tcl
 read_sdc_strict constraints/xc_slice_func.sdc
 
+# a buffer at every port (the electrical rule of the sign-off); the clock port keeps its pin for the
+# tree, and the scan enable, held by case analysis in the functional SDC, is freed for the command
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+set_case_analysis 0 [get_ports scan_en]
+
 # clock tree
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_clock_inverters

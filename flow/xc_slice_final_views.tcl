@@ -10,6 +10,11 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc_strict $build/xc_slice_views.sdc
 
+# mean clock pin to register latency, which the top's region trees are built to
+set channel [open $build/final/xc_slice_latency_$corner.txt w]
+puts $channel [format %.3f [mean_clock_arrival clk]]
+close $channel
+
 # write_timing_model adds source latency to every arc
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xc_slice_$corner -cell_name xc_slice $build/final/xc_slice_$corner.lib

@@ -2,6 +2,10 @@ include = "signoff/xc_core.limits.toml"
 design = "designs/xc_core.json"
 patience = 4
 
+# the placed partition's views serve the early run on the placed top
+[vars]
+slice_views = "build/xc_slice/final"
+
 [files]
 synth = "build/xc_core/1_synth.v"
 odb = "build/xc_core/final.odb"
@@ -25,9 +29,9 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "xc_slice"
-lef = "build/xc_slice/xc_slice.lef"
+lef = "$slice_views/xc_slice.lef"
 gds = "build/xc_slice/final.gds"
-lib = { slow = "build/xc_slice/xc_slice_slow.lib", fast = "build/xc_slice/xc_slice_fast.lib", typical = "build/xc_slice/xc_slice_typical.lib" }
+lib = { slow = "$slice_views/xc_slice_slow.lib", fast = "$slice_views/xc_slice_fast.lib", typical = "$slice_views/xc_slice_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,11 +4,16 @@ set -u
 level=${1:-xc_slice}
 build=${BUILD:-build}
 database=${2:-$build/$level/5_place.odb}
+partition=${3:-$build/xc_slice/5_place.odb}
 openroad=${OPENROAD:-openroad}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-work=$build/scan_sim/$level
+output=$build/scan_sim
+if [ "$level" = xc_core ]; then
+  output=$build/scan_sim_top
+fi
+work=$output/$level
 if [ $# -ge 2 ]; then
-  work=$build/scan_sim/$(basename "$database" .odb)
+  work=$output/$(basename "$database" .odb)
 fi
 mkdir -p "$work"
 
@@ -18,24 +23,19 @@ netlist() {
 
 netlists=$work/$level.v
 netlist "$database" "$work/$level.v"
+sources="tests/scan_shift/${level}_scan_tb.sv $work/$level.v"
 if [ "$level" = xc_core ]; then
-  netlist "$build/xc_slice/5_place.odb" "$work/xc_slice.v"
+  netlist "$partition" "$work/xc_slice.v"
   netlists="$netlists $work/xc_slice.v"
+  sources="$sources $work/xc_slice.v tests/scan_shift/sram_shells.v"
 fi
 
 python3 tests/scan_shift/scan_chains.py "$level" $netlists --plusargs "$work/lengths.args"
 traced=$?
 
-# Icarus does not elaborate the top with the partition netlist, so the top is traced only and
-# never reported as passing
-if [ "$level" != xc_slice ]; then
-  [ $traced -eq 0 ] && echo "FAIL: scan chains of $level traced, but not shifted" || echo "FAIL: scan chains of $level"
-  exit 1
-fi
-
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$work/shift.vvp" -s xc_slice_scan_tb \
-  tests/scan_shift/xc_slice_scan_tb.sv "$work/$level.v" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" || exit 1
-vvp -n "$work/shift.vvp" $(cat "$work/lengths.args") | tee "$work/shift.log"
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$work/shift.vvp" -s ${level}_scan_tb \
+  $sources "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" || exit 1
+timeout 3600 vvp -n "$work/shift.vvp" $(cat "$work/lengths.args") | tee "$work/shift.log"
 
 if [ $traced -eq 0 ] && grep -q '^PASS' "$work/shift.log"; then
   echo "PASS: scan chains of $level"

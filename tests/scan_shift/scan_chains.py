@@ -141,6 +141,10 @@ class Tracer:
                 steps.append(("block", name, (cell, index, pins["scan_out"][len(pins["scan_out"]) - 1 - index]), 0))
         return steps
 
+    def flops_under(self, module_name):
+        blocks = [cell for cell, _, _ in self.modules[module_name].instances if cell in self.modules]
+        return self.flops[module_name] + sum(self.flops_under(cell) for cell in blocks)
+
     def trace(self, module_name, chain):
         net = f"scan_in[{chain}]"
         last = net
@@ -187,21 +191,32 @@ def main():
 
     failures = 0
     plusargs = []
+    chained = 0
     for chain in range(low, high + 1):
         length, _, reason = tracer.trace(options.level, chain)
         if reason is None:
             print(f"chain {chain}: {length} flops, scan_in[{chain}] to scan_out[{chain}]")
             plusargs.append(f"+length{chain}={length}")
+            chained += length
         else:
             print(f"FAIL: chain {chain} {reason}")
             plusargs.append(f"+length{chain}=0")
             failures += 1
 
-    own = {name for module_name, name in tracer.chained if module_name == options.level}
-    unchained = tracer.flops[options.level] - len(own)
-    print(f"scan flops of {options.level}: {tracer.flops[options.level]}, {len(own)} on its own chains")
-    if unchained:
-        print(f"FAIL: {unchained} scan flops of {options.level} are on no chain")
+    # the partitions' flops are counted once per module, since every instance has the same chains
+    reached = sorted({module_name for module_name, _ in tracer.chained} - {options.level})
+    for module_name in [options.level] + reached:
+        own = {name for chained_module, name in tracer.chained if chained_module == module_name}
+        unchained = tracer.flops[module_name] - len(own)
+        print(f"scan flops of {module_name}: {tracer.flops[module_name]}, {len(own)} on its own chains")
+        if unchained:
+            print(f"FAIL: {unchained} scan flops of {module_name} are on no chain")
+            failures += 1
+
+    total = tracer.flops_under(options.level)
+    print(f"scan flops under {options.level}: {total}, {chained} on its {high - low + 1} chains")
+    if chained != total:
+        print(f"FAIL: {total - chained} scan flops under {options.level} are on no whole chain")
         failures += 1
 
     if options.plusargs:

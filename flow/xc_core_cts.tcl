@@ -1,0 +1,278 @@
+source [file dirname [info script]]/xc_core_load.tcl
+
+read_db $core_dir/5_place.odb
+source $platform/setRC.tcl
+read_sdc $::env(CORE_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_buffer sky130_fd_sc_hd__clkbuf_16
+
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc box_of {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# buffers in a row ahead of the sinks, the first location next to the driver
+# insert_buffer names the new net after the driver or the load side depending on the driver, so each buffer
+# goes in on whatever net then reaches the sinks
+proc chain {sinks prefix master locations} {
+    set index 0
+    foreach location $locations {
+        set net [get_full_name [get_nets -of_objects [get_pins [lindex $sinks 0]]]]
+        insert_buffer -net $net -load_pins $sinks -buffer_cell $master -location $location \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        incr index
+    }
+}
+
+proc driver_of {pin} {
+    return [[[[ord::get_db_block] findITerm $pin] getNet] getFirstOutput]
+}
+
+# h-tree geometry
+# the root sits in the spine channel between the sram columns, level with the partitions' clock pins
+set map_box [box_of u_map.u_sram]
+set east_box [box_of u_settings2.u_sram]
+set root_x [expr {([lindex $map_box 2] + [lindex $east_box 0]) / 2}]
+set slice_pin [lindex [[[[ord::get_db] findMaster xc_slice] findMTerm clk] getMPins] 0]
+set pin_box [lindex [$slice_pin getGeometry] 0]
+set slice_origin [box_of u_slice0]
+set root_y [expr {[lindex $slice_origin 1] + [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
+set west_channel [expr {([lindex [box_of u_slice1] 2] + [lindex $map_box 0]) / 2}]
+set east_channel [expr {([lindex [box_of u_settings1.u_sram] 2] + [lindex [box_of u_slice2] 0]) / 2}]
+set west_strip [expr {([um [[$block getCoreArea] xMin]] + [lindex $slice_origin 0]) / 2}]
+puts [format "h-tree root at %.2f %.2f um, channels at %.2f and %.2f um" $root_x $root_y $west_channel $east_channel]
+
+# sinks of the top branch and of the engine
+set clk_net [[$block findBTerm clk] getNet]
+set gates {}
+set top_sinks {}
+foreach iterm [$clk_net getITerms] {
+    if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+    } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend top_sinks [pin_name $iterm]
+    }
+}
+if {[llength $gates] != 5} {
+    error "expected five root gates on clk, found [llength $gates]"
+}
+
+# srams leave the tree builder and join the leaf net of their nearest register after it
+# the builder puts macro sinks on a tree of their own, which clocks them well ahead of the registers
+set sram_pins {}
+set register_of [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} {
+        dict lappend register_of [[$inst findITerm CLK] getNet] $inst
+    }
+}
+foreach net [list $clk_net [$block findNet engine_clk]] {
+    foreach iterm [$net getITerms] {
+        if {![string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} continue
+        set pin [$iterm getBBox]
+        set nearest ""
+        set shortest inf
+        foreach register [dict get $register_of $net] {
+            lassign [$register getLocation] x y
+            set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+            if {$distance < $shortest} {
+                set shortest $distance
+                set nearest $register
+            }
+        }
+        lappend sram_pins [list $iterm $nearest]
+        set top_sinks [lsearch -all -inline -not -exact $top_sinks [pin_name $iterm]]
+    }
+}
+foreach entry $sram_pins {
+    [lindex $entry 0] disconnect
+}
+
+# top branch behind a cell that matches the gates
+chain $top_sinks clk_top_match sky130_fd_sc_hd__buf_4 [list [list [expr {$root_x + 6}] [expr {$root_y - 6}]]]
+set top_tap [[driver_of [lindex $top_sinks 0]] getInst]
+
+# root and trunk from the west pin
+set root_sinks [lmap gate $gates {pin_name [$gate findITerm CLK]}]
+lappend root_sinks [pin_name [$top_tap findITerm A]]
+chain $root_sinks clk_root $clock_buffer [list [list $root_x $root_y]]
+set root [[driver_of [lindex $root_sinks 0]] getInst]
+chain [list [pin_name [$root findITerm A]]] clk_trunk $clock_buffer [list [list $west_strip $root_y] [list $west_channel $root_y]]
+
+# root gates around the root
+set offsets {{-8 6} {8 6} {-8 -6} {8 -6} {0 12}}
+set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
+foreach gate $gates offset $offsets {
+    $gate setLocation [expr {round(($root_x + [lindex $offset 0]) * $dbu)}] \
+        [expr {round(($root_y + [lindex $offset 1]) * $dbu)}]
+    $gate setPlacementStatus PLACED
+}
+
+# partition branches
+# each gate drives a buffer beside it and one in the channel beside its partition pair
+for {set slice 0} {$slice < 4} {incr slice} {
+    set channel [expr {$slice < 2 ? $west_channel : $east_channel}]
+    set side [expr {$slice < 2 ? -1 : 1}]
+    chain [list u_slice$slice/clk] clk_slice$slice $clock_buffer [list \
+        [list [expr {$root_x + 16 * $side}] [expr {$root_y + ($slice % 2 ? 6 : -6)}]] \
+        [list $channel $root_y]]
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# region trees from the two top taps, and pclk
+set tap_nets [list [[$top_tap findITerm X] getNet] [$block findNet engine_clk] \
+    [[$block findBTerm pclk] getNet]]
+set tap_nets [lmap net $tap_nets {$net getName}]
+puts "region taps: $tap_nets"
+clock_tree_synthesis -root_buf $clock_buffer \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -clk_nets $tap_nets -sink_clustering_enable -dont_use_dummy_load
+detailed_placement
+
+foreach entry $sram_pins {
+    lassign $entry iterm register
+    set leaf [[$register findITerm CLK] getNet]
+    $iterm connect $leaf
+    puts "[pin_name $iterm] joins [$leaf getName], the leaf of [$register getName]"
+}
+
+# tap balance
+# the east branches are shorter, since the spine lies east of the die's centre, so the earliest branch's
+# channel buffer steps down in size until the taps lie within 60 ps at the slow corner
+proc tap_arrivals {corner} {
+    set taps [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        if {[regexp {^u_slice(\d)$} [get_full_name [$pin instance]] -> slice]} {
+            dict set taps $slice [expr {[dict get $corners $corner] * 1e9}]
+        }
+    }
+    return $taps
+}
+
+set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set ::clock_tree_built 1
+for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set taps [tap_arrivals slow]
+    set order [lsort -real -stride 2 -index 1 $taps]
+    set spread [expr {[lindex $order end] - [lindex $order 1]}]
+    puts [format "taps %s, spread %.3f ns" $taps $spread]
+    if {$spread <= 0.06} break
+    set early [lindex $order 0]
+    set buffer [[[$block findITerm u_slice$early/clk] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
+    if {$size == [llength $sizes] - 1} {
+        puts "branch $early has no smaller buffer left"
+        break
+    }
+    replace_cell [get_cells [$buffer getName]] [lindex $sizes [expr {$size + 1}]]
+}
+
+# region latency
+# a partition's own tree is about 2 ns deep and a region's far less, so delay cells below each region's tap
+# bring its registers to the partitions' mean tap-to-register latency
+set partition_latency [dict create]
+foreach corner {slow fast} {
+    set channel [open $slice_dir/xc_slice_latency_$corner.txt]
+    dict set partition_latency $corner [string trim [read $channel]]
+    close $channel
+}
+set region_of [dict create]
+foreach {tap net} [list [$top_tap getName] $clk_net u_gate_engine.u_cell [$block findNet engine_clk]] {
+    foreach register [dict get $register_of $net] {
+        dict set region_of [$register getName] $tap
+    }
+}
+foreach entry $sram_pins {
+    dict set region_of [[[lindex $entry 0] getInst] getName] [dict get $region_of [[lindex $entry 1] getName]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc region_means {corner} {
+    set arrivals [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set inst [get_full_name [$pin instance]]
+        set time [expr {[dict get $corners $corner] * 1e9}]
+        if {[string match u_slice* $inst]} {
+            dict lappend arrivals slices $time
+        } elseif {[dict exists $::region_of $inst]} {
+            dict lappend arrivals [dict get $::region_of $inst] $time
+        }
+    }
+    dict for {key values} $arrivals {
+        dict set arrivals $key [mean $values]
+    }
+    return $arrivals
+}
+
+set ::clock_tree_built 1
+set delay_cell sky130_fd_sc_hd__clkbuf_2
+foreach tap [list [$top_tap getName] u_gate_engine.u_cell] {
+    set driver [$block findInst $tap]
+    lassign [$driver getLocation] x y
+    set step 0.0
+    for {set count 0} {$count < 16} {incr count} {
+        estimate_parasitics -placement
+        set means [region_means slow]
+        set target [expr {[dict get $means slices] + [dict get $partition_latency slow]}]
+        set short [expr {$target - [dict get $means $tap]}]
+        puts [format "%s: registers at %.3f ns, partition registers at %.3f ns, short by %.3f ns" \
+            $tap [dict get $means $tap] $target $short]
+        if {$short < $step / 2 || $short < 0.05} break
+        set before [dict get $means $tap]
+        set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        insert_buffer -net [[$output getNet] getName] -buffer_cell $delay_cell \
+            -location [list [um $x] [um [expr {$y + 2720}]]] \
+            -buffer_name [string map {. _} $tap]_delay$count -net_name [string map {. _} $tap]_delay$count
+        estimate_parasitics -placement
+        set step [expr {[dict get [region_means slow] $tap] - $before}]
+    }
+}
+detailed_placement
+
+# port budgets move to the mean arrival of the tree
+read_sdc $::env(CORE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        if {[string match u_slice* [get_full_name [$pin instance]]]} {
+            puts [format "%s: tap %s at %.3f ns" $corner [get_full_name $pin] [expr {[dict get $corners $corner] * 1e9}]]
+        }
+    }
+    set means [region_means $corner]
+    puts [format "%s: partition taps %.3f ns, top region %.3f ns, engine region %.3f ns, partition latency %.3f ns" \
+        $corner [dict get $means slices] [dict get $means [$top_tap getName]] [dict get $means u_gate_engine.u_cell] \
+        [dict get $partition_latency $corner]]
+}
+
+# repair
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,buffer" -max_passes 20
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+report_design_area
+
+write_db $core_dir/6_1_cts.odb
