@@ -38,6 +38,8 @@ ci: model-check function-slice function-core synth-core gpl-slice check-slice-gp
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
 include tests/scan_shift/rules.mk
+include tests/idle_power/rules.mk
+include tests/flat_timing/rules.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v
@@ -189,7 +191,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) scan-sim" \
 	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \
 	"$(MAKE) flat-timing" \
-	"$(MAKE) idle-power"
+	"$(MAKE) idle-power IDLE_POWER_TOP_SPEF=$(BUILD)/flat_timing/xc_core/slow.spef IDLE_POWER_SLICE_SPEF=$(BUILD)/flat_timing/xc_slice/slow.spef"
 
 .PHONY: signoff
 signoff: final-slice final-core

@@ -73,8 +73,9 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[19]}]
 # both resets are asynchronous inputs and get a bound in place of the cycle
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn]
-# rst_n also clears the core_ready synchroniser on pclk, which has no removal relation to clk
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks pclk]
+# rst_n enters clk through the core reset synchroniser and also clears the core_ready synchroniser on pclk,
+# so in both domains a first stage resolves the sample, and neither hold nor removal is checked
+set_false_path -hold -from [get_ports rst_n]
 # presetn clears only its own synchroniser, whose second stage resolves the release, so removal is not checked
 set_false_path -hold -from [get_ports presetn]
 

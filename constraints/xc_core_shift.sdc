@@ -57,8 +57,9 @@ set_input_delay {*}[at_mean_arrival pclk] -max 6.4 [get_ports presetn]
 set_input_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports presetn]
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn]
-# rst_n also clears the core_ready synchroniser on pclk, which has no removal relation to clk
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks pclk]
+# rst_n enters clk through the core reset synchroniser and also clears the core_ready synchroniser on pclk,
+# so in both domains a first stage resolves the sample, and neither hold nor removal is checked
+set_false_path -hold -from [get_ports rst_n]
 # presetn clears only its own synchroniser, whose second stage resolves the release, so removal is not checked
 set_false_path -hold -from [get_ports presetn]
 

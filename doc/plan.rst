@@ -327,6 +327,31 @@ The engine branch runs during a fill, for 2 cycles after it stops, and during
 reset and 4 cycles after it. With no connection equipped only the slot
 counter, the APB bridge, the ungated control and the tree trunk run.
 
+Clock tree
+----------
+
+The ``clk`` pin on the west edge drives two trunk buffers, one in the strip
+west of slice 0 and one in the channel between slice 1 and the map SRAM, and
+the root buffer in the spine channel level with the partitions' clock pins.
+The root drives the five root gates and, for the ungated top registers, a
+buffer of about the gate's delay. Each partition gate drives a buffer beside
+it and a second one in the channel beside its partition pair, which drives the
+partition's met4 clock pin at the middle of the column from met5. The spine
+lies east of the die's centre, so the east branches are shorter, and their
+channel buffers are sized down until the four tap arrivals lie within 60 ps at
+the slow corner in the flow's estimate.
+
+Below its tap, a partition's own tree reaches about 5,000 flops, and its mean
+tap-to-register latency is written with the partition's timing views. The top
+has two regions, the ungated registers and the engine, each with a tree built
+from its tap by the tree builder. Delay cells (``clkbuf_2``) below each
+region's tap bring the mean arrival at its registers to within one cell's
+delay of the partitions' registers at the slow corner. SRAM clock pins are
+kept out of the tree builder, which would give them a tree of their own, and
+join the leaf net of their nearest register afterwards. ``pclk`` has a tree of
+its own. The global router cannot reach a pin inside the partition's routing
+blockage, so each tap net is given its route guides on met5 directly.
+
 Protection spans
 ----------------
 
@@ -381,7 +406,9 @@ each read port facing the logic channel that holds its capture registers. The
 engine sits beside the map SRAM. Partitions route on met1 to met4 and have
 power pins on met4 straps; the top routes on met1 to met5 and joins partitions
 and SRAMs with met5 straps. The static drop limit of 3% per rail is shared as
-2% for the top and 1% for a partition.
+2% for the top and 1% for a partition. Supplies enter through a core ring on
+met4 and met5, which is fed every 150 um along all four edges, and the drop is
+judged from those feed points.
 
 The outlines follow from the synthesised areas. The partition's cells after
 scan replacement take 178,093 um2, so at 48% a partition needs 0.371 mm2. The

@@ -73,7 +73,10 @@ $(CORE_DIR)/6_1_cts.odb: $(call stamp,flow/xc_core_cts.tcl) $(call stamp,flow/xc
 $(CORE_DIR)/6_cts.odb: $(call stamp,flow/xc_core_cts_shift.tcl) $(call stamp,constraints/xc_core_shift.sdc) $(CORE_DIR)/6_1_cts.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_2_cts_shift.log flow/xc_core_cts_shift.tcl
 
-$(CORE_DIR)/7_route.odb: $(call stamp,flow/xc_core_route.tcl) $(CORE_DIR)/6_cts.odb
+$(CORE_DIR)/7_1_groute.odb: $(call stamp,flow/xc_core_groute.tcl) $(CORE_DIR)/6_cts.odb
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_1_groute.log flow/xc_core_groute.tcl
+
+$(CORE_DIR)/7_route.odb: $(call stamp,flow/xc_core_route.tcl) $(CORE_DIR)/7_1_groute.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_route.log flow/xc_core_route.tcl
 
 $(CORE_DIR)/reports/6_cts_%_slow.txt $(CORE_DIR)/reports/6_cts_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) \
@@ -87,7 +90,7 @@ $(CORE_DIR)/reports/7_route_%_slow.txt $(CORE_DIR)/reports/7_route_%_fast.txt: $
 $(CORE_DIR)/final.odb $(CORE_DIR)/final.def $(CORE_DIR)/final.v &: $(call stamp,flow/xc_core_finish.tcl) $(CORE_DIR)/7_route.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/final.log flow/xc_core_finish.tcl
 
-$(CORE_DIR)/final.gds: $(call stamp,flow/merge_gds.py) $(CORE_DIR)/final.def $(SLICE_BACK)/final.gds
+$(CORE_DIR)/final.gds: $(call stamp,flow/merge_gds.py) $(CORE_DIR)/final.def $(BUILD)/xc_slice/final.gds
 	klayout -zz -r flow/merge_gds.py -rd top=xc_core \
 		-rd lyt=$(PLATFORM_DIR)/sky130hd.lyt \
 		-rd lefs="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -95,5 +98,5 @@ $(CORE_DIR)/final.gds: $(call stamp,flow/merge_gds.py) $(CORE_DIR)/final.def $(S
 			$(SLICE_VIEWS)/xc_slice.lef)" \
 		-rd gds_files="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 			$(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
-			$(abspath $(SLICE_BACK)/final.gds)" \
+			$(abspath $(BUILD)/xc_slice/final.gds)" \
 		-rd def_file=$(CORE_DIR)/final.def -rd out=$@ > $(CORE_DIR)/logs/final_gds.log

@@ -132,9 +132,17 @@ for {set slice 0} {$slice < 4} {incr slice} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
+# pclk buffer at its pin
+# the tree builder puts its root at the sinks' centre, which leaves the pin's driver a wire across the die
+set pclk_pin [lindex [[$block findBTerm pclk] getBPins] 0]
+set pclk_sinks [lmap iterm [[[$block findBTerm pclk] getNet] getITerms] {pin_name $iterm}]
+chain $pclk_sinks pclk_pin sky130_fd_sc_hd__buf_8 \
+    [list [list $west_strip [um [[$pclk_pin getBBox] yCenter]]]]
+set pclk_tap [[driver_of [lindex $pclk_sinks 0]] getInst]
+
 # region trees from the two top taps, and pclk
 set tap_nets [list [[$top_tap findITerm X] getNet] [$block findNet engine_clk] \
-    [[$block findBTerm pclk] getNet]]
+    [[$pclk_tap findITerm X] getNet]]
 set tap_nets [lmap net $tap_nets {$net getName}]
 puts "region taps: $tap_nets"
 clock_tree_synthesis -root_buf $clock_buffer \
@@ -261,6 +269,15 @@ foreach corner {slow fast} {
     puts [format "%s: partition taps %.3f ns, top region %.3f ns, engine region %.3f ns, partition latency %.3f ns" \
         $corner [dict get $means slices] [dict get $means [$top_tap getName]] [dict get $means u_gate_engine.u_cell] \
         [dict get $partition_latency $corner]]
+}
+
+# long wires take stronger repeaters
+# repair leaves long wires with strings of clkbuf_1 repeaters, about 2 ns a millimetre, so those strings go
+# and the smallest buffers are barred
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+set strings [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__clkbuf_1 || ref_name == sky130_fd_sc_hd__buf_1" wire*]
+if {[llength $strings] > 0} {
+    remove_buffers {*}[lmap cell $strings {get_full_name $cell}]
 }
 
 # repair

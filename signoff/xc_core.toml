@@ -33,6 +33,46 @@ lef = "$slice_views/xc_slice.lef"
 gds = "build/xc_slice/final.gds"
 lib = { slow = "$slice_views/xc_slice_slow.lib", fast = "$slice_views/xc_slice_fast.lib", typical = "$slice_views/xc_slice_typical.lib" }
 
+# feed points on the core ring, every 150 um along all four edges (specification, Floorplan)
+[power]
+sources.VDD = [
+    ["met5", 100.0, 7.54], ["met5", 100.0, 1861.10], ["met5", 250.0, 7.54], ["met5", 250.0, 1861.10],
+    ["met5", 400.0, 7.54], ["met5", 400.0, 1861.10], ["met5", 550.0, 7.54], ["met5", 550.0, 1861.10],
+    ["met5", 700.0, 7.54], ["met5", 700.0, 1861.10], ["met5", 850.0, 7.54], ["met5", 850.0, 1861.10],
+    ["met5", 1000.0, 7.54], ["met5", 1000.0, 1861.10], ["met5", 1150.0, 7.54], ["met5", 1150.0, 1861.10],
+    ["met5", 1300.0, 7.54], ["met5", 1300.0, 1861.10], ["met5", 1450.0, 7.54], ["met5", 1450.0, 1861.10],
+    ["met5", 1600.0, 7.54], ["met5", 1600.0, 1861.10], ["met5", 1750.0, 7.54], ["met5", 1750.0, 1861.10],
+    ["met5", 1900.0, 7.54], ["met5", 1900.0, 1861.10], ["met5", 2050.0, 7.54], ["met5", 2050.0, 1861.10],
+    ["met5", 2200.0, 7.54], ["met5", 2200.0, 1861.10], ["met5", 2350.0, 7.54], ["met5", 2350.0, 1861.10],
+    ["met4", 8.74, 100.0], ["met4", 2421.90, 100.0], ["met4", 8.74, 250.0], ["met4", 2421.90, 250.0],
+    ["met4", 8.74, 400.0], ["met4", 2421.90, 400.0], ["met4", 8.74, 550.0], ["met4", 2421.90, 550.0],
+    ["met4", 8.74, 700.0], ["met4", 2421.90, 700.0], ["met4", 8.74, 850.0], ["met4", 2421.90, 850.0],
+    ["met4", 8.74, 1000.0], ["met4", 2421.90, 1000.0], ["met4", 8.74, 1150.0], ["met4", 2421.90, 1150.0],
+    ["met4", 8.74, 1300.0], ["met4", 2421.90, 1300.0], ["met4", 8.74, 1450.0], ["met4", 2421.90, 1450.0],
+    ["met4", 8.74, 1600.0], ["met4", 2421.90, 1600.0], ["met4", 8.74, 1750.0], ["met4", 2421.90, 1750.0],
+]
+sources.VSS = [
+    ["met5", 100.0, 14.54], ["met5", 100.0, 1854.10], ["met5", 250.0, 14.54], ["met5", 250.0, 1854.10],
+    ["met5", 400.0, 14.54], ["met5", 400.0, 1854.10], ["met5", 550.0, 14.54], ["met5", 550.0, 1854.10],
+    ["met5", 700.0, 14.54], ["met5", 700.0, 1854.10], ["met5", 850.0, 14.54], ["met5", 850.0, 1854.10],
+    ["met5", 1000.0, 14.54], ["met5", 1000.0, 1854.10], ["met5", 1150.0, 14.54], ["met5", 1150.0, 1854.10],
+    ["met5", 1300.0, 14.54], ["met5", 1300.0, 1854.10], ["met5", 1450.0, 14.54], ["met5", 1450.0, 1854.10],
+    ["met5", 1600.0, 14.54], ["met5", 1600.0, 1854.10], ["met5", 1750.0, 14.54], ["met5", 1750.0, 1854.10],
+    ["met5", 1900.0, 14.54], ["met5", 1900.0, 1854.10], ["met5", 2050.0, 14.54], ["met5", 2050.0, 1854.10],
+    ["met5", 2200.0, 14.54], ["met5", 2200.0, 1854.10], ["met5", 2350.0, 14.54], ["met5", 2350.0, 1854.10],
+    ["met4", 15.74, 100.0], ["met4", 2414.90, 100.0], ["met4", 15.74, 250.0], ["met4", 2414.90, 250.0],
+    ["met4", 15.74, 400.0], ["met4", 2414.90, 400.0], ["met4", 15.74, 550.0], ["met4", 2414.90, 550.0],
+    ["met4", 15.74, 700.0], ["met4", 2414.90, 700.0], ["met4", 15.74, 850.0], ["met4", 2414.90, 850.0],
+    ["met4", 15.74, 1000.0], ["met4", 2414.90, 1000.0], ["met4", 15.74, 1150.0], ["met4", 2414.90, 1150.0],
+    ["met4", 15.74, 1300.0], ["met4", 2414.90, 1300.0], ["met4", 15.74, 1450.0], ["met4", 2414.90, 1450.0],
+    ["met4", 15.74, 1600.0], ["met4", 2414.90, 1600.0], ["met4", 15.74, 1750.0], ["met4", 2414.90, 1750.0],
+]
+
+# no driver meets the SRAM pins' 0.04 ns transition limit
+[[timing.macro_pin]]
+name = ["u_settings*.u_sram/*", "u_map.u_sram/*"]
+reason = "the SRAM Liberty limits every input to 0.04 ns, which no cell of the library drives; the pins are held to the SDC's 0.5 ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,166 @@
+source [file dirname [info script]]/xc_core_load.tcl
+
+read_db $core_dir/6_cts.odb
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(CORE_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $core_dir/reports
+file mkdir $reports
+
+# antenna gate area on macro inputs
+# neither the sram lefs nor the partition abstract give one, so wires into them would pass check_antennas
+# here and break the rule in the merged layout
+foreach name {xc_slice sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+    foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
+        }
+    }
+}
+
+# partition clock taps
+# the global router reaches a partition's clock pin, which sits on met4 in the middle of the blocked
+# partition, only through met3 under the blockage, so the pins leave their nets for each global route and
+# the tap nets get guides of their own
+set taps {}
+for {set slice 0} {$slice < 4} {incr slice} {
+    set pin [$block findITerm u_slice$slice/clk]
+    set net [$pin getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    lassign [$buffer getLocation] x y
+    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] clk_slice${slice}_diode]
+    $diode setLocation [expr {$x - 2 * 460}] $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm DIODE] connect $net
+    lappend taps $pin $net
+}
+detailed_placement
+global_connect
+
+proc tap_pins {action} {
+    foreach {pin net} $::taps {
+        if {$action eq "connect"} {
+            $pin connect $net
+        } else {
+            $pin disconnect
+        }
+    }
+}
+
+# global route
+set_routing_layers -signal met1-met5 -clock met1-met5
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.0
+tap_pins disconnect
+global_route -congestion_iterations 30 -allow_congestion
+tap_pins connect
+
+# repair on global routes
+# wires of the top run far longer than placement estimates
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+# long wires take stronger repeaters
+# repair leaves long wires with strings of clkbuf_1 repeaters, about 2 ns a millimetre, so those strings go
+# and the smallest buffers are barred
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
+set strings [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__clkbuf_1 || ref_name == sky130_fd_sc_hd__buf_1" wire*]
+if {[llength $strings] > 0} {
+    remove_buffers {*}[lmap cell $strings {get_full_name $cell}]
+}
+
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,buffer" -max_passes 40
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+global_connect
+
+tap_pins disconnect
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
+tap_pins connect
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -scenes $corner -group_path_count 5 -endpoint_path_count 1 -format end
+}
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap} -digits 3
+
+# tap guides: a stack up to met5 at the channel buffer and its diode, met5 across between the straps,
+# and met4 at the pin
+set gcell [expr {round(6.9 * $dbu)}]
+proc gcell_of {value} {
+    return [expr {($value / $::gcell) * $::gcell}]
+}
+proc guide {net layer x0 y0 x1 y1} {
+    set layer [[[ord::get_db] getTech] findLayer $layer]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect [gcell_of $x0] [gcell_of $y0] \
+        [expr {[gcell_of $x1] + $::gcell}] [expr {[gcell_of $y1] + $::gcell}]] 0
+}
+foreach {pin net} $taps {
+    set driver [[$net getFirstOutput] getInst]
+    set x0 inf
+    set x1 -inf
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set box [[$iterm getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+    }
+    set dy [[$net getFirstOutput] getBBox]
+    set dy [expr {([$dy yMin] + [$dy yMax]) / 2}]
+    set px [[$pin getBBox] xCenter]
+    set py [[$pin getBBox] yCenter]
+    foreach old [$net getGuides] {
+        odb::dbGuide_destroy $old
+    }
+    foreach layer {li1 met1 met2 met3 met4} {
+        guide $net $layer $x0 $dy $x1 $dy
+    }
+    guide $net met5 [expr {min($x0, $px)}] [expr {min($dy, $py) - $gcell}] [expr {max($x1, $px)}] [expr {max($dy, $py) + $gcell}]
+    guide $net met4 $px $py $px $py
+    puts [format "tap net %s: guides from %.2f %.2f to %.2f %.2f um" [$net getName] \
+        [expr {$x0 / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+}
+
+# band mouths
+# wires that cross the cut between each inner partition and the spine, in the north and south bands
+proc crossings {x y0 y1} {
+    set counts [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMin] < $x && [$box xMax] > $x && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                dict incr counts [[$guide getLayer] getName]
+            }
+        }
+    }
+    return $counts
+}
+set core [$block getCoreArea]
+set slice1 [[$block findInst u_slice1] getBBox]
+set slice2 [[$block findInst u_slice2] getBBox]
+set report [open $reports/7_band_mouths.txt w]
+foreach {side x} [list west [expr {[$slice1 xMax] + 2 * $dbu}] east [expr {[$slice2 xMin] - 2 * $dbu}]] {
+    foreach {band y0 y1} [list north [$slice1 yMax] [$core yMax] south [$core yMin] [$slice1 yMin]] {
+        set line [format "%s cut at x %.2f um, %s band %.2f um high:" $side [expr {$x / double($dbu)}] $band \
+            [expr {($y1 - $y0) / double($dbu)}]]
+        dict for {layer count} [crossings $x $y0 $y1] {
+            append line " $layer $count"
+        }
+        puts $line
+        puts $report $line
+    }
+}
+close $report
+
+write_db $core_dir/7_1_groute.odb
