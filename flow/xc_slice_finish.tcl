@@ -1,6 +1,6 @@
 source flow/xc_slice_common.tcl
 
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 set block [ord::get_db_block]
 
 # fill

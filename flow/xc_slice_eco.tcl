@@ -1,0 +1,110 @@
+source flow/xc_slice_common.tcl
+
+read_db $build/7_route.odb
+read_corners {slow fast}
+set_dont_use [get_lib_cells $dont_use]
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# parasitics of the routed partition, one extraction for both corners
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco_input.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/7_eco_input.spef
+}
+set ::clock_tree_built 1
+read_sdc_strict constraints/xc_slice_func.sdc
+
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+# gates still in antenna violation
+check_antennas -report_file $reports/7_route_antennas_left.txt
+set channel [open $reports/7_route_antennas_left.txt]
+set gates {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    lappend gates $pin
+  }
+}
+close $channel
+
+# slew and capacitance on the extracted wires, and a diode beside each gate still in antenna violation
+# the estimates ahead of routing left long lane wires in the middle stages over the slew limit
+set before [snapshot]
+global_route -start_incremental
+# port nets keep their wires: the router cannot read a rerouted net's segment to its edge pin (DRT-1010)
+set port_cells {}
+foreach port [$block getBTerms] {
+  foreach iterm [[$port getNet] getITerms] {
+    lappend port_cells [$iterm getInst]
+  }
+}
+foreach inst $port_cells {
+  $inst setDoNotTouch 1
+}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+set index 0
+foreach gate [lsort -unique $gates] {
+  set iterm [$block findITerm $gate]
+  if {$iterm eq "NULL"} {
+    error "no pin $gate"
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] antenna_eco_$index]
+  $diode setLocation {*}[[$iterm getInst] getLocation]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect [$iterm getNet]
+  incr index
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# every net at a new, resized or moved cell loses its wires and is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 0} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "cells changed: [expr {[llength [$block getInsts]] - [dict size $before]}] new, nets rerouted: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/7_eco_antennas.txt
+puts "router violations: [drt::detailed_route_num_drvs]"
+
+foreach inst $port_cells {
+  $inst setDoNotTouch 0
+}
+write_db $build/7_eco.odb

@@ -1,0 +1,4 @@
+source constraints/xc_core_func.sdc
+
+# clk redefined at 5 ns, so the settings and data paths cannot meet setup
+create_clock -name clk -period 5.0 [get_ports clk]

@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+TAP_SPREAD_NS = 0.150
+INSERTION_NS = 6.0
+SKEW_NS = 0.8
+HOLD_SHARE_PCT = 8.0
+RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
+SLICES = 4
+
+failures = 0
+
+
+def verdict(passed, text):
+    global failures
+    if not passed:
+        failures += 1
+    print(("PASS: " if passed else "FAIL: ") + text)
+
+
+def read_level(folder):
+    cells = {}
+    lines = (folder / "cells.txt").read_text().splitlines()
+    for line in lines:
+        key, *values = line.split()
+        if key in ("design", "database"):
+            cells[key] = values[0]
+        elif key in ("cells", "hold_buffers"):
+            cells[key] = (int(values[0]), float(values[1]))
+        else:
+            raise ValueError(f"{folder / 'cells.txt'}: unparsed line: {line}")
+    for key in ("design", "database", "cells", "hold_buffers"):
+        if key not in cells:
+            raise ValueError(f"{folder / 'cells.txt'}: no {key} line")
+    parasitics = (folder / "parasitics.txt").read_text().strip()
+    if parasitics not in ("extracted", "estimated"):
+        raise ValueError(f"{folder / 'parasitics.txt'}: unknown parasitics '{parasitics}'")
+    return cells, parasitics
+
+
+def read_figures(path):
+    run = {"taps": {}, "arrival": {}}
+    ended = False
+    for line in path.read_text().splitlines():
+        if ended:
+            raise ValueError(f"{path}: line after end: {line}")
+        key, *values = line.split()
+        if key in ("mode", "corner", "sdc"):
+            run[key] = values[0]
+        elif key in ("slices", "check_setup"):
+            run[key] = int(values[0])
+        elif key == "unannotated":
+            run[key] = (int(values[0]), values[1:])
+        elif key in ("setup", "hold"):
+            worst, total, sram = values
+            run[key] = (float(worst), float(total), None if sram == "none" else float(sram))
+        elif key == "arrival":
+            group, count, earliest, earliest_pin, latest, latest_pin = values
+            run["arrival"][group] = (int(count), float(earliest), earliest_pin, float(latest), latest_pin)
+        elif key == "tap":
+            instance, pin, arrival = values
+            run["taps"].setdefault(instance, []).append((float(arrival), pin))
+        elif key == "end":
+            ended = True
+        else:
+            raise ValueError(f"{path}: unparsed line: {line}")
+    if not ended:
+        raise ValueError(f"{path}: the run ended early, no end line")
+    for key in ("mode", "corner", "sdc", "slices", "check_setup", "unannotated", "setup", "hold"):
+        if key not in run:
+            raise ValueError(f"{path}: no {key} line")
+    for group in ("top", "partition", "sram"):
+        if group not in run["arrival"]:
+            raise ValueError(f"{path}: no arrival of the {group} group")
+    return run
+
+
+def check_run(run, estimated):
+    label = f"{run['mode']} {run['corner']}"
+    usable = True
+    if run["slices"] != SLICES or len(run["taps"]) != SLICES:
+        verdict(False, f"{label}: {run['slices']} partitions and {len(run['taps'])} taps, {SLICES} expected")
+        usable = False
+    count, names = run["unannotated"]
+    if count:
+        verdict(False, f"{label}: {count} drivers without parasitics, {' '.join(names)}")
+        usable = False
+    if run["check_setup"]:
+        verdict(False, f"{label}: check_setup reports {run['check_setup']} warnings")
+        usable = False
+    note = ", estimated parasitics for development only" if estimated else ""
+    passing = usable and not estimated
+
+    for check in ("setup", "hold"):
+        worst, total, sram = run[check]
+        text = f"{check} {label}, wns {worst:.3f} ns, tns {total:.3f} ns ({run['sdc']}){note}"
+        if sram is not None and sram <= worst + 1e-4:
+            text += ", estimate: the worst path starts or ends at an sram"
+        elif sram is not None and sram < 0:
+            text += f", estimate in part: sram paths miss by up to {-sram:.3f} ns"
+        verdict(passing and worst >= 0, text)
+
+    taps = {instance: min(pins) for instance, pins in run["taps"].items()}
+    if taps:
+        times = [arrival for arrival, _ in taps.values()]
+        spread = max(times) - min(times)
+        listed = ", ".join(f"{instance} {arrival:.3f}" for instance, (arrival, _) in sorted(taps.items()))
+        verdict(passing and spread <= TAP_SPREAD_NS,
+                f"tap spread {label}, {spread * 1000:.0f} ps ({listed}), limit {TAP_SPREAD_NS * 1000:.0f} ps{note}")
+
+    groups = run["arrival"]
+    earliest = min((groups[group][1], groups[group][2], group) for group in groups)
+    latest = max((groups[group][3], groups[group][4], group) for group in groups)
+    sram_note = ", estimate: an sram clock pin sets it"
+    verdict(passing and latest[0] <= INSERTION_NS,
+            f"insertion delay {label}, {latest[0]:.3f} ns at {latest[1]}, limit {INSERTION_NS:.1f} ns{note}"
+            + (sram_note if latest[2] == "sram" else ""))
+    skew = latest[0] - earliest[0]
+    ranges = ", ".join(f"{group} {groups[group][1]:.3f} to {groups[group][3]:.3f}" for group in ("top", "partition", "sram"))
+    verdict(passing and skew <= SKEW_NS,
+            f"flat skew {label}, {skew:.3f} ns from {earliest[1]} to {latest[1]} ({ranges}), limit {SKEW_NS:.1f} ns{note}"
+            + (sram_note if "sram" in (earliest[2], latest[2]) else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="flat timing and clock targets of xc_core with its partitions")
+    parser.add_argument("--core", required=True, type=Path)
+    parser.add_argument("--slice", required=True, type=Path)
+    parser.add_argument("figures", nargs="+", type=Path)
+    arguments = parser.parse_args()
+
+    print("NOTE: the srams have a typical view only (TT, 1.8 V, 25 C), read at both corners, so figures that rest on it are marked estimate")
+    print("NOTE: the platform's extraction rules hold one process corner, so both corners carry the same nominal RC")
+    estimated = False
+    for design, folder in (("xc_core", arguments.core), ("xc_slice", arguments.slice)):
+        try:
+            cells, parasitics = read_level(folder)
+        except (OSError, ValueError) as error:
+            verdict(False, f"{design} in {folder}: {error}")
+            continue
+        if cells["design"] != design:
+            verdict(False, f"{folder} holds {cells['design']}, not {design}")
+        estimated |= parasitics == "estimated"
+        count, area = cells["cells"]
+        holds, hold_area = cells["hold_buffers"]
+        share = 100.0 * hold_area / area if area else float("inf")
+        verdict(area > 0 and share < HOLD_SHARE_PCT,
+                f"hold buffers of {cells['design']}, {share:.2f}% of cell area ({holds} cells, {hold_area:.0f} of "
+                f"{area:.0f} um2 in {count} cells, {cells['database']}), limit {HOLD_SHARE_PCT:.0f}%")
+        if parasitics == "estimated":
+            verdict(False, f"parasitics of {cells['design']} are estimated from placement, not extracted")
+
+    seen = set()
+    for path in arguments.figures:
+        try:
+            run = read_figures(path)
+        except (OSError, ValueError) as error:
+            verdict(False, str(error))
+            continue
+        seen.add((run["mode"], run["corner"]))
+        check_run(run, estimated)
+    for mode, corner in RUNS:
+        if (mode, corner) not in seen:
+            verdict(False, f"no run of the {mode} mode at the {corner} corner")
+
+    print(f"{failures} failed" if failures else "all passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
