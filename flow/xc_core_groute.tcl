@@ -84,6 +84,10 @@ global_connect
 
 tap_pins disconnect
 global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
+
+# antennas on the global routes
+# the macro inputs' gate area makes long top nets into them the usual case
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 tap_pins connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3

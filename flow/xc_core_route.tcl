@@ -6,9 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CORE_SDC)
 set reports $core_dir/reports
 
-# antennas are repaired on the detailed routes, since the incremental global router stops on the tap nets'
-# overflow (GRT-0232)
-# detailed route
+# detailed route, then antennas left after the repair on the global routes
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30

@@ -38,14 +38,18 @@ $(SLICE_BACK)/reports/7_route_%.txt: $(call stamp,flow/xc_slice_back_report.tcl)
 	STAGE=7_route MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	$(OPENROAD_RUN) -log $(SLICE_BACK)/logs/7_route_$*.log flow/xc_slice_back_report.tcl
 
-# slew, capacitance and antenna repair on the routed database
+# slew, capacitance and antenna repair on the routed database, not yet part of the chain to the final database
+.PHONY: eco-slice
+eco-slice: $(SLICE_BACK)/7_eco.odb
+
 $(SLICE_BACK)/7_eco.odb: $(call stamp,flow/xc_slice_eco.tcl) $(call stamp,flow/xc_slice_common.tcl) \
-		$(call stamp,constraints/xc_slice_func.sdc) $(SLICE_BACK)/7_route.odb
+		$(call stamp,constraints/xc_slice_func.sdc) $(SLICE_BACK)/7_route.odb \
+		$(SLICE_BACK)/reports/7_route_func_slow.txt $(SLICE_BACK)/reports/7_route_func_fast.txt
 	$(OPENROAD_RUN) -log $(SLICE_BACK)/logs/7_eco.log flow/xc_slice_eco.tcl
 
 # database, def, netlist and abstract
 $(SLICE_BACK)/final.odb $(SLICE_BACK)/final.def $(SLICE_BACK)/final.v $(SLICE_BACK)/final/xc_slice.lef &: \
-		$(call stamp,flow/xc_slice_finish.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE_BACK)/7_eco.odb
+		$(call stamp,flow/xc_slice_finish.tcl) $(call stamp,flow/xc_slice_common.tcl) $(SLICE_BACK)/7_route.odb
 	$(OPENROAD_RUN) -log $(SLICE_BACK)/logs/final.log flow/xc_slice_finish.tcl
 
 # cell layouts from the kit, layers by the platform's technology file

@@ -6,12 +6,10 @@ set_dont_use [get_lib_cells $dont_use]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# parasitics of the routed partition, one extraction for both corners
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco_input.spef
+# parasitics of the routed partition from its reports
+# extracting here would drop the router's patches and leave wires that it cannot read back (DRT-1010)
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/7_eco_input.spef
+  read_spef -corner $corner $build/7_route_func_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc_strict constraints/xc_slice_func.sdc
@@ -39,19 +37,10 @@ close $channel
 # the estimates ahead of routing left long lane wires in the middle stages over the slew limit
 set before [snapshot]
 global_route -start_incremental
-# port nets keep their wires: the router cannot read a rerouted net's segment to its edge pin (DRT-1010)
-set port_cells {}
-foreach port [$block getBTerms] {
-  foreach iterm [[$port getNet] getITerms] {
-    lappend port_cells [$iterm getInst]
-  }
-}
-foreach inst $port_cells {
-  $inst setDoNotTouch 1
-}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+
 set index 0
 foreach gate [lsort -unique $gates] {
   set iterm [$block findITerm $gate]
@@ -88,7 +77,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] == 0} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }
@@ -104,7 +93,4 @@ detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/7_eco_antennas.txt
 puts "router violations: [drt::detailed_route_num_drvs]"
 
-foreach inst $port_cells {
-  $inst setDoNotTouch 0
-}
 write_db $build/7_eco.odb
