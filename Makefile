@@ -198,3 +198,9 @@ signoff: final-slice final-core
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; sh -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
+
+# pictures of the final layouts, met1 to met5, drawn from the GDS
+.PHONY: pictures
+pictures: $(SLICE)/final.gds $(BUILD)/xc_core/final.gds
+	klayout -zz -r flow/gds_picture.py -rd gds=$(SLICE)/final.gds -rd out=runs/xc_slice_final.png -rd width=240 -rd height=900
+	klayout -zz -r flow/gds_picture.py -rd gds=$(BUILD)/xc_core/final.gds -rd out=runs/xc_core_final.png -rd width=900 -rd height=700

@@ -7,10 +7,12 @@ read_sdc $::env(CORE_SDC)
 set reports $core_dir/reports
 
 # detailed route, then antennas left after the repair on the global routes
-detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+# the router is stopped after a fixed number of passes, since markers near the south pins of slice 2 levelled
+# out at about 300 after ten passes in an earlier run; what is left goes to sign-off
+detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 14 -verbose 1
+if {[check_antennas] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 4 -verbose 1
 }
 check_antennas -report_file $reports/7_antennas.txt
 puts "router violations: [drt::detailed_route_num_drvs]"

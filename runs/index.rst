@@ -28,9 +28,19 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 8     xc_slice groute     +2.010   0.00       +0.106  0          n/a    191,281          006-slice-bands.rst
 8     xc_core  placement  +0.252   0.00       +0.010  n/a        n/a    n/r              006-slice-bands.rst
 8     xc_slice droute     n/r      n/r        n/r     0          144    191,281          006-slice-bands.rst
+9     xc_slice cts        +1.995   0.00       +0.098  n/a        n/a    203,109          007-partition-routing.rst
+9     xc_slice groute     +2.015   0.00       +0.106  0          n/a    203,109          007-partition-routing.rst
+9     xc_slice droute     +1.902   0.00       +0.097  0          0      201,402          007-partition-routing.rst
+9     xc_slice signoff    +1.853   0.00       +0.074  0          0      201,402          007-partition-routing.rst
+10    xc_core  cts        +0.182   0.00       +0.081  n/a        n/a    176,175 own      008-top-tree-routing.rst
+10    xc_core  groute     -0.038   n/r        -0.013  513        n/a    n/r              008-top-tree-routing.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
+From run 9 on, the routed stages are timed on extracted parasitics, the
+sign-off rows are the ``signoff run`` figures (setup at the slow corner,
+hold at the fast corner, over both modes), and the global-route rows of the
+top are the flow's estimate after repair on the global routes.
 Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
 functional mode; run 5 is the 1.3:1 floorplan with the scan enable held, and
 run 6 adds the top's own scan chains.

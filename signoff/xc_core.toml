@@ -73,6 +73,44 @@ sources.VSS = [
 name = ["u_settings*.u_sram/*", "u_map.u_sram/*"]
 reason = "the SRAM Liberty limits every input to 0.04 ns, which no cell of the library drives; the pins are held to the SDC's 0.5 ns"
 
+# clock domain crossings of the APB bridge and the resets (interface, Resets and APB bridge)
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters its domains only through two-stage synchronisers: rst_n through the core reset synchroniser on clk and the clear of the core_ready synchroniser on pclk, presetn through its own synchroniser on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift the resets are held inactive by the tester and only the scan chains move"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_port.request_reg"]
+reason = "request level from the APB side into the two-stage request synchroniser on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_core.ack_reg"]
+reason = "acknowledge level from the core side into the two-stage acknowledge synchroniser on pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.q_reg"]
+reason = "synchronised core reset into the two-stage core_ready synchroniser on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_port.address*", "u_apb_port.write_reg", "u_apb_port.write_data*", "u_apb_port.strobe*"]
+reason = "holding registers, loaded before the request rises and stable until the acknowledge, so the core samples them only after the request synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_core.response_data*", "u_apb_core.response_error_reg"]
+reason = "read data and error, loaded before the acknowledge rises and stable until the request falls, so the APB side captures them only after the acknowledge synchroniser"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -11,38 +11,35 @@ The block is built in sky130hd as four hardened byte-slice partitions
 
 ![Placed top level: partitions in blue, SRAMs in red, standard cells in green (drawn by make picture)](runs/xc_core_place.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place at both levels. Clock trees, routing, the
-whole sign-off run and the project's own measurement scripts are open, and
-each open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels are routed to GDS. The
+partition's whole `signoff run` is OPEN with three items (one antenna net,
+one npc.2 marker, slew and capacitance on extracted wires); the top's state
+is given below. Each open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
-Figures are from commits f745b47 (testbench), a6ae14b and 2b5e353 (flow)
-2f65770 (partition back end) and 6a2ad25 (stage bands); the run of each is
-named. Layout figures are after placement, with ideal clocks and
-estimated parasitics. The SRAMs have a typical-only timing model, so every
-timing figure on an SRAM path is an estimate.
+Figures name the run that made them (records in `runs/`). Timing after
+routing is on extracted parasitics. The SRAMs have a typical-only timing
+model, so every timing figure on an SRAM path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 words per cycle | 32 | `signoff run --only bench`, workload |
+| Throughput | 32 words per cycle | 32 | `signoff run`, bench, workload |
 | Port-to-port latency | 13 cycles, equal for all | 13 | same |
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
 | Partition cells | 12,500 planned, RANKS 5 to 9 | 10,615 at RANKS = 9 | runs/001-first-synthesis.rst |
 | Top own cells | 12,000 planned | 7,357 | runs/001-first-synthesis.rst |
-| Partition utilization | 48% | 47.9% at the floorplan | runs/003-top-placement.rst |
+| Partition utilization | 48% | 47.9% at the floorplan, 54% of the core after routing (201,402 um2) | runs/007-partition-routing.rst |
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
-| Partition channels | at most 25 um | 20.24 um | runs/003-top-placement.rst |
-| Setup, ss 1.60 V 100 C, 12.86 ns | slack >= 0 | placed: +2.89 ns partition, +0.252 ns top; partition after its tree +1.975 ns | runs/006-slice-bands.rst |
-| Hold, ff | slack >= 0 | placed: +0.17 ns partition, +0.010 ns top (ideal clocks); partition after its tree +0.098 ns | runs/006-slice-bands.rst |
+| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.853 ns (sign-off, both modes) | runs/007-partition-routing.rst |
+| Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | runs/007-partition-routing.rst |
+| Partition power | | 23.8 mW at the workload, typical corner (sign-off) | runs/007-partition-routing.rst |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Tap spread, insertion, skew | 150 ps, 6.0 ns, 0.8 ns | partition tree only: insertion 1.89 to 2.27 ns, skew 0.39 ns (slow); no H-tree yet | runs/006-slice-bands.rst |
-| Hold buffers | under 8% of cell area | partition 1.85%; top not built | runs/006-slice-bands.rst |
-| Idle power ratio | at most 15% | not measured | |
-| Static IR drop | 2% top, 1% partition | not measured | |
+| Tap spread | 150 ps | 78 ps slow, 43 ps fast in the flow's estimate after the tree | runs/008-top-tree-routing.rst |
+| Hold buffers | under 8% of cell area | partition 1.21%, top 1.65% after the tree | runs/007, runs/008 |
+| Idle power ratio | at most 15% | 4.05% by commit and by reset on the placed databases without wire load | `make idle-power` (placed) |
 
 ## Layout of the repository
 
@@ -84,12 +81,22 @@ threads (commit 929d522).
 ## Building
 
     make place-slice slice-views place-core
-    make cts-slice route-slice final-slice
+    make route-core final-core
 
 build both levels through placement, then the partition's clock tree,
-routing and GDS, under `build/` (a link to a cache folder is fine). Every
-stage writes its own database. A stage is redone when the content of a
-committed input changes (stamps under `build/stamps`), not its date.
+routing, GDS and timing views (one corner a session), and the top's H-tree,
+routing and GDS on those views, under `build/` (a link to a cache folder is
+fine). Every stage writes its own database. A stage is redone when the
+content of a committed input changes (stamps under `build/stamps`), not its
+date.
+
+    make signoff
+
+rebuilds every level to GDS, runs the whole `signoff run` on the partition
+and then on the top, and the project's own scripts on the final databases:
+four-state reset simulation, scan shift through every chain of both levels,
+flat timing with the clock measurements, and the idle power ratio. Each step
+runs even when an earlier one fails, and the target fails if any did.
 
 ## Status
 
