@@ -3,7 +3,7 @@ source [file dirname [info script]]/xc_core_load.tcl
 read_db $core_dir/5_place.odb
 
 # probe cells carry a met5 pin and the lpflow cells other supplies, so repair must not pick them
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_* */sky130_fd_sc_hd__lpflow_*}]
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 source $platform/setRC.tcl
 read_sdc $::env(CORE_SDC)
 set_propagated_clock [all_clocks]

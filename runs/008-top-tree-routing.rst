@@ -65,7 +65,62 @@ slice 1.
 An earlier detailed route of the same stage levelled out at about 300
 markers after ten passes, 172 of them met5 spacing and 76 shorts near the
 south and north pins of slice 2. They sat at ``probe_p_8`` cells that repair
-had used as buffers: the top's scripts had not barred the probe cells, whose
-pin lies on met5. The top's placement, tree and routing scripts now bar the
-probe and lpflow cells, and the router stops after 14 passes, so that what
-is left goes to sign-off.
+had used as buffers, whose pin lies on met5: the top's scripts had not
+barred the probe cells. Run 10a barred ``probe_*`` and stopped the router
+after 14 passes (187 markers); a round of antenna diodes after it (134 nets)
+took the markers back to 828.
+
+The first whole ``signoff run`` of the top (run 10a, 18 minutes) completed
+every check. Lock, size, design, bench, coverage, mutants, equivalence,
+gate-level simulation, crossings, constraints, exceptions, SDC, corners,
+parasitics, placement and power passed. Open::
+
+    OPEN  grid        fail connected/VDD: 1971 pins and shapes are cut off: wire7258/VPWR, ...
+    OPEN  routing     fail shorts: 1925 shorts
+    OPEN  lvs         fail macro/xc_slice: 70 faults at the macro's edge: a wire touches its inner met2 at (53.59, 101.83) ...
+                      fail opens: 162 opens; fail shorts: 156 shorts
+    OPEN  antenna     fail nets: 30 nets break an antenna rule
+    OPEN  electrical  fail slew/func/ss_100C_1v60: 514 pins over; worst alarm_address 4.325 ns (at most 0.5)
+    OPEN  slack       fail setup/func/ss_100C_1v60: -0.39495 ns, u_apb_core.counter_partition[0]_reg/Q to u_apb_core.response_data[14]_reg/D
+    OPEN  clocks      fail slew/func/tt_025C_1v80: 324.18 ps (at most 150), u_engine.word[53]_reg/CLK
+    OPEN  drc         3 of 26 items passed
+    figures: power_mw=168.88 setup_slack_ns=-0.39495 hold_slack_ns=0.005064 wire_length_um=1.7392e+06
+
+The cells cut off from the grid are ``probec_p_8`` repeaters, which the
+pattern ``probe_*`` missed; the scripts now bar ``probe*``. The LVS faults
+at the partition's edge are top wires in the 5.5 um margin that the
+partition's abstract leaves unblocked on met1 to met4 while its layout uses
+it. The script's antenna round after detailed routing is gone.
+
+Run 10b rebuilt the top from placement with ``probe*`` barred and without
+that round. Detailed routing ended with no router markers after 14 passes
+and 71 antenna nets.
+
+Flat timing across both levels on the extracted run 10a layout
+(``make flat-timing``), in ns:
+
+============== ================= =================
+Figure         slow              fast
+============== ================= =================
+setup WNS      -0.233            +3.355
+hold WNS       +0.231            -0.022
+tap spread     0.334             0.167
+insertion      6.571             2.789
+flat skew      1.921             0.775
+============== ================= =================
+
+The taps of slices 0 and 3 arrive about 0.3 ns after those of slices 1 and
+2: their 400 um met5 branch ends weigh far more on the extracted layout than
+in the placement estimate that the tree step balanced. The top's registers
+lead the partitions' by about 1 ns at the slow corner, the case of review
+R5, because the region trees were built to the partition latency that its
+views give with an ideal transition at the clock pin (1.253 ns), while the
+flat measurement puts the partition's registers 1.5 to 2.4 ns after its
+tap.
+
+The idle power script on the run 10a databases with the extracted
+parasitics gives 196.3 mW of standard-cell power at full load (19.3 mW top,
+177.0 mW partitions) and 10.7 mW at idle, 5.45% after a commit and 5.46%
+after a reset. With the partition clock gates held open it fails at 90.6%.
+The top's scan chains shift through all 20 chains (21,430 flops) on the
+final netlists.

@@ -34,6 +34,9 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 9     xc_slice signoff    +1.853   0.00       +0.074  0          0      201,402          007-partition-routing.rst
 10    xc_core  cts        +0.182   0.00       +0.081  n/a        n/a    176,175 own      008-top-tree-routing.rst
 10    xc_core  groute     -0.038   n/r        -0.013  513        n/a    n/r              008-top-tree-routing.rst
+10a   xc_core  droute     +1.971   0.00       -0.055  513        828    n/r              008-top-tree-routing.rst
+10a   xc_core  signoff    -0.395   -1.023     +0.005  513        828    193,548 own      008-top-tree-routing.rst
+10b   xc_core  droute     n/r      n/r        n/r     n/r        0      n/r              008-top-tree-routing.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.

@@ -2,7 +2,8 @@ include = "signoff/xc_core.limits.toml"
 design = "designs/xc_core.json"
 patience = 4
 
-# the placed partition's views serve the early run on the placed top
+# the placed partition's timing views serve the early run on the placed top; the top is placed and routed
+# on the placed partition's abstract, whose outline and pins are those of the routed one
 [vars]
 slice_views = "build/xc_slice/final"
 
@@ -29,7 +30,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "xc_slice"
-lef = "$slice_views/xc_slice.lef"
+lef = "build/xc_slice/xc_slice.lef"
 gds = "build/xc_slice/final.gds"
 lib = { slow = "$slice_views/xc_slice_slow.lib", fast = "$slice_views/xc_slice_fast.lib", typical = "$slice_views/xc_slice_typical.lib" }
 
@@ -110,6 +111,12 @@ reason = "holding registers, loaded before the request rises and stable until th
 scheme = "qualified"
 from = ["u_apb_core.response_data*", "u_apb_core.response_error_reg"]
 reason = "read data and error, loaded before the acknowledge rises and stable until the request falls, so the APB side captures them only after the acknowledge synchroniser"
+
+# inputs that the design does not read (interface, APB port)
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the registers are word-aligned, so the byte address bits are not decoded, and a transfer is taken from its setup phase while PREADY can rise only in the access phase, so PENABLE adds nothing"
 
 [[inserted]]
 hold = { scan_en = 0 }

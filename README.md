@@ -9,12 +9,13 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Placed top level: partitions in blue, SRAMs in red, standard cells in green (drawn by make picture)](runs/xc_core_place.png)
+![Routed top level, run 10b: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 partition's whole `signoff run` is OPEN with three items (one antenna net,
-one npc.2 marker, slew and capacitance on extracted wires); the top's state
-is given below. Each open item stands in `signoff/pending` with its figure.
+one npc.2 marker, slew and capacitance on extracted wires), and the top's
+first whole run (run 10a) left twelve checks open, listed in
+`runs/008-top-tree-routing.rst`. Each open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -37,9 +38,14 @@ model, so every timing figure on an SRAM path is an estimate.
 | Partition power | | 23.8 mW at the workload, typical corner (sign-off) | runs/007-partition-routing.rst |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Tap spread | 150 ps | 78 ps slow, 43 ps fast in the flow's estimate after the tree | runs/008-top-tree-routing.rst |
-| Hold buffers | under 8% of cell area | partition 1.21%, top 1.65% after the tree | runs/007, runs/008 |
-| Idle power ratio | at most 15% | 4.05% by commit and by reset on the placed databases without wire load | `make idle-power` (placed) |
+| Top setup, ss, flat across both levels | slack >= 0 | -0.233 ns (func), -0.228 ns (shift); sign-off of the top alone -0.395 ns | runs/008-top-tree-routing.rst, run 10a |
+| Top hold, ff, flat across both levels | slack >= 0 | -0.022 ns; sign-off of the top alone +0.005 ns | same |
+| Tap spread | 150 ps | 334 ps slow, 167 ps fast (flat, extracted) | same |
+| Insertion delay | 6.0 ns | 6.571 ns slow, 2.789 ns fast (flat, extracted) | same |
+| Flat skew | 0.8 ns | 1.921 ns slow, 0.775 ns fast (flat, extracted) | same |
+| Hold buffers | under 8% of cell area | partition 1.21%, top 1.63% (final databases) | same |
+| Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | same |
+| Top power | | 168.9 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | same |
 
 ## Layout of the repository
 
@@ -103,13 +109,12 @@ runs even when an earlier one fails, and the target fails if any did.
 | Area | State |
 |---|---|
 | Specification, interface, review table | written |
-| RTL, both levels | complete; bench passes all nine runs |
-| Constraints | `func` and `shift` at both levels; early sign-off passes at both levels |
-| Partition flow | synthesis, floorplan, scan replacement and stitching, power grid, placement, views |
-| Top flow | synthesis, floorplan, power grid, scan replacement and stitching (chains 16 to 19), placement |
-| Clock trees, routing, GDS | partition tree built; partition global routing clear after the stage bands, detailed routing converging (144 markers after ten passes, runs/006) but not finished; top tree not written |
-| Whole sign-off run | not run |
-| Own scripts | floorplan and scan check, four-state reset simulation and partition scan shift pass; tap spread, flat timing and idle power not written |
+| RTL, both levels | complete; bench passes all nine runs at RTL and on both levels' final netlists |
+| Constraints | `func` and `shift` at both levels |
+| Partition flow | to GDS and timing views; whole sign-off OPEN with antenna (1 net), drc (1 npc.2 marker) and electrical |
+| Top flow | H-tree and region trees, routing, GDS; whole sign-off of run 10a completed with 12 checks open, run 10b routed with no router markers |
+| Own scripts | floorplan and scan check, four-state reset simulation, scan shift through every chain of both levels, idle power ratio pass; flat timing runs and misses tap spread, insertion delay, flat skew and slack at the slow corner |
+| RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
