@@ -94,20 +94,32 @@ it. The script's antenna round after detailed routing is gone.
 
 Run 10b rebuilt the top from placement with ``probe*`` barred and without
 that round. Detailed routing ended with no router markers after 14 passes
-and 71 antenna nets.
+and 71 antenna nets. Its whole sign-off passed grid, IR drop, routing,
+macros, placement, equivalence, gate-level simulation, crossings, bench,
+coverage, mutants, power and the timing constraints, and left open::
 
-Flat timing across both levels on the extracted run 10a layout
-(``make flat-timing``), in ns:
+    OPEN  antenna     fail nets: 71 nets break an antenna rule: counter_data[58] on met3 at wire8065/A (ratio 780.54, at most 400.00), ...
+    OPEN  slack       fail setup/func/ss_100C_1v60: -0.32751 ns, u_apb_core.counter_partition[0]_reg/Q to u_apb_core.response_data[13]_reg/D; 3 of 5405 endpoints
+    OPEN  electrical  fail slew/func/ss_100C_1v60: 451 pins over; worst pclk_pin_07832/A 3.706 ns (at most 0.5)
+                      fail capacitance/func/ss_100C_1v60: 1 pins over; worst pclk 429 fF (at most 198.7)
+    OPEN  clocks      fail slew/func/tt_025C_1v80: 319.56 ps (at most 150), u_engine.word[53]_reg/CLK; 1 of 1344 pins over
+    OPEN  lvs         fail macro/xc_slice: 57 faults at the macro's edge: a wire touches its inner met2 at (303.37, 83.47), ...
+    OPEN  levels      the partition's own run is OPEN
 
-============== ================= =================
-Figure         slow              fast
-============== ================= =================
-setup WNS      -0.233            +3.355
-hold WNS       +0.231            -0.022
-tap spread     0.334             0.167
-insertion      6.571             2.789
-flat skew      1.921             0.775
-============== ================= =================
+Flat timing across both levels on the extracted layouts
+(``make flat-timing``), func mode, in ns:
+
+============== ============ ============ ============ ============
+Figure         10a slow     10a fast     10b slow     10b fast
+============== ============ ============ ============ ============
+setup WNS      -0.233       +3.355       -0.247       +3.686
+hold WNS       +0.231       -0.022       +0.355       +0.049
+tap spread     0.334        0.167        0.325        0.172
+insertion      6.571        2.789        6.249        2.728
+flat skew      1.921        0.775        1.491        0.695
+============== ============ ============ ============ ============
+
+The hold buffers are 1.57% of the top's cell area in run 10b.
 
 The taps of slices 0 and 3 arrive about 0.3 ns after those of slices 1 and
 2: their 400 um met5 branch ends weigh far more on the extracted layout than

@@ -14,8 +14,8 @@ The block is built in sky130hd as four hardened byte-slice partitions
 The design is **not signed off**. Both levels are routed to GDS. The
 partition's whole `signoff run` is OPEN with three items (one antenna net,
 one npc.2 marker, slew and capacitance on extracted wires), and the top's
-first whole run (run 10a) left twelve checks open, listed in
-`runs/008-top-tree-routing.rst`. Each open item stands in `signoff/pending` with its figure.
+whole run on its latest layout (run 10b) leaves antenna, slack, electrical,
+clocks, LVS, drc and levels open, listed in `runs/008-top-tree-routing.rst`. Each open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -38,14 +38,14 @@ model, so every timing figure on an SRAM path is an estimate.
 | Partition power | | 23.8 mW at the workload, typical corner (sign-off) | runs/007-partition-routing.rst |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Top setup, ss, flat across both levels | slack >= 0 | -0.233 ns (func), -0.228 ns (shift); sign-off of the top alone -0.395 ns | runs/008-top-tree-routing.rst, run 10a |
-| Top hold, ff, flat across both levels | slack >= 0 | -0.022 ns; sign-off of the top alone +0.005 ns | same |
-| Tap spread | 150 ps | 334 ps slow, 167 ps fast (flat, extracted) | same |
-| Insertion delay | 6.0 ns | 6.571 ns slow, 2.789 ns fast (flat, extracted) | same |
-| Flat skew | 0.8 ns | 1.921 ns slow, 0.775 ns fast (flat, extracted) | same |
-| Hold buffers | under 8% of cell area | partition 1.21%, top 1.63% (final databases) | same |
-| Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | same |
-| Top power | | 168.9 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | same |
+| Top setup, ss, flat across both levels | slack >= 0 | -0.247 ns (func), -0.050 ns (shift); sign-off of the top alone -0.328 ns | runs/008-top-tree-routing.rst, run 10b |
+| Top hold, ff, flat across both levels | slack >= 0 | +0.049 ns | same |
+| Tap spread | 150 ps | 325 ps slow, 172 ps fast (flat, extracted) | same |
+| Insertion delay | 6.0 ns | 6.249 ns slow, 2.728 ns fast (flat, extracted) | same |
+| Flat skew | 0.8 ns | 1.491 ns slow, 0.695 ns fast (flat, extracted) | same |
+| Hold buffers | under 8% of cell area | partition 1.21%, top 1.57% (final databases) | same |
+| Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | same, run 10a |
+| Top power | | 168.9 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | same, run 10a |
 
 ## Layout of the repository
 
@@ -112,7 +112,7 @@ runs even when an earlier one fails, and the target fails if any did.
 | RTL, both levels | complete; bench passes all nine runs at RTL and on both levels' final netlists |
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views; whole sign-off OPEN with antenna (1 net), drc (1 npc.2 marker) and electrical |
-| Top flow | H-tree and region trees, routing, GDS; whole sign-off of run 10a completed with 12 checks open, run 10b routed with no router markers |
+| Top flow | H-tree and region trees, routing with no router markers, GDS; whole sign-off OPEN on antenna (71 nets), slack (-0.328 ns), electrical, clocks (1 pin), LVS at the partition's edge, drc and levels |
 | Own scripts | floorplan and scan check, four-state reset simulation, scan shift through every chain of both levels, idle power ratio pass; flat timing runs and misses tap spread, insertion delay, flat skew and slack at the slow corner |
 | RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
 
