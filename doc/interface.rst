@@ -83,7 +83,9 @@ access to the ``clk`` side through a four-phase handshake, and
 ``apb_pready`` stays low until the ``clk`` side has performed it. At the
 nominal clocks a register access has 4 wait states, a map access 5 and a
 counter access 6. No access is performed twice or in
-part.
+part. An access is taken in its setup phase, when ``apb_psel`` is high, and
+because ``apb_pready`` can rise only in the access phase, ``apb_penable`` is
+not read.
 
 The address space is 4 KB. An access to an address that holds nothing, a
 write to a read-only register, and a refused map write or commit are answered

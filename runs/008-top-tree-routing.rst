@@ -104,7 +104,11 @@ coverage, mutants, power and the timing constraints, and left open::
                       fail capacitance/func/ss_100C_1v60: 1 pins over; worst pclk 429 fF (at most 198.7)
     OPEN  clocks      fail slew/func/tt_025C_1v80: 319.56 ps (at most 150), u_engine.word[53]_reg/CLK; 1 of 1344 pins over
     OPEN  lvs         fail macro/xc_slice: 57 faults at the macro's edge: a wire touches its inner met2 at (303.37, 83.47), ...
+    OPEN  drc         m1.2 1, m2.2 2, m4.2 9 (at x 55 um, beside slice 0's west edge), npc.2 1 (inside the partition)
     OPEN  levels      the partition's own run is OPEN
+    figures: power_mw=168.62 setup_slack_ns=-0.32751 hold_slack_ns=0.078488 wire_length_um=1.6802e+06 cell_area_um2=1.9081e+05
+
+The whole run took 17 minutes on 8 threads.
 
 Flat timing across both levels on the extracted layouts
 (``make flat-timing``), func mode, in ns:

@@ -112,11 +112,11 @@ scheme = "qualified"
 from = ["u_apb_core.response_data*", "u_apb_core.response_error_reg"]
 reason = "read data and error, loaded before the acknowledge rises and stable until the request falls, so the APB side captures them only after the acknowledge synchroniser"
 
-# inputs that the design does not read (interface, APB port)
+# inputs that the design does not read
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
-reason = "the registers are word-aligned, so the byte address bits are not decoded, and a transfer is taken from its setup phase while PREADY can rise only in the access phase, so PENABLE adds nothing"
+reason = "the registers are word-aligned, so the byte address bits are not decoded, and an access is taken in its setup phase while PREADY can rise only in the access phase, so PENABLE is not read (interface, APB access)"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -45,7 +45,7 @@ model, so every timing figure on an SRAM path is an estimate.
 | Flat skew | 0.8 ns | 1.491 ns slow, 0.695 ns fast (flat, extracted) | same |
 | Hold buffers | under 8% of cell area | partition 1.21%, top 1.57% (final databases) | same |
 | Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | same, run 10a |
-| Top power | | 168.9 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | same, run 10a |
+| Top power | | 168.6 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | same, run 10b |
 
 ## Layout of the repository
 
