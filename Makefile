@@ -33,13 +33,14 @@ SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
 all: place-slice slice-views check-slice
 
-ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim scan-sim
+ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
 
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
 include tests/scan_shift/rules.mk
 include tests/idle_power/rules.mk
 include tests/flat_timing/rules.mk
+include tests/multicycle/rules.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v
@@ -188,6 +189,7 @@ SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/xc_slice.toml -j $(THREADS)" \
 	"$(SIGNOFF) run signoff/xc_core.toml -j $(THREADS)" \
 	"$(MAKE) reset-sim" \
+	"$(MAKE) multicycle-proof" \
 	"$(MAKE) scan-sim" \
 	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \
 	"$(MAKE) flat-timing" \

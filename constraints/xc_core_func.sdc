@@ -106,3 +106,13 @@ set core_reset [get_pins u_core_reset_sync.q_reg/CLK]
 set core_ready_sync [get_pins u_apb_port.u_ready_sync.first_reg/D]
 set_max_delay 12.86 -ignore_clock_latency -from $core_reset -to $core_ready_sync
 set_false_path -hold -from $core_reset -to $core_ready_sync
+
+# counter read
+# the partition select is loaded when a counter access starts and held to its last step six edges later,
+# where the selected count is captured; a formal proof in the tests shows that the select never changes on
+# the edge before that capture, so the path is given two cycles
+set counter_partition [get_pins u_apb_core.counter_partition*_reg/CLK]
+set counter_capture [get_pins u_apb_core.response_data*_reg/D]
+set_multicycle_path -setup 2 -from $counter_partition -to $counter_capture
+# hold stays on the launch edge
+set_multicycle_path -hold 1 -from $counter_partition -to $counter_capture

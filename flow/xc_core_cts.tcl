@@ -132,8 +132,6 @@ for {set slice 0} {$slice < 4} {incr slice} {
         [list [expr {$root_x + 16 * $side}] [expr {$root_y + ($slice % 2 ? 6 : -6)}]] \
         [list $channel $root_y]]
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
 
 # pclk buffer at its pin
 # the tree builder puts its root at the sinks' centre, which leaves the pin's driver a wire across the die
@@ -142,6 +140,22 @@ set pclk_sinks [lmap iterm [[[$block findBTerm pclk] getNet] getITerms] {pin_nam
 chain $pclk_sinks pclk_pin sky130_fd_sc_hd__buf_8 \
     [list [list $west_strip [um [[$pclk_pin getBBox] yCenter]]]]
 set pclk_tap [[driver_of [lindex $pclk_sinks 0]] getInst]
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# the tree's own cells stay where they were put
+# in run 10b repair moved the top branch's matching cell 470 um and the pclk buffer 510 um from their places
+set tree_cells [list $root $pclk_tap $top_tap {*}$gates]
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|slice\d)_\d+$} [$inst getName]]} {
+        lappend tree_cells $inst
+    }
+}
+foreach inst $tree_cells {
+    $inst setPlacementStatus FIRM
+}
+puts "h-tree cells held in place: [llength $tree_cells]"
 
 # region trees from the two top taps, and pclk
 set tap_nets [list [[$top_tap findITerm X] getNet] [$block findNet engine_clk] \

@@ -53,7 +53,8 @@ proc tap_pins {action} {
 }
 
 # global route
-set_routing_layers -signal met1-met5 -clock met1-met5
+# clock wires stay off met1 and met2, whose resistance made the trunk of run 10b 0.56 ns slower than planned
+set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.2
@@ -90,7 +91,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/7_conges
 
 # antennas on the global routes
 # the macro inputs' gate area makes long top nets into them the usual case
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50 -allow_congestion
 tap_pins connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -136,6 +137,38 @@ foreach {pin net} $taps {
     guide $net met4 $px $py $px $py
     puts [format "tap net %s: guides from %.2f %.2f to %.2f %.2f um" [$net getName] \
         [expr {$x0 / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+}
+
+# h-tree guides
+# the trunk and the branches from the root to the channels run on met5 between the straps, with a stack
+# down to each pin
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clk_(trunk|slice\d)_\d+$} [[$driver getInst] getName]]} continue
+    if {[lsearch -exact $taps $net] >= 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    if {$x1 - $x0 < 50 * $dbu} continue
+    foreach old [$net getGuides] {
+        odb::dbGuide_destroy $old
+    }
+    foreach x $xs y $ys {
+        foreach layer {li1 met1 met2 met3 met4} {
+            guide $net $layer $x $y $x $y
+        }
+    }
+    guide $net met5 $x0 [expr {$y0 - $gcell}] $x1 [expr {$y1 + $gcell}]
+    puts [format "h-tree net %s: met5 from %.2f to %.2f um" [$net getName] [expr {$x0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}]]
 }
 
 # band mouths

@@ -9,8 +9,13 @@ source $platform/setRC.tcl
 
 # parasitics ahead of the sdc, which picks its reference register by them
 if {$stage eq "7_route"} {
+    # the extraction reaches timing only through a spef, and the rules hold one process corner
     define_process_corner -ext_model_index 0 slow
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $core_dir/${stage}_$mode.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $core_dir/${stage}_$mode.spef
+    }
 } else {
     estimate_parasitics -placement
 }

@@ -7,6 +7,10 @@ read_corners $corner
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# the extraction reaches timing only through a spef
+write_spef $build/final/xc_slice_$corner.spef
+read_spef $build/final/xc_slice_$corner.spef
 set ::clock_tree_built 1
 read_sdc_strict $build/xc_slice_views.sdc
 

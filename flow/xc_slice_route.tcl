@@ -41,9 +41,39 @@ for {set band 0} {$band < $bands} {incr band} {
     [expr {$band * $band_height}] [expr {($band + 1) * $band_height}] [lindex $overflow $band]]
 }
 
+# repair on global routes
+# placement estimates miss the detours of the long lane wires in the middle stages, whose rank registers
+# then broke the slew limit on the extracted layout (569 pins in the first routed partition)
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08
+
+# a flipped and2_0 abutting an o21ai_0 breaks npc.2 as conb_1 does
+global_route -start_incremental
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt -allow_congestion
+
+# second repair on the moved cells' routes
+# the sign-off extraction loads these wires more than the global routes do, so the margin is wider here
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 35 -cap_margin 35
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
 # detailed route
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -verbose 1
@@ -51,7 +81,7 @@ detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -ve
 # antennas
 # diodes at global route move cells, and rerouting them through the congested middle of the column fails
 # (GRT-0232), so they go in on the detailed routes as in the stock flow, with fill after them
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
   repair_antennas sky130_fd_sc_hd__diode_2
   detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 }

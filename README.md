@@ -65,7 +65,7 @@ model, so every timing figure on an SRAM path is an estimate.
 ## Tools
 
 The flow needs Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, Python 3, KLayout (its Python module streams the
+Verilator, Icarus Verilog, SymbiYosys (`sby`, for the multicycle proof), Python 3, KLayout (its Python module streams the
 GDS), the sky130A PDK with the
 sky130_sram_macros (`PDK_ROOT`), the sky130hd platform files of
 OpenROAD-flow-scripts (`FLOW_HOME`), and the `signoff` command, which is the
@@ -80,7 +80,8 @@ checks of lock, design description, testbench, mutants and coverage at both
 levels, synthesis of both levels, the partition flow through placement and
 the top flow through placement with their floorplan and scan checks and
 damaged cases, the early sign-off of both levels, the four-state reset
-simulation and the partition scan shift simulation. `.ci/run` installs what
+simulation, the formal proof behind the counter read's multicycle path (with a
+case that must fail) and the partition scan shift simulation. `.ci/run` installs what
 it needs and calls it. From a clean clone it passed in 17 min 37 s on 4
 threads (commit 929d522).
 
