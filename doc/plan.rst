@@ -339,10 +339,15 @@ it and a second one in the channel beside its partition pair, which drives the
 partition's met4 clock pin at the middle of the column from met5. The spine
 lies east of the die's centre, so the east branches are shorter, and their
 channel buffers are sized down until the four tap arrivals lie within 60 ps at
-the slow corner in the flow's estimate.
+the slow corner in the flow's estimate. The trunk, root, gates and branch
+buffers are held in place once legalised, and the trunk and the branches from
+the root to the channels are routed on met5 by route guides, with a via stack
+down to each buffer pin. Every other clock net is routed on met3 to met5,
+because a trunk routed on met1 and met2 added 0.56 ns of wire delay in one net.
 
 Below its tap, a partition's own tree reaches about 5,000 flops, and its mean
-tap-to-register latency is written with the partition's timing views. The top
+tap-to-register latency is written with the partition's timing views, timed
+on its extracted wires. The top
 has two regions, the ungated registers and the engine, each with a tree built
 from its tap by the tree builder. Delay cells (``clkbuf_2``) below each
 region's tap bring the mean arrival at its registers to within one cell's
@@ -386,6 +391,15 @@ other outputs             8.0       0.5       top registers in the spine
 
 The 0.5 ns minimum is the shortest top path between a partition pin and a
 top register. In shift mode every port has 20 ns.
+
+The counter read is the one multicycle path. The partition select of a counter
+access is loaded when the access starts and held until its last step, six
+edges later, where the selected count is loaded into the read data register.
+The path from the select to the read data register crosses the die twice, so
+it is given two cycles for setup, with hold on the launch edge. A formal proof
+(SymbiYosys, k-induction) shows that the select never changes on the edge
+before the capture, and a copy of the core whose select moves during the
+access fails it.
 
 Floorplan
 ---------

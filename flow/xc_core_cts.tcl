@@ -103,13 +103,32 @@ foreach entry $sram_pins {
     [lindex $entry 0] disconnect
 }
 
-# top branch behind a cell that matches the gates
-chain $top_sinks clk_top_match sky130_fd_sc_hd__buf_4 [list [list [expr {$root_x + 6}] [expr {$root_y - 6}]]]
-set top_tap [[driver_of [lindex $top_sinks 0]] getInst]
+# top branches, one for each quadrant around the root, each behind a cell that matches the gates
+# a single tree over the whole die spread its registers over 0.93 ns on the extracted layout of run 12
+set quadrant_sinks [dict create]
+foreach pin $top_sinks {
+    set box [[$block findITerm $pin] getBBox]
+    set quadrant [expr {([um [$box xCenter]] > $root_x) + 2 * ([um [$box yCenter]] > $root_y)}]
+    dict lappend quadrant_sinks $quadrant $pin
+}
+set top_taps {}
+foreach quadrant [lsort [dict keys $quadrant_sinks]] {
+    set side_x [expr {$quadrant % 2 ? 1 : -1}]
+    set side_y [expr {$quadrant / 2 ? 1 : -1}]
+    chain [dict get $quadrant_sinks $quadrant] clk_top_match$quadrant sky130_fd_sc_hd__buf_4 \
+        [list [list [expr {$root_x + 24 * $side_x}] [expr {$root_y + 12 * $side_y}]]]
+    set tap [[driver_of [lindex [dict get $quadrant_sinks $quadrant] 0]] getInst]
+    lappend top_taps $tap
+    foreach pin [dict get $quadrant_sinks $quadrant] {
+        dict set top_tap_of [lindex [split $pin /] 0] [$tap getName]
+    }
+}
 
 # root and trunk from the west pin
 set root_sinks [lmap gate $gates {pin_name [$gate findITerm CLK]}]
-lappend root_sinks [pin_name [$top_tap findITerm A]]
+foreach tap $top_taps {
+    lappend root_sinks [pin_name [$tap findITerm A]]
+}
 chain $root_sinks clk_root $clock_buffer [list [list $root_x $root_y]]
 set root [[driver_of [lindex $root_sinks 0]] getInst]
 chain [list [pin_name [$root findITerm A]]] clk_trunk $clock_buffer [list [list $west_strip $root_y] [list $west_channel $root_y]]
@@ -146,7 +165,7 @@ detailed_placement
 
 # the tree's own cells stay where they were put
 # in run 10b repair moved the top branch's matching cell 470 um and the pclk buffer 510 um from their places
-set tree_cells [list $root $pclk_tap $top_tap {*}$gates]
+set tree_cells [list $root $pclk_tap {*}$top_taps {*}$gates]
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(trunk|slice\d)_\d+$} [$inst getName]]} {
         lappend tree_cells $inst
@@ -158,8 +177,8 @@ foreach inst $tree_cells {
 puts "h-tree cells held in place: [llength $tree_cells]"
 
 # region trees from the two top taps, and pclk
-set tap_nets [list [[$top_tap findITerm X] getNet] [$block findNet engine_clk] \
-    [[$pclk_tap findITerm X] getNet]]
+set tap_nets [lmap tap $top_taps {[$tap findITerm X] getNet}]
+lappend tap_nets [$block findNet engine_clk] [[$pclk_tap findITerm X] getNet]
 set tap_nets [lmap net $tap_nets {$net getName}]
 puts "region taps: $tap_nets"
 clock_tree_synthesis -root_buf $clock_buffer \
@@ -208,8 +227,9 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 # region latency
-# a partition's own tree is about 2 ns deep and a region's far less, so delay cells below each region's tap
+# a partition's own tree is about 2 ns deep and a region's far less, so delay cells ahead of each region's tap
 # bring its registers to the partitions' mean tap-to-register latency
+# a delay cell behind the tap would drive the region's long root wire, which made steps of 1 ns
 set partition_latency [dict create]
 foreach corner {slow fast} {
     set channel [open $slice_dir/xc_slice_latency_$corner.txt]
@@ -217,13 +237,18 @@ foreach corner {slow fast} {
     close $channel
 }
 set region_of [dict create]
-foreach {tap net} [list [$top_tap getName] $clk_net u_gate_engine.u_cell [$block findNet engine_clk]] {
-    foreach register [dict get $register_of $net] {
-        dict set region_of [$register getName] $tap
-    }
+# the database escapes the brackets of bus registers and the timer does not
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+dict for {inst tap} $top_tap_of {
+    dict set region_of [plain $inst] $tap
+}
+foreach register [dict get $register_of [$block findNet engine_clk]] {
+    dict set region_of [plain [$register getName]] u_gate_engine.u_cell
 }
 foreach entry $sram_pins {
-    dict set region_of [[[lindex $entry 0] getInst] getName] [dict get $region_of [[lindex $entry 1] getName]]
+    dict set region_of [plain [[[lindex $entry 0] getInst] getName]] [dict get $region_of [plain [[lindex $entry 1] getName]]]
 }
 
 proc mean {values} {
@@ -233,7 +258,7 @@ proc mean {values} {
 proc region_means {corner} {
     set arrivals [dict create]
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-        set inst [get_full_name [$pin instance]]
+        set inst [plain [get_full_name [$pin instance]]]
         set time [expr {[dict get $corners $corner] * 1e9}]
         if {[string match u_slice* $inst]} {
             dict lappend arrivals slices $time
@@ -249,21 +274,28 @@ proc region_means {corner} {
 
 set ::clock_tree_built 1
 set delay_cell sky130_fd_sc_hd__clkbuf_2
-foreach tap [list [$top_tap getName] u_gate_engine.u_cell] {
+foreach tap [list {*}[lmap tap $top_taps {$tap getName}] u_gate_engine.u_cell] {
     set driver [$block findInst $tap]
     lassign [$driver getLocation] x y
     set step 0.0
-    for {set count 0} {$count < 16} {incr count} {
+    for {set count 0} {$count < 24} {incr count} {
         estimate_parasitics -placement
         set means [region_means slow]
+        if {![dict exists $means $tap]} {
+            puts "$tap: no register with a clock arrival"
+            break
+        }
         set target [expr {[dict get $means slices] + [dict get $partition_latency slow]}]
         set short [expr {$target - [dict get $means $tap]}]
         puts [format "%s: registers at %.3f ns, partition registers at %.3f ns, short by %.3f ns" \
             $tap [dict get $means $tap] $target $short]
         if {$short < $step / 2 || $short < 0.05} break
         set before [dict get $means $tap]
-        set output [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        insert_buffer -net [[$output getNet] getName] -buffer_cell $delay_cell \
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        insert_buffer -net [[$input getNet] getName] -load_pins [list [pin_name $input]] -buffer_cell $delay_cell \
             -location [list [um $x] [um [expr {$y + 2720}]]] \
             -buffer_name [string map {. _} $tap]_delay$count -net_name [string map {. _} $tap]_delay$count
         estimate_parasitics -placement
@@ -283,9 +315,13 @@ foreach corner {slow fast} {
         }
     }
     set means [region_means $corner]
-    puts [format "%s: partition taps %.3f ns, top region %.3f ns, engine region %.3f ns, partition latency %.3f ns" \
-        $corner [dict get $means slices] [dict get $means [$top_tap getName]] [dict get $means u_gate_engine.u_cell] \
+    puts [format "%s: partition taps %.3f ns, partition latency %.3f ns" $corner [dict get $means slices] \
         [dict get $partition_latency $corner]]
+    foreach tap [list {*}[lmap tap $top_taps {$tap getName}] u_gate_engine.u_cell] {
+        if {[dict exists $means $tap]} {
+            puts [format "%s: region of %s at %.3f ns" $corner $tap [dict get $means $tap]]
+        }
+    }
 }
 
 # long wires take stronger repeaters

@@ -82,7 +82,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,buffer" -max_passes 40
-repair_timing -hold -hold_margin 0.08
+# the extracted layout of run 12 left a scan stitch between the engine and top regions 0.11 ns short of hold
+# at the fast corner after a margin of 0.08 here, so the margin is wider
+repair_timing -hold -hold_margin 0.2
 detailed_placement
 global_connect
 

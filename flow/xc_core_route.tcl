@@ -12,11 +12,24 @@ set reports $core_dir/reports
 detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 14 -verbose 1
 
 # antennas left after the diodes on the global routes
-# a round on a partly routed layout took the markers from 187 to 828 in run 10, so it runs only on a clean one
-if {[drt::detailed_route_num_drvs] == 0 && [check_antennas] > 0} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 2 -ratio_margin 10
+# run 12 left 73 nets over the ratio after diodes with a margin of 50% on the global routes, so one round
+# follows on the detailed routes; in run 10 such a round from 187 markers ended at 828, so it runs only on a
+# layout with few markers left
+# the partitions' clock pins leave their nets meanwhile, since the global router cannot reach them (GRT-0232)
+if {[drt::detailed_route_num_drvs] < 20 && [check_antennas] > 0} {
+    set block [ord::get_db_block]
+    set taps {}
+    for {set slice 0} {$slice < 4} {incr slice} {
+        set pin [$block findITerm u_slice$slice/clk]
+        lappend taps $pin [$pin getNet]
+        $pin disconnect
+    }
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    foreach {pin net} $taps {
+        $pin connect $net
+    }
     global_connect
-    detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 14 -verbose 1
+    detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file $reports/7_antennas.txt
 puts "router violations: [drt::detailed_route_num_drvs]"

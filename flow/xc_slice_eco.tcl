@@ -35,11 +35,16 @@ close $channel
 
 # slew and capacitance on the extracted wires, and a diode beside each gate still in antenna violation
 # the estimates ahead of routing left long lane wires in the middle stages over the slew limit
+report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_limits_before.txt
+puts "slew violators before: [sta::max_slew_violation_count], capacitance: [sta::max_capacitance_violation_count]"
+
 set before [snapshot]
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/7_eco_limits_after.txt
+puts "slew violators after repair_design: [sta::max_slew_violation_count], capacitance: [sta::max_capacitance_violation_count]"
 
 set index 0
 foreach gate [lsort -unique $gates] {
@@ -88,8 +93,19 @@ dict for {name net} $touched {
   }
 }
 puts "cells changed: [expr {[llength [$block getInsts]] - [dict size $before]}] new, nets rerouted: [dict size $touched]"
-global_route -end_incremental
+
+# keep -allow_congestion, because the column is over capacity for the global router, which otherwise rips up
+# and reroutes about 2,000 untouched nets as well and hands the detailed router some 24,000 violations
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+
+# antennas on the rerouted nets
+# the detailed router ignores antenna ratios, so the rerouted rank register outputs can break them again
+# the diode reroutes must allow congestion as well, or detailed_route refuses their guides (DRT-0352)
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
+  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/7_eco_antennas.txt
 puts "router violations: [drt::detailed_route_num_drvs]"
 
