@@ -37,13 +37,25 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 10a   xc_core  droute     +1.971   0.00       -0.055  513        828    n/r              008-top-tree-routing.rst
 10a   xc_core  signoff    -0.395   -1.023     +0.005  513        828    193,548 own      008-top-tree-routing.rst
 10b   xc_core  droute     n/r      n/r        n/r     n/r        0      n/r              008-top-tree-routing.rst
+11    xc_slice groute     +1.998   0.00       +0.111  7          n/a    n/r              009-clock-and-closure.rst
+11    xc_slice droute     n/r      n/r        n/r     7          0      n/r              009-clock-and-closure.rst
+11    xc_slice signoff    +1.851   0.00       +0.080  7          0      202,303          009-clock-and-closure.rst
+12    xc_core  droute     +0.406   0.00       -0.114  n/r        2      n/r              009-clock-and-closure.rst
+12a   xc_core  droute     -0.098   -0.098     +0.055  n/r        0      n/r              009-clock-and-closure.rst
+13    xc_core  groute     +0.115   n/r        +0.196  n/r        n/a    n/r              009-clock-and-closure.rst
+13    xc_core  droute     -0.115   -0.115     +0.092  n/r        0      n/r              009-clock-and-closure.rst
+13    xc_core  signoff    -0.225   -0.225     +0.083  n/r        0      194,463          009-clock-and-closure.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
 From run 9 on, the routed stages are timed on extracted parasitics, the
 sign-off rows are the ``signoff run`` figures (setup at the slow corner,
 hold at the fast corner, over both modes), and the global-route rows of the
-top are the flow's estimate after repair on the global routes.
+top are the flow's estimate after repair on the global routes. The top's
+droute rows before run 12 were timed without wire parasitics, because the
+report script extracted the layout but never read the extraction back.
+Runs 12 and 12a are development runs of the top in folders of their own, on
+the run 9 partition with views rewritten with wires.
 Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
 functional mode; run 5 is the 1.3:1 floorplan with the scan enable held, and
 run 6 adds the top's own scan chains.

@@ -1,0 +1,132 @@
+Clock wiring, partition closure and quadrant regions
+====================================================
+
+The flat timing of run 10b missed tap spread (325 ps), insertion delay
+(6.249 ns) and flat skew (1.491 ns) at the slow corner. Its clock paths, read
+from the extracted layout, showed three causes.
+
+- The trunk and branch nets were routed on met1 and met2. One trunk net
+  carried 0.56 ns of wire delay and a 1.09 ns slew into the next buffer, and
+  the taps arrived 1.3 ns later than the tree step's estimate.
+- Repair had moved the pclk pin buffer 510 um and the top branch's matching
+  cell 470 um from where the tree step put them, which left the pclk port
+  with 429 fF.
+- The partition's latency file said 1.253 ns, against about 2.0 ns flat,
+  because the views script extracted the partition but never read the
+  extraction back into the timer. Its timing models had the same fault, and
+  so had the top's own reports after routing.
+
+Fixes: every clock net is routed on met3 to met5, the trunk and the branches
+from the root to the channels get met5 route guides, the tree's own cells are
+held in place (FIRM) once legalised, and both the views script and the top's
+report write and read a SPEF. With wires, the partition latency is 1.941 ns
+(slow) and 0.792 ns (fast).
+
+The counter read (``counter_partition`` to ``response_data``, -0.328 ns in
+run 10b) crosses the die twice. The select is held for six edges before the
+capture, so the path now has two cycles, backed by a formal proof
+(``make multicycle-proof``) that fails on a copy whose select moves.
+
+Run 11, partition
+-----------------
+
+The partition was routed again from its clock tree database with repair on
+the global routes. Global routing ended with 7 overflows (bands 3, 4, 7 and
+8), which detailed routing absorbed.
+
+============================== ========== ========== ===========
+Step                           Slew viol. Resized    Buffers
+============================== ========== ========== ===========
+repair, 20% margin             92         92         8
+repair, 35% margin, after DPL  231        231        13
+============================== ========== ========== ===========
+
+Padding on ``and2_0`` (as on ``conb_1``) removed the last npc.2 marker.
+Detailed routing went from 19,260 markers after the first pass to 0, and
+three rounds of diodes (584, 102 and 21) took the antenna nets from 349 to
+58, 9 and 0. The partition stage took 103 min on 8 threads, against 130 min
+for routing alone in run 9.
+
+Whole sign-off of run 11 (14 min, 4 cores) gave SIGNOFF FAIL because the
+pending rows for antenna and drc no longer matched a failure, so those rows
+are gone. The 24 checks that pass include both. Electrical stays open with
+27 pins over the slew limit (worst 1.672 ns at ``_3177_/A0``) and 4 over the
+capacitance limit, down from 569 and 101. Setup +1.851 ns, hold +0.080 ns,
+24.1 mW.
+
+::
+
+    FAIL  antenna      1 of 2 items passed, 33 s
+            fail pending/*: nothing fails under the pending row xc_slice:antenna: remove the row
+    OPEN  electrical   9 of 13 items passed, 335 s
+            fail slew/func/ss_100C_1v60: 27 pins over; worst _3177_/A0 1.672 ns (at most 1.5)
+
+Run 12, top development run
+---------------------------
+
+Run 12 took the top from placement to detailed routing on the run 9
+partition, with views rewritten with wires (latency 1.940/0.790 ns). Flat
+timing on its routed database, against run 10b:
+
+======================== =========== ===========
+Figure (slow corner)     Run 10b     Run 12
+======================== =========== ===========
+tap arrivals (ns)        3.75-4.08   2.28-2.39
+tap spread (ps)          325         109
+insertion delay (ns)     6.249       5.430
+partition registers (ns) 5.78-6.25   4.27-4.56
+top registers (ns)       4.76-5.79   4.35-5.43
+flat skew (ns)           1.491       1.157
+setup WNS (ns)           -0.247      +0.049
+hold WNS, fast (ns)      +0.049      -0.109
+======================== =========== ===========
+
+The top registers' own spread (0.93 ns in the ungated region, whose one tree
+spanned the die with level-two nets of 0.5 to 0.7 pF) was now the whole
+skew. Wider buffer spacing in the tree builder moved that region 1.5 ns later
+in the estimate, and neither wire repair nor smaller clusters narrowed it, so
+the ungated registers are now built as four regions, one for each quadrant
+around the root, each behind its own matching cell. The delay cells that
+bring a region to the partition latency now sit ahead of its tap: behind
+it, one ``clkbuf_2`` drove the region's root wire and moved it by 1 ns. The
+region means had also left out every bus register, whose database names
+escape their brackets.
+
+The hold miss of run 12 is a scan stitch into ``u_settings_read.capture[31]``
+between the engine and top regions. The hold margin of the repair on the
+global routes is now 0.2 ns. Run 12 left 73 antenna nets after diodes on the
+global routes with a 50% margin, so one round now follows detailed routing,
+with the partitions' clock pins lifted out of its global route (run 12a hit
+GRT-0232 there).
+
+Run 13, top
+-----------
+
+Run 13 built the top from placement on the run 11 partition, with the
+quadrant regions, the full-outline partition abstract (obstructions over the
+whole outline on met1 to met4) and the counter read multicycle path. Repair
+on the global routes fixed 709 slew violations (321 buffers) and added 105
+hold buffers; setup read +0.115 ns and hold +0.196 ns there. Detailed routing
+went from 12,788 markers to 0, the round of diodes after it took the antenna
+nets from 76 to 11, and the router ended at 0 again. The stage took 61 min on
+4 threads.
+
+Flat timing of run 13 (``make flat-timing`` on its final database):
+
+======================== =========== ===========
+Figure                   slow        fast
+======================== =========== ===========
+tap spread (ps)          87          37
+insertion delay (ns)     4.526       1.951
+flat skew (ns)           0.729       0.486
+top registers (ns)       3.80-4.53   1.47-1.95
+partition registers (ns) 4.20-4.49   1.64-1.76
+setup WNS func (ns)      -0.049      +3.758
+hold WNS func (ns)       +0.433      +0.092
+setup WNS shift (ns)     +0.751      +4.613
+======================== =========== ===========
+
+Every clock target of the specification is met at both corners. The one
+miss is func setup on ``scan_out[11]``, from the last register of chain 3 of
+slice 2 across the die to its port, which the func SDC holds to the egress
+budget of 6.4 ns. Hold buffers are 1.90% of the top's cell area.

@@ -9,13 +9,16 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 10b: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 13: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
-partition's whole `signoff run` is OPEN with three items (one antenna net,
-one npc.2 marker, slew and capacitance on extracted wires), and the top's
-whole run on its latest layout (run 10b) leaves antenna, slack, electrical,
-clocks, LVS, drc and levels open, listed in `runs/008-top-tree-routing.rst`. Each open item stands in `signoff/pending` with its figure.
+partition's whole `signoff run` (run 11) is open on one item, slew and
+capacitance at 31 pins on extracted wires. The top's whole run (run 13)
+leaves antenna (11 nets), slack (one test output in func mode), clocks,
+electrical, LVS inside the partition and levels open, listed in
+`runs/009-clock-and-closure.rst`. Flat timing across both levels meets the
+tap spread, insertion delay and skew targets at both corners. Each open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -30,22 +33,22 @@ model, so every timing figure on an SRAM path is an estimate.
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
 | Partition cells | 12,500 planned, RANKS 5 to 9 | 10,615 at RANKS = 9 | runs/001-first-synthesis.rst |
 | Top own cells | 12,000 planned | 7,357 | runs/001-first-synthesis.rst |
-| Partition utilization | 48% | 47.9% at the floorplan, 54% of the core after routing (201,402 um2) | runs/007-partition-routing.rst |
+| Partition utilization | 48% | 47.9% at the floorplan, 54% of the core after routing (202,303 um2) | runs/009-clock-and-closure.rst, run 11 |
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
-| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.853 ns (sign-off, both modes) | runs/007-partition-routing.rst |
-| Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | runs/007-partition-routing.rst |
-| Partition power | | 23.8 mW at the workload, typical corner (sign-off) | runs/007-partition-routing.rst |
+| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.851 ns (sign-off, both modes) | runs/009-clock-and-closure.rst, run 11 |
+| Partition hold, ff | slack >= 0 | +0.080 ns (sign-off, both modes) | same |
+| Partition power | | 24.1 mW at the workload, typical corner (sign-off) | same |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Top setup, ss, flat across both levels | slack >= 0 | -0.247 ns (func), -0.050 ns (shift); sign-off of the top alone -0.328 ns | runs/008-top-tree-routing.rst, run 10b |
-| Top hold, ff, flat across both levels | slack >= 0 | +0.049 ns | same |
-| Tap spread | 150 ps | 325 ps slow, 172 ps fast (flat, extracted) | same |
-| Insertion delay | 6.0 ns | 6.249 ns slow, 2.728 ns fast (flat, extracted) | same |
-| Flat skew | 0.8 ns | 1.491 ns slow, 0.695 ns fast (flat, extracted) | same |
-| Hold buffers | under 8% of cell area | partition 1.21%, top 1.57% (final databases) | same |
-| Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | same, run 10a |
-| Top power | | 168.6 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | same, run 10b |
+| Top setup, ss, flat across both levels | slack >= 0 | -0.049 ns (func, on the test output scan_out[11]), +0.751 ns (shift); sign-off of the top alone -0.225 ns on the same output | runs/009-clock-and-closure.rst, run 13 |
+| Top hold, ff, flat across both levels | slack >= 0 | +0.092 ns | same |
+| Tap spread | 150 ps | 87 ps slow, 37 ps fast (flat, extracted) | same |
+| Insertion delay | 6.0 ns | 4.526 ns slow, 1.951 ns fast (flat, extracted) | same |
+| Flat skew | 0.8 ns | 0.729 ns slow, 0.486 ns fast (flat, extracted) | same |
+| Hold buffers | under 8% of cell area | partition 1.21%, top 1.90% (final databases) | same |
+| Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | runs/008-top-tree-routing.rst, run 10a |
+| Top power | | 171.2 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | runs/009-clock-and-closure.rst, run 13 |
 
 ## Layout of the repository
 
@@ -112,9 +115,9 @@ runs even when an earlier one fails, and the target fails if any did.
 | Specification, interface, review table | written |
 | RTL, both levels | complete; bench passes all nine runs at RTL and on both levels' final netlists |
 | Constraints | `func` and `shift` at both levels |
-| Partition flow | to GDS and timing views; whole sign-off OPEN with antenna (1 net), drc (1 npc.2 marker) and electrical |
-| Top flow | H-tree and region trees, routing with no router markers, GDS; whole sign-off OPEN on antenna (71 nets), slack (-0.328 ns), electrical, clocks (1 pin), LVS at the partition's edge, drc and levels |
-| Own scripts | floorplan and scan check, four-state reset simulation, scan shift through every chain of both levels, idle power ratio pass; flat timing runs and misses tap spread, insertion delay, flat skew and slack at the slow corner |
+| Partition flow | to GDS and timing views with repair on the global routes; whole sign-off passes antenna, drc and LVS and leaves electrical open (31 pins, run 11) |
+| Top flow | H-tree on met5, five top regions, routing with no router markers, GDS; whole sign-off passes drc and 22 other checks and leaves antenna (11 nets), slack (one test output), clocks, electrical, LVS inside the partition and levels open (run 13) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, idle power ratio pass; flat timing meets every clock target and misses setup on one test output by 0.049 ns (run 13) |
 | RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
