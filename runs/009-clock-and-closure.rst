@@ -47,9 +47,9 @@ three rounds of diodes (584, 102 and 21) took the antenna nets from 349 to
 58, 9 and 0. The partition stage took 103 min on 8 threads, against 130 min
 for routing alone in run 9.
 
-Whole sign-off of run 11 (14 min, 4 cores) gave SIGNOFF FAIL because the
-pending rows for antenna and drc no longer matched a failure, so those rows
-are gone. The 24 checks that pass include both. Electrical stays open with
+Whole sign-off of run 11 (14 min, 4 cores) first gave SIGNOFF FAIL because
+the pending rows for antenna and drc no longer matched a failure. With those
+rows gone, a second whole run gave SIGNOFF OPEN with 26 checks passed. Electrical stays open with
 27 pins over the slew limit (worst 1.672 ns at ``_3177_/A0``) and 4 over the
 capacitance limit, down from 569 and 101. Setup +1.851 ns, hold +0.080 ns,
 24.1 mW.
@@ -60,6 +60,20 @@ capacitance limit, down from 569 and 101. Setup +1.851 ns, hold +0.080 ns,
             fail pending/*: nothing fails under the pending row xc_slice:antenna: remove the row
     OPEN  electrical   9 of 13 items passed, 335 s
             fail slew/func/ss_100C_1v60: 27 pins over; worst _3177_/A0 1.672 ns (at most 1.5)
+
+The repair stage on the routed database (``make eco-slice``) was tried on
+the run 9 database and is still not in the chain. Its first pass stopped on
+DRT-1010 because it extracted the layout in the same session, which rewrites
+the top-edge port wires into shapes the router reads as diagonal; it now
+reads the routed SPEF instead. The next pass left 23,809 markers because the
+incremental global route, without ``-allow_congestion``, ripped up about
+1,990 unchanged nets of the over-full column. With that flag, 159 resized
+cells and 522 rerouted nets went from 6,337 markers to 0 in 28 min on 4
+threads, and one round of diodes then took the 29 new antenna nets to 0 in
+23 min. Slew on the old SPEF went from 255 pins to 0, but a fresh extraction
+still found 104, most of them new on the rerouted ``rank_q`` nets, so the
+stage needs a second repair on re-extracted wires before it can close the
+partition's electrical item.
 
 Run 12, top development run
 ---------------------------
@@ -129,4 +143,50 @@ setup WNS shift (ns)     +0.751      +4.613
 Every clock target of the specification is met at both corners. The one
 miss is func setup on ``scan_out[11]``, from the last register of chain 3 of
 slice 2 across the die to its port, which the func SDC holds to the egress
-budget of 6.4 ns. Hold buffers are 1.90% of the top's cell area.
+budget of 6.4 ns. Hold buffers are 1.90% of the top's cell area. On the same
+final databases the idle power ratio is 5.63% after a commit and 5.64% after
+a reset (``make idle-power`` with the flat timing's SPEF), and the top scan
+shift passes all 20 chains (``make scan-sim-top``); both fail on their bad
+cases as before.
+
+Whole sign-off of run 13 (17 min, 4 cores): SIGNOFF FAIL only because the
+pending row for drc no longer matched a failure (the full-outline abstract
+cleared the m4.2, m1.2 and m2.2 markers at the partition edges). 23 checks
+pass, LVS of the top's own wiring among them. Open items:
+
+::
+
+    OPEN  antenna      0 of 1 items passed, 41 s
+            fail nets: 11 nets break an antenna rule: net986 on met2 at u_slice1/ingress_data[203] (ratio 480.26, at most 400.00), ...
+    OPEN  electrical   13 of 19 items passed, 128 s
+            fail slew/func/ss_100C_1v60: 658 pins over; worst u_core_reset_sync.q_reg/CLK 1.479 ns (at most 0.5), ...
+    OPEN  slack        47 of 48 items passed, 128 s
+            fail output_setup/func/ss_100C_1v60: -0.22478 ns (at least 0), u_slice2/scan_out[3] to scan_out[11]; ...
+    OPEN  clocks       14 of 16 items passed, 243 s
+            fail slew/func/tt_025C_1v80: 979.63 ps (at most 150), u_core_reset_sync.q_reg/CLK; 142 of 1344 pins over
+    OPEN  lvs          12 of 13 items passed, 466 s
+            error inside/xc_slice: nothing shows that this macro is clean: ...
+
+Power is 171.2 mW at the workload, with the SRAMs at 8 mW each (an
+estimate).
+
+Run 14, top
+-----------
+
+Run 14 split two more groups out of the trees that crossed partitions: the
+registers in the strip west of slice 0 became a fifth top region with its
+own tap there, and ``pclk`` got one tap for the APB registers in the west
+strip and one for those in the west channel. The root's net to the west
+strip tap and the pclk feed to the west channel get met5 guides. The
+matching cells became ``clkbuf_8`` to drive the wire to each region's tree,
+and the setup margin of the repair on the global routes went to 0.3 ns.
+
+The tree builder skipped every tap net whose driver was a clock buffer::
+
+    [WARNING CTS-0105] Net "clk_top_match0_07819" already has clock buffer clk_top_match0_07820. Skipping...
+    [INFO CTS-0008] TritonCTS found 1 clock nets.
+
+so only the engine got a tree, and the quadrant taps drove up to 145
+registers each, with clock slews up to 2.4 ns. Setup after routing read
++0.062 ns and hold +0.122 ns, and the router ended at 0 markers with 15
+antenna nets, but the run is not usable. The taps are now ``buf_8``.

@@ -47,7 +47,7 @@ model, so every timing figure on an SRAM path is an estimate.
 | Insertion delay | 6.0 ns | 4.526 ns slow, 1.951 ns fast (flat, extracted) | same |
 | Flat skew | 0.8 ns | 0.729 ns slow, 0.486 ns fast (flat, extracted) | same |
 | Hold buffers | under 8% of cell area | partition 1.21%, top 1.90% (final databases) | same |
-| Idle power ratio | at most 15% | 5.45% by commit, 5.46% by reset (extracted wires, typical corner) | runs/008-top-tree-routing.rst, run 10a |
+| Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (extracted wires, typical corner) | runs/009-clock-and-closure.rst, run 13 |
 | Top power | | 171.2 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | runs/009-clock-and-closure.rst, run 13 |
 
 ## Layout of the repository
@@ -115,7 +115,7 @@ runs even when an earlier one fails, and the target fails if any did.
 | Specification, interface, review table | written |
 | RTL, both levels | complete; bench passes all nine runs at RTL and on both levels' final netlists |
 | Constraints | `func` and `shift` at both levels |
-| Partition flow | to GDS and timing views with repair on the global routes; whole sign-off passes antenna, drc and LVS and leaves electrical open (31 pins, run 11) |
+| Partition flow | to GDS and timing views with repair on the global routes; whole sign-off OPEN with 26 checks passed, antenna, drc and LVS among them, and electrical open (31 pins, run 11) |
 | Top flow | H-tree on met5, five top regions, routing with no router markers, GDS; whole sign-off passes drc and 22 other checks and leaves antenna (11 nets), slack (one test output), clocks, electrical, LVS inside the partition and levels open (run 13) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, idle power ratio pass; flat timing meets every clock target and misses setup on one test output by 0.049 ns (run 13) |
 | RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
