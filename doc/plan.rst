@@ -333,29 +333,37 @@ Clock tree
 The ``clk`` pin on the west edge drives two trunk buffers, one in the strip
 west of slice 0 and one in the channel between slice 1 and the map SRAM, and
 the root buffer in the spine channel level with the partitions' clock pins.
-The root drives the five root gates and, for the ungated top registers, a
-buffer of about the gate's delay. Each partition gate drives a buffer beside
-it and a second one in the channel beside its partition pair, which drives the
-partition's met4 clock pin at the middle of the column from met5. The spine
-lies east of the die's centre, so the east branches are shorter, and their
-channel buffers are sized down until the four tap arrivals lie within 60 ps at
-the slow corner in the flow's estimate. The trunk, root, gates and branch
-buffers are held in place once legalised, and the trunk and the branches from
-the root to the channels are routed on met5 by route guides, with a via stack
+The root drives the five root gates and the taps of the ungated top
+registers. Each partition gate drives a buffer beside it and a second one in
+the channel beside its partition pair, which drives the partition's met4
+clock pin at the middle of the column from met5. The spine lies east of the
+die's centre, so the east branches are shorter, and their channel buffers are
+sized down until the four tap arrivals lie within 60 ps at the slow corner in
+the flow's estimate. The trunk, root, gates, taps and branch buffers are held
+in place once legalised. The trunk, the root's net and the branches from the
+root to the channels are routed on met5 by route guides, with a via stack
 down to each buffer pin. Every other clock net is routed on met3 to met5,
-because a trunk routed on met1 and met2 added 0.56 ns of wire delay in one net.
+because a trunk routed on met1 and met2 added 0.56 ns of wire delay in one
+net.
 
 Below its tap, a partition's own tree reaches about 5,000 flops, and its mean
 tap-to-register latency is written with the partition's timing views, timed
-on its extracted wires. The top
-has two regions, the ungated registers and the engine, each with a tree built
-from its tap by the tree builder. Delay cells (``clkbuf_2``) below each
-region's tap bring the mean arrival at its registers to within one cell's
-delay of the partitions' registers at the slow corner. SRAM clock pins are
-kept out of the tree builder, which would give them a tree of their own, and
-join the leaf net of their nearest register afterwards. ``pclk`` has a tree of
-its own. The global router cannot reach a pin inside the partition's routing
-blockage, so each tap net is given its route guides on met5 directly.
+on its extracted wires (1.941 ns slow, 0.792 ns fast). The ungated top
+registers are split into regions, one for each quadrant around the root and
+one for the strip west of slice 0, each with its own tap (a ``clkbuf_8``
+beside the root, or in the strip) and a tree built from it by the tree
+builder. One tree over the whole die spread its registers over 0.93 ns, and
+the west strip's registers, reached across two partitions, had a 1.1 ns
+clock slew. The engine is a region of its own behind its gate. Delay cells
+(``clkbuf_2``) ahead of each region's tap bring the mean arrival at its
+registers to within one cell's delay of the partitions' registers at the slow
+corner. SRAM clock pins are kept out of the tree builder, which would give
+them a tree of their own, and join the leaf net of their nearest register
+afterwards. ``pclk`` is buffered at its pin and split into two trees, one for
+the APB registers in the west strip and one for those in the west channel,
+so that no tree crosses a partition. The global router cannot reach a pin
+inside the partition's routing blockage, so each tap net is given its route
+guides on met5 directly.
 
 Protection spans
 ----------------

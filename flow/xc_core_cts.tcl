@@ -103,20 +103,32 @@ foreach entry $sram_pins {
     [lindex $entry 0] disconnect
 }
 
-# top branches, one for each quadrant around the root, each behind a cell that matches the gates
+# top branches, one for each quadrant around the root, each behind a buf_8 that drives the wire to its tree
+# (a buf_4 there gave 0.69 ns slews in run 13); the tree builder skips a net whose driver is a clkbuf, which
+# left run 14 without region trees
 # a single tree over the whole die spread its registers over 0.93 ns on the extracted layout of run 12
+# registers in the strip west of slice 0 form a fifth region, whose tap sits in the strip, since a quadrant's
+# tree reached them across two partitions with a 1.1 ns slew in run 12a
 set quadrant_sinks [dict create]
 foreach pin $top_sinks {
     set box [[$block findITerm $pin] getBBox]
-    set quadrant [expr {([um [$box xCenter]] > $root_x) + 2 * ([um [$box yCenter]] > $root_y)}]
+    if {[um [$box xCenter]] < [lindex $slice_origin 0]} {
+        set quadrant 4
+    } else {
+        set quadrant [expr {([um [$box xCenter]] > $root_x) + 2 * ([um [$box yCenter]] > $root_y)}]
+    }
     dict lappend quadrant_sinks $quadrant $pin
 }
 set top_taps {}
 foreach quadrant [lsort [dict keys $quadrant_sinks]] {
-    set side_x [expr {$quadrant % 2 ? 1 : -1}]
-    set side_y [expr {$quadrant / 2 ? 1 : -1}]
-    chain [dict get $quadrant_sinks $quadrant] clk_top_match$quadrant sky130_fd_sc_hd__buf_4 \
-        [list [list [expr {$root_x + 24 * $side_x}] [expr {$root_y + 12 * $side_y}]]]
+    if {$quadrant == 4} {
+        set location [list $west_strip [expr {$root_y + 12}]]
+    } else {
+        set side_x [expr {$quadrant % 2 ? 1 : -1}]
+        set side_y [expr {$quadrant / 2 ? 1 : -1}]
+        set location [list [expr {$root_x + 24 * $side_x}] [expr {$root_y + 12 * $side_y}]]
+    }
+    chain [dict get $quadrant_sinks $quadrant] clk_top_match$quadrant sky130_fd_sc_hd__buf_8 [list $location]
     set tap [[driver_of [lindex [dict get $quadrant_sinks $quadrant] 0]] getInst]
     lappend top_taps $tap
     foreach pin [dict get $quadrant_sinks $quadrant] {
@@ -156,16 +168,30 @@ for {set slice 0} {$slice < 4} {incr slice} {
 # the tree builder puts its root at the sinks' centre, which leaves the pin's driver a wire across the die
 set pclk_pin [lindex [[$block findBTerm pclk] getBPins] 0]
 set pclk_sinks [lmap iterm [[[$block findBTerm pclk] getNet] getITerms] {pin_name $iterm}]
-chain $pclk_sinks pclk_pin sky130_fd_sc_hd__buf_8 \
-    [list [list $west_strip [um [[$pclk_pin getBBox] yCenter]]]]
+set pclk_y [um [[$pclk_pin getBBox] yCenter]]
+chain $pclk_sinks pclk_pin sky130_fd_sc_hd__buf_8 [list [list $west_strip $pclk_y]]
 set pclk_tap [[driver_of [lindex $pclk_sinks 0]] getInst]
+
+# the apb registers lie in the west strip and in the west channel, so each group gets its own tap
+# one tree over both crossed slices 0 and 1 twice, with 1.0 ns slews in run 12a
+set pclk_groups [dict create]
+foreach pin $pclk_sinks {
+    set box [[$block findITerm $pin] getBBox]
+    dict lappend pclk_groups [expr {[um [$box xCenter]] < [lindex $slice_origin 0] ? "west" : "channel"}] $pin
+}
+set pclk_taps {}
+dict for {group sinks} $pclk_groups {
+    set x [expr {$group eq "west" ? $west_strip : $west_channel}]
+    chain $sinks pclk_$group sky130_fd_sc_hd__buf_8 [list [list $x [expr {$pclk_y + 6}]]]
+    lappend pclk_taps [[driver_of [lindex $sinks 0]] getInst]
+}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # the tree's own cells stay where they were put
 # in run 10b repair moved the top branch's matching cell 470 um and the pclk buffer 510 um from their places
-set tree_cells [list $root $pclk_tap {*}$top_taps {*}$gates]
+set tree_cells [list $root $pclk_tap {*}$pclk_taps {*}$top_taps {*}$gates]
 foreach inst [$block getInsts] {
     if {[regexp {^clk_(trunk|slice\d)_\d+$} [$inst getName]]} {
         lappend tree_cells $inst
@@ -176,9 +202,12 @@ foreach inst $tree_cells {
 }
 puts "h-tree cells held in place: [llength $tree_cells]"
 
-# region trees from the two top taps, and pclk
+# region trees from the top taps, the engine gate and the pclk taps
 set tap_nets [lmap tap $top_taps {[$tap findITerm X] getNet}]
-lappend tap_nets [$block findNet engine_clk] [[$pclk_tap findITerm X] getNet]
+lappend tap_nets [$block findNet engine_clk]
+foreach tap $pclk_taps {
+    lappend tap_nets [[$tap findITerm X] getNet]
+}
 set tap_nets [lmap net $tap_nets {$net getName}]
 puts "region taps: $tap_nets"
 clock_tree_synthesis -root_buf $clock_buffer \

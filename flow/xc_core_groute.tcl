@@ -81,7 +81,8 @@ if {[llength $strings] > 0} {
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,buffer" -max_passes 40
+# run 13 read +0.115 ns here and -0.115 ns on its extracted layout, on the scan output of slice 2's last chain
+repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,buffer" -max_passes 40
 # the extracted layout of run 12 left a scan stitch between the engine and top regions 0.11 ns short of hold
 # at the fast corner after a margin of 0.08 here, so the margin is wider
 repair_timing -hold -hold_margin 0.2
@@ -142,11 +143,11 @@ foreach {pin net} $taps {
 }
 
 # h-tree guides
-# the trunk and the branches from the root to the channels run on met5 between the straps, with a stack
-# down to each pin
+# the trunk, the root's net to the west strip region, the branches from the root to the channels and the
+# pclk feed to the west channel run on met5 between the straps, with a stack down to each pin
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clk_(trunk|slice\d)_\d+$} [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^(clk_(trunk|root|slice\d)|pclk_pin)_\d+$} [[$driver getInst] getName]]} continue
     if {[lsearch -exact $taps $net] >= 0} continue
     set xs {}
     set ys {}

@@ -45,6 +45,10 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 13    xc_core  groute     +0.115   n/r        +0.196  n/r        n/a    n/r              009-clock-and-closure.rst
 13    xc_core  droute     -0.115   -0.115     +0.092  n/r        0      n/r              009-clock-and-closure.rst
 13    xc_core  signoff    -0.225   -0.225     +0.083  n/r        0      194,463          009-clock-and-closure.rst
+14    xc_core  droute     +0.062   0.00       +0.122  n/r        0      n/r              009-clock-and-closure.rst
+15    xc_core  groute     -0.391   n/r        +0.193  n/r        n/a    n/r              009-clock-and-closure.rst
+15    xc_core  droute     -0.036   -0.036     +0.089  n/r        0      n/r              009-clock-and-closure.rst
+15    xc_core  signoff    -0.113   -0.113     +0.107  n/r        0      195,918          009-clock-and-closure.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.

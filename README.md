@@ -9,13 +9,13 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 13: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 15: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS. The
 partition's whole `signoff run` (run 11) is open on one item, slew and
-capacitance at 31 pins on extracted wires. The top's whole run (run 13)
-leaves antenna (11 nets), slack (one test output in func mode), clocks,
-electrical, LVS inside the partition and levels open, listed in
+capacitance at 31 pins on extracted wires. The top's whole run (run 15)
+leaves antenna (14 nets), slack (one test output in func mode), clocks,
+electrical and levels open, listed in
 `runs/009-clock-and-closure.rst`. Flat timing across both levels meets the
 tap spread, insertion delay and skew targets at both corners. Each open item
 stands in `signoff/pending` with its figure.
@@ -41,14 +41,14 @@ model, so every timing figure on an SRAM path is an estimate.
 | Partition power | | 24.1 mW at the workload, typical corner (sign-off) | same |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Top setup, ss, flat across both levels | slack >= 0 | -0.049 ns (func, on the test output scan_out[11]), +0.751 ns (shift); sign-off of the top alone -0.225 ns on the same output | runs/009-clock-and-closure.rst, run 13 |
-| Top hold, ff, flat across both levels | slack >= 0 | +0.092 ns | same |
-| Tap spread | 150 ps | 87 ps slow, 37 ps fast (flat, extracted) | same |
-| Insertion delay | 6.0 ns | 4.526 ns slow, 1.951 ns fast (flat, extracted) | same |
-| Flat skew | 0.8 ns | 0.729 ns slow, 0.486 ns fast (flat, extracted) | same |
-| Hold buffers | under 8% of cell area | partition 1.21%, top 1.90% (final databases) | same |
-| Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (extracted wires, typical corner) | runs/009-clock-and-closure.rst, run 13 |
-| Top power | | 171.2 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | runs/009-clock-and-closure.rst, run 13 |
+| Top setup, ss, flat across both levels | slack >= 0 | -0.028 ns (func, on the test output scan_out[11]), +0.673 ns (shift); sign-off of the top alone -0.113 ns on the same output | runs/009-clock-and-closure.rst, run 15 |
+| Top hold, ff, flat across both levels | slack >= 0 | +0.095 ns | same |
+| Tap spread | 150 ps | 132 ps slow, 56 ps fast (flat, extracted) | same |
+| Insertion delay | 6.0 ns | 5.067 ns slow, 1.989 ns fast (flat, extracted) | same |
+| Flat skew | 0.8 ns | 0.683 ns slow, 0.311 ns fast (flat, extracted) | same |
+| Hold buffers | under 8% of cell area | partition 1.21%, top 1.93% (final databases) | same |
+| Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (extracted wires, typical corner) | runs/009-clock-and-closure.rst, run 13 (not repeated on run 15) |
+| Top power | | 171.3 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | runs/009-clock-and-closure.rst, run 15 |
 
 ## Layout of the repository
 
@@ -116,8 +116,8 @@ runs even when an earlier one fails, and the target fails if any did.
 | RTL, both levels | complete; bench passes all nine runs at RTL and on both levels' final netlists |
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views with repair on the global routes; whole sign-off OPEN with 26 checks passed, antenna, drc and LVS among them, and electrical open (31 pins, run 11) |
-| Top flow | H-tree on met5, five top regions, routing with no router markers, GDS; whole sign-off passes drc and 22 other checks and leaves antenna (11 nets), slack (one test output), clocks, electrical, LVS inside the partition and levels open (run 13) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, idle power ratio pass; flat timing meets every clock target and misses setup on one test output by 0.049 ns (run 13) |
+| Top flow | H-tree on met5, six top regions and two pclk trees, routing with no router markers, GDS; whole sign-off passes LVS, drc and the rest but leaves antenna (14 nets), slack (one test output), clocks, electrical and levels open (run 15) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels (run 13), idle power ratio (run 13) pass; flat timing meets every clock target and misses setup on one test output by 0.028 ns (run 15) |
 | RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
