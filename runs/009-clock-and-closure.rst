@@ -225,6 +225,10 @@ about 1 ns, and every clock target still passes. The worst clock pin is now
 ``wire8563/A`` worst at 1.848 ns, and is left for the next run. The
 committed flow is run 15's.
 
+The top scan shift passes all 20 chains on run 15's final databases
+(``make scan-sim-top``), and the crossed case fails on chain 9 as before.
+The idle power ratio is 5.69% after a commit and 5.70% after a reset.
+
 Whole sign-off of run 15 (15 min, 6 cores): 25 checks pass, drc and LVS
 among them. LVS now passes whole, since the partition's own run (run 11,
 SIGNOFF OPEN) passed its LVS; the pending row for it is gone. Open: antenna
@@ -238,3 +242,7 @@ estimate).
     PASS  drc          3 of 3 items passed, 836 s
     OPEN  levels       0 of 1 items passed, 0 s
     SIGNOFF FAIL xc_core (not signed off): 25 passed; failed: lvs; open: antenna, slack, clocks, electrical, levels
+
+With the LVS row gone, a second whole run (14 min, 8 cores, ``--record``) gave::
+
+    SIGNOFF OPEN xc_core (not signed off): 25 passed; open: antenna, slack, clocks, electrical, levels

@@ -13,8 +13,8 @@ The block is built in sky130hd as four hardened byte-slice partitions
 
 The design is **not signed off**. Both levels are routed to GDS. The
 partition's whole `signoff run` (run 11) is open on one item, slew and
-capacitance at 31 pins on extracted wires. The top's whole run (run 15)
-leaves antenna (14 nets), slack (one test output in func mode), clocks,
+capacitance at 31 pins on extracted wires. The top's whole run (run 15) is
+SIGNOFF OPEN with 25 checks passed, and leaves antenna (14 nets), slack (one test output in func mode), clocks,
 electrical and levels open, listed in
 `runs/009-clock-and-closure.rst`. Flat timing across both levels meets the
 tap spread, insertion delay and skew targets at both corners. Each open item
@@ -47,7 +47,7 @@ model, so every timing figure on an SRAM path is an estimate.
 | Insertion delay | 6.0 ns | 5.067 ns slow, 1.989 ns fast (flat, extracted) | same |
 | Flat skew | 0.8 ns | 0.683 ns slow, 0.311 ns fast (flat, extracted) | same |
 | Hold buffers | under 8% of cell area | partition 1.21%, top 1.93% (final databases) | same |
-| Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (extracted wires, typical corner) | runs/009-clock-and-closure.rst, run 13 (not repeated on run 15) |
+| Idle power ratio | at most 15% | 5.69% by commit, 5.70% by reset (extracted wires, typical corner) | runs/009-clock-and-closure.rst, run 15 |
 | Top power | | 171.3 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | runs/009-clock-and-closure.rst, run 15 |
 
 ## Layout of the repository
@@ -117,7 +117,7 @@ runs even when an earlier one fails, and the target fails if any did.
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views with repair on the global routes; whole sign-off OPEN with 26 checks passed, antenna, drc and LVS among them, and electrical open (31 pins, run 11) |
 | Top flow | H-tree on met5, six top regions and two pclk trees, routing with no router markers, GDS; whole sign-off passes LVS, drc and the rest but leaves antenna (14 nets), slack (one test output), clocks, electrical and levels open (run 15) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels (run 13), idle power ratio (run 13) pass; flat timing meets every clock target and misses setup on one test output by 0.028 ns (run 15) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels and idle power ratio (run 15) pass; flat timing meets every clock target and misses setup on one test output by 0.028 ns (run 15) |
 | RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
