@@ -34,7 +34,7 @@ $(SLICE_BACK)/reports/6_cts_%.txt: $(call stamp,flow/xc_slice_back_report.tcl) $
 	STAGE=6_cts MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	$(OPENROAD_RUN) -log $(SLICE_BACK)/logs/6_cts_$*.log flow/xc_slice_back_report.tcl
 
-$(SLICE_BACK)/reports/7_route_%.txt: $(call stamp,flow/xc_slice_back_report.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,$(SLICE_SDC)) $(SLICE_BACK)/7_route.odb
+$(SLICE_BACK)/reports/7_route_%.txt: $(call stamp,flow/xc_slice_back_report.tcl) $(call stamp,flow/extraction.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,$(SLICE_SDC)) $(SLICE_BACK)/7_route.odb
 	STAGE=7_route MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	$(OPENROAD_RUN) -log $(SLICE_BACK)/logs/7_route_$*.log flow/xc_slice_back_report.tcl
 
@@ -61,7 +61,7 @@ $(SLICE_BACK)/final.gds: $(call stamp,flow/merge_gds.py) $(SLICE_BACK)/final.def
 		-rd def_file=$(SLICE_BACK)/final.def -rd out=$@ > $(SLICE_BACK)/logs/final_gds.log
 
 # timing views of the routed partition, one corner a session
-$(SLICE_BACK)/final/xc_slice_%.lib: $(call stamp,flow/xc_slice_final_views.tcl) $(call stamp,flow/xc_slice_common.tcl) \
+$(SLICE_BACK)/final/xc_slice_%.lib: $(call stamp,flow/xc_slice_final_views.tcl) $(call stamp,flow/extraction.tcl) $(call stamp,flow/xc_slice_common.tcl) \
 		$(SLICE_BACK)/xc_slice_views.sdc $(SLICE_BACK)/final.odb
 	CORNER=$* $(OPENROAD_RUN) -log $(SLICE_BACK)/logs/final_views_$*.log flow/xc_slice_final_views.tcl
 

@@ -12,8 +12,8 @@ source $platform/setRC.tcl
 if {$stage eq "6_cts"} {
   estimate_parasitics -placement
 } else {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  source flow/extraction.tcl
+  extract_corner $corner
   write_spef $build/${stage}_${mode}_$corner.spef
   read_spef $build/${stage}_${mode}_$corner.spef
 }

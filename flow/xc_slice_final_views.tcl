@@ -5,8 +5,8 @@ set corner $::env(CORNER)
 read_db $build/final.odb
 read_corners $corner
 source $platform/setRC.tcl
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extraction.tcl
+extract_corner $corner
 
 # the extraction reaches timing only through a spef
 write_spef $build/final/xc_slice_$corner.spef

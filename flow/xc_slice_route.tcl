@@ -62,9 +62,13 @@ global_route -end_incremental -congestion_report_file $reports/7_congestion_repa
 
 # second repair on the moved cells' routes
 # the sign-off extraction loads these wires more than the global routes do, so the margin is wider here
+# in run 11 a 35% margin left 27 pins over the slew limit and 4 over the capacitance limit: the extraction
+# put 0.109 pF on the wire of one rank register's output where the placement estimate had 0.067 pF (1.6 times),
+# and up to 3 times on short nets that detailed routing took round the congested middle of the column,
+# so the margin is 55% (0.675 ns and 45% of each pin's capacitance limit on the global routes)
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 35 -cap_margin 35
+repair_design -slew_margin 55 -cap_margin 55
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
