@@ -83,7 +83,7 @@ $(CORE_DIR)/reports/6_cts_%_slow.txt $(CORE_DIR)/reports/6_cts_%_fast.txt: $(cal
 		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/6_cts.odb
 	STAGE=6_cts MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_cts_$*.log flow/xc_core_report.tcl
 
-$(CORE_DIR)/reports/7_route_%_slow.txt $(CORE_DIR)/reports/7_route_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) \
+$(CORE_DIR)/reports/7_route_%_slow.txt $(CORE_DIR)/reports/7_route_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/extraction.tcl) \
 		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/7_route.odb
 	STAGE=7_route MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_route_$*.log flow/xc_core_report.tcl
 

@@ -122,13 +122,16 @@ foreach pin $top_sinks {
 set top_taps {}
 foreach quadrant [lsort [dict keys $quadrant_sinks]] {
     if {$quadrant == 4} {
-        set location [list $west_strip [expr {$root_y + 12}]]
+        # a buffer beside the root drives the wire to the strip, so that the root's own net stays short;
+        # with the strip tap on the root's net, run 15's root net ran 1.3 mm to the strip, carried 55 antenna
+        # diodes and reached the root gates with a 0.57 ns slew at the slow corner
+        set location [list [list [expr {$root_x - 24}] $root_y] [list $west_strip [expr {$root_y + 12}]]]
     } else {
         set side_x [expr {$quadrant % 2 ? 1 : -1}]
         set side_y [expr {$quadrant / 2 ? 1 : -1}]
-        set location [list [expr {$root_x + 24 * $side_x}] [expr {$root_y + 12 * $side_y}]]
+        set location [list [list [expr {$root_x + 24 * $side_x}] [expr {$root_y + 12 * $side_y}]]]
     }
-    chain [dict get $quadrant_sinks $quadrant] clk_top_match$quadrant sky130_fd_sc_hd__buf_8 [list $location]
+    chain [dict get $quadrant_sinks $quadrant] clk_top_match$quadrant sky130_fd_sc_hd__buf_8 $location
     set tap [[driver_of [lindex [dict get $quadrant_sinks $quadrant] 0]] getInst]
     lappend top_taps $tap
     foreach pin [dict get $quadrant_sinks $quadrant] {
@@ -138,8 +141,15 @@ foreach quadrant [lsort [dict keys $quadrant_sinks]] {
 
 # root and trunk from the west pin
 set root_sinks [lmap gate $gates {pin_name [$gate findITerm CLK]}]
+# each branch joins the root at the head of its chain of buffers
 foreach tap $top_taps {
-    lappend root_sinks [pin_name [$tap findITerm A]]
+    set head $tap
+    while {1} {
+        set upstream [[[$head findITerm A] getNet] getFirstOutput]
+        if {$upstream eq "NULL" || ![string match clk_top_match* [[$upstream getInst] getName]]} break
+        set head [$upstream getInst]
+    }
+    lappend root_sinks [pin_name [$head findITerm A]]
 }
 chain $root_sinks clk_root $clock_buffer [list [list $root_x $root_y]]
 set root [[driver_of [lindex $root_sinks 0]] getInst]
@@ -210,9 +220,16 @@ foreach tap $pclk_taps {
 }
 set tap_nets [lmap net $tap_nets {$net getName}]
 puts "region taps: $tap_nets"
+# the builder stops splitting a region's tree at 15 sinks a leaf unless a fanout limit is set, and the top's
+# registers lie spread along the srams and bands: leaves of 8 to 14 sinks spanned up to 240 x 430 um, and 144
+# clock pins of run 15 came out over 150 ps at the typical corner, worst 332 ps; with 6 sinks a leaf the
+# placement estimate at the slow corner put 24 clock pins over 0.22 ns where 15 a leaf put 63 (run 16
+# trials on the run 15 placement); the limit holds only for the tree builder, not for the repair after it
+set_max_fanout 6 [current_design]
 clock_tree_synthesis -root_buf $clock_buffer \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -clk_nets $tap_nets -sink_clustering_enable -dont_use_dummy_load
+set_max_fanout 100000 [current_design]
 detailed_placement
 
 foreach entry $sram_pins {

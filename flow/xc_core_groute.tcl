@@ -79,7 +79,10 @@ if {[llength $strings] > 0} {
 }
 
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+# run 15 left 911 pins over the SDC's 0.5 ns at the slow corner on the sign-off extraction, 826 of them antenna
+# diodes: wires up to 1 mm long on met2 (0.206 pF on the prdata[10] feed along the west strip), with up to
+# 55 diodes each from the antenna repair below, so wires are cut at 500 um and the margins are wider
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 500
 set_case_analysis 0 [get_ports scan_en]
 # run 13 read +0.115 ns here and -0.115 ns on its extracted layout, on the scan output of slice 2's last chain
 repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,buffer" -max_passes 40
@@ -95,6 +98,22 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/7_conges
 # antennas on the global routes
 # the macro inputs' gate area makes long top nets into them the usual case
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50 -allow_congestion
+tap_pins connect
+
+# second repair after the diodes
+# the diodes load the wires that the first repair left, so slew and capacitance are repaired again on the
+# global routes, then the moved and new cells are routed and the antennas checked once more
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 500
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,buffer" -max_passes 40
+repair_timing -hold -hold_margin 0.2
+detailed_placement
+global_connect
+tap_pins disconnect
+global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 50 -allow_congestion
 tap_pins connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -147,7 +166,7 @@ foreach {pin net} $taps {
 # pclk feed to the west channel run on met5 between the straps, with a stack down to each pin
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clk_(trunk|root|slice\d)|pclk_pin)_\d+$} [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^(clk_(trunk|root|slice\d|top_match\d)|pclk_pin)_\d+$} [[$driver getInst] getName]]} continue
     if {[lsearch -exact $taps $net] >= 0} continue
     set xs {}
     set ys {}

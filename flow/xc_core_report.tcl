@@ -9,12 +9,14 @@ source $platform/setRC.tcl
 
 # parasitics ahead of the sdc, which picks its reference register by them
 if {$stage eq "7_route"} {
-    # the extraction reaches timing only through a spef, and the rules hold one process corner
-    define_process_corner -ext_model_index 0 slow
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $core_dir/${stage}_$mode.spef
+    # the extraction reaches timing only through a spef, and each rule file holds one process corner
+    source flow/extraction.tcl
     foreach corner {slow fast} {
-        read_spef -corner $corner $core_dir/${stage}_$mode.spef
+        extract_corner $corner
+        write_spef $core_dir/${stage}_${mode}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $core_dir/${stage}_${mode}_$corner.spef
     }
 } else {
     estimate_parasitics -placement

@@ -46,7 +46,7 @@ puts $channel [format "hold_buffers %d %.2f" $hold_count $hold_area]
 close $channel
 
 # parasitics per corner
-# the platform's rules hold a single process corner, so one nominal extraction is written for both corners
+# each corner's extraction has the kit's rules for that corner
 source $platform/setRC.tcl
 set estimated [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE) eq "1"}]
 file delete $output/slow.spef $output/fast.spef
@@ -68,10 +68,11 @@ if {$estimated} {
     close $channel
   }
 } else {
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $output/slow.spef
-  write_spef $output/fast.spef
+  source flow/extraction.tcl
+  foreach corner {slow fast} {
+    extract_corner $corner
+    write_spef $output/$corner.spef
+  }
 }
 
 # the check refuses to pass on anything but extracted parasitics

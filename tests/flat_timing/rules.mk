@@ -31,10 +31,10 @@ flat_extract = mkdir -p $(FLAT)/logs && FLAT_DATABASE=$(1) FLAT_OUTPUT=$(2) \
 	FLAT_ESTIMATE=$(if $(filter $(3),$(FLAT_ESTIMATE)),1,0) \
 	$(OPENROAD_RUN) -log $(FLAT)/logs/extract_$(notdir $(2)).log tests/flat_timing/extract.tcl
 
-$(addprefix $(FLAT_CORE)/,$(FLAT_LEVEL_FILES)) &: tests/flat_timing/extract.tcl $(FLAT_CORE_DB)
+$(addprefix $(FLAT_CORE)/,$(FLAT_LEVEL_FILES)) &: tests/flat_timing/extract.tcl flow/extraction.tcl $(FLAT_CORE_DB)
 	$(call flat_extract,$(FLAT_CORE_DB),$(FLAT_CORE),xc_core)
 
-$(addprefix $(FLAT_SLICE)/,$(FLAT_LEVEL_FILES)) &: tests/flat_timing/extract.tcl $(FLAT_SLICE_DB)
+$(addprefix $(FLAT_SLICE)/,$(FLAT_LEVEL_FILES)) &: tests/flat_timing/extract.tcl flow/extraction.tcl $(FLAT_SLICE_DB)
 	$(call flat_extract,$(FLAT_SLICE_DB),$(FLAT_SLICE),xc_slice)
 
 # one sta session for each mode and corner
