@@ -380,8 +380,13 @@ if {[llength $strings] > 0} {
 }
 
 # repair
+# run 15 left 911 pins over the SDC's 0.5 ns at the slow corner on the sign-off extraction, 826 of them antenna
+# diodes: wires up to 1 mm long on met2 (0.206 pF on the prdata[10] feed along the west strip) with up to 55
+# diodes each, so wires are cut at 500 um
+# each repeater makes the timer relevelize the whole graph: with margins of 40% and 30% the first pass had not
+# finished after 10 minutes in run 16a, so the margin stays at 20%
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,buffer" -max_passes 20
 repair_timing -hold -hold_margin 0.08

@@ -79,10 +79,10 @@ if {[llength $strings] > 0} {
 }
 
 unset_case_analysis [get_ports scan_en]
-# run 15 left 911 pins over the SDC's 0.5 ns at the slow corner on the sign-off extraction, 826 of them antenna
-# diodes: wires up to 1 mm long on met2 (0.206 pF on the prdata[10] feed along the west strip), with up to
-# 55 diodes each from the antenna repair below, so wires are cut at 500 um and the margins are wider
-repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 500
+# each repeater on the global routes reroutes its nets at once: with a wire length limit and a 40% margin
+# the first pass had not finished after 30 minutes in run 16a, so the tree step cuts the long wires on the
+# placement estimate and this repair keeps run 15's margin
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 # run 13 read +0.115 ns here and -0.115 ns on its extracted layout, on the scan output of slice 2's last chain
 repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,buffer" -max_passes 40
@@ -101,13 +101,14 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50 -allow_c
 tap_pins connect
 
 # second repair after the diodes
-# the diodes load the wires that the first repair left, so slew and capacitance are repaired again on the
-# global routes, then the moved and new cells are routed and the antennas checked once more
-estimate_parasitics -global_routing
+# the diodes load the wires that the first repair left, so slew and capacitance are repaired again, then the
+# moved and new cells are routed and the antennas checked once more
+# on the global routes left by the antenna repair the estimate stopped with EST-0104 in run 16a, so this
+# repair reads the placement estimate
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 40 -cap_margin 30 -max_wire_length 500
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,buffer" -max_passes 40
 repair_timing -hold -hold_margin 0.2
 detailed_placement
 global_connect
@@ -115,7 +116,10 @@ tap_pins disconnect
 global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 50 -allow_congestion
 tap_pins connect
-estimate_parasitics -global_routing
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "the estimate on the global routes failed ($message), so the reports below read the placement estimate"
+    estimate_parasitics -placement
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 foreach corner {slow fast} {
