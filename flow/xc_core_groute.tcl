@@ -100,22 +100,9 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/7_conges
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 50 -allow_congestion
 tap_pins connect
 
-# second repair after the diodes
-# the diodes load the wires that the first repair left, so slew and capacitance are repaired again, then the
-# moved and new cells are routed and the antennas checked once more
-# on the global routes left by the antenna repair the estimate stopped with EST-0104 in run 16a, so this
-# repair reads the placement estimate
-estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.2
-detailed_placement
-global_connect
-tap_pins disconnect
-global_route -congestion_iterations 30 -congestion_report_file $reports/7_congestion.rpt -allow_congestion -verbose
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 50 -allow_congestion
-tap_pins connect
+# a second repair, global route and antenna round after the diodes added about 80 diodes to the south band
+# west of the spine and put met5 wires beside the trunk, and detailed routing ended with 213 markers in run 16a,
+# so the diodes stay as the first antenna round leaves them
 if {[catch {estimate_parasitics -global_routing} message]} {
     puts "the estimate on the global routes failed ($message), so the reports below read the placement estimate"
     estimate_parasitics -placement
@@ -166,11 +153,11 @@ foreach {pin net} $taps {
 }
 
 # h-tree guides
-# the trunk, the root's net to the west strip region, the branches from the root to the channels and the
+# the trunk, the root's net, the branches from the root to the channels and the
 # pclk feed to the west channel run on met5 between the straps, with a stack down to each pin
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clk_(trunk|root|slice\d|top_match\d)|pclk_pin)_\d+$} [[$driver getInst] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^(clk_(trunk|root|slice\d)|pclk_pin)_\d+$} [[$driver getInst] getName]]} continue
     if {[lsearch -exact $taps $net] >= 0} continue
     set xs {}
     set ys {}
