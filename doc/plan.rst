@@ -350,9 +350,12 @@ Below its tap, a partition's own tree reaches about 5,000 flops, and its mean
 tap-to-register latency is written with the partition's timing views, timed
 on its extracted wires (1.941 ns slow, 0.792 ns fast). The ungated top
 registers are split into regions, one for each quadrant around the root and
-one for the strip west of slice 0, each with its own tap (a ``clkbuf_8``
-beside the root, or in the strip) and a tree built from it by the tree
-builder. One tree over the whole die spread its registers over 0.93 ns, and
+one for the strip west of slice 0, each with its own tap (a ``buf_8``
+beside the root, or in the strip behind a second ``buf_8`` beside the root,
+so that the root's own net stays short) and a tree built from it by the tree
+builder, with at most six sinks a leaf. With the builder's own stop at 15
+sinks, leaves spanned up to 240 x 430 um along the SRAMs and 144 clock pins
+came out over 150 ps at the typical corner (run 15). One tree over the whole die spread its registers over 0.93 ns, and
 the west strip's registers, reached across two partitions, had a 1.1 ns
 clock slew. The engine is a region of its own behind its gate. Delay cells
 (``clkbuf_2``) ahead of each region's tap bring the mean arrival at its
@@ -364,6 +367,17 @@ the APB registers in the west strip and one for those in the west channel,
 so that no tree crosses a partition. The global router cannot reach a pin
 inside the partition's routing blockage, so each tap net is given its route
 guides on met5 directly.
+
+Extraction
+----------
+
+Every extraction in the flow and in the project's own scripts (the
+partition's timing views, the route reports, flat timing and the idle power
+ratio) uses the kit's rule file for the corner: the maximum wire at the slow
+corner, the minimum at the fast corner and the nominal at the typical corner,
+with the kit's via resistances in place of the technology LEF's. The
+platform's single nominal rule file had put the top's antenna diodes at
+0.53 ns where the slow corner's extraction gave 0.655 ns (run 15).
 
 Protection spans
 ----------------

@@ -49,6 +49,11 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 15    xc_core  groute     -0.391   n/r        +0.193  n/r        n/a    n/r              009-clock-and-closure.rst
 15    xc_core  droute     -0.036   -0.036     +0.089  n/r        0      n/r              009-clock-and-closure.rst
 15    xc_core  signoff    -0.113   -0.113     +0.107  n/r        0      195,918          009-clock-and-closure.rst
+16    xc_slice droute     +1.872   0.00       +0.104  7          0      n/r              010-slew-leaves-clean-rebuild.rst
+16    xc_slice signoff    +1.872   0.00       +0.074  7          0      203,810          010-slew-leaves-clean-rebuild.rst
+16a   xc_core  groute     +0.149   n/r        +0.187  n/r        n/a    n/r              010-slew-leaves-clean-rebuild.rst
+16a   xc_core  droute     -0.386   -0.907     +0.105  n/r        213    n/r              010-slew-leaves-clean-rebuild.rst
+16a   xc_core  signoff    -0.386   n/r        +0.108  n/r        213    n/r              010-slew-leaves-clean-rebuild.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -59,7 +64,11 @@ top are the flow's estimate after repair on the global routes. The top's
 droute rows before run 12 were timed without wire parasitics, because the
 report script extracted the layout but never read the extraction back.
 Runs 12 and 12a are development runs of the top in folders of their own, on
-the run 9 partition with views rewritten with wires.
+the run 9 partition with views rewritten with wires. Run 16a is a
+development run of the top on run 15's placement and run 11's partition
+views; its sign-off row is a run of the timing, clock, electrical and
+antenna checks alone. From run 16 on, extraction uses the kit's rules for
+each corner.
 Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
 functional mode; run 5 is the 1.3:1 floorplan with the scan enable held, and
 run 6 adds the top's own scan chains.
