@@ -124,3 +124,72 @@ extraction had read -0.036 ns against sign-off's -0.113 ns).
 The global route step went back to run 15's single repair and antenna round,
 without met5 guides on the taps' nets; the tree step keeps the 500 um limit,
 the leaf limit and the root buffer.
+
+Run 17, rebuild from a clean checkout
+-------------------------------------
+
+``make signoff THREADS=8`` ran in a fresh clone with an empty build folder,
+from commit d9c0a90. While the partition was being routed, the clone took
+commits 4337aec and 7003a91 (the top's tree step and global route step as
+described above) and 76d27ea (pending rows), before it reached those steps.
+The first invocation was stopped after 123 min 47 s, in the top's detailed
+routing, when run 16a had shown that the global route step then committed
+ended with 213 router markers; the second invocation, after commit 7003a91,
+took 75 min 39 s from the top's global route step to the end. Together:
+199 min 26 s on 8 threads, with other runs on the machine.
+
+The partition came out equal to run 16's: the same router and antenna
+counts at each pass, and the same sign-off figures.
+
+================================ ====================================================
+Step                             Result
+================================ ====================================================
+``signoff run``, xc_slice        SIGNOFF PASS, 28 checks passed
+``signoff run``, xc_core         SIGNOFF OPEN, 27 passed; open: antenna, slack,
+                                 clocks, electrical (all in the pending list)
+reset-sim                        pass, and the one-cycle reset case fails as it must
+multicycle-proof                 pass, and the moving-select case fails as it must
+scan-sim, scan-sim-top           pass (4 and 20 chains), crossed cases fail as they must
+flat-timing                      7 failures, all at the slow corner (below)
+idle-power                       pass: 6.62% after a commit and after a reset
+================================ ====================================================
+
+Top sign-off figures, run 17 (run 15 in brackets):
+
+- Setup -0.295 ns at the slow corner on ``scan_out[11]`` (-0.113), three of
+  1,216 port endpoints; hold +0.108 ns (+0.107); shift setup +0.312 ns.
+- Electrical: 152 pins over 0.5 ns at the slow corner (911), 65 at typical
+  and 64 at fast. The worst, 2.406 ns, are the 63 diodes on the wire from
+  the buffer beside the root to the west strip region's tap: without met5
+  guides it was routed on met1 to met4.
+- Clock slew at the typical corner: 105 of 1,344 pins over 150 ps (144),
+  worst ``u_settings_read.capture[116]_reg`` at 287 ps (332).
+- Antenna: 12 nets (14), worst ``counter_data[58]`` on met3 at ratio 815
+  against 400.
+- Router markers 0, drc and LVS pass, levels passes on the partition's
+  SIGNOFF PASS. IR drop 0.50% (partition 0.006%). Power 173.5 mW, of which
+  158.5 mW is the SRAMs at 8 mW each and their Liberty (an estimate).
+
+Flat timing, run 17, slow corner: setup -0.429 ns in func mode; tap spread
+236 ps (2.256 to 2.492 ns; the tree step's estimate had put the taps within
+60 ps); insertion delay 6.065 ns at ``u_core_reset_sync.q_reg``, behind the
+slow wire to the west strip; flat skew 1.786 ns. At the fast corner
+everything passes (tap spread 87 ps, insertion delay 2.145 ns, skew
+0.591 ns, hold +0.033 ns).
+
+Excerpt of the run 17 sign-off outputs (verdict lines and the failing items, shortened):
+
+::
+
+    SIGNOFF PASS xc_slice: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+    OPEN  antenna      0 of 1 items passed, 79 s
+            fail nets: 12 nets break an antenna rule: counter_data[58] on met3 at wire8210/A (ratio 814.80, at most 400.00), net8455 on met4 at wire7047/A (ratio 2901.37, at most 2773.88), net4637 on met2
+    OPEN  slack        47 of 48 items passed, 112 s
+            fail output_setup/func/ss_100C_1v60: -0.29513 ns (at least 0), u_slice2/scan_out[3] to scan_out[11]; 3 of 1216 endpoints miss, by 0.7853 ns in all
+    OPEN  electrical   13 of 19 items passed, 112 s
+            fail slew/func/ss_100C_1v60: 152 pins over; worst ANTENNA_1903/DIODE 2.406 ns (at most 0.5), ANTENNA_1670/DIODE 2.406 ns (at most 0.5)
+            fail slew/func/tt_025C_1v80: 65 pins over; worst ANTENNA_1903/DIODE 1.596 ns (at most 0.5), ANTENNA_1670/DIODE 1.596 ns (at most 0.5)
+            fail slew/func/ff_n40C_1v95: 64 pins over; worst ANTENNA_1903/DIODE 1.118 ns (at most 0.5), ANTENNA_1670/DIODE 1.118 ns (at most 0.5)
+    OPEN  clocks       14 of 16 items passed, 265 s
+            fail slew/func/tt_025C_1v80: 287.29 ps (at most 150), u_settings_read.capture[116]_reg/CLK; 105 of 1344 pins over
+    SIGNOFF OPEN xc_core (not signed off): 27 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, faults

@@ -54,6 +54,9 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 16a   xc_core  groute     +0.149   n/r        +0.187  n/r        n/a    n/r              010-slew-leaves-clean-rebuild.rst
 16a   xc_core  droute     -0.386   -0.907     +0.105  n/r        213    n/r              010-slew-leaves-clean-rebuild.rst
 16a   xc_core  signoff    -0.386   n/r        +0.108  n/r        213    n/r              010-slew-leaves-clean-rebuild.rst
+17    xc_slice signoff    +1.872   0.00       +0.074  7          0      203,808          010-slew-leaves-clean-rebuild.rst
+17    xc_core  droute     n/r      n/r        n/r     n/r        0      n/r              010-slew-leaves-clean-rebuild.rst
+17    xc_core  signoff    -0.295   -0.785     +0.108  n/r        0      196,654          010-slew-leaves-clean-rebuild.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
