@@ -9,16 +9,18 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 15: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 17: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The
-partition's whole `signoff run` (run 11) is open on one item, slew and
-capacitance at 31 pins on extracted wires. The top's whole run (run 15) is
-SIGNOFF OPEN with 25 checks passed, and leaves antenna (14 nets), slack (one test output in func mode), clocks,
-electrical and levels open, listed in
-`runs/009-clock-and-closure.rst`. Flat timing across both levels meets the
-tap spread, insertion delay and skew targets at both corners. Each open item
-stands in `signoff/pending` with its figure.
+The partition `xc_slice` is **signed off**: its whole `signoff run` in the
+rebuild from a clean checkout (run 17) gives SIGNOFF PASS with 28 checks
+passed. The top `xc_core` is **not signed off**: its whole run (run 17) is
+SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them, and
+leaves antenna (12 nets), slack (one test output in func mode), clock slew
+at the typical corner (105 pins) and electrical slew (152 pins) open. Flat
+timing across both levels passes at the fast corner and misses setup, tap
+spread, insertion delay and flat skew at the slow corner. Each open item
+stands in `signoff/pending` with its figure; the records are in
+`runs/010-slew-leaves-clean-rebuild.rst`.
 
 ## Targets and measured results
 
@@ -33,22 +35,26 @@ model, so every timing figure on an SRAM path is an estimate.
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
 | Partition cells | 12,500 planned, RANKS 5 to 9 | 10,615 at RANKS = 9 | runs/001-first-synthesis.rst |
 | Top own cells | 12,000 planned | 7,357 | runs/001-first-synthesis.rst |
-| Partition utilization | 48% | 47.9% at the floorplan, 54% of the core after routing (202,303 um2) | runs/009-clock-and-closure.rst, run 11 |
+| Partition utilization | 48% | 47.9% at the floorplan, 54.9% of the core after routing (203,808 um2 of 371,466 um2) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
-| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.851 ns (sign-off, both modes) | runs/009-clock-and-closure.rst, run 11 |
-| Partition hold, ff | slack >= 0 | +0.080 ns (sign-off, both modes) | same |
-| Partition power | | 24.1 mW at the workload, typical corner (sign-off) | same |
+| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (sign-off, both modes) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | same |
+| Partition power | | 24.2 mW at the workload, typical corner (sign-off) | same |
+| Partition slew, capacitance | Liberty and SDC limits | 0 pins over at every corner (sign-off) | same |
+| Partition outline | | 228.16 x 1,721.76 um, die_area_um2 = 392,837 | same |
 | Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Top setup, ss, flat across both levels | slack >= 0 | -0.028 ns (func, on the test output scan_out[11]), +0.673 ns (shift); sign-off of the top alone -0.113 ns on the same output | runs/009-clock-and-closure.rst, run 15 |
-| Top hold, ff, flat across both levels | slack >= 0 | +0.095 ns | same |
-| Tap spread | 150 ps | 132 ps slow, 56 ps fast (flat, extracted) | same |
-| Insertion delay | 6.0 ns | 5.067 ns slow, 1.989 ns fast (flat, extracted) | same |
-| Flat skew | 0.8 ns | 0.683 ns slow, 0.311 ns fast (flat, extracted) | same |
-| Hold buffers | under 8% of cell area | partition 1.21%, top 1.93% (final databases) | same |
-| Idle power ratio | at most 15% | 5.69% by commit, 5.70% by reset (extracted wires, typical corner) | runs/009-clock-and-closure.rst, run 15 |
-| Top power | | 171.3 mW at the workload (sign-off), SRAMs at 8 mW each, an estimate | runs/009-clock-and-closure.rst, run 15 |
+| Top setup, ss, flat across both levels | slack >= 0 | -0.429 ns (func), +0.312 ns (shift); sign-off of the top alone -0.295 ns on the test output scan_out[11] | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Top hold, ff, flat across both levels | slack >= 0 | +0.033 ns | same |
+| Tap spread | 150 ps | 236 ps slow, 87 ps fast (flat, extracted with the kit's corner rules) | same |
+| Insertion delay | 6.0 ns | 6.065 ns slow, 2.145 ns fast (flat, extracted) | same |
+| Flat skew | 0.8 ns | 1.786 ns slow, 0.591 ns fast (flat, extracted) | same |
+| Hold buffers | under 8% of cell area | partition 1.20%, top 1.39% (final databases) | same |
+| Idle power ratio | at most 15% | 6.62% by commit and by reset (extracted wires, typical corner) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Top power | | 173.5 mW at the workload (sign-off), 158.5 mW of it the SRAMs at 8 mW each, an estimate | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| IR drop | top 2%, partition 1% | top 0.50%, partition 0.006% (sign-off, static) | same |
+| Die outline | | 2,430.64 x 1,868.64 um, die_area_um2 = 4,541,991 | same |
 
 ## Layout of the repository
 
@@ -108,17 +114,24 @@ four-state reset simulation, scan shift through every chain of both levels,
 flat timing with the clock measurements, and the idle power ratio. Each step
 runs even when an earlier one fails, and the target fails if any did.
 
+From a clean clone with an empty build folder, `make signoff THREADS=8` took
+199 min 26 s in two invocations (run 17, with other runs on the machine):
+the partition's route step is 95 min of it and each whole `signoff run`
+about 13 to 15 min. Every step passed but flat timing (7 failures at the
+slow corner); see `runs/010-slew-leaves-clean-rebuild.rst` for how the clone
+took three later commits of the top's scripts before reaching them.
+
 ## Status
 
 | Area | State |
 |---|---|
 | Specification, interface, review table | written |
-| RTL, both levels | complete; bench passes all nine runs at RTL and on both levels' final netlists |
+| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); bench passes all nine runs at RTL and on both levels' final netlists |
 | Constraints | `func` and `shift` at both levels |
-| Partition flow | to GDS and timing views with repair on the global routes; whole sign-off OPEN with 26 checks passed, antenna, drc and LVS among them, and electrical open (31 pins, run 11) |
-| Top flow | H-tree on met5, six top regions and two pclk trees, routing with no router markers, GDS; whole sign-off passes LVS, drc and the rest but leaves antenna (14 nets), slack (one test output), clocks, electrical and levels open (run 15) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels and idle power ratio (run 15) pass; flat timing meets every clock target and misses setup on one test output by 0.028 ns (run 15) |
-| RTL freeze | not declared: the runs above call for flow changes only, and the outlines are not yet fixed in the limits |
+| Partition flow | to GDS and timing views (one corner a session, extracted with the kit's rules for that corner); whole sign-off SIGNOFF PASS, 28 checks (run 17) |
+| Top flow | H-tree on met5, six top regions with at most six sinks a leaf and two pclk trees, routing with no router markers, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them; antenna (12 nets), slack (one test output), clocks (105 pins) and electrical (152 pins) open (run 17) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass (run 17); flat timing passes at the fast corner and misses setup, tap spread, insertion delay and skew at the slow corner (run 17) |
+| Outlines | partition 228.16 x 1,721.76 um (die_area_um2 392,837), die 2,430.64 x 1,868.64 um (die_area_um2 4,541,991), from the utilizations of doc/plan.rst; not yet in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
