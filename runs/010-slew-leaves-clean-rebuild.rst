@@ -177,6 +177,56 @@ slow wire to the west strip; flat skew 1.786 ns. At the fast corner
 everything passes (tap spread 87 ps, insertion delay 2.145 ns, skew
 0.591 ns, hold +0.033 ns).
 
+Run 18, top trial with the strip wire on met5
+---------------------------------------------
+
+Run 18 rebuilt the top from run 17's placement and partition (8 threads)
+with two changes to the tree step and the global route step: the buffer
+beside the root and the west strip region's tap sit 24 um above the root's
+height, clear of the trunk, and the wire between them gets met5 route
+guides. Detailed routing ended at 0 markers; its whole sign-off gave SIGNOFF
+FAIL on one drc marker (npc.2, the nitride poly cut spacing between two
+cells, at 558.52, 795.44 um, in the west channel), so run 18 is not taken
+and its two changes are not in the committed flow.
+
+================================== =================== ===================
+Figure                             Run 17              Run 18
+================================== =================== ===================
+drc                                pass                1 marker (npc.2)
+Antenna nets                       12                  16
+Slew pins over 0.5 ns, slow        152                 182
+Slew pins over 0.5 ns, typ / fast  65 / 64             0 / 0
+Worst slew, slow                   2.406 ns            0.740 ns
+Clock pins over 150 ps, typical    105 (worst 287 ps)  107 (worst 263 ps)
+Sign-off setup, slow               -0.295 ns           -0.202 ns
+Flat setup, func, slow             -0.429 ns           -0.350 ns
+Flat tap spread, slow              236 ps              137 ps
+Flat insertion delay, slow         6.065 ns            5.145 ns
+Flat skew, slow                    1.786 ns            0.859 ns
+Flat hold, fast                    +0.033 ns           +0.065 ns
+================================== =================== ===================
+
+The met5 wire to the strip meets tap spread and insertion delay again; the
+flat skew that is left is set by the clock pin of ``u_settings0.u_sram``
+(5.145 ns), which joins a region leaf after the tree is built.
+
+Open after run 17
+-----------------
+
+- The wire to the west strip region: run 18's met5 route, with the cells at
+  the npc.2 marker padded apart.
+- Clock slew at the typical corner on the region leaves along the SRAMs
+  (105 pins); the leaf limit of 6 took 144 down to 105 only.
+- Slew at the slow corner on diodes of long top wires (152 pins): a repair
+  after the antenna round needs an estimate that the global routes left by
+  the antenna repair accept (EST-0104 in run 16a), or a repair step on the
+  routed database.
+- Antenna: 12 nets after one round on the global routes and one after
+  detailed routing.
+- Test outputs ``scan_out[10]`` and ``scan_out[11]`` of slice 2 cross the
+  die to the west edge (2.6 mm of top wire after the partition's own
+  4.4 ns), -0.295 ns in func mode.
+
 Excerpt of the run 17 sign-off outputs (verdict lines and the failing items, shortened):
 
 ::
