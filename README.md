@@ -116,8 +116,8 @@ runs even when an earlier one fails, and the target fails if any did.
 
 From a clean clone with an empty build folder, `make signoff THREADS=8` took
 199 min 26 s in two invocations (run 17, with other runs on the machine):
-the partition's route step is 95 min of it and each whole `signoff run`
-about 13 to 15 min. Every step passed but flat timing (7 failures at the
+the partition through its clock tree took 2.5 min, its route step 98 min,
+the top to GDS about 50 min, and each whole `signoff run` 13 to 15 min. Every step passed but flat timing (7 failures at the
 slow corner); see `runs/010-slew-leaves-clean-rebuild.rst` for how the clone
 took three later commits of the top's scripts before reaching them.
 
