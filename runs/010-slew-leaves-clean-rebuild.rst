@@ -210,11 +210,41 @@ The met5 wire to the strip meets tap spread and insertion delay again; the
 flat skew that is left is set by the clock pin of ``u_settings0.u_sram``
 (5.145 ns), which joins a region leaf after the tree is built.
 
+Run 19, top trial with padding at every legalisation
+----------------------------------------------------
+
+Run 19 kept run 18's two changes and padded ``conb_1`` and ``and2_0``
+before every legalisation of the top, in the global route step too (8
+threads, from run 17's placement and partition, 42 min to GDS). Detailed
+routing ended at 0 markers with 10 antenna nets. Its whole sign-off gave
+SIGNOFF FAIL on the same npc.2 marker at 558.52, 795.44 um, so the padding
+is not its cause, and run 19 is not taken either. Its figures show what the
+met5 wire to the strip is worth:
+
+================================== =================== ===================
+Figure                             Run 17              Run 19
+================================== =================== ===================
+drc                                pass                1 marker (npc.2)
+Antenna nets                       12                  10
+Slew pins over 0.5 ns, slow        152                 129
+Slew pins over 0.5 ns, typ / fast  65 / 64             1 / 0
+Worst slew, slow                   2.406 ns            0.813 ns
+Clock pins over 150 ps, typical    105 (worst 287 ps)  106 (worst 260 ps)
+Sign-off setup, slow               -0.295 ns           -0.117 ns
+Flat setup, func, slow             -0.429 ns           -0.267 ns
+Flat tap spread, slow / fast       236 / 87 ps         118 / 42 ps
+Flat insertion delay, slow         6.065 ns            5.079 ns
+Flat skew, slow / fast             1.786 / 0.591 ns    0.848 / 0.326 ns
+Flat hold, fast                    +0.033 ns           +0.094 ns
+================================== =================== ===================
+
 Open after run 17
 -----------------
 
-- The wire to the west strip region: run 18's met5 route, with the cells at
-  the npc.2 marker padded apart.
+- The wire to the west strip region: run 18's met5 route, once the npc.2
+  marker that runs 18 and 19 left at 558.52, 795.44 um is understood (a
+  flipped ``and2_0`` beside a decap in the west channel; padding at every
+  legalisation did not move it).
 - Clock slew at the typical corner on the region leaves along the SRAMs
   (105 pins); the leaf limit of 6 took 144 down to 105 only.
 - Slew at the slow corner on diodes of long top wires (152 pins): a repair

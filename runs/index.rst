@@ -58,6 +58,7 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 17    xc_core  droute     n/r      n/r        n/r     n/r        0      n/r              010-slew-leaves-clean-rebuild.rst
 17    xc_core  signoff    -0.295   -0.785     +0.108  n/r        0      196,654          010-slew-leaves-clean-rebuild.rst
 18    xc_core  signoff    -0.202   -0.493     +0.141  n/r        0      197,030          010-slew-leaves-clean-rebuild.rst
+19    xc_core  signoff    -0.117   -0.275     +0.168  n/r        0      197,250          010-slew-leaves-clean-rebuild.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -72,8 +73,8 @@ the run 9 partition with views rewritten with wires. Run 16a is a
 development run of the top on run 15's placement and run 11's partition
 views; its sign-off row is a run of the timing, clock, electrical and
 antenna checks alone. Run 17 is ``make signoff`` from a clean clone. Run 18
-is a trial of the top on run 17's placement whose changes were not kept
-(drc failed on one npc.2 marker). From run 16 on, extraction uses the kit's
+and run 19 are trials of the top on run 17's placement whose changes were
+not kept (drc failed on one npc.2 marker). From run 16 on, extraction uses the kit's
 rules for each corner.
 Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
 functional mode; run 5 is the 1.3:1 floorplan with the scan enable held, and
