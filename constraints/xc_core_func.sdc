@@ -14,8 +14,7 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
-# scan_en is held low in functional mode, so its fan-out to every scan flop and to the root clock gates
-# is timed only in shift
+# scan_en is held low in functional mode; the shift mode times its fan-out to every scan enable
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

@@ -14,8 +14,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
 
-# shift mode, the root clock gates pass the clock through their test enable
-set_case_analysis 1 [get_ports scan_en]
+# shift mode
+# the root clock gates pass the clock through their test enable, which is held here, while scan_en itself is
+# an input with the 20 ns port budget, so its fan-out to every scan enable is timed at the shift period
+set_case_analysis 1 [get_pins {u_gate_*.u_cell/SCE}]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
