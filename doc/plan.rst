@@ -21,12 +21,35 @@ specification. This document gives the structure, timing and floorplan.
 Levels
 ------
 
-========= ============ ============================= ===========================
-Level     Module       Instances                     Estimated standard cells
-========= ============ ============================= ===========================
-top       ``xc_core``  1                             12,000 own cells, six SRAMs
-partition ``xc_slice`` ``u_slice0`` to ``u_slice3``  12,500 each
-========= ============ ============================= ===========================
+========= ============ ============================= ========================== ============
+Level     Module       Instances                     Cells at ``RANKS = 9``     Flops
+========= ============ ============================= ========================== ============
+top       ``xc_core``  1                             7,357 own cells, six SRAMs 1,344
+partition ``xc_slice`` ``u_slice0`` to ``u_slice3``  10,615 each                5,024 each
+========= ============ ============================= ========================== ============
+
+The design's size is that of the first synthesis of both levels (run 1). The
+estimates made before the RTL was written, 12,000 own cells for the top and
+12,500 for a partition, were high because they allowed more logic around the
+registers than synthesis needed: in the partition the 5,024 flops and the
+2,322 mux2 cells, as many as the network's 129 elements need at two a bit,
+make up 69% of the cells.
+
+Clock trees, repair and hold buffers add cells in the back end. Run 17 gives
+these counts from its sign-off figures:
+
+========= ================ ============ ============
+Level     Synthesis        Logic        Placed
+========= ================ ============ ============
+top       7,377            7,331        17,789
+partition 10,615           10,306       12,973
+========= ================ ============ ============
+
+Synthesis counts every cell of the synthesised netlist (in the top, without
+the SRAMs and partitions), logic leaves out its buffers and ties, and placed
+counts the cells of the final layout without fill, decap and tap cells. The
+top's synthesis count of run 17 is 20 cells above run 1's, from the same RTL
+and a later synthesis script.
 
 Partition ``k`` carries byte ``k`` of every port: bit ``9p + i`` of its
 ``ingress_data`` and ``egress_data`` is bit ``36p + 9k + i`` of the top's buses.
