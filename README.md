@@ -63,6 +63,7 @@ model, so every timing figure on an SRAM path is an estimate.
 | `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 17) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -125,7 +126,7 @@ took three later commits of the top's scripts before reaching them.
 
 | Area | State |
 |---|---|
-| Specification, interface, review table | written |
+| Specification, interface, review table, integration notes | written |
 | RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); bench passes all nine runs at RTL and on both levels' final netlists |
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views (one corner a session, extracted with the kit's rules for that corner); whole sign-off SIGNOFF PASS, 28 checks (run 17) |
