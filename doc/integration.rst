@@ -514,8 +514,8 @@ registers in the ungated part of the top, and their test enable is
      - a fill runs, for 2 cycles after it stops, and during the core reset
        and for 4 cycles after it
 
-With no connection equipped the partition clocks stop, and ``egress_data``
-is not defined.
+While the active page is invalid or has no equipped output, the partition
+clocks may stop and ``egress_data`` is not defined.
 
 The top's port budgets count from the mean arrival of each clock at its port
 registers, so the chip's clock tree must account for that latency between the
