@@ -37,6 +37,7 @@ ci: model-check function-slice function-core synth-core gpl-slice check-slice-gp
 
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
+include flow/views.mk
 include tests/scan_shift/rules.mk
 include tests/idle_power/rules.mk
 include tests/flat_timing/rules.mk
@@ -174,7 +175,7 @@ early-core: $(EARLY_CORE) slice-views
 	$(SIGNOFF) run signoff/xc_core.toml --early $(EARLY_CORE) -D slice_views=$(SLICE) --out $(BUILD)/so_early_core
 
 clean:
-	rm -rf $(SLICE) $(BUILD)/xc_core $(BUILD)/so_early_slice $(BUILD)/so_early_core
+	rm -rf $(SLICE) $(BUILD)/xc_core $(BUILD)/views $(BUILD)/so_early_slice $(BUILD)/so_early_core
 
 # the README's picture of the placed top, drawn from the database
 PYTHON ?= $(or $(PYTHON_EXE),python3)

@@ -121,6 +121,51 @@ the top to GDS about 50 min, and each whole `signoff run` 13 to 15 min. Every st
 slow corner); see `runs/010-slew-leaves-clean-rebuild.rst` for how the clone
 took three later commits of the top's scripts before reaching them.
 
+## Hand-off views
+
+    make views
+
+writes the views of each level from its final database into
+`build/views/xc_slice/` and `build/views/xc_core/`, without rerunning any
+layout stage (1 min 15 s on 3 threads for run 17's databases). Nothing in
+`build/views` is committed.
+
+`LEVEL` stands for `xc_slice` or `xc_core`, `CORNER` for `slow`, `typical`
+or `fast`, and `MODE` for `func` or `shift`.
+
+| File | Contents | Partition | Top |
+|---|---|---|---|
+| `LEVEL.gds` | layout | copy of `final.gds` | copy of `final.gds` |
+| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed) |
+| `LEVEL.v` | gate-level netlist without fill, tap and decap cells | copy of `final.v` | copy of `final.v`, with the four partitions and six SRAMs as instances |
+| `LEVEL_CORNER.lib` | timing model, each corner written in an OpenROAD session of its own from that corner's extraction | the routed timing views, `flow/xc_slice_final_views.tcl` | `write_timing_model` with the partition's model of the same corner, `flow/xc_core_final_views.tcl` (slow and fast are estimates) |
+| `LEVEL_CORNER.spef` | parasitics extracted with the kit's rules for the corner (`extract_corner`, `flow/extraction.tcl`) | the routed timing views | `flow/xc_core_extract.tcl` |
+| `LEVEL_MODE.sdc` | constraints of the mode | copy of `constraints/` | copy of `constraints/` |
+| `cells.txt` | cell count, cell area and hold buffers, for the flat timing | `flow/views_cells.tcl` | `flow/views_cells.tcl` |
+
+The SDCs are the mode SDCs themselves. The partition's SDCs set a driving
+cell on its ports, which holds for the partition timed alone. Both levels'
+timing models are written with the func SDC less its driving cells and case
+analysis (`xc_slice_views.sdc` and `xc_core_views.sdc` in the build folder),
+so they keep the scan arcs. Every SDC sources `/opt/signoff/sdc.tcl` for its
+port budgets, and that file must be present where the SDC is read. The
+SRAMs have a typical Liberty only, so the top's slow and fast models are
+estimates.
+
+A flat read of the top takes the top's netlist and SPEF and the partition's
+netlist, with the partition's SPEF read once for each instance:
+
+    read_spef build/views/xc_core/xc_core_slow.spef
+    read_spef -path u_slice0 build/views/xc_slice/xc_slice_slow.spef
+
+and likewise for `u_slice1` to `u_slice3`.
+
+On a build folder whose committed layout inputs have changed since its last
+route, `make -o build/xc_slice/7_route.odb -o build/xc_core/7_route.odb
+views` keeps the route stages. Marking `final.odb` old does not work, because
+it shares one rule with `final.v` and `final.def`, so make would redo the
+final step of that level.
+
 ## Status
 
 | Area | State |
