@@ -193,8 +193,9 @@ SIGNOFF_STEPS = \
 	"$(MAKE) multicycle-proof" \
 	"$(MAKE) scan-sim" \
 	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \
+	"$(MAKE) views" \
 	"$(MAKE) flat-timing" \
-	"$(MAKE) idle-power IDLE_POWER_TOP_SPEF=$(BUILD)/flat_timing/xc_core/slow.spef IDLE_POWER_SLICE_SPEF=$(BUILD)/flat_timing/xc_slice/slow.spef"
+	"$(MAKE) idle-power IDLE_POWER_TOP_SPEF=$(VIEWS)/xc_core/xc_core_slow.spef IDLE_POWER_SLICE_SPEF=$(VIEWS)/xc_slice/xc_slice_slow.spef"
 
 .PHONY: signoff
 signoff: final-slice final-core

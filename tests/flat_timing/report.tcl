@@ -19,8 +19,8 @@ read_liberty $views/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_
 read_liberty $views/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
 # both levels
-read_verilog $slice/netlist.v
-read_verilog $core/netlist.v
+read_verilog $slice/xc_slice.v
+read_verilog $core/xc_core.v
 link_design xc_core
 
 set slices [get_cells -quiet -filter "ref_name == xc_slice" *]
@@ -36,9 +36,9 @@ puts $figures "slices [llength $slices]"
 set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
 
 # parasitics, the partition's own at each of its instances
-read_spef $core/$corner.spef
+read_spef $core/xc_core_$corner.spef
 foreach instance $slices {
-  read_spef -path [get_full_name $instance] $slice/$corner.spef
+  read_spef -path [get_full_name $instance] $slice/xc_slice_$corner.spef
 }
 
 # annotation
@@ -142,16 +142,46 @@ if {[llength $arrivals(sram)] != [llength $sram_clocks] || [llength $sram_clocks
   error "clk reaches [llength $arrivals(sram)] of [llength $sram_clocks] sram clock pins"
 }
 
-# taps, at the first cell behind each partition's clock pin
+# taps
+# a partition's tap is its clock pin, timed at the first cell behind it, and a top region's tap is the input
+# of its clk_tap_ buffer. A tap that cannot be timed is written with the reason, so that the check fails on it.
+proc tap_arrival {pin} {
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    return no_arrival
+  }
+  return [format %.4f $time]
+}
+
 foreach instance $slices {
-  set net [get_nets [get_full_name $instance]/clk]
-  set taps [get_pins -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+  set name [get_full_name $instance]
+  set net [get_nets -quiet $name/clk]
+  set taps {}
+  if {$net ne ""} {
+    set taps [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+  }
   if {[llength $taps] == 0} {
-    error "[get_full_name $instance]/clk drives no cell"
+    puts $figures "tap $name $name/clk unconnected"
   }
   foreach tap $taps {
-    puts $figures [format "tap %s %s %.4f" [get_full_name $instance] [get_full_name $tap] [arrival $tap]]
+    puts $figures "tap $name [get_full_name $tap] [tap_arrival $tap]"
   }
+}
+
+foreach cell [get_cells -quiet clk_tap_*] {
+  set name [get_full_name $cell]
+  set pin [get_pins -quiet $name/A]
+  if {$pin eq ""} {
+    puts $figures "tap $name $name/A no_pin"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == output"]] +
+      [llength [get_ports -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    puts $figures "tap $name $name/A unconnected"
+    continue
+  }
+  puts $figures "tap $name $name/A [tap_arrival $pin]"
 }
 
 # report

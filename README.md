@@ -111,8 +111,9 @@ date.
 rebuilds every level to GDS, runs the whole `signoff run` on the partition
 and then on the top, and the project's own scripts on the final databases:
 four-state reset simulation, scan shift through every chain of both levels,
-flat timing with the clock measurements, and the idle power ratio. Each step
-runs even when an earlier one fails, and the target fails if any did.
+the hand-off views, flat timing with the clock measurements on those views,
+and the idle power ratio. Each step runs even when an earlier one fails, and
+the target fails if any did.
 
 From a clean clone with an empty build folder, `make signoff THREADS=8` took
 199 min 26 s in two invocations (run 17, with other runs on the machine):
@@ -127,8 +128,9 @@ took three later commits of the top's scripts before reaching them.
 
 writes the views of each level from its final database into
 `build/views/xc_slice/` and `build/views/xc_core/`, without rerunning any
-layout stage (1 min 15 s on 3 threads for run 17's databases). Nothing in
-`build/views` is committed.
+layout stage (1 min 15 s on 3 threads for run 17's databases). The flat
+timing reads its netlists and parasitics from there, so what is handed over
+is what is timed. Nothing in `build/views` is committed.
 
 `LEVEL` stands for `xc_slice` or `xc_core`, `CORNER` for `slow`, `typical`
 or `fast`, and `MODE` for `func` or `shift`.
