@@ -195,7 +195,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \
 	"$(MAKE) views" \
 	"$(MAKE) flat-timing" \
-	"$(MAKE) idle-power IDLE_POWER_TOP_SPEF=$(VIEWS)/xc_core/xc_core_slow.spef IDLE_POWER_SLICE_SPEF=$(VIEWS)/xc_slice/xc_slice_slow.spef"
+	"$(MAKE) idle-power"
 
 .PHONY: signoff
 signoff: final-slice final-core

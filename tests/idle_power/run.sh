@@ -12,6 +12,7 @@ yosys=${YOSYS:-yosys}
 verilator=${VERILATOR:-verilator}
 sta=${STA:-sta}
 pdk=${PDK_ROOT:-/opt/pdk}
+threads=${THREADS:-4}
 root=$(pwd)
 work=$build/idle_power/$name
 mkdir -p "$work"
@@ -24,9 +25,9 @@ for file in "$top_database" "$slice_database" $top_spef $slice_spef; do
 done
 
 # netlists without taps and fillers
-SCAN_INPUT=$top_database SCAN_NETLIST=$work/xc_core.v $openroad -no_init -exit -threads 4 -log "$work/xc_core.v.log" \
+SCAN_INPUT=$top_database SCAN_NETLIST=$work/xc_core.v $openroad -no_init -exit -threads $threads -log "$work/xc_core.v.log" \
   tests/scan_shift/write_netlist.tcl > /dev/null || { echo "FAIL: no netlist from $top_database"; exit 1; }
-SCAN_INPUT=$slice_database SCAN_NETLIST=$work/xc_slice.v $openroad -no_init -exit -threads 4 -log "$work/xc_slice.v.log" \
+SCAN_INPUT=$slice_database SCAN_NETLIST=$work/xc_slice.v $openroad -no_init -exit -threads $threads -log "$work/xc_slice.v.log" \
   tests/scan_shift/write_netlist.tcl > /dev/null || { echo "FAIL: no netlist from $slice_database"; exit 1; }
 
 # cell models from the typical library, which gives the clock gates no function
@@ -38,7 +39,9 @@ $yosys -q -l "$work/cells.log" -p "read_liberty -ignore_miss_func $liberty; writ
 # The trace code takes up to ten minutes a file to compile with optimisation and seconds without,
 # and the unoptimised bench runs in under a minute, so the C++ is compiled at -O0.
 # Names that start with an underscore are traced, because most generated nets and cells have one.
-$verilator --cc --exe --build -j 4 --timing --trace --trace-underscore --timescale 1ns/1ps \
+# The object folder is built afresh, since its dependency files name the checkout that built it.
+rm -rf "$work/obj"
+$verilator --cc --exe --build -j $threads --timing --trace --trace-underscore --timescale 1ns/1ps \
   --top-module xc_core_power_tb -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial fast \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$work/obj" \
   "$work/cells.v" "$root/tests/idle_power/clock_gates.v" "$work/xc_core.v" "$work/xc_slice.v" \

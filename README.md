@@ -129,8 +129,8 @@ took three later commits of the top's scripts before reaching them.
 writes the views of each level from its final database into
 `build/views/xc_slice/` and `build/views/xc_core/`, without rerunning any
 layout stage (1 min 15 s on 3 threads for run 17's databases). The flat
-timing reads its netlists and parasitics from there, so what is handed over
-is what is timed. Nothing in `build/views` is committed.
+timing and the idle power ratio read their netlists and parasitics from
+there, so what is handed over is what is timed. Nothing in `build/views` is committed.
 
 `LEVEL` stands for `xc_slice` or `xc_core`, `CORNER` for `slow`, `typical`
 or `fast`, and `MODE` for `func` or `shift`.
