@@ -76,6 +76,8 @@ antenna checks alone. Run 17 is ``make signoff`` from a clean clone. Run 18
 and run 19 are trials of the top on run 17's placement whose changes were
 not kept (drc failed on one npc.2 marker). From run 16 on, extraction uses the kit's
 rules for each corner.
+Record 011 adds no row. It holds the hand-off views and the flat timing and
+idle power ratio read from them, all on run 17's databases.
 Run 4 was placed on the 1.19:1 floorplan with the scan enable free in
 functional mode; run 5 is the 1.3:1 floorplan with the scan enable held, and
 run 6 adds the top's own scan chains.

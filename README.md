@@ -17,10 +17,12 @@ passed. The top `xc_core` is **not signed off**: its whole run (run 17) is
 SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them, and
 leaves antenna (12 nets), slack (one test output in func mode), clock slew
 at the typical corner (105 pins) and electrical slew (152 pins) open. Flat
-timing across both levels passes at the fast corner and misses setup, tap
-spread, insertion delay and flat skew at the slow corner. Each open item
+timing across both levels misses setup, tap spread, insertion delay and flat
+skew at the slow corner, and its tap check fails at both corners because
+run 17's tree gives no region tap a `clk_tap_` name. Each open item
 stands in `signoff/pending` with its figure; the records are in
-`runs/010-slew-leaves-clean-rebuild.rst`.
+`runs/010-slew-leaves-clean-rebuild.rst` and
+`runs/011-handoff-views.rst`.
 
 ## Targets and measured results
 
@@ -47,11 +49,11 @@ model, so every timing figure on an SRAM path is an estimate.
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
 | Top setup, ss, flat across both levels | slack >= 0 | -0.429 ns (func), +0.312 ns (shift); sign-off of the top alone -0.295 ns on the test output scan_out[11] | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
 | Top hold, ff, flat across both levels | slack >= 0 | +0.033 ns | same |
-| Tap spread | 150 ps | 236 ps slow, 87 ps fast (flat, extracted with the kit's corner rules) | same |
-| Insertion delay | 6.0 ns | 6.065 ns slow, 2.145 ns fast (flat, extracted) | same |
-| Flat skew | 0.8 ns | 1.786 ns slow, 0.591 ns fast (flat, extracted) | same |
-| Hold buffers | under 8% of cell area | partition 1.20%, top 1.39% (final databases) | same |
-| Idle power ratio | at most 15% | 6.62% by commit and by reset (extracted wires, typical corner) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Tap spread | 150 ps over the ten taps (four partition clock pins, six top region taps `clk_tap_*`) | fails: run 17 names no region tap; the four partition taps spread 236 ps slow, 87 ps fast (flat, on the views) | runs/011-handoff-views.rst, run 17 |
+| Insertion delay | 6.0 ns | 6.065 ns slow, 2.145 ns fast (flat, on the views) | same |
+| Flat skew | 0.8 ns | 1.786 ns slow, 0.591 ns fast (flat, on the views) | same |
+| Hold buffers | under 8% of cell area | partition 1.20%, top 1.39% (final databases) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Idle power ratio | at most 15% | 6.54% by commit, 6.55% by reset (typical cells and typical extracted wires of the views) | runs/011-handoff-views.rst, run 17 |
 | Top power | | 173.5 mW at the workload (sign-off), 158.5 mW of it the SRAMs at 8 mW each, an estimate | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
 | IR drop | top 2%, partition 1% | top 0.50%, partition 0.006% (sign-off, static) | same |
 | Die outline | | 2,430.64 x 1,868.64 um, die_area_um2 = 4,541,991 | same |
@@ -130,7 +132,8 @@ writes the views of each level from its final database into
 `build/views/xc_slice/` and `build/views/xc_core/`, without rerunning any
 layout stage (1 min 15 s on 3 threads for run 17's databases). The flat
 timing and the idle power ratio read their netlists and parasitics from
-there, so what is handed over is what is timed. Nothing in `build/views` is committed.
+there, so what is handed over is what is timed. Nothing in `build/views` is
+committed.
 
 `LEVEL` stands for `xc_slice` or `xc_core`, `CORNER` for `slow`, `typical`
 or `fast`, and `MODE` for `func` or `shift`.
@@ -177,7 +180,7 @@ final step of that level.
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views (one corner a session, extracted with the kit's rules for that corner); whole sign-off SIGNOFF PASS, 28 checks (run 17) |
 | Top flow | H-tree on met5, six top regions with at most six sinks a leaf and two pclk trees, routing with no router markers, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them; antenna (12 nets), slack (one test output), clocks (105 pins) and electrical (152 pins) open (run 17) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass (run 17); flat timing passes at the fast corner and misses setup, tap spread, insertion delay and skew at the slow corner (run 17) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass (run 17); flat timing on the hand-off views misses setup, tap spread, insertion delay and skew at the slow corner, and finds no region tap at either corner (run 17) |
 | Outlines | partition 228.16 x 1,721.76 um (die_area_um2 392,837), die 2,430.64 x 1,868.64 um (die_area_um2 4,541,991), from the utilizations of doc/plan.rst; not yet in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
