@@ -17,10 +17,12 @@ passed. The top `xc_core` is **not signed off**: its whole run (run 17) is
 SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them, and
 leaves antenna (12 nets), slack (one test output in func mode), clock slew
 at the typical corner (105 pins) and electrical slew (152 pins) open. Flat
-timing across both levels passes at the fast corner and misses setup, tap
-spread, insertion delay and flat skew at the slow corner. Each open item
+timing across both levels misses setup, tap spread, insertion delay and flat
+skew at the slow corner, and its tap check fails at both corners because
+run 17's tree gives no region tap a `clk_tap_` name. Each open item
 stands in `signoff/pending` with its figure; the records are in
-`runs/010-slew-leaves-clean-rebuild.rst`.
+`runs/010-slew-leaves-clean-rebuild.rst` and
+`runs/011-handoff-views.rst`.
 
 ## Targets and measured results
 
@@ -47,11 +49,11 @@ model, so every timing figure on an SRAM path is an estimate.
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
 | Top setup, ss, flat across both levels | slack >= 0 | -0.429 ns (func), +0.312 ns (shift); sign-off of the top alone -0.295 ns on the test output scan_out[11] | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
 | Top hold, ff, flat across both levels | slack >= 0 | +0.033 ns | same |
-| Tap spread | 150 ps | 236 ps slow, 87 ps fast (flat, extracted with the kit's corner rules) | same |
-| Insertion delay | 6.0 ns | 6.065 ns slow, 2.145 ns fast (flat, extracted) | same |
-| Flat skew | 0.8 ns | 1.786 ns slow, 0.591 ns fast (flat, extracted) | same |
-| Hold buffers | under 8% of cell area | partition 1.20%, top 1.39% (final databases) | same |
-| Idle power ratio | at most 15% | 6.62% by commit and by reset (extracted wires, typical corner) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Tap spread | 150 ps over the ten taps (four partition clock pins, six top region taps `clk_tap_*`) | fails: run 17 names no region tap; the four partition taps spread 236 ps slow, 87 ps fast (flat, on the views) | runs/011-handoff-views.rst, run 17 |
+| Insertion delay | 6.0 ns | 6.065 ns slow, 2.145 ns fast (flat, on the views) | same |
+| Flat skew | 0.8 ns | 1.786 ns slow, 0.591 ns fast (flat, on the views) | same |
+| Hold buffers | under 8% of cell area | partition 1.20%, top 1.39% (final databases) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
+| Idle power ratio | at most 15% | 6.54% by commit, 6.55% by reset (typical cells and typical extracted wires of the views) | runs/011-handoff-views.rst, run 17 |
 | Top power | | 173.5 mW at the workload (sign-off), 158.5 mW of it the SRAMs at 8 mW each, an estimate | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
 | IR drop | top 2%, partition 1% | top 0.50%, partition 0.006% (sign-off, static) | same |
 | Die outline | | 2,430.64 x 1,868.64 um, die_area_um2 = 4,541,991 | same |
@@ -112,8 +114,9 @@ date.
 rebuilds every level to GDS, runs the whole `signoff run` on the partition
 and then on the top, and the project's own scripts on the final databases:
 four-state reset simulation, scan shift through every chain of both levels,
-flat timing with the clock measurements, and the idle power ratio. Each step
-runs even when an earlier one fails, and the target fails if any did.
+the hand-off views, flat timing with the clock measurements on those views,
+and the idle power ratio. Each step runs even when an earlier one fails, and
+the target fails if any did.
 
 From a clean clone with an empty build folder, `make signoff THREADS=8` took
 199 min 26 s in two invocations (run 17, with other runs on the machine):
@@ -121,6 +124,53 @@ the partition through its clock tree took 2.5 min, its route step 98 min,
 the top to GDS about 50 min, and each whole `signoff run` 13 to 15 min. Every step passed but flat timing (7 failures at the
 slow corner); see `runs/010-slew-leaves-clean-rebuild.rst` for how the clone
 took three later commits of the top's scripts before reaching them.
+
+## Hand-off views
+
+    make views
+
+writes the views of each level from its final database into
+`build/views/xc_slice/` and `build/views/xc_core/`, without rerunning any
+layout stage (1 min 15 s on 3 threads for run 17's databases). The flat
+timing and the idle power ratio read their netlists and parasitics from
+there, so what is handed over is what is timed. Nothing in `build/views` is
+committed.
+
+`LEVEL` stands for `xc_slice` or `xc_core`, `CORNER` for `slow`, `typical`
+or `fast`, and `MODE` for `func` or `shift`.
+
+| File | Contents | Partition | Top |
+|---|---|---|---|
+| `LEVEL.gds` | layout | copy of `final.gds` | copy of `final.gds` |
+| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed) |
+| `LEVEL.v` | gate-level netlist without fill, tap and decap cells | copy of `final.v` | copy of `final.v`, with the four partitions and six SRAMs as instances |
+| `LEVEL_CORNER.lib` | timing model, each corner written in an OpenROAD session of its own from that corner's extraction | the routed timing views, `flow/xc_slice_final_views.tcl` | `write_timing_model` with the partition's model of the same corner, `flow/xc_core_final_views.tcl` (slow and fast are estimates) |
+| `LEVEL_CORNER.spef` | parasitics extracted with the kit's rules for the corner (`extract_corner`, `flow/extraction.tcl`) | the routed timing views | `flow/xc_core_extract.tcl` |
+| `LEVEL_MODE.sdc` | constraints of the mode | copy of `constraints/` | copy of `constraints/` |
+| `cells.txt` | cell count, cell area and hold buffers, for the flat timing | `flow/views_cells.tcl` | `flow/views_cells.tcl` |
+
+The SDCs are the mode SDCs themselves. The partition's SDCs set a driving
+cell on its ports, which holds for the partition timed alone. Both levels'
+timing models are written with the func SDC less its driving cells and case
+analysis (`xc_slice_views.sdc` and `xc_core_views.sdc` in the build folder),
+so they keep the scan arcs. Every SDC sources `/opt/signoff/sdc.tcl` for its
+port budgets, and that file must be present where the SDC is read. The
+SRAMs have a typical Liberty only, so the top's slow and fast models are
+estimates.
+
+A flat read of the top takes the top's netlist and SPEF and the partition's
+netlist, with the partition's SPEF read once for each instance:
+
+    read_spef build/views/xc_core/xc_core_slow.spef
+    read_spef -path u_slice0 build/views/xc_slice/xc_slice_slow.spef
+
+and likewise for `u_slice1` to `u_slice3`.
+
+On a build folder whose committed layout inputs have changed since its last
+route, `make -o build/xc_slice/7_route.odb -o build/xc_core/7_route.odb
+views` keeps the route stages. Marking `final.odb` old does not work, because
+it shares one rule with `final.v` and `final.def`, so make would redo the
+final step of that level.
 
 ## Status
 
@@ -131,7 +181,7 @@ took three later commits of the top's scripts before reaching them.
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views (one corner a session, extracted with the kit's rules for that corner); whole sign-off SIGNOFF PASS, 28 checks (run 17) |
 | Top flow | H-tree on met5, six top regions with at most six sinks a leaf and two pclk trees, routing with no router markers, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them; antenna (12 nets), slack (one test output), clocks (105 pins) and electrical (152 pins) open (run 17) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass (run 17); flat timing passes at the fast corner and misses setup, tap spread, insertion delay and skew at the slow corner (run 17) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass (run 17); flat timing on the hand-off views misses setup, tap spread, insertion delay and skew at the slow corner, and finds no region tap at either corner (run 17) |
 | Outlines | partition 228.16 x 1,721.76 um (die_area_um2 392,837), die 2,430.64 x 1,868.64 um (die_area_um2 4,541,991), from the utilizations of doc/plan.rst; not yet in the limits |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
