@@ -10,7 +10,7 @@ HOLD_SHARE_PCT = 8.0
 RUNS = [(mode, corner) for mode in ("func", "shift") for corner in ("slow", "fast")]
 SLICES = 4
 TAPS = [f"u_slice{number}" for number in range(SLICES)] + \
-    [f"clk_tap_{region}" for region in ("q0", "q1", "q2", "q3", "strip", "engine")]
+    [f"clk_tap_{region}" for region in ("east", "north", "south", "spine", "strip", "west", "engine")]
 TAP_FAULTS = ("unconnected", "no_arrival", "no_pin")
 
 failures = 0
@@ -109,7 +109,7 @@ def check_run(run):
             text += f", estimate in part: sram paths miss by up to {-sram:.3f} ns"
         verdict(usable and worst >= 0, text)
 
-    # every one of the ten taps must be there with an arrival, and no other clk_tap_ cell
+    # every one of the eleven taps must be there with an arrival, and no other clk_tap_ cell
     states = {tap: tap_state(run["taps"][tap]) if tap in run["taps"] else "missing" for tap in TAPS}
     unusable = [f"{tap} {state}" for tap, state in states.items() if isinstance(state, str)]
     unusable += [f"{tap} unexpected" for tap in sorted(run["taps"]) if tap not in TAPS]

@@ -34,7 +34,7 @@ FLAT_CLOCK_CASE = $(FLAT)/cases/flat_timing_clock_tight
 $(FLAT_CLOCK_CASE).figures: tests/cases/flat_timing_clock_tight.sdc constraints/xc_core_func.sdc $(FLAT_LINKED)
 	$(call flat_report,func,slow,tests/cases/flat_timing_clock_tight.sdc,$(FLAT_CLOCK_CASE),$(FLAT_CORE))
 
-# the top's views with clk_tap_q1 renamed, which must fail on that tap alone
+# the top's views with clk_tap_north renamed, which must fail on that tap alone
 FLAT_TAP_CASE = $(FLAT)/cases/flat_timing_tap_missing
 
 $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef &: tests/cases/flat_timing_tap_missing.tcl \
@@ -53,8 +53,8 @@ flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures
 	grep -F 'FAIL: setup func slow' $(FLAT_CLOCK_CASE).log | grep -F 'flat_timing_clock_tight.sdc' \
 		|| { echo "the clock of 5 ns failed without a setup miss"; exit 1; }
 	if $(FLAT_CHECK) $(FLAT_TAP_CASE).figures $(filter-out %/func_slow.figures,$(FLAT_FIGURES)) > $(FLAT_TAP_CASE).log; then \
-		echo "a missing clk_tap_q1 was accepted"; exit 1; \
+		echo "a missing clk_tap_north was accepted"; exit 1; \
 	fi; \
-	grep -F 'FAIL: taps func slow, 1 of 10 unusable: clk_tap_q1 missing' $(FLAT_TAP_CASE).log \
-		|| { echo "the missing clk_tap_q1 failed without that tap alone"; exit 1; }
+	grep -F 'FAIL: taps func slow, 1 of 11 unusable: clk_tap_north missing' $(FLAT_TAP_CASE).log \
+		|| { echo "the missing clk_tap_north failed without that tap alone"; exit 1; }
 	$(FLAT_CHECK) $(FLAT_FIGURES) > $(FLAT)/check.txt; status=$$?; cat $(FLAT)/check.txt; exit $$status
