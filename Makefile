@@ -33,7 +33,7 @@ SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
 all: place-slice slice-views check-slice
 
-ci: model-check function-slice function-core synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
+ci: model-check function-slice function-core bench-cases synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
 
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
@@ -41,6 +41,7 @@ include tests/scan_shift/rules.mk
 include tests/idle_power/rules.mk
 include tests/flat_timing/rules.mk
 include tests/multicycle/rules.mk
+include tests/bench_cases/rules.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v

@@ -52,6 +52,12 @@ module xc_core_tb;
   localparam int FAULT_LENGTH = 480;
   localparam int SATURATION_WORDS = 65600;
 
+  // power-on state is not judged: the gates open by cycle 4 and 13 more edges fill the data path
+  localparam int FIRST_JUDGED = 24;
+  localparam int RESET_RUN = 4;
+  localparam int DRAIN_RUN = 24;
+  localparam real PCLK_OFFSET = 3.217;
+
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 0;
@@ -122,6 +128,7 @@ module xc_core_tb;
 
   real clk_period = 12.86;
   real pclk_period = 40.0;
+  real pclk_stretch = 0.0;
   bit running = 1;
 
   initial begin
@@ -214,11 +221,28 @@ module xc_core_tb;
 
   bit apb_reset_watch = 0;
 
+  // partition clocks, seen as egress words that move
+  logic [WIDTH-1:0] last_egress = '0;
+  logic [3:0] clock_seen [LOG_WORDS];
+  int logged_cycle = NONE;
+  bit sampled_rst_n = 0;
+  int reset_fall = 0;
+  int reset_rise = 0;
+  bit reset_check_due = 0;
+  int clocks_from = NONE;
+  int drain_word = NONE;
+  int gate_delay = NONE;
+  int bridge_delay = NONE;
+
   // apb master
   int apb_start = 0;
   int apb_end = 0;
   int apb_transfers = 0;
   bit apb_aborted = 0;
+  int pclk_edges = 0;
+  bit apb_taken = 0;
+  int apb_take_cycle = 0;
+  int frame_after_take = NONE;
 
   // map
   logic [31:0] map_shadow [MAP_WORDS];
@@ -228,9 +252,11 @@ module xc_core_tb;
   // commit, fill and swap
   int commit_low = 0;
   int commit_high = 0;
+  int commit_cycle = 0;
   int fill_case = NONE;
   int fill_upper_max = 0;
   bit fill_armed = 0;
+  int armed_from = 0;
 
   // timed tasks would be inlined at every call, so they are static methods of a class,
   // which are compiled once
@@ -575,12 +601,18 @@ module xc_core_tb;
         slot = 0;
         frames++;
         next_frame = frame_period > 0 ? word + frame_period : -1;
-        if (armed_known) begin
+        if (armed_known && word >= armed_from) begin
           active_case = armed_case;
           active_valid = 1;
           active_equipped = armed_equipped;
           expected_page = ~expected_page;
           armed_known = 0;
+          armed_from = 0;
+          if (clocks_from != NONE) begin
+            expect_clocks(clocks_from, word, "from the commit to the page flip");
+            clocks_from = NONE;
+          end
+          drain_word = word;
         end else if (uncertain_pending) begin
           uncertain = 1;
           uncertain_pending = 0;
@@ -647,6 +679,95 @@ module xc_core_tb;
       end
     endfunction
 
+    // partition k moved when any of its egress bytes changed, which ingress that is random in every cycle makes
+    // certain at each edge of its clock
+    static function void log_clocks();
+      logic [3:0] moved;
+      logic [WIDTH-1:0] egress;
+      egress = egress_data;
+      moved = '0;
+      for (int k = 0; k < 4; k++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          if (egress[36 * port + 9 * k +: 9] !== last_egress[36 * port + 9 * k +: 9]) begin
+            moved[k] = 1;
+          end
+        end
+      end
+      clock_seen[cycle % LOG_WORDS] = moved;
+      logged_cycle = cycle;
+      last_egress = egress;
+
+      // rst_n acts two edges after it changes, and the enable register takes one more
+      if (reset_check_due && cycle > reset_rise + 2 + RESET_RUN) begin
+        reset_check_due = 0;
+        expect_clocks(reset_fall + 4 > FIRST_JUDGED ? reset_fall + 4 : FIRST_JUDGED, reset_rise + 2 + RESET_RUN,
+                      "in a core reset or the cycles after it");
+      end
+      if (drain_word != NONE && cycle > drain_word + 1 + DRAIN_RUN) begin
+        expect_clocks(drain_word + 2, drain_word + 1 + DRAIN_RUN, "after a page flip");
+        drain_word = NONE;
+      end
+    endfunction
+
+    static function void expect_clocks(input int from, input int last, input string what);
+      if (last > logged_cycle) begin
+        fail($sformatf("bench: partition clocks checked up to cycle %0d, logged up to %0d", last, logged_cycle));
+      end
+      for (int at = from; at <= last; at++) begin
+        if (clock_seen[at % LOG_WORDS] != 4'hF) begin
+          fail($sformatf("partition clocks %b stood still in cycle %0d of %0d to %0d, %s", ~clock_seen[at % LOG_WORDS],
+                         at, from, last, what));
+          return;
+        end
+      end
+    endfunction
+
+    static function int first_clock(input int from, input int last);
+      for (int at = from; at <= last && at <= logged_cycle; at++) begin
+        if (clock_seen[at % LOG_WORDS] != 0) begin
+          return at;
+        end
+      end
+      return NONE;
+    endfunction
+
+    static function bit counter_register(input logic [11:0] address);
+      return address >= 12'h200 && address < 12'h600 && address[7:2] <= 6'd32;
+    endfunction
+
+    // a counter access on stopped partitions runs their clocks once, for at least the two edges of select and count
+    static function void check_access_clocks(input logic [11:0] address);
+      int starts;
+      int length;
+      bit running;
+      string pattern;
+      if (clock_seen[(apb_start - 1) % LOG_WORDS] != 0 || clock_seen[apb_start % LOG_WORDS] != 0) begin
+        return;
+      end
+      for (int k = 0; k < 4; k++) begin
+        starts = 0;
+        length = 0;
+        running = 0;
+        for (int at = apb_start + 1; at <= logged_cycle; at++) begin
+          if (clock_seen[at % LOG_WORDS][k] && !running) begin
+            starts++;
+          end
+          if (clock_seen[at % LOG_WORDS][k] && starts == 1) begin
+            length++;
+          end
+          running = clock_seen[at % LOG_WORDS][k];
+        end
+        if (starts != 1 || length < 2) begin
+          pattern = "";
+          for (int at = apb_start + 1; at <= logged_cycle; at++) begin
+            pattern = {pattern, clock_seen[at % LOG_WORDS][k] ? "1" : "0"};
+          end
+          fail($sformatf("counter access to %h: partition %0d clock started %0d times in cycles %0d to %0d (%s)",
+                         address, k, starts, apb_start + 1, logged_cycle, pattern));
+        end
+      end
+    endfunction
+
     static task wait_cycles(input int count);
       repeat (count) @(negedge clk);
     endtask
@@ -672,6 +793,7 @@ module xc_core_tb;
       apb_pstrb = write ? strobe : 4'b0;
       apb_start = cycle;
       apb_transfers++;
+      apb_taken = 0;
       @(negedge pclk);
       apb_penable = 1;
       waited = 0;
@@ -699,6 +821,9 @@ module xc_core_tb;
       read_data = apb_prdata;
       error = apb_pslverr;
       apb_end = cycle;
+      if (!error && counter_register(address)) begin
+        check_access_clocks(address);
+      end
       if (!write && error && read_data !== 32'h0) begin
         fail($sformatf("read of %h answered with PSLVERR returned %h", address, read_data));
       end
@@ -831,6 +956,8 @@ module xc_core_tb;
       end
       commit_low = apb_start + 1;
       commit_high = apb_end;
+      commit_cycle = apb_take_cycle;
+      clocks_from = commit_high + 1;
       fill_case = map_case;
       fill_armed = 0;
       expected = page_state();
@@ -883,6 +1010,7 @@ module xc_core_tb;
       end
       lower = busy_start - commit_high;
       upper = apb_end - commit_low;
+      expect_clocks(clocks_from, busy_start, "during the fill");
 
       if (stops) begin
         if (upper < SLOT_CYCLES * int'(expected[21:16]) || lower > SLOT_CYCLES * (int'(expected[21:16]) + 2)) begin
@@ -942,6 +1070,7 @@ module xc_core_tb;
       uncertain_new = case_equipped(index) ? index : NONE;
       uncertain_old = active_case;
       uncertain_pending = 1;
+      clocks_from = NONE;
       next_frame = word;
     endtask
 
@@ -997,6 +1126,8 @@ module xc_core_tb;
       uncertain = 0;
       uncertain_pending = 0;
       fill_armed = 0;
+      armed_from = 0;
+      clocks_from = NONE;
       for (int entry = 0; entry < RING; entry++) begin
         ring_mode[entry] = NO_CHECK;
       end
@@ -1637,6 +1768,154 @@ module xc_core_tb;
       expect_alarm(32'h0, "after the frame run");
     endtask
 
+    // with the bridge idle, an access is taken on the rising pclk edge after the call returns
+    static task wait_pclk_edge(input int target);
+      if (target < pclk_edges + 3) begin
+        $display("BENCH FAIL bench: pclk edge %0d is too close, now at %0d", target, pclk_edges);
+        $finish;
+      end
+      while (pclk_edges < target - 1) begin
+        @(posedge pclk);
+        #1;
+      end
+    endtask
+
+    // Commits and cancels are placed from the bench's clocks and the partition clocks' restart. Both are CONTROL
+    // writes, so each acts the same number of clk edges after the first clk edge that follows the pclk edge
+    // taking it.
+    static task run_edges();
+      int base;
+      int variant;
+      int chosen;
+      longint cancel_ps;
+      longint stretch_ps;
+      int first_edge;
+      int restart;
+      int arming_edge;
+      int last_run;
+      logic [31:0] expected;
+      watchdog_cycles = 120000;
+      power_on();
+      load_case("full_random", base);
+      variant = make_variant(base);
+      load_map(base);
+      frame_period = 0;
+      next_frame = -1;
+
+      // gate delay, from a core reset on stopped partitions
+      wait_cycles(30);
+      core_reset(20);
+      restart = first_clock(reset_fall - 2, reset_fall + 10);
+      if (restart == NONE || restart <= reset_fall) begin
+        $display("BENCH FAIL bench: partition clocks not stopped before the core reset of cycle %0d", reset_fall);
+        $finish;
+      end
+      gate_delay = restart - (reset_fall + 2);
+      note($sformatf("partition clocks restart %0d edges after the synchronised reset", gate_delay));
+
+      // cancel on the edge where the fill completes. Two rising pclk edges are never 9,218 clk cycles apart at
+      // these periods, so one low phase of pclk is stretched while the bridge is idle to put the cancel's edge in
+      // the clk cycle before the arming edge.
+      wait_pclk_edge(pclk_edges + 12);
+      commit_map();
+      first_edge = commit_cycle + 1;
+      restart = first_clock(first_edge, commit_high);
+      if (restart == NONE) begin
+        fail("partition clocks did not start on a commit");
+        restart = first_edge + gate_delay + 3;
+      end
+      bridge_delay = restart - gate_delay - first_edge;
+      arming_edge = first_edge + bridge_delay + FILL_CYCLES + 2;
+      note($sformatf("commit on clk edge %0d, %0d edges after the first clk edge of its access", first_edge + bridge_delay,
+                     bridge_delay));
+      if (bridge_delay < 3) begin
+        $display("BENCH FAIL bench: a frame start cannot be placed %0d edges after an access is taken", bridge_delay);
+        $finish;
+      end
+      cancel_ps = longint'((2 * (first_edge + FILL_CYCLES + 2) - 1) * clk_period * 500.0) - 4001;
+      wait_until(arming_edge - 20);
+      forever begin
+        @(posedge pclk);
+        stretch_ps = cancel_ps - longint'($realtime * 1000.0) - longint'(pclk_period * 1000.0);
+        if (stretch_ps < 2000) begin
+          $display("BENCH FAIL bench: pclk cannot be stretched by %0d ps", stretch_ps);
+          $finish;
+        end
+        if (stretch_ps < longint'(pclk_period * 1000.0) + 2000) begin
+          break;
+        end
+      end
+      pclk_stretch = real'(stretch_ps) / 1000.0;
+      reg_write(CONTROL_ADDRESS, CANCEL);
+      if (apb_take_cycle != first_edge + FILL_CYCLES + 1) begin
+        fail($sformatf("bench: cancel taken in cycle %0d, not %0d", apb_take_cycle, first_edge + FILL_CYCLES + 1));
+      end
+      wait_cycles(20);
+      last_run = NONE;
+      for (int at = arming_edge - 8; at <= arming_edge + 8; at++) begin
+        if (clock_seen[at % LOG_WORDS] != 0) begin
+          last_run = at;
+        end
+      end
+      note($sformatf("cancel sampled on the arming edge %0d; partition clocks last ran in cycle %0d", arming_edge, last_run));
+      expect_status(32'hFFFF_FFFF, page_state(), "after a cancel on the edge where the fill completes");
+      next_frame = cycle + 3;
+      wait_cycles(20);
+      expect_status(32'hFFFF_FFFF, page_state(), "frame start after the cancel on the completing edge");
+
+      // frame starts on the arming edge and on the next one, old page in traffic
+      fill_and_swap(base);
+      wait_cycles(2 * SLOTS);
+      load_map(variant);
+      frame_period = 0;
+      next_frame = -1;
+      wait_pclk_edge(pclk_edges + 12);
+      commit_map();
+      arming_edge = commit_cycle + 1 + bridge_delay + FILL_CYCLES + 2;
+      armed_case = variant;
+      armed_equipped = case_equipped(variant);
+      armed_known = 1;
+      armed_from = arming_edge;
+      next_frame = arming_edge - 1;
+      wait_until(arming_edge - 1);
+      #1;
+      next_frame = arming_edge;
+      wait_until(arming_edge + LATENCY + 4);
+      expected = page_state();
+      expected[SHADOW_VALID] = 1;
+      expected[SWAP_DONE] = 1;
+      expect_status(32'h0000_00FF, expected, "after frame starts on the arming edge and the next");
+      frame_period = FRAME_CYCLES;
+      next_frame = cycle + 100;
+      wait_cycles(2 * SLOTS);
+
+      // cancel against the flipping frame start, on the cancel's edge and on the edge before it
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        chosen = active_case == base ? variant : base;
+        load_map(chosen);
+        commit_map();
+        frame_period = 0;
+        next_frame = -1;
+        await_fill();
+        if (attempt == 0) begin
+          armed_known = 0;
+        end
+        wait_pclk_edge(pclk_edges + 12);
+        frame_after_take = bridge_delay - attempt;
+        reg_write(CONTROL_ADDRESS, CANCEL);
+        wait_cycles(LATENCY + 4);
+        expected = page_state();
+        expected[SHADOW_VALID] = attempt[0];
+        expected[SWAP_DONE] = attempt[0];
+        expect_status(32'h0000_00FF, expected, attempt == 0 ? "after a cancel on the edge of the flipping frame start"
+                                                            : "after a frame start on the edge before a cancel");
+        frame_period = FRAME_CYCLES;
+        next_frame = cycle + 100;
+        wait_cycles(2 * SLOTS);
+      end
+      expect_alarm(32'h0, "after the edge run");
+    endtask
+
     static task run_counters();
       int identity;
       int empty;
@@ -1871,10 +2150,14 @@ module xc_core_tb;
 
   // pclk starts on an odd picosecond so that its edges never meet those of clk
   initial begin
-    #3.217;
+    #(PCLK_OFFSET);
     while (running) begin
       #(pclk_period / 2.0);
       pclk = ~pclk;
+      if (!pclk && pclk_stretch > 0.0) begin
+        #(pclk_stretch);
+        pclk_stretch = 0.0;
+      end
     end
   end
 
@@ -1882,10 +2165,39 @@ module xc_core_tb;
     cycle <= cycle + 1;
   end
 
+  // cycle in which the bench changed rst_n, as the core samples it
+  always @(posedge clk) begin
+    if (dut_rst_n !== sampled_rst_n) begin
+      if (dut_rst_n) begin
+        reset_rise = cycle;
+        reset_check_due = 1;
+      end else begin
+        reset_fall = cycle;
+      end
+      sampled_rst_n = dut_rst_n;
+    end
+  end
+
+  // rising pclk edge that takes an access, with a frame start placed from it
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (apb_psel && !apb_taken) begin
+      apb_taken = 1;
+      apb_take_cycle = cycle;
+      if (frame_after_take != NONE) begin
+        next_frame = cycle + frame_after_take;
+        frame_after_take = NONE;
+      end
+    end
+  end
+
   initial begin
     for (int entry = 0; entry < RING; entry++) begin
       ring_word[entry] = -1;
       ring_mode[entry] = NO_CHECK;
+    end
+    for (int at = 0; at < LOG_WORDS; at++) begin
+      clock_seen[at] = '0;
     end
     for (int port = 0; port < PORTS; port++) begin
       for (int k = 0; k < 4; k++) begin
@@ -1905,6 +2217,7 @@ module xc_core_tb;
         $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
         $finish;
       end
+      bench::log_clocks();
       bench::sample_egress();
       bench::present_word();
       bench::watch_alarms();
@@ -1937,6 +2250,7 @@ module xc_core_tb;
       "resets": bench::run_resets();
       "frames": bench::run_frames();
       "counters": bench::run_counters();
+      "edges": bench::run_edges();
       "faults": bench::run_faults();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,0 +1,13 @@
+# the testbench on copies of the RTL, each damaged by one case, must fail each run for the reason given
+.PHONY: bench-cases
+
+bench_case = THREADS=$(THREADS) tests/bench_cases/run.sh $(1) $(2) $(3) '$(4)'
+
+bench-cases: tests/bench_cases/run.sh tb/xc_core_tb.sv $(wildcard rtl/*.sv)
+	$(call bench_case,reset_window_short,xc_control.sv,idle,in a core reset or the cycles after it)
+	$(call bench_case,drain_short,xc_control.sv,idle,after a page flip)
+	$(call bench_case,fill_clock_missing,xc_control.sv,idle,during the fill)
+	$(call bench_case,counter_clock_pause,xc_apb_core.sv,idle,counter access to 200: partition 0 clock started 4 times)
+	$(call bench_case,arming_late,xc_control.sv,edges,slot 0 egress 0 is)
+	$(call bench_case,cancel_loses_completion,xc_control.sv,edges,after a cancel on the edge where the fill completes: STATUS is)
+	$(call bench_case,cancel_loses_flip,xc_settings_read.sv,edges,slot 40 egress 0 is)

@@ -1,0 +1,1 @@
+s/assign fill_done = fill_reported & engine_done & ~engine_error;/logic engine_done_late;\n  always_ff @(posedge clk) engine_done_late <= engine_done;\n  assign fill_done = fill_reported \& engine_done_late \& ~engine_error;/

@@ -1,0 +1,1 @@
+s/if (command_cancel) begin/if (command_cancel \&\& !(fill_busy \&\& engine_done)) begin/

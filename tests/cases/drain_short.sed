@@ -1,0 +1,1 @@
+s/DRAIN_CYCLES = 5'd24;/DRAIN_CYCLES = 5'd16;/

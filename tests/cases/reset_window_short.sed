@@ -1,0 +1,1 @@
+s/RESET_CYCLES = 3'd4;/RESET_CYCLES = 3'd1;/
