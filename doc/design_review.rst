@@ -37,7 +37,9 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Every partition gate is on while the synchronised core reset is
        asserted and for 4 cycles after its release.
      - Four-state reset simulation; ``resets`` and ``faults``: counters
-       and alarms read 0 right after a reset in mid-traffic.
+       and alarms read 0 right after a reset in mid-traffic; every run:
+       partition clocks seen at egress through each core reset (from cycle
+       24 at power-on) and the 4 cycles after its release.
    * - R3
      - From an idle page, a fill that ends just before a frame start flips
        the page before the registered gate enable lets the partition clock
@@ -46,7 +48,9 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Partition branches run from the commit until the fill stops or its
        swap has happened.
      - ``swap``: fill ending in the cycles around a frame start, slot 0
-       checked on every equipped output.
+       checked on every equipped output; every run: partition clocks seen
+       at egress through each fill, and from the commit to a planned flip
+       and 24 cycles after it.
    * - R4
      - An upset in the engine's working registers writes a wrong element bit
        under good parity, and a slot counter upset fetches another slot's
@@ -146,7 +150,8 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - The cancel wins: the page does not flip, the shadow page becomes
        invalid, and STATUS.SWAP_DONE shows that no swap happened.
      - ``frames``: cancel swept over the cycles around the flipping frame
-       start.
+       start; ``edges``: cancel on the edge of the flipping frame start, and
+       a frame start on the edge before a cancel.
    * - S5
      - Parity generated after the route check lets an upset in between write
        a wrong bit under good parity.

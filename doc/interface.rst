@@ -66,6 +66,13 @@ the slot selects, in ascending order. All four bytes with their parity bits
 are carried unchanged. While the active page is invalid or has no equipped
 output, ``egress_data`` is not defined and the partitions' clocks may stop.
 
+The partitions' clocks run at least while one of the conditions of their root
+gates holds (specification, Root clock gates). ``egress_data`` is loaded with
+a new word on every edge at which they run and holds while they are stopped.
+A stopped partition clock starts on the second ``clk`` edge after the edge on
+which a condition begins, such as the edge on which FILL_BUSY rises or on
+which a core reset acts.
+
 Frame start and the page swap
 -----------------------------
 
@@ -86,6 +93,13 @@ counter access 6. No access is performed twice or in
 part. An access is taken in its setup phase, when ``apb_psel`` is high, and
 because ``apb_pready`` can rise only in the access phase, ``apb_penable`` is
 not read.
+
+At the nominal clocks the ``pclk`` side is ready for the next access 4
+``pclk`` cycles after ``apb_pready`` rises, and it takes an access that
+starts later on the first rising ``pclk`` edge of its setup phase. The
+``clk`` side performs a write to CONTROL a fixed number of ``clk`` edges after
+the first rising ``clk`` edge that follows that ``pclk`` edge, the same for
+every such write.
 
 The address space is 4 KB. An access to an address that holds nothing, a
 write to a read-only register, and a refused map write or commit are answered

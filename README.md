@@ -43,7 +43,7 @@ model, so every timing figure on an SRAM path is an estimate.
 | Partition power | | 24.2 mW at the workload, typical corner (sign-off) | same |
 | Partition slew, capacitance | Liberty and SDC limits | 0 pins over at every corner (sign-off) | same |
 | Partition outline | | 228.16 x 1,721.76 um, die_area_um2 = 392,837 | same |
-| Mutants caught | 85% of 30, 70% of 20 control | top 27/30 and 18/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
 | Top setup, ss, flat across both levels | slack >= 0 | -0.429 ns (func), +0.312 ns (shift); sign-off of the top alone -0.295 ns on the test output scan_out[11] | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
 | Top hold, ff, flat across both levels | slack >= 0 | +0.033 ns | same |
@@ -86,8 +86,9 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 It runs the model's self-check and regenerates the test cases, the sign-off
 checks of lock, design description, testbench, mutants and coverage at both
-levels, synthesis of both levels, the partition flow through placement and
-the top flow through placement with their floorplan and scan checks and
+levels, the testbench on copies of the RTL that cases in `tests/cases/`
+damage (each must fail for its reason), synthesis of both levels, the
+partition flow through placement and the top flow through placement with their floorplan and scan checks and
 damaged cases, the early sign-off of both levels, the four-state reset
 simulation, the formal proof behind the counter read's multicycle path (with a
 case that must fail) and the partition scan shift simulation. `.ci/run` installs what
@@ -126,7 +127,7 @@ took three later commits of the top's scripts before reaching them.
 | Area | State |
 |---|---|
 | Specification, interface, review table | written |
-| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); bench passes all nine runs at RTL and on both levels' final netlists |
+| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); bench passes all ten runs at RTL (`signoff run --only bench`); on both levels' final netlists (run 17) it passed its nine runs as they were before the partition clock checks and the `edges` run were added, and the bench as it is now has not been run on netlists |
 | Constraints | `func` and `shift` at both levels |
 | Partition flow | to GDS and timing views (one corner a session, extracted with the kit's rules for that corner); whole sign-off SIGNOFF PASS, 28 checks (run 17) |
 | Top flow | H-tree on met5, six top regions with at most six sinks a leaf and two pclk trees, routing with no router markers, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them; antenna (12 nets), slack (one test output), clocks (105 pins) and electrical (152 pins) open (run 17) |
