@@ -122,10 +122,13 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 		$(OPENROAD_RUN) tests/cases/xc_core_sram_turned.tcl
 	CASE_INPUT=$(BUILD)/xc_core/3_pdn.odb CASE_OUTPUT=$(CASE_DIR)/xc_core_egress_pin_moved.odb \
 		$(OPENROAD_RUN) tests/cases/xc_core_egress_pin_moved.tcl
+	CASE_INPUT=$(BUILD)/xc_core/3_pdn.odb CASE_OUTPUT=$(CASE_DIR)/xc_core_scan_pin_west.odb \
+		$(OPENROAD_RUN) tests/cases/xc_core_scan_pin_west.tcl
 	$(call refuse,tests/cases/xc_slice_ingress_pin_west.def,CHECK_UTILIZATION=48,pin ingress_data[0] is on the west edge)
 	$(call refuse,$(CASE_DIR)/xc_slice_chain_broken.odb,CHECK_SCAN_CHAINS=4,scan chain 2 is broken after)
 	$(call refuse,$(CASE_DIR)/xc_core_sram_turned.odb,CHECK_UTILIZATION=44,read port of u_settings1.u_sram faces north)
 	$(call refuse,$(CASE_DIR)/xc_core_egress_pin_moved.odb,CHECK_UTILIZATION=44,pin egress_data[13] is not above u_slice1)
+	$(call refuse,$(CASE_DIR)/xc_core_scan_pin_west.odb,CHECK_UTILIZATION=44,pin scan_out[9] is on the west edge, not north)
 
 # four-state reset of the synthesised netlists, then a reset that is too short and must leave the alarms unknown
 RESET_SIM = $(BUILD)/reset_sim

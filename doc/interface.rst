@@ -32,9 +32,14 @@ Port                 Dir   Width  Clock    Edge  Description
 ``alarm_map``        out   1      ``clk``  west  the last fill stopped on an error
 ``alarm_address``    out   1      ``clk``  west  a settings word's tag or address check failed
 ``scan_en``          in    1               west  scan shift enable, 0 in functional mode
-``scan_in``          in    20              west  scan chain inputs
-``scan_out``         out   20              west  scan chain outputs
+``scan_in``          in    20              south chain inputs; chains 16 to 19 on the west edge
+``scan_out``         out   20              north chain outputs; chains 16 to 19 on the west edge
 ==================== ===== ====== ======== ===== =====================================================
+
+Chain ``4k + c`` passes through partition ``k``, and its pins lie on the
+south and north edges directly below and above that partition's own
+``scan_in[c]`` and ``scan_out[c]`` pins. Chains 16 to 19 hold the top's own
+flops.
 
 Bit 8 of every byte is odd parity over the byte (nine bits with an odd number
 of ones). The core never regenerates it.

@@ -330,43 +330,60 @@ counter, the APB bridge, the ungated control and the tree trunk run.
 Clock tree
 ----------
 
-The ``clk`` pin on the west edge drives two trunk buffers, one in the strip
-west of slice 0 and one in the channel between slice 1 and the map SRAM, and
-the root buffer in the spine channel level with the partitions' clock pins.
-The root drives the five root gates and the taps of the ungated top
-registers. Each partition gate drives a buffer beside it and a second one in
-the channel beside its partition pair, which drives the partition's met4
-clock pin at the middle of the column from met5. The spine lies east of the
-die's centre, so the east branches are shorter, and their channel buffers are
-sized down until the four tap arrivals lie within 60 ps at the slow corner in
-the flow's estimate. The trunk, root, gates, taps and branch buffers are held
-in place once legalised. The trunk, the root's net and the branches from the
-root to the channels are routed on met5 by route guides, with a via stack
-down to each buffer pin. Every other clock net is routed on met3 to met5,
-because a trunk routed on met1 and met2 added 0.56 ns of wire delay in one
-net.
+The H-tree root is a ``clkbuf_16`` at the centre of the four partition clock
+pins (x 1,215.78 um), in the middle row of the channel between the map SRAM and
+settings SRAM 3. The partitions lie symmetrically about that centre, so the
+west half of the tree is the mirror image of the east half. The ``clk`` pin on
+the west edge is placed level with the root, and two trunk buffers, one in the
+strip west of slice 0 and one in the west channel, carry the clock straight
+along met5 to it.
 
-Below its tap, a partition's own tree reaches about 5,000 flops, and its mean
-tap-to-register latency is written with the partition's timing views, timed
-on its extracted wires (1.941 ns slow, 0.792 ns fast). The ungated top
-registers are split into regions, one for each quadrant around the root and
-one for the strip west of slice 0, each with its own tap (a ``buf_8``
-beside the root, or in the strip behind a second ``buf_8`` beside the root,
-so that the root's own net stays short) and a tree built from it by the tree
-builder, with at most six sinks a leaf. With the builder's own stop at 15
-sinks, leaves spanned up to 240 x 430 um along the SRAMs and 144 clock pins
-came out over 150 ps at the typical corner (run 15). One tree over the whole die spread its registers over 0.93 ns, and
-the west strip's registers, reached across two partitions, had a 1.1 ns
-clock slew. The engine is a region of its own behind its gate. Delay cells
-(``clkbuf_2``) ahead of each region's tap bring the mean arrival at its
-registers to within one cell's delay of the partitions' registers at the slow
-corner. SRAM clock pins are kept out of the tree builder, which would give
-them a tree of their own, and join the leaf net of their nearest register
-afterwards. ``pclk`` is buffered at its pin and split into two trees, one for
-the APB registers in the west strip and one for those in the west channel,
-so that no tree crosses a partition. The global router cannot reach a pin
-inside the partition's routing blockage, so each tap net is given its route
-guides on met5 directly.
+The root drives one head for each branch: the four partition gates, the engine
+gate, and for each ungated top region a ``buf_8`` followed by a ``buf_6``,
+which together match the gate's delay within 13 ps at the slow, typical and
+fast corners (Liberty tables at 0.15 ns input slew and 20 fF). Every branch then
+has the same two ``clkbuf_16`` and the same wire lengths:
+
+=========================== ================= =====================================
+Stage                       Wire              Placement
+=========================== ================= =====================================
+head to first buffer        114 um            top or bottom row of the root channel
+first to second buffer      1,090 to 1,106 um along met5, then down a channel on met4
+second buffer to tap        about 400 um      for a partition, its clock pin on met4
+=========================== ================= =====================================
+
+Each gate sits on its branch's side of the root. A partition's second buffer
+stands in the channel beside its partition pair. The inner partition's pin is
+249 um nearer that channel than the outer one's, so its second buffer sits that
+far below the pin, and both of its wires are as long as the outer partition's.
+The taps therefore agree by construction at every corner, without a sizing
+loop. A vertical leg can only run in a channel, since the SRAMs and partitions
+block met4, and the tree step records each wire's first leg so that the global
+route step gives it route guides on met5 and met4 with a via stack at each cell
+pin.
+
+The ungated top registers form six regions by location: the strip west of
+slice 0, the west channel, the south band, the north band, the channel between
+settings SRAMs 1 and 2 (east) and the area around the root (spine). The engine
+is a seventh region behind its gate. Each region's tap is the input of a
+``clkbuf_16`` named ``clk_tap_<region>``, at the end of a branch with the same
+cells and wire lengths as a partition's, placed on a 10 um grid as near the
+centre of its sinks as those lengths allow. Below the tap, delay cells
+(``clkbuf_2``) and a ``buf_12`` lead to the region's own tree, which the tree
+builder makes with leaves of at most 12 sinks within 60 um. The delay cells
+bring the mean arrival at the region's registers to the partitions' mean
+register arrival at the slow corner, because a partition's own tree is about
+2 ns deep (its mean tap-to-register latency is written with its timing views:
+1.941 ns slow, 0.792 ns fast in run 17) and a region's far less.
+
+SRAM clock pins are kept out of the tree builder, which would give them a tree
+of their own. Each gets a leaf buffer of its own beside the SRAM, a copy of the
+leaf that drives its nearest register, on the same parent net, so that it is
+clocked at that register's arrival. ``pclk`` is buffered at its pin and split
+into two trees, one for the APB registers in the west strip and one for those
+in the west channel, so that no tree crosses a partition. The trunk, root,
+heads, branch buffers, taps, delay cells, region drivers and SRAM leaves are
+held in place once legalised. Every other clock net is routed on met3 to met5.
 
 Extraction
 ----------

@@ -312,7 +312,7 @@ if {$level eq "xc_core"} {
 }
 
 # die pins
-# bit 36p + 9k + i of a data bus belongs to partition k
+# bit 36p + 9k + i of a data bus belongs to partition k, and scan chain 4k + c passes through it
 if {$level eq "xc_core"} {
   set sides [dict create]
   foreach bterm [$block getBTerms] {
@@ -332,6 +332,17 @@ if {$level eq "xc_core"} {
       } elseif {$slice ne "" && ($x < [[$slice getBBox] xMin] || $x > [[$slice getBBox] xMax])} {
         lappend failures [format "pin %s is not %s %s (x %.2f um)" $name \
           [expr {$bus eq "ingress" ? "under" : "above"}] [$slice getName] [um $x]]
+      }
+    } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain < 16} {
+      set expected [expr {$direction eq "in" ? "south" : "north"}]
+      set slice [lindex $slices [expr {$chain / 4}]]
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$side ne $expected} {
+        lappend failures "pin $name is on the $side edge, not $expected"
+      } elseif {$slice ne "" && ($x < [[$slice getBBox] xMin] || $x > [[$slice getBBox] xMax])} {
+        lappend failures [format "pin %s is not %s %s (x %.2f um)" $name \
+          [expr {$direction eq "in" ? "under" : "above"}] [$slice getName] [um $x]]
       }
     } elseif {$side ne "west"} {
       lappend failures "pin $name is on the $side edge, not west"

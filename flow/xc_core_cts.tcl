@@ -29,12 +29,23 @@ proc pin_name {iterm} {
 # buffers in a row ahead of the sinks, the first location next to the driver
 # insert_buffer names the new net after the driver or the load side depending on the driver, so each buffer
 # goes in on whatever net then reaches the sinks
+# insert_buffer makes its names unique with a number, so each buffer and the net it drives are renamed after
+proc rename_cell {output name} {
+    foreach object [list [$output getInst] [$output getNet]] {
+        if {[$object getName] ne $name} {
+            $object rename $name
+        }
+    }
+}
+
 proc chain {sinks prefix master locations} {
     set index 0
     foreach location $locations {
         set net [get_full_name [get_nets -of_objects [get_pins [lindex $sinks 0]]]]
         insert_buffer -net $net -load_pins $sinks -buffer_cell $master -location $location \
             -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        set buffer [[[[ord::get_db_block] findITerm [lindex $sinks 0]] getNet] getFirstOutput]
+        rename_cell $buffer ${prefix}_$index
         incr index
     }
 }
@@ -44,20 +55,130 @@ proc driver_of {pin} {
 }
 
 # h-tree geometry
-# the root sits in the spine channel between the sram columns, level with the partitions' clock pins
+# the root lies at the centre of the four partition clock pins, in the channel north of the map sram, so that
+# the west and east branches are mirror images; run 17 had it in the spine channel 101 um east of that centre
+set pin_y 0.0
+set pin_xs {}
+for {set slice 0} {$slice < 4} {incr slice} {
+    set box [[$block findITerm u_slice$slice/clk] getBBox]
+    lappend pin_xs [um [$box xCenter]]
+    set pin_y [um [$box yCenter]]
+}
+set root_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 3]) / 2}]
 set map_box [box_of u_map.u_sram]
-set east_box [box_of u_settings2.u_sram]
-set root_x [expr {([lindex $map_box 2] + [lindex $east_box 0]) / 2}]
-set slice_pin [lindex [[[[ord::get_db] findMaster xc_slice] findMTerm clk] getMPins] 0]
-set pin_box [lindex [$slice_pin getGeometry] 0]
+set north_box [box_of u_settings3.u_sram]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] < $root_x - 80 && [um [$box xMax]] > $root_x + 80 &&
+        [um [$box yMin]] > [lindex $map_box 3] && [um [$box yMax]] < [lindex $north_box 1]} {
+        lappend channel_rows [um [$box yMin]]
+    }
+}
+set channel_rows [lsort -real -unique $channel_rows]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set lower_y [expr {[lindex $channel_rows 0] + $row_height / 2}]
+set upper_y [expr {[lindex $channel_rows end] + $row_height / 2}]
+set root_y [expr {[lindex $channel_rows [expr {[llength $channel_rows] / 2}]] + $row_height / 2}]
 set slice_origin [box_of u_slice0]
-set root_y [expr {[lindex $slice_origin 1] + [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]}]
-set west_channel [expr {([lindex [box_of u_slice1] 2] + [lindex $map_box 0]) / 2}]
-set east_channel [expr {([lindex [box_of u_settings1.u_sram] 2] + [lindex [box_of u_slice2] 0]) / 2}]
 set west_strip [expr {([um [[$block getCoreArea] xMin]] + [lindex $slice_origin 0]) / 2}]
-puts [format "h-tree root at %.2f %.2f um, channels at %.2f and %.2f um" $root_x $root_y $west_channel $east_channel]
+set west_channel [expr {([lindex [box_of u_slice1] 2] + [lindex $map_box 0]) / 2}]
+set east_channel [expr {([lindex [box_of u_settings2.u_sram] 2] + [lindex [box_of u_slice2] 0]) / 2}]
+set clk_y [um [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] yCenter]]
+puts [format "h-tree root at %.2f %.2f um, branch rows at %.2f and %.2f um, channels at %.2f and %.2f um" \
+    $root_x $root_y $lower_y $upper_y $west_channel $east_channel]
 
-# sinks of the top branch and of the engine
+# routing feasibility
+# met4 is blocked over the srams and partitions, so a vertical leg must lie in a channel, while met5 crosses
+# everything between the straps
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend obstacles [box_of [$inst getName]]
+    }
+}
+set core_box [list [um [[$block getCoreArea] xMin]] [um [[$block getCoreArea] yMin]] \
+    [um [[$block getCoreArea] xMax]] [um [[$block getCoreArea] yMax]]]
+
+proc placeable {x y} {
+    lassign $::core_box x0 y0 x1 y1
+    if {$x < $x0 + 5 || $x > $x1 - 5 || $y < $y0 + 3 || $y > $y1 - 3} {
+        return 0
+    }
+    foreach box $::obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - 12 && $x < $bx1 + 12 && $y > $by0 - 12 && $y < $by1 + 12} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc column_free {x y0 y1} {
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    foreach box $::obstacles {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 - 3 && $x < $bx1 + 3 && $high > $by0 && $low < $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the corner of a wire from one point to another: along met5 first and down the channel at the far end, or
+# down the channel at the near end first
+proc elbow {x0 y0 x1 y1} {
+    if {abs($y1 - $y0) < 1.0} {
+        return [list $x1 $y0]
+    }
+    if {[column_free $x1 $y0 $y1]} {
+        return [list $x1 $y0]
+    }
+    if {[column_free $x0 $y0 $y1]} {
+        return [list $x0 $y1]
+    }
+    return ""
+}
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc ring {centre radius step} {
+    lassign $centre x y
+    set points {}
+    for {set d [expr {-$radius}]} {$d <= $radius} {set d [expr {$d + $step}]} {
+        set rest [expr {$radius - abs($d)}]
+        lappend points [list [expr {$x + $d}] [expr {$y + $rest}]]
+        if {$rest > 0} {
+            lappend points [list [expr {$x + $d}] [expr {$y - $rest}]]
+        }
+    }
+    return $points
+}
+
+# the wire of a branch net, kept with the net for the route guides
+proc mark_route {driver from to} {
+    set corner [elbow {*}$from {*}$to]
+    if {$corner eq ""} {
+        error "no channel for the wire from $driver at $from to $to"
+    }
+    set net [[[ord::get_db_block] findITerm $driver] getNet]
+    set first_leg [expr {abs([lindex $corner 1] - [lindex $from 1]) < 1.0 ? "met5" : "met4"}]
+    odb::dbStringProperty_create $net htree_first_leg $first_leg
+}
+
+# one buffer of a given name ahead of the sinks
+proc place_buffer {sinks name master location} {
+    set net [get_full_name [get_nets -of_objects [get_pins [lindex $sinks 0]]]]
+    insert_buffer -net $net -load_pins $sinks -buffer_cell $master -location $location \
+        -buffer_name $name -net_name $name
+    set buffer [[[[ord::get_db_block] findITerm [lindex $sinks 0]] getNet] getFirstOutput]
+    rename_cell $buffer $name
+}
+
+# sinks of the top branches and of the engine
 set clk_net [[$block findBTerm clk] getNet]
 set gates {}
 set top_sinks {}
@@ -71,8 +192,13 @@ foreach iterm [$clk_net getITerms] {
 if {[llength $gates] != 5} {
     error "expected five root gates on clk, found [llength $gates]"
 }
+set gate_of [dict create]
+foreach gate $gates {
+    regexp {^u_gate_(\w+)\.u_cell$} [$gate getName] -> branch
+    dict set gate_of $branch $gate
+}
 
-# srams leave the tree builder and join the leaf net of their nearest register after it
+# srams leave the tree builder and get a leaf driver of their own after it
 # the builder puts macro sinks on a tree of their own, which clocks them well ahead of the registers
 set sram_pins {}
 set register_of [dict create]
@@ -103,75 +229,200 @@ foreach entry $sram_pins {
     [lindex $entry 0] disconnect
 }
 
-# top branches, one for each quadrant around the root, each behind a buf_8 that drives the wire to its tree
-# (a buf_4 there gave 0.69 ns slews in run 13); the tree builder skips a net whose driver is a clkbuf, which
-# left run 14 without region trees
-# a single tree over the whole die spread its registers over 0.93 ns on the extracted layout of run 12
-# registers in the strip west of slice 0 form a fifth region, whose tap sits in the strip, since a quadrant's
-# tree reached them across two partitions with a 1.1 ns slew in run 12a
-set quadrant_sinks [dict create]
+# top regions
+# the ungated registers lie in the strip west of slice 0, in the west channel, in the south and north bands,
+# between settings 1 and 2, and around the root; a single tree over the whole die spread them over 0.93 ns
+# in run 12, and a quadrant's tree reached the strip across two partitions with a 1.1 ns slew in run 12a
+set settings0_box [box_of u_settings0.u_sram]
+set settings2_box [box_of u_settings2.u_sram]
+proc region_at {x y} {
+    if {$x < [lindex $::slice_origin 0]} {
+        return strip
+    }
+    if {$x < [lindex $::settings0_box 0]} {
+        return west
+    }
+    if {$y < [lindex $::settings0_box 3]} {
+        return south
+    }
+    if {$y > [lindex $::north_box 1]} {
+        return north
+    }
+    if {$y < ([lindex $::settings2_box 1] + [lindex $::settings2_box 3]) / 2} {
+        return east
+    }
+    return spine
+}
+set region_sinks [dict create]
 foreach pin $top_sinks {
     set box [[$block findITerm $pin] getBBox]
-    if {[um [$box xCenter]] < [lindex $slice_origin 0]} {
-        set quadrant 4
-    } else {
-        set quadrant [expr {([um [$box xCenter]] > $root_x) + 2 * ([um [$box yCenter]] > $root_y)}]
-    }
-    dict lappend quadrant_sinks $quadrant $pin
+    dict lappend region_sinks [region_at [um [$box xCenter]] [um [$box yCenter]]] $pin
 }
-set top_taps {}
-foreach quadrant [lsort [dict keys $quadrant_sinks]] {
-    if {$quadrant == 4} {
-        # a buffer beside the root drives the wire to the strip, so that the root's own net stays short;
-        # with the strip tap on the root's net, run 15's root net ran 1.3 mm to the strip, carried 55 antenna
-        # diodes and reached the root gates with a 0.57 ns slew at the slow corner
-        set location [list [list [expr {$root_x - 24}] $root_y] [list $west_strip [expr {$root_y + 12}]]]
+set engine_sinks [lmap iterm [[$block findNet engine_clk] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    pin_name $iterm
+}]
+
+proc centre_of {pins} {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set box [[[ord::get_db_block] findITerm $pin] getBBox]
+        lappend xs [um [$box xCenter]]
+        lappend ys [um [$box yCenter]]
+    }
+    return [list [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# partition branches
+# every branch is a root gate, a clkbuf_16 in a branch row of the root channel and a clkbuf_16 in the channel
+# beside its partition pair, so every partition tap sits behind the same cells; the inner partition's channel
+# buffer sits below its pin by the difference of the two pins' distances, so both wires behind it are as long
+# as the outer partition's
+set head_rise [expr {$upper_y - $root_y - $row_height}]
+set branches {}
+for {set slice 0} {$slice < 4} {incr slice} {
+    set side [expr {$slice < 2 ? -1 : 1}]
+    set outer [expr {$slice == 0 || $slice == 3}]
+    set channel [expr {$side < 0 ? $west_channel : $east_channel}]
+    set x [expr {$root_x + 12 * $side}]
+    set head [list $x [expr {$root_y + ($outer ? $row_height : -$row_height)}]]
+    set first [list $x [expr {$outer ? $upper_y : $lower_y}]]
+    set pin [list [lindex $pin_xs $slice] $pin_y]
+    set outer_pin [lindex $pin_xs [expr {$side < 0 ? 0 : 3}]]
+    set detour [expr {abs($outer_pin - $channel) - abs([lindex $pin 0] - $channel)}]
+    set second [list $channel [expr {$pin_y - $detour}]]
+    lappend branches [list slice$slice $head $first $second $pin]
+}
+foreach branch $branches {
+    lassign $branch name head first second tap
+    puts [format "branch %s: %.1f um to its first buffer, %.1f um to the channel, %.1f um to the tap" $name \
+        [manhattan $head $first] [manhattan $first $second] [manhattan $second $tap]]
+}
+set first_length [expr {([manhattan [lindex $branches 0 2] [lindex $branches 0 3]] + \
+    [manhattan [lindex $branches 1 2] [lindex $branches 1 3]]) / 2}]
+set second_length [expr {([manhattan [lindex $branches 0 3] [lindex $branches 0 4]] + \
+    [manhattan [lindex $branches 1 3] [lindex $branches 1 4]]) / 2}]
+
+# region and engine branches
+# each ends at a tap of its own in or near its region, behind wires as long as a partition branch's, found
+# on a 10 um grid; the head slots beside the root are taken from the root outwards on the region's side
+set slots {}
+foreach k {2 3 4 5} {
+    foreach side {-1 1} {
+        foreach row {1 -1} {
+            lappend slots [list [expr {$root_x + 12 * $k * $side}] [expr {$root_y + $row * $row_height}] $side $row]
+        }
+    }
+}
+set taken {}
+proc find_branch {name centre} {
+    set best ""
+    set best_cost inf
+    foreach slot $::slots {
+        if {[lsearch -exact $::taken $slot] >= 0} continue
+        lassign $slot x y side row
+        if {$side * ([lindex $centre 0] - $::root_x) < -100} continue
+        set head [list $x $y]
+        set first [list $x [expr {$row > 0 ? $::upper_y : $::lower_y}]]
+        foreach second [ring $first $::first_length 10] {
+            if {![placeable {*}$second] || [elbow {*}$first {*}$second] eq ""} continue
+            set reach [expr {hypot([lindex $second 0] - [lindex $centre 0], [lindex $second 1] - [lindex $centre 1]) - $::second_length}]
+            if {$reach > $best_cost} continue
+            foreach tap [ring $second $::second_length 10] {
+                if {![placeable {*}$tap] || [elbow {*}$second {*}$tap] eq ""} continue
+                set cost [expr {hypot([lindex $tap 0] - [lindex $centre 0], [lindex $tap 1] - [lindex $centre 1])}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $name $head $first $second $tap $slot]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no branch of the h-tree reaches region $name"
+    }
+    lappend ::taken [lindex $best 5]
+    puts [format "branch %s: tap at %.1f %.1f um, %.1f um from the centre of its sinks" $name \
+        {*}[lindex $best 4] $best_cost]
+    return [lrange $best 0 4]
+}
+set region_branches {}
+foreach region [lsort [dict keys $region_sinks]] {
+    lappend region_branches [find_branch $region [centre_of [dict get $region_sinks $region]]]
+}
+lappend region_branches [find_branch engine [centre_of $engine_sinks]]
+
+# branch cells
+# an ungated branch starts with a buf_8 and a buf_6, which together match the root gate's delay within 13 ps
+# at the slow, typical and fast corners (Liberty tables at 0.15 ns input slew and 20 fF)
+proc build_branch {branch sinks head_cells} {
+    lassign $branch name head first second tap
+    foreach master $head_cells suffix {a b} offset {0 4} {
+        if {$master eq ""} break
+        place_buffer $sinks clk_match_${name}_$suffix $master [list [expr {[lindex $head 0] + $offset}] [lindex $head 1]]
+    }
+    chain $sinks clk_branch_$name $::clock_buffer [list $first $second]
+    place_buffer $sinks clk_tap_$name $::clock_buffer $tap
+    # the tree builder skips a net whose driver is a clkbuf, so each region's tree hangs from a buf_12
+    place_buffer $sinks clk_drive_$name sky130_fd_sc_hd__buf_12 [list [expr {[lindex $tap 0] + 6}] [lindex $tap 1]]
+}
+
+foreach branch $branches {
+    set name [lindex $branch 0]
+    regexp {\d} $name slice
+    chain [list u_slice$slice/clk] clk_slice$slice $clock_buffer [lrange $branch 2 3]
+}
+set region_tap_of [dict create]
+foreach branch $region_branches {
+    set name [lindex $branch 0]
+    if {$name eq "engine"} {
+        build_branch $branch $engine_sinks {}
     } else {
-        set side_x [expr {$quadrant % 2 ? 1 : -1}]
-        set side_y [expr {$quadrant / 2 ? 1 : -1}]
-        set location [list [list [expr {$root_x + 24 * $side_x}] [expr {$root_y + 12 * $side_y}]]]
+        build_branch $branch [dict get $region_sinks $name] {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6}
+        foreach pin [dict get $region_sinks $name] {
+            dict set region_tap_of [lindex [split $pin /] 0] clk_tap_$name
+        }
     }
-    chain [dict get $quadrant_sinks $quadrant] clk_top_match$quadrant sky130_fd_sc_hd__buf_8 $location
-    set tap [[driver_of [lindex [dict get $quadrant_sinks $quadrant] 0]] getInst]
-    lappend top_taps $tap
-    foreach pin [dict get $quadrant_sinks $quadrant] {
-        dict set top_tap_of [lindex [split $pin /] 0] [$tap getName]
-    }
+}
+
+# root gates at their heads
+foreach branch [concat $branches $region_branches] {
+    set name [lindex $branch 0]
+    if {![dict exists $gate_of $name]} continue
+    set gate [dict get $gate_of $name]
+    lassign [lindex $branch 1] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round(($y - $row_height / 2) * $dbu)}]
+    $gate setPlacementStatus PLACED
 }
 
 # root and trunk from the west pin
 set root_sinks [lmap gate $gates {pin_name [$gate findITerm CLK]}]
-# each branch joins the root at the head of its chain of buffers
-foreach tap $top_taps {
-    set head $tap
-    while {1} {
-        set upstream [[[$head findITerm A] getNet] getFirstOutput]
-        if {$upstream eq "NULL" || ![string match clk_top_match* [[$upstream getInst] getName]]} break
-        set head [$upstream getInst]
+foreach branch $region_branches {
+    set name [lindex $branch 0]
+    if {$name ne "engine"} {
+        lappend root_sinks clk_match_${name}_a/A
     }
-    lappend root_sinks [pin_name [$head findITerm A]]
 }
 chain $root_sinks clk_root $clock_buffer [list [list $root_x $root_y]]
 set root [[driver_of [lindex $root_sinks 0]] getInst]
-chain [list [pin_name [$root findITerm A]]] clk_trunk $clock_buffer [list [list $west_strip $root_y] [list $west_channel $root_y]]
+chain [list [pin_name [$root findITerm A]]] clk_trunk $clock_buffer [list [list $west_strip $clk_y] [list $west_channel $clk_y]]
 
-# root gates around the root
-set offsets {{-8 6} {8 6} {-8 -6} {8 -6} {0 12}}
-set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
-foreach gate $gates offset $offsets {
-    $gate setLocation [expr {round(($root_x + [lindex $offset 0]) * $dbu)}] \
-        [expr {round(($root_y + [lindex $offset 1]) * $dbu)}]
-    $gate setPlacementStatus PLACED
+# wires of the tree
+mark_route clk_trunk_0/X [list $west_strip $clk_y] [list $west_channel $clk_y]
+mark_route clk_trunk_1/X [list $west_channel $clk_y] [list $root_x $root_y]
+foreach branch $branches {
+    lassign $branch name head first second tap
+    regexp {\d} $name slice
+    mark_route u_gate_$name.u_cell/GCLK $head $first
+    mark_route clk_slice${slice}_0/X $first $second
+    mark_route clk_slice${slice}_1/X $second $tap
 }
-
-# partition branches
-# each gate drives a buffer beside it and one in the channel beside its partition pair
-for {set slice 0} {$slice < 4} {incr slice} {
-    set channel [expr {$slice < 2 ? $west_channel : $east_channel}]
-    set side [expr {$slice < 2 ? -1 : 1}]
-    chain [list u_slice$slice/clk] clk_slice$slice $clock_buffer [list \
-        [list [expr {$root_x + 16 * $side}] [expr {$root_y + ($slice % 2 ? 6 : -6)}]] \
-        [list $channel $root_y]]
+foreach branch $region_branches {
+    lassign $branch name head first second tap
+    mark_route [expr {$name eq "engine" ? "u_gate_engine.u_cell/GCLK" : "clk_match_${name}_b/X"}] $head $first
+    mark_route clk_branch_${name}_0/X $first $second
+    mark_route clk_branch_${name}_1/X $second $tap
 }
 
 # pclk buffer at its pin
@@ -201,9 +452,9 @@ detailed_placement
 
 # the tree's own cells stay where they were put
 # in run 10b repair moved the top branch's matching cell 470 um and the pclk buffer 510 um from their places
-set tree_cells [list $root $pclk_tap {*}$pclk_taps {*}$top_taps {*}$gates]
+set tree_cells [list $root $pclk_tap {*}$pclk_taps {*}$gates]
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_(trunk|slice\d)_\d+$} [$inst getName]]} {
+    if {[regexp {^clk_(trunk_\d+|root_\d+|slice\d_\d+|match_\w+|branch_\w+|tap_\w+|drive_\w+)$} [$inst getName]]} {
         lappend tree_cells $inst
     }
 }
@@ -212,70 +463,67 @@ foreach inst $tree_cells {
 }
 puts "h-tree cells held in place: [llength $tree_cells]"
 
-# region trees from the top taps, the engine gate and the pclk taps
-set tap_nets [lmap tap $top_taps {[$tap findITerm X] getNet}]
-lappend tap_nets [$block findNet engine_clk]
-foreach tap $pclk_taps {
-    lappend tap_nets [[$tap findITerm X] getNet]
+# region trees
+# leaves are built by span: the fanout limit of six gave leaves along the srams whose clock pins reached
+# 287 ps at the typical corner in run 17
+set drive_nets {}
+foreach branch $region_branches {
+    lappend drive_nets [[[$block findInst clk_drive_[lindex $branch 0]] findITerm X] getNet]
 }
-set tap_nets [lmap net $tap_nets {$net getName}]
-puts "region taps: $tap_nets"
-# the builder stops splitting a region's tree at 15 sinks a leaf unless a fanout limit is set, and the top's
-# registers lie spread along the srams and bands: leaves of 8 to 14 sinks spanned up to 240 x 430 um, and 144
-# clock pins of run 15 came out over 150 ps at the typical corner, worst 332 ps; with 6 sinks a leaf the
-# placement estimate at the slow corner put 24 clock pins over 0.22 ns where 15 a leaf put 63 (run 16
-# trials on the run 15 placement); the limit holds only for the tree builder, not for the repair after it
-set_max_fanout 6 [current_design]
+foreach tap $pclk_taps {
+    lappend drive_nets [[$tap findITerm X] getNet]
+}
+set drive_nets [lmap net $drive_nets {$net getName}]
+puts "region tree roots: $drive_nets"
 clock_tree_synthesis -root_buf $clock_buffer \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -clk_nets $tap_nets -sink_clustering_enable -dont_use_dummy_load
-set_max_fanout 100000 [current_design]
+    -clk_nets $drive_nets -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 \
+    -dont_use_dummy_load
 detailed_placement
 
+# sram leaf drivers
+# each sram clock pin gets a leaf buffer of its own beside it, on the net that feeds the leaf of its nearest
+# register, so that it lands at the register's arrival instead of one buffer later
 foreach entry $sram_pins {
     lassign $entry iterm register
-    set leaf [[$register findITerm CLK] getNet]
-    $iterm connect $leaf
-    puts "[pin_name $iterm] joins [$leaf getName], the leaf of [$register getName]"
+    set leaf [[[$register findITerm CLK] getNet] getFirstOutput]
+    set leaf_inst [$leaf getInst]
+    set parent [[$leaf_inst findITerm A] getNet]
+    set sram [$iterm getInst]
+    set name [string map {. _} [$sram getName]]_[[$iterm getMTerm] getName]
+    set buffer [odb::dbInst_create $block [$leaf_inst getMaster] clk_sram_$name]
+    set net [odb::dbNet_create $block clk_sram_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    set pin [$iterm getBBox]
+    set sram_box [$sram getBBox]
+    set x [$pin xCenter]
+    set middle [expr {([$sram_box yMin] + [$sram_box yMax]) / 2}]
+    set y [expr {[$pin yCenter] < $middle ? [$sram_box yMin] - 14 * $dbu : [$sram_box yMax] + 12 * $dbu}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "[pin_name $iterm] gets leaf [$buffer getName] on [$parent getName], the parent of [$leaf_inst getName]"
 }
+global_connect
+detailed_placement
 
-# tap balance
-# the east branches are shorter, since the spine lies east of the die's centre, so the earliest branch's
-# channel buffer steps down in size until the taps lie within 60 ps at the slow corner
-proc tap_arrivals {corner} {
-    set taps [dict create]
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-        if {[regexp {^u_slice(\d)$} [get_full_name [$pin instance]] -> slice]} {
-            dict set taps $slice [expr {[dict get $corners $corner] * 1e9}]
-        }
-    }
-    return $taps
-}
-
-set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+# tap arrivals on the placement estimate
 set ::clock_tree_built 1
-for {set round 0} {$round < 12} {incr round} {
-    estimate_parasitics -placement
-    set taps [tap_arrivals slow]
-    set order [lsort -real -stride 2 -index 1 $taps]
-    set spread [expr {[lindex $order end] - [lindex $order 1]}]
-    puts [format "taps %s, spread %.3f ns" $taps $spread]
-    if {$spread <= 0.06} break
-    set early [lindex $order 0]
-    set buffer [[[$block findITerm u_slice$early/clk] getNet] getFirstOutput]
-    set buffer [$buffer getInst]
-    set size [lsearch -exact $sizes [[$buffer getMaster] getName]]
-    if {$size == [llength $sizes] - 1} {
-        puts "branch $early has no smaller buffer left"
-        break
-    }
-    replace_cell [get_cells [$buffer getName]] [lindex $sizes [expr {$size + 1}]]
+estimate_parasitics -placement
+set tap_pins [lmap slice {0 1 2 3} {string cat u_slice$slice/clk}]
+foreach branch $region_branches {
+    lappend tap_pins clk_tap_[lindex $branch 0]/A
+}
+foreach pin $tap_pins {
+    puts [format "tap %s at %.3f ns, slew %.3f ns (slow)" $pin [get_property [get_pins $pin] arrival_max_rise] \
+        [get_property [get_pins $pin] slew_max_rise]]
 }
 
 # region latency
-# a partition's own tree is about 2 ns deep and a region's far less, so delay cells ahead of each region's tap
-# bring its registers to the partitions' mean tap-to-register latency
-# a delay cell behind the tap would drive the region's long root wire, which made steps of 1 ns
+# a partition's own tree is about 2 ns deep and a region's far less, so delay cells between each region's tap
+# and its tree driver bring its registers to the partitions' mean tap-to-register latency
 set partition_latency [dict create]
 foreach corner {slow fast} {
     set channel [open $slice_dir/xc_slice_latency_$corner.txt]
@@ -287,11 +535,11 @@ set region_of [dict create]
 proc plain {name} {
     return [string map {\\ {}} $name]
 }
-dict for {inst tap} $top_tap_of {
+dict for {inst tap} $region_tap_of {
     dict set region_of [plain $inst] $tap
 }
 foreach register [dict get $register_of [$block findNet engine_clk]] {
-    dict set region_of [plain [$register getName]] u_gate_engine.u_cell
+    dict set region_of [plain [$register getName]] clk_tap_engine
 }
 foreach entry $sram_pins {
     dict set region_of [plain [[[lindex $entry 0] getInst] getName]] [dict get $region_of [plain [[lindex $entry 1] getName]]]
@@ -318,10 +566,11 @@ proc region_means {corner} {
     return $arrivals
 }
 
-set ::clock_tree_built 1
 set delay_cell sky130_fd_sc_hd__clkbuf_2
-foreach tap [list {*}[lmap tap $top_taps {$tap getName}] u_gate_engine.u_cell] {
-    set driver [$block findInst $tap]
+foreach branch $region_branches {
+    set name [lindex $branch 0]
+    set tap clk_tap_$name
+    set driver [$block findInst clk_drive_$name]
     lassign [$driver getLocation] x y
     set step 0.0
     for {set count 0} {$count < 24} {incr count} {
@@ -337,18 +586,22 @@ foreach tap [list {*}[lmap tap $top_taps {$tap getName}] u_gate_engine.u_cell] {
             $tap [dict get $means $tap] $target $short]
         if {$short < $step / 2 || $short < 0.05} break
         set before [dict get $means $tap]
-        set input [$driver findITerm CLK]
-        if {$input eq "NULL"} {
-            set input [$driver findITerm A]
-        }
+        set input [$driver findITerm A]
         insert_buffer -net [[$input getNet] getName] -load_pins [list [pin_name $input]] -buffer_cell $delay_cell \
-            -location [list [um $x] [um [expr {$y + 2720}]]] \
-            -buffer_name [string map {. _} $tap]_delay$count -net_name [string map {. _} $tap]_delay$count
+            -location [list [um [expr {$x - 4 * $dbu * ($count + 1)}]] [um $y]] \
+            -buffer_name clk_delay_${name}_$count -net_name clk_delay_${name}_$count
+        set delay [[$input getNet] getFirstOutput]
+        rename_cell $delay clk_delay_${name}_$count
         estimate_parasitics -placement
         set step [expr {[dict get [region_means slow] $tap] - $before}]
     }
 }
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(delay_\w+|sram_\w+)$} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # port budgets move to the mean arrival of the tree
 read_sdc $::env(CORE_SDC)
@@ -363,7 +616,7 @@ foreach corner {slow fast} {
     set means [region_means $corner]
     puts [format "%s: partition taps %.3f ns, partition latency %.3f ns" $corner [dict get $means slices] \
         [dict get $partition_latency $corner]]
-    foreach tap [list {*}[lmap tap $top_taps {$tap getName}] u_gate_engine.u_cell] {
+    foreach tap [lmap branch $region_branches {string cat clk_tap_[lindex $branch 0]}] {
         if {[dict exists $means $tap]} {
             puts [format "%s: region of %s at %.3f ns" $corner $tap [dict get $means $tap]]
         }
@@ -371,12 +624,21 @@ foreach corner {slow fast} {
 }
 
 # long wires take stronger repeaters
-# repair leaves long wires with strings of clkbuf_1 repeaters, about 2 ns a millimetre, so those strings go
-# and the smallest buffers are barred
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
-set strings [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__clkbuf_1 || ref_name == sky130_fd_sc_hd__buf_1" wire*]
+# repair leaves long wires with strings of weak repeaters, about 2 ns a millimetre, and laid 64 of them along
+# a 70 um wire in the north band of run 20a, so those strings go and repeaters are at least buf_4; hold
+# repair takes the delay cells back
+set weak_repeaters [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1
+    */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use $weak_repeaters
+set strings {}
+foreach cell [get_cells -quiet wire*] {
+    if {[lsearch -exact [lmap lib_cell $weak_repeaters {get_name $lib_cell}] [get_property $cell ref_name]] >= 0} {
+        lappend strings [get_full_name $cell]
+    }
+}
 if {[llength $strings] > 0} {
-    remove_buffers {*}[lmap cell $strings {get_full_name $cell}]
+    puts "weak repeaters taken out: [llength $strings]"
+    remove_buffers {*}$strings
 }
 
 # repair
@@ -389,6 +651,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 500
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,buffer" -max_passes 20
+unset_dont_use $weak_repeaters
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 optimize_mirroring

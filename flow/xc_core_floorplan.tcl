@@ -216,9 +216,24 @@ foreach inst $slices slice {0 1 2 3} {
     edge_pins $inst egress_data $slice north
 }
 
+# scan pins of the partition chains beside the partition's own
+# on the west edge the chains of slices 2 and 3 crossed 2.6 mm of top wiring, which the test outputs'
+# 6.4 ns budget did not leave room for in run 17
+set die_top [um [[$block getDieArea] yMax]]
+foreach inst $slices slice {0 1 2 3} {
+    for {set chain 0} {$chain < 4} {incr chain} {
+        foreach {bus y} [list scan_in 1.0 scan_out [expr {$die_top - 1.0}]] {
+            set box [[$inst findITerm "$bus\[$chain\]"] getBBox]
+            set x [snap [um [expr {([$box xMin] + [$box xMax]) / 2}]] 0.46 0.23]
+            place_pin -pin_name "$bus\[[expr {4 * $slice + $chain}]\]" -layer met2 -location [list $x $y] \
+                -pin_size {0.28 2.0} -force_to_die_boundary
+        }
+    }
+}
+
 # west pins, south to north, the clock near the middle of the edge
 set west_pins {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 16} {$chain < 20} {incr chain} {
     lappend west_pins "scan_in\[$chain\]"
 }
 lappend west_pins scan_en apb_psel apb_penable apb_pwrite
@@ -238,11 +253,28 @@ foreach {bus width} {alarm_settings 4 alarm_parity 4} {
     }
 }
 lappend west_pins alarm_map alarm_address
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 16} {$chain < 20} {incr chain} {
     lappend west_pins "scan_out\[$chain\]"
 }
+# the clock pin sits level with the h-tree root, in the middle row of the channel north of the map sram and
+# midway between the partitions' clock pins, so that the trunk runs straight to it
+set pin_xs [lmap inst $slices {um [[[$inst findITerm clk] getBBox] xCenter]}]
+set root_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 3]) / 2}]
+set map_top [um [[$map getBBox] yMax]]
+set north_bottom [um [[[lindex $settings 3] getBBox] yMin]]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] < $root_x - 80 && [um [$box xMax]] > $root_x + 80 &&
+        [um [$box yMin]] > $map_top && [um [$box yMax]] < $north_bottom} {
+        lappend channel_rows [um [$box yMin]]
+    }
+}
+set channel_rows [lsort -real -unique $channel_rows]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set root_y [expr {[lindex $channel_rows [expr {[llength $channel_rows] / 2}]] + $row_height / 2}]
 set pitch 6.8
-set first [expr {$die_height / 2 - $pitch * ([lsearch -exact $west_pins clk])}]
+set first [expr {$root_y - $pitch * ([lsearch -exact $west_pins clk])}]
 foreach name $west_pins {
     place_pin -pin_name $name -layer met3 -location [list 1.0 [snap $first 0.68 0.34]] \
         -pin_size {2.0 0.3} -force_to_die_boundary

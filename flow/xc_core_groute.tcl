@@ -69,14 +69,10 @@ tap_pins connect
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-# long wires take stronger repeaters
-# repair leaves long wires with strings of clkbuf_1 repeaters, about 2 ns a millimetre, so those strings go
-# and the smallest buffers are barred
-set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__buf_1}]
-set strings [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__clkbuf_1 || ref_name == sky130_fd_sc_hd__buf_1" wire*]
-if {[llength $strings] > 0} {
-    remove_buffers {*}[lmap cell $strings {get_full_name $cell}]
-}
+# long wires take repeaters of at least buf_4, as in the tree step, and hold repair takes the delay cells back
+set weak_repeaters [get_lib_cells {*/sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2 */sky130_fd_sc_hd__buf_1
+    */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__dlygate* */sky130_fd_sc_hd__dlymetal* */sky130_fd_sc_hd__clkdlybuf*}]
+set_dont_use $weak_repeaters
 
 unset_case_analysis [get_ports scan_en]
 # each repeater on the global routes reroutes its nets at once: with a wire length limit and a 40% margin
@@ -88,6 +84,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.3 -sequence "unbuffer,sizeup,buffer" -max_passes 40
 # the extracted layout of run 12 left a scan stitch between the engine and top regions 0.11 ns short of hold
 # at the fast corner after a margin of 0.08 here, so the margin is wider
+unset_dont_use $weak_repeaters
 repair_timing -hold -hold_margin 0.2
 detailed_placement
 global_connect
@@ -115,50 +112,88 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap} -digits 3
 
-# tap guides: a stack up to met5 at the channel buffer and its diode, met5 across between the straps,
-# and met4 at the pin
+# h-tree guides
+# every wire of the tree carries its first leg from the tree step: met5 along the rows between the straps, met4
+# down the channels, a stack at each cell pin and met4 alone at a partition's clock pin
 set gcell [expr {round(6.9 * $dbu)}]
 proc gcell_of {value} {
     return [expr {($value / $::gcell) * $::gcell}]
 }
 proc guide {net layer x0 y0 x1 y1} {
     set layer [[[ord::get_db] getTech] findLayer $layer]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect [gcell_of $x0] [gcell_of $y0] \
-        [expr {[gcell_of $x1] + $::gcell}] [expr {[gcell_of $y1] + $::gcell}]] 0
+    set xa [gcell_of [expr {min($x0, $x1)}]]
+    set ya [gcell_of [expr {min($y0, $y1)}]]
+    set xb [expr {[gcell_of [expr {max($x0, $x1)}]] + $::gcell}]
+    set yb [expr {[gcell_of [expr {max($y0, $y1)}]] + $::gcell}]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $xa $ya $xb $yb] 0
 }
-foreach {pin net} $taps {
-    set driver [[$net getFirstOutput] getInst]
-    set x0 inf
-    set x1 -inf
+proc segment {net layer x0 y0 x1 y1} {
+    if {$x0 == $x1 && $y0 == $y1} return
+    guide $net $layer $x0 $y0 $x1 $y1
+}
+set tree_nets 0
+foreach net [$block getNets] {
+    set property [odb::dbStringProperty_find $net htree_first_leg]
+    if {$property eq "NULL"} continue
+    set first_leg [$property getValue]
+    set driver [[$net getFirstOutput] getBBox]
+    set dx [$driver xCenter]
+    set dy [$driver yCenter]
+    set load ""
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        set box [[$iterm getInst] getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
+        if {[$iterm isOutputSignal] || [string match *_diode [[$iterm getInst] getName]]} continue
+        set load $iterm
     }
-    set dy [[$net getFirstOutput] getBBox]
-    set dy [expr {([$dy yMin] + [$dy yMax]) / 2}]
-    set px [[$pin getBBox] xCenter]
-    set py [[$pin getBBox] yCenter]
+    if {$load eq ""} {
+        error "h-tree net [$net getName] has no load"
+    }
+    set lx [[$load getBBox] xCenter]
+    set ly [[$load getBBox] yCenter]
     foreach old [$net getGuides] {
         odb::dbGuide_destroy $old
     }
-    foreach layer {li1 met1 met2 met3 met4} {
-        guide $net $layer $x0 $dy $x1 $dy
+    # along met5 first and down the channel at the load, or down the channel at the driver first; a partition's
+    # clock pin is reached along met5 from the channel, since met4 is blocked around it
+    if {[[[$load getInst] getMaster] isBlock]} {
+        set first_leg met4
     }
-    guide $net met5 [expr {min($x0, $px)}] [expr {min($dy, $py) - $gcell}] [expr {max($x1, $px)}] [expr {max($dy, $py) + $gcell}]
-    guide $net met4 $px $py $px $py
-    puts [format "tap net %s: guides from %.2f %.2f to %.2f %.2f um" [$net getName] \
-        [expr {$x0 / double($dbu)}] [expr {$dy / double($dbu)}] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    if {$first_leg eq "met5"} {
+        set ex $lx
+        set ey $dy
+    } else {
+        set ex $dx
+        set ey $ly
+    }
+    set second_leg [expr {$first_leg eq "met5" ? "met4" : "met5"}]
+    segment $net $first_leg $dx $dy $ex $ey
+    segment $net $second_leg $ex $ey $lx $ly
+    foreach layer {met4 met5} {
+        guide $net $layer $ex $ey $ex $ey
+    }
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            guide $net met4 [$box xCenter] [$box yCenter] [$box xCenter] [$box yCenter]
+            continue
+        }
+        foreach layer {li1 met1 met2 met3 met4} {
+            guide $net $layer [$box xCenter] [$box yCenter] [$box xCenter] [$box yCenter]
+        }
+    }
+    incr tree_nets
+    puts [format "h-tree net %s: %.2f %.2f to %.2f %.2f um by %.2f %.2f" [$net getName] [expr {$dx / double($dbu)}] \
+        [expr {$dy / double($dbu)}] [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] \
+        [expr {$ex / double($dbu)}] [expr {$ey / double($dbu)}]]
+}
+if {$tree_nets < 30} {
+    error "only $tree_nets nets of the h-tree carry a wire corner"
 }
 
-# h-tree guides
-# the trunk, the root's net, the branches from the root to the channels and the
-# pclk feed to the west channel run on met5 between the straps, with a stack down to each pin
+# pclk feed
+# the pin buffer's net to the strip and west channel taps runs on met5 between the straps
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(clk_(trunk|root|slice\d)|pclk_pin)_\d+$} [[$driver getInst] getName]]} continue
-    if {[lsearch -exact $taps $net] >= 0} continue
+    if {$driver eq "NULL" || ![regexp {^pclk_pin_\d+$} [[$driver getInst] getName]]} continue
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
@@ -166,11 +201,6 @@ foreach net [$block getNets] {
         lappend xs [$box xCenter]
         lappend ys [$box yCenter]
     }
-    set x0 [tcl::mathfunc::min {*}$xs]
-    set x1 [tcl::mathfunc::max {*}$xs]
-    set y0 [tcl::mathfunc::min {*}$ys]
-    set y1 [tcl::mathfunc::max {*}$ys]
-    if {$x1 - $x0 < 50 * $dbu} continue
     foreach old [$net getGuides] {
         odb::dbGuide_destroy $old
     }
@@ -179,9 +209,8 @@ foreach net [$block getNets] {
             guide $net $layer $x $y $x $y
         }
     }
-    guide $net met5 $x0 [expr {$y0 - $gcell}] $x1 [expr {$y1 + $gcell}]
-    puts [format "h-tree net %s: met5 from %.2f to %.2f um" [$net getName] [expr {$x0 / double($dbu)}] \
-        [expr {$x1 / double($dbu)}]]
+    guide $net met5 [tcl::mathfunc::min {*}$xs] [expr {[tcl::mathfunc::min {*}$ys] - $gcell}] \
+        [tcl::mathfunc::max {*}$xs] [expr {[tcl::mathfunc::max {*}$ys] + $gcell}]
 }
 
 # band mouths

@@ -110,6 +110,31 @@ for {set band 0} {$band < 3} {incr band} {
 }
 stitch 19 $pclk_flops
 
+# weak complex gates
+# a222oi_1 comes in one size only, and at the slow corner its own output slew lies over the repair's target
+# into a single gate, so repair strung up to 64 buffers behind each of them (run 20a); each now drives one
+# buf_4 beside it over a net that repair leaves alone
+set block [ord::get_db_block]
+set weak_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__a222oi_1"} continue
+    set output [$inst findITerm Y]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {[llength $loads] == 0} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -net [[$output getNet] getName] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / 1000.0 + 3}] [expr {$y / 1000.0}]] \
+        -buffer_name weak_drive_$weak_gates -net_name weak_drive_$weak_gates
+    [$output getNet] setDoNotTouch 1
+    incr weak_gates
+}
+puts "weak gates given a buffer: $weak_gates"
+
 # electrical repair
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
