@@ -29,13 +29,14 @@ proc pin_name {iterm} {
 # buffers in a row ahead of the sinks, the first location next to the driver
 # insert_buffer names the new net after the driver or the load side depending on the driver, so each buffer
 # goes in on whatever net then reaches the sinks
-# insert_buffer makes its names unique with a number, so each buffer and the net it drives are renamed after
+# insert_buffer makes its names unique with a number, so each buffer and the net it drives are renamed after;
+# the net takes a suffix, since a Verilog module cannot hold a net and an instance of one name, and the
+# netlist reader dropped the parasitics of 40 tree nets that had one (run 20a)
 proc rename_cell {output name} {
-    foreach object [list [$output getInst] [$output getNet]] {
-        if {[$object getName] ne $name} {
-            $object rename $name
-        }
+    if {[[$output getInst] getName] ne $name} {
+        [$output getInst] rename $name
     }
+    [$output getNet] rename ${name}_out
 }
 
 proc chain {sinks prefix master locations} {
@@ -492,7 +493,7 @@ foreach entry $sram_pins {
     set sram [$iterm getInst]
     set name [string map {. _} [$sram getName]]_[[$iterm getMTerm] getName]
     set buffer [odb::dbInst_create $block [$leaf_inst getMaster] clk_sram_$name]
-    set net [odb::dbNet_create $block clk_sram_$name]
+    set net [odb::dbNet_create $block clk_sram_${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm X] connect $net
