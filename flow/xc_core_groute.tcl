@@ -39,6 +39,26 @@ for {set slice 0} {$slice < 4} {incr slice} {
     [$diode findITerm DIODE] connect $net
     lappend taps $pin $net
 }
+
+# a diode beside every other load of the h-tree
+# the antenna round after detailed routing gave the tree's long wires diodes and new global routes without
+# their guides, and they came back on met1 and met3 (run 20a, 185 ps on slice 1's branch), so each load
+# carries its diode from the start
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set tree_diodes 0
+foreach net [$block getNets] {
+    if {[odb::dbStringProperty_find $net htree_first_leg] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set diode [odb::dbInst_create $block $diode_master clk_tree_diode_$tree_diodes]
+        $diode setLocation [expr {$x - 2 * 460}] $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr tree_diodes
+    }
+}
+puts "h-tree load diodes: $tree_diodes"
 detailed_placement
 global_connect
 
@@ -141,7 +161,7 @@ foreach net [$block getNets] {
     set dy [$driver yCenter]
     set load ""
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [string match *_diode [[$iterm getInst] getName]]} continue
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
         set load $iterm
     }
     if {$load eq ""} {
