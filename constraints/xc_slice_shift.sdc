@@ -8,9 +8,8 @@ set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # shift mode
-# scan_en is not held by case analysis: it is an input with the 20 ns port budget below, so its fan-out to
-# the scan enable of every scan flop is timed at the shift period together with the chains; the partition
-# has no clock gate whose test enable would need holding
+# scan_en holds every scan flop on its scan input, which is what this mode times
+set_case_analysis 1 [get_ports scan_en]
 
 # derates and limits
 set_timing_derate -early 0.95 -cell_delay

@@ -9,7 +9,7 @@ read_sdc_strict constraints/xc_slice_shift.sdc
 estimate_parasitics -placement
 
 # shift hold
-# scan_en is timed here as an input, so the chains, its fan-out to the scan enables and the port paths are repaired
+# scan_en is held at 1 here, so only the chains and the port paths are repaired
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_timing -hold -hold_margin 0.08
 detailed_placement
