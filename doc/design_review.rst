@@ -159,3 +159,111 @@ covers it. Testbench runs are named by their ``+test`` argument.
      - Parity is generated into the word register before the route check,
        and the checked register is the one written.
      - Mutants in the engine's word register.
+
+Closure review
+--------------
+
+A review of the first complete sign-off of the top (run 17) worked its
+misses back to the plan and the flow. Each row gives the failing case, the
+fix now in the specification or the flow, and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - The partition's 8.0 ns output budget assumes a top register in the
+       spine, but the scan outputs of slices 2 and 3 crossed 2.6 mm of top
+       wiring to the west edge, where the test outputs keep the 6.4 ns
+       egress budget (``scan_out[11]`` at -0.295 ns).
+     - serious
+     - The pins of the chains that pass through partition ``k`` lie on the
+       south and north edges directly below and above the partition's own
+       scan pins, so their top wire is about 75 um and the 8.0 ns budget
+       holds. The budget table gives the scan ports their own row.
+     - Sign-off slack of the top and flat timing (run 20); floorplan check
+       with a case that puts ``scan_out[9]`` back on the west edge.
+   * - C2
+     - The H-tree was balanced by shrinking the earliest branch's buffer at
+       the slow corner. The four branches had 1,150, 900, 700 and 950 um of
+       wire, both channel buffers of a pair sat in one channel, the root
+       lay about 100 um east of the taps' centre and the gates were placed
+       in name order, so the taps spread 236 ps at the slow corner and 87 ps
+       at the fast one.
+     - serious
+     - The root sits at the centre of the partition clock pins, every branch
+       has the same head, the same two ``clkbuf_16`` and the same wire
+       lengths (the inner partitions' channel buffers sit below their pins
+       by the difference of the pin distances), each gate on its branch's
+       side, and the sizing loop is gone.
+     - Flat tap spread at both corners (run 20); branch lengths in the tree
+       step's log.
+   * - C3
+     - The tap spread counted the four partition clock pins only, while the
+       region taps sat behind their latency delay cells.
+     - serious
+     - Every tap is measured: the four partition pins and the seven
+       ``clk_tap_<region>`` buffers of the top regions and the engine. The
+       delay cells sit below each region's tap, ahead of the buffer that
+       drives its tree.
+     - Flat timing, with a case that renames ``clk_tap_north`` and must
+       fail on that tap alone (run 20).
+   * - C4
+     - The 1.28 mm wire from the buffer beside the root to the west strip
+       region ran on met1 to met4 with 63 antenna diodes and set the
+       2.406 ns slew and the 6.065 ns insertion delay.
+     - serious
+     - The strip region has a branch of its own from the root, like every
+       other region, with route guides on met5 and met4 and a diode at each
+       load of the tree placed before global routing.
+     - Sign-off electrical and flat insertion delay (run 20); drc of the
+       top (run 20).
+   * - C5
+     - SRAM clock pins joined the nearest register's leaf after the tree was
+       built, and leaves of six sinks along the SRAMs reached 287 ps at the
+       typical corner.
+     - serious
+     - Each SRAM clock pin gets a leaf buffer of its own, a copy of its
+       nearest register's leaf on the same parent net, and region leaves are
+       clustered by span (12 sinks within 60 um).
+     - Sign-off ``clocks`` at the typical corner and flat skew (run 20).
+   * - C6
+     - Long unbuffered top wires took antenna diodes, and repair strung weak
+       repeaters along them.
+     - serious
+     - Repeaters on the top are at least ``buf_4`` from the tree step on,
+       wires are cut at 500 um, and the single-size ``a222oi_1`` gates of the
+       counter read each drive one ``buf_4``, since their own slew made
+       repair lay up to 64 buffers behind each of them (run 20a).
+     - Sign-off electrical and antenna of the top (run 20).
+   * - C7
+     - ``scan_en`` was held by case analysis in both modes, so its fan-out
+       was timed in neither.
+     - minor
+     - The top's shift SDC holds only the root gates' test enables and times
+       ``scan_en`` as an input with the 20 ns budget. The partition keeps
+       its shift SDC: with ``scan_en`` timed, its rebuild in run 20 left 94
+       router markers after the antenna round, while the run 17 layout
+       timed with ``scan_en`` free passed (setup +1.872 ns, hold +0.069 ns).
+     - Sign-off timing of the top in shift (run 20); the partition's shift
+       timing with ``scan_en`` free on run 17's layout.
+   * - C8
+     - Stale statements: a single nominal RC for both corners in the flat
+       check, every clock net on met3 to met5, every step of the rebuild
+       passed, and the idle ratio on slow-corner parasitics with the typical
+       Liberty.
+     - minor
+     - Each is corrected, and the idle ratio reads the typical SPEF of both
+       levels from the hand-off views.
+     - Idle power ratio on the views (run 20).
+   * - C9
+     - The flat setup miss at the slow corner (-0.429 ns) was not named.
+     - minor
+     - It was ``u_slice2/g_stage[9].g_skew.skew_q[0][70]_reg`` to
+       ``scan_out[10]``, the same test output path as C1, and goes with it.
+     - Flat timing (run 20).

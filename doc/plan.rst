@@ -448,11 +448,19 @@ Partition port            Max (ns)  Min (ns)  Derivation
 ``settings_*``            8.0       0.5       capture register at the SRAM read port, across the die in one cycle
 ``counter_*``, ``rst_n``  8.0       0.5       top registers in the spine
 ``egress_data``           8.0       0.5       1.6 ns of top wiring ahead of the 6.4 ns egress budget
+``scan_in``               8.0       0.5       top pin on the south edge below the partition pin, about 75 um of wire
+``scan_out``              8.0       0.5       top pin on the north edge above the partition pin, about 75 um of wire
+                                              ahead of the test output's 6.4 ns budget
 other outputs             8.0       0.5       top registers in the spine
 ========================= ========= ========= ===================================================
 
 The 0.5 ns minimum is the shortest top path between a partition pin and a
-top register. In shift mode every port has 20 ns.
+top register. In shift mode every port has 20 ns. The top's shift SDC holds
+only the root gates' test enables at 1 and times ``scan_en`` as an input with
+that budget. The partition's shift SDC holds ``scan_en`` at 1: a rebuild of the
+partition with it timed left 94 router markers after its antenna round (run
+20), so the partition keeps the layout of run 17, on which ``scan_en`` timed
+as an input passes (setup +1.872 ns, hold +0.069 ns in shift).
 
 The counter read is the one multicycle path. The partition select of a counter
 access is loaded when the access starts and held until its last step, six
