@@ -147,9 +147,15 @@ proc guide {net layer x0 y0 x1 y1} {
     set yb [expr {[gcell_of [expr {max($y0, $y1)}]] + $::gcell}]
     odb::dbGuide_create $net $layer $layer [odb::new_Rect $xa $ya $xb $yb] 0
 }
+# a leg's guide is three gcells wide, so that two tree wires on one row can pass each other: with one gcell,
+# slice 0's wire and slice 1's drop to its clock pin shorted on met5 in run 20
 proc segment {net layer x0 y0 x1 y1} {
     if {$x0 == $x1 && $y0 == $y1} return
-    guide $net $layer $x0 $y0 $x1 $y1
+    if {$layer eq "met5"} {
+        guide $net $layer $x0 [expr {$y0 - $::gcell}] $x1 [expr {$y1 + $::gcell}]
+    } else {
+        guide $net $layer [expr {$x0 - $::gcell}] $y0 [expr {$x1 + $::gcell}] $y1
+    }
 }
 set tree_nets 0
 foreach net [$block getNets] {
