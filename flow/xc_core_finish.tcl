@@ -22,6 +22,16 @@ if {$unconnected > 0} {
     error "$unconnected supply pins are not connected"
 }
 
+# a net named like an instance cannot be written to Verilog, whose module holds both in one name space
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 write_db $core_dir/final.odb
 write_def $core_dir/final.def
 

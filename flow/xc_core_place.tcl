@@ -111,29 +111,42 @@ for {set band 0} {$band < 3} {incr band} {
 stitch 19 $pclk_flops
 
 # weak complex gates
-# a222oi_1 comes in one size only, and at the slow corner its own output slew lies over the repair's target
-# into a single gate, so repair strung up to 64 buffers behind each of them (run 20a); each now drives one
-# buf_4 beside it over a net that repair leaves alone
+# a222oi_1 comes in one size only, and at the slow corner its own output slew reaches 0.46 to 0.61 ns, over
+# the SDC's 0.5 ns and over repair's target, which strung up to 64 buffers behind each of them (run 20a); each
+# is rebuilt as an a22o_1 that forms the first two terms and an a21oi_2 that adds the third and drives the net
 set block [ord::get_db_block]
-set weak_gates 0
+set first_half [[ord::get_db] findMaster sky130_fd_sc_hd__a22o_1]
+set second_half [[ord::get_db] findMaster sky130_fd_sc_hd__a21oi_2]
+set rebuilt 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__a222oi_1"} continue
-    set output [$inst findITerm Y]
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
     }
-    if {[llength $loads] == 0} continue
     lassign [$inst getLocation] x y
-    insert_buffer -net [[$output getNet] getName] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [list [expr {$x / 1000.0 + 3}] [expr {$y / 1000.0}]] \
-        -buffer_name weak_drive_$weak_gates -net_name weak_drive_$weak_gates
-    [$output getNet] setDoNotTouch 1
-    incr weak_gates
+    odb::dbInst_destroy $inst
+    set terms [odb::dbInst_create $block $first_half ${name}_terms]
+    set output [odb::dbInst_create $block $second_half ${name}_output]
+    set middle [odb::dbNet_create $block ${name}_terms_out]
+    foreach pin {A1 A2 B1 B2} {
+        [$terms findITerm $pin] connect [dict get $nets $pin]
+    }
+    [$terms findITerm X] connect $middle
+    [$output findITerm A1] connect [dict get $nets C1]
+    [$output findITerm A2] connect [dict get $nets C2]
+    [$output findITerm B1] connect $middle
+    [$output findITerm Y] connect [dict get $nets Y]
+    $terms setLocation $x $y
+    $output setLocation [expr {$x + [$first_half getWidth]}] $y
+    foreach cell [list $terms $output] {
+        $cell setPlacementStatus PLACED
+    }
+    incr rebuilt
 }
-puts "weak gates given a buffer: $weak_gates"
+global_connect
+puts "a222oi_1 rebuilt as a22o_1 and a21oi_2: $rebuilt"
 
 # electrical repair
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
