@@ -60,10 +60,10 @@ CORE_BACK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CORE_DIR=$(COR
 	$(OPENROAD) -no_init -exit -threads $(THREADS)
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-.PHONY: cts-core route-core final-core
+.PHONY: cts-core route-core final-core check-eco-cases
 
 cts-core: $(CORE_DIR)/6_cts.odb $(CORE_DIR)/reports/6_cts_func_slow.txt $(CORE_DIR)/reports/6_cts_shift_slow.txt
-route-core: $(CORE_DIR)/7_route.odb $(CORE_DIR)/reports/7_route_func_slow.txt $(CORE_DIR)/reports/7_route_shift_slow.txt
+route-core: $(CORE_DIR)/7_eco.odb $(CORE_DIR)/reports/7_eco_func_slow.txt $(CORE_DIR)/reports/7_eco_shift_slow.txt
 final-core: $(CORE_DIR)/final.gds $(CORE_DIR)/final.v
 
 $(CORE_DIR)/6_1_cts.odb: $(call stamp,flow/xc_core_cts.tcl) $(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) \
@@ -83,11 +83,33 @@ $(CORE_DIR)/reports/6_cts_%_slow.txt $(CORE_DIR)/reports/6_cts_%_fast.txt: $(cal
 		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/6_cts.odb
 	STAGE=6_cts MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_cts_$*.log flow/xc_core_report.tcl
 
-$(CORE_DIR)/reports/7_route_%_slow.txt $(CORE_DIR)/reports/7_route_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/extraction.tcl) \
-		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/7_route.odb
-	STAGE=7_route MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_route_$*.log flow/xc_core_report.tcl
+# slew, capacitance and antenna repair on the routed top, each routed state extracted in a session of its own
+$(CORE_DIR)/7_eco.odb: $(call stamp,flow/xc_core_eco.tcl) $(call stamp,flow/xc_core_extract.tcl) $(call stamp,flow/extraction.tcl) \
+		$(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) $(CORE_DIR)/7_route.odb
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_eco.log flow/xc_core_eco.tcl
 
-$(CORE_DIR)/final.odb $(CORE_DIR)/final.def $(CORE_DIR)/final.v &: $(call stamp,flow/xc_core_finish.tcl) $(CORE_DIR)/7_route.odb
+# given no round, the repair stage must refuse the routed top for its antennas on signal nets and for the
+# markers of a damaged route report
+ECO_CASE = $(BUILD)/check_cases/eco
+
+check-eco-cases: $(CORE_DIR)/7_route.odb
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE)/reports $(ECO_CASE)/logs
+	ln -s $(abspath $(CORE_DIR)/lib) $(ECO_CASE)/lib
+	ln -s $(abspath $(CORE_DIR)/7_route.odb) $(ECO_CASE)/7_route.odb
+	cp tests/cases/xc_core_eco_markers.rpt $(ECO_CASE)/reports/7_route_drc.rpt
+	if ECO_ROUNDS=0 PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CORE_DIR=$(ECO_CASE) SLICE_VIEWS=$(SLICE_FINAL) \
+			CORE_SDC=$(CORE_SDC) $(OPENROAD) -no_init -exit -threads $(THREADS) flow/xc_core_eco.tcl > $(ECO_CASE)/eco.log 2>&1; then \
+		echo "the repair stage accepted antennas and router markers"; exit 1; \
+	fi
+	grep -F 'the router left 2 violations' $(ECO_CASE)/eco.log || { echo "the repair stage failed without the markers"; exit 1; }
+	grep -F 'signal nets break an antenna rule' $(ECO_CASE)/eco.log || { echo "the repair stage failed without the antennas"; exit 1; }
+
+$(CORE_DIR)/reports/7_eco_%_slow.txt $(CORE_DIR)/reports/7_eco_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/extraction.tcl) \
+		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/7_eco.odb
+	STAGE=7_eco MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_eco_$*.log flow/xc_core_report.tcl
+
+$(CORE_DIR)/final.odb $(CORE_DIR)/final.def $(CORE_DIR)/final.v &: $(call stamp,flow/xc_core_finish.tcl) $(CORE_DIR)/7_eco.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/final.log flow/xc_core_finish.tcl
 
 $(CORE_DIR)/final.gds: $(call stamp,flow/merge_gds.py) $(CORE_DIR)/final.def $(BUILD)/xc_slice/final.gds

@@ -8,7 +8,7 @@ read_db $core_dir/$stage.odb
 source $platform/setRC.tcl
 
 # parasitics ahead of the sdc, which picks its reference register by them
-if {$stage eq "7_route"} {
+if {$stage eq "7_eco"} {
     # the extraction reaches timing only through a spef, and each rule file holds one process corner
     source flow/extraction.tcl
     foreach corner {slow fast} {
