@@ -86,7 +86,9 @@ $(CORE_DIR)/reports/6_cts_%_slow.txt $(CORE_DIR)/reports/6_cts_%_fast.txt: $(cal
 # slew, capacitance and antenna repair on the routed top, each routed state extracted in a session of its own
 $(CORE_DIR)/7_eco.odb: $(call stamp,flow/xc_core_eco.tcl) $(call stamp,flow/xc_core_eco_extract.tcl) $(call stamp,flow/extraction.tcl) \
 		$(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) $(CORE_DIR)/7_route.odb
-	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_eco.log flow/xc_core_eco.tcl
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_eco.log flow/xc_core_eco.tcl || { \
+		echo "FAILED: the repair stage stopped, and the routed database goes on as 7_eco.odb"; \
+		tail -n 5 $(CORE_DIR)/logs/7_eco.log > $(CORE_DIR)/reports/7_eco_refused.txt; cp $(CORE_DIR)/7_route.odb $@; }
 
 # given no round, the repair stage must refuse its result for the antennas on signal nets of the routed top
 # and for the markers of a damaged route report
