@@ -412,8 +412,8 @@ Extraction
 ----------
 
 Every extraction in the flow and in the project's own scripts (the
-partition's timing views, the route reports, flat timing and the idle power
-ratio) uses the kit's rule file for the corner: the maximum wire at the slow
+partition's timing views, the top's repair stage after routing, the route
+reports, flat timing and the idle power ratio) uses the kit's rule file for the corner: the maximum wire at the slow
 corner, the minimum at the fast corner and the nominal at the typical corner,
 with the kit's via resistances in place of the technology LEF's. The
 platform's single nominal rule file had put the top's antenna diodes at

@@ -59,6 +59,8 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 17    xc_core  signoff    -0.295   -0.785     +0.108  n/r        0      196,654          010-slew-leaves-clean-rebuild.rst
 18    xc_core  signoff    -0.202   -0.493     +0.141  n/r        0      197,030          010-slew-leaves-clean-rebuild.rst
 19    xc_core  signoff    -0.117   -0.275     +0.168  n/r        0      197,250          010-slew-leaves-clean-rebuild.rst
+17e   xc_core  eco        -0.286   -0.743     +0.105  n/r        0      n/r              012-top-repair-stage.rst
+17e   xc_core  signoff    -0.289   -0.754     +0.109  n/r        0      n/r              012-top-repair-stage.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -74,7 +76,10 @@ development run of the top on run 15's placement and run 11's partition
 views; its sign-off row is a run of the timing, clock, electrical and
 antenna checks alone. Run 17 is ``make signoff`` from a clean clone. Run 18
 and run 19 are trials of the top on run 17's placement whose changes were
-not kept (drc failed on one npc.2 marker). From run 16 on, extraction uses the kit's
+not kept (drc failed on one npc.2 marker). Run 17e is the repair stage on run
+17's routed top; its eco row is the stage's own report on its last
+extraction, and its sign-off row a run of the timing, antenna, drc and LVS
+checks alone. From run 16 on, extraction uses the kit's
 rules for each corner.
 Record 011 adds no row. It holds the hand-off views and the flat timing and
 idle power ratio read from them, all on run 17's databases.
