@@ -147,13 +147,17 @@ it, and the cause was not traced.
 The stage times the func mode at the slow and fast corners only, so the
 typical corner and the shift mode were seen only in sign-off. Flat timing,
 the whole sign-off and the drc check's density rules were not run on run
-20, and the partitions and SRAMs stay black boxes in drc and LVS.
+17e, and the partitions and SRAMs stay black boxes in drc and LVS.
 
 ``make check-eco-cases`` runs the stage with no round on run 17's routed top
 and a damaged route report (``tests/cases/xc_core_eco_markers.rpt``). It was
 refused for both the two markers and the 8 signal antenna nets, as it must
 be (1 min 2 s). The refusal on worse setup or hold has no case.
 
-The committed stage differs from the one that made run 17e only in its
-comments, the wording of one failure message and the order of its first
-two lines.
+The committed stage differs from the one that made run 17e in its comments
+and the order of its first two lines, its extraction script's name
+(``flow/xc_core_eco_extract.tcl``), and in what follows a refusal: a repair
+that leaves markers, signal antennas or worse timing, or a stage that stops,
+now hands the routed database on as ``7_eco.odb`` with the reasons in
+``reports/7_eco_refused.txt``, so that sign-off judges the routed top. The
+case above checks for that file.
