@@ -316,6 +316,10 @@ proc halfway {net} {
             set y1 [$box yCenter]
         }
     }
+    # a net that reaches only macro pins has no input signal load to measure from
+    if {$far < 0} {
+        return {}
+    }
     set step [expr {$::dbu / 2}]
     set best inf
     set point {}
