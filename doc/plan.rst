@@ -362,9 +362,11 @@ strip west of slice 0 and one in the west channel, carry the clock straight
 along met5 to it.
 
 The root drives one head for each branch: the four partition gates, the engine
-gate, and for each ungated top region a ``buf_8`` followed by a ``buf_6``,
-which together match the gate's delay within 13 ps at the slow, typical and
-fast corners (Liberty tables at 0.15 ns input slew and 20 fF). Every branch then
+gate, and for each ungated top region a ``buf_8`` followed by a ``buf_4`` in
+place of the gate. A ``buf_8`` and a ``buf_6`` matched the gate within 10 ps at
+the fast corner but ran about 60 ps ahead of it at the slow corner (run 20),
+and the ``buf_4`` is 38 ps slower at the slow corner and 13 ps at the fast one
+by the Liberty tables. Every branch then
 has the same two ``clkbuf_16`` and the same wire lengths:
 
 =========================== ================= =====================================

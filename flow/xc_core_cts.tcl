@@ -355,8 +355,9 @@ foreach region [lsort [dict keys $region_sinks]] {
 lappend region_branches [find_branch engine [centre_of $engine_sinks]]
 
 # branch cells
-# an ungated branch starts with a buf_8 and a buf_6, which together match the root gate's delay within 13 ps
-# at the slow, typical and fast corners (Liberty tables at 0.15 ns input slew and 20 fF)
+# an ungated branch starts with a buf_8 and a buf_4 in place of the root gate: a buf_8 and a buf_6 matched the
+# gate within 10 ps at the fast corner but ran about 60 ps ahead of it at the slow corner in run 20, and the
+# buf_4 adds 38 ps there and 13 ps at the fast corner (Liberty tables at 0.15 ns input slew and 20 fF)
 proc build_branch {branch sinks head_cells} {
     lassign $branch name head first second tap
     foreach master $head_cells suffix {a b} offset {0 4} {
@@ -380,7 +381,7 @@ foreach branch $region_branches {
     if {$name eq "engine"} {
         build_branch $branch $engine_sinks {}
     } else {
-        build_branch $branch [dict get $region_sinks $name] {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6}
+        build_branch $branch [dict get $region_sinks $name] {sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_4}
         foreach pin [dict get $region_sinks $name] {
             dict set region_tap_of [lindex [split $pin /] 0] clk_tap_$name
         }

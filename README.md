@@ -9,54 +9,60 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 17: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 20: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-The partition `xc_slice` is **signed off**: its whole `signoff run` in the
-rebuild from a clean checkout (run 17) gives SIGNOFF PASS with 28 checks
-passed. The top `xc_core` is **not signed off**: its whole run (run 17) is
-SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them, and
-leaves antenna (12 nets), slack (one test output in func mode), clock slew
-at the typical corner (105 pins) and electrical slew (152 pins) open. Flat
-timing across both levels misses setup, tap spread, insertion delay and flat
-skew at the slow corner, and its tap check fails at both corners because
-run 17's tree gives no region tap a `clk_tap_` name. Each open item
-stands in `signoff/pending` with its figure; the records are in
-`runs/010-slew-leaves-clean-rebuild.rst` and
-`runs/011-handoff-views.rst`.
+The partition `xc_slice` is **signed off**: its whole `signoff run` gives
+SIGNOFF PASS with 29 checks (run 20, on run 17's layout, whose inputs it
+shares). The top `xc_core` is **not signed off**. Its whole run in run 20
+passes 26 checks, drc, LVS, equivalence, gate-level simulation and setup
+(+0.253 ns) among them, and leaves three checks open: antenna (15 nets), clock
+slew at the typical corner (34 pins on the engine tree's leaves) and slew at
+the slow corner (215 pins, none at typical or fast). Flat timing across both
+levels meets setup, hold and insertion delay at both corners and everything
+at the fast corner, but misses tap spread (151 ps) and flat skew (0.891 ns,
+inside the engine tree) at the slow corner. Each open item stands in
+`signoff/pending` with its figure; the record is
+`runs/013-htree-geometry-rebuild.rst`. Release 1.0 has not been made, since
+the release bars allow no open item.
 
 ## Targets and measured results
 
-Figures name the run that made them (records in `runs/`). Timing after
-routing is on extracted parasitics. The SRAMs have a typical-only timing
-model, so every timing figure on an SRAM path is an estimate.
+Figures are those of run 20 (commit fff3a17, records in `runs/`) unless a
+row names another run. Timing after routing is on extracted parasitics. The
+SRAMs have a typical-only timing model, so every timing figure on an SRAM
+path is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 32 words per cycle | 32 | `signoff run`, bench, workload |
 | Port-to-port latency | 13 cycles, equal for all | 13 | same |
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
-| Partition cells | 12,500 planned, RANKS 5 to 9 | 10,615 at RANKS = 9 | runs/001-first-synthesis.rst |
-| Top own cells | 12,000 planned | 7,357 | runs/001-first-synthesis.rst |
-| Partition utilization | 48% | 47.9% at the floorplan, 54.9% of the core after routing (203,808 um2 of 371,466 um2) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
-| Top utilization | 44% around the SRAMs | 44.0% at the floorplan | runs/003-top-placement.rst |
-| Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | runs/003-top-placement.rst |
-| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (sign-off, both modes) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
-| Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | same |
-| Partition power | | 24.2 mW at the workload, typical corner (sign-off) | same |
-| Partition slew, capacitance | Liberty and SDC limits | 0 pins over at every corner (sign-off) | same |
-| Partition outline | | 228.16 x 1,721.76 um, die_area_um2 = 392,837 | same |
-| Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | `signoff run --only coverage` |
-| Top setup, ss, flat across both levels | slack >= 0 | -0.429 ns (func), +0.312 ns (shift); sign-off of the top alone -0.295 ns on the test output scan_out[11] | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
-| Top hold, ff, flat across both levels | slack >= 0 | +0.033 ns | same |
-| Tap spread | 150 ps over the ten taps (four partition clock pins, six top region taps `clk_tap_*`) | fails: run 17 names no region tap; the four partition taps spread 236 ps slow, 87 ps fast (flat, on the views) | runs/011-handoff-views.rst, run 17 |
-| Insertion delay | 6.0 ns | 6.065 ns slow, 2.145 ns fast (flat, on the views) | same |
-| Flat skew | 0.8 ns | 1.786 ns slow, 0.591 ns fast (flat, on the views) | same |
-| Hold buffers | under 8% of cell area | partition 1.20%, top 1.39% (final databases) | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
-| Idle power ratio | at most 15% | 6.54% by commit, 6.55% by reset (typical cells and typical extracted wires of the views) | runs/011-handoff-views.rst, run 17 |
-| Top power | | 173.5 mW at the workload (sign-off), 158.5 mW of it the SRAMs at 8 mW each, an estimate | runs/010-slew-leaves-clean-rebuild.rst, run 17 |
-| IR drop | top 2%, partition 1% | top 0.50%, partition 0.006% (sign-off, static) | same |
-| Die outline | | 2,430.64 x 1,868.64 um, die_area_um2 = 4,541,991 | same |
+| Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,973 placed | run 20 (run 17's layout) |
+| Top own cells | 15,000 (twice the first synthesis) | 7,377 at synthesis | run 20 |
+| Partition utilization | 48% | 47.9% at the floorplan, 54.9% of the core after routing (203,808 um2 of 371,466 um2) | run 17 |
+| Top utilization | 44% around the SRAMs | 44.0% at the floorplan | run 20 floorplan check |
+| Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | run 20 |
+| Partition outline | at most 392,840 um2 | 228.16 x 1,721.76 um, 392,837 um2 | run 20 |
+| Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | run 20 |
+| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (sign-off, both modes) | run 20 |
+| Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | run 20 |
+| Top setup, ss, top alone | slack >= 0 | +0.253 ns (sign-off, both modes) | run 20 |
+| Top hold, ff, top alone | slack >= 0 | +0.109 ns (sign-off, both modes) | run 20 |
+| Setup, ss, flat across both levels | slack >= 0 | +0.347 ns in both modes | run 20 |
+| Hold, ff, flat across both levels | slack >= 0 | +0.031 ns in both modes, every top-to-partition path closed | run 20 |
+| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | **151 ps slow**, 40 ps fast | run 20 |
+| Insertion delay | at most 6.0 ns | 5.550 ns slow, 2.027 ns fast | run 20 |
+| Flat skew | at most 0.8 ns | **0.891 ns slow** (inside the engine tree), 0.315 ns fast | run 20 |
+| Hold buffers | under 8% of cell area | partition 1.20%, top 0.93% (final databases) | run 20 |
+| Idle power ratio | at most 15% | IDLE_RATIO (typical cells and typical extracted wires of the views) | run 20 |
+| Partition power | | 24.2 mW at the workload, typical corner (sign-off) | run 20 |
+| Top power | | 171.7 mW at the workload (sign-off), with the partitions and six SRAMs at 8 mW each; an estimate | run 20 |
+| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (sign-off, static) | run 20 |
+| Slew and capacitance | Liberty and SDC limits | partition 0 pins; top **215 pins at slow**, 0 at typical and fast | run 20 |
+| Clock slew | 150 ps at typical | partition 0; top **34 of 1,344 pins** (worst 314 ps) | run 20 |
+| Antenna | kit rules | partition 0; top **15 nets** | run 20 |
+| Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | run 20 |
+| Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | run 20 |
 
 ## Layout of the repository
 
@@ -96,7 +102,8 @@ damaged cases, the early sign-off of both levels, the four-state reset
 simulation, the formal proof behind the counter read's multicycle path (with a
 case that must fail) and the partition scan shift simulation. `.ci/run` installs what
 it needs and calls it. From a clean clone it passed in 17 min 37 s on 4
-threads (commit 929d522).
+threads (commit 929d522), before the testbench cases (2.5 min on their own)
+joined it.
 
 ## Building
 
@@ -119,12 +126,14 @@ the hand-off views, flat timing with the clock measurements on those views,
 and the idle power ratio. Each step runs even when an earlier one fails, and
 the target fails if any did.
 
-From a clean clone with an empty build folder, `make signoff THREADS=8` took
-199 min 26 s in two invocations (run 17, with other runs on the machine):
-the partition through its clock tree took 2.5 min, its route step 98 min,
-the top to GDS about 50 min, and each whole `signoff run` 13 to 15 min. Every step passed but flat timing (7 failures at the
-slow corner); see `runs/010-slew-leaves-clean-rebuild.rst` for how the clone
-took three later commits of the top's scripts before reaching them.
+Run 20 was built in a clean clone on 8 threads. The partition's rebuild
+reproduced run 17's databases bit for bit up to its clock tree, and its later
+stages were taken from run 17's build folder once its inputs matched run 17's
+again (see the run record). The top ran `make place-core` (211 s) and then
+`make signoff` from placement on, 76 min to the end of the idle power step:
+about 30 min to GDS, 12 min for the top's whole `signoff run`, and the
+project's scripts after it. The partition's own `signoff run` took 12 min,
+and run 17 gave its route step as 98 min.
 
 ## Hand-off views
 
@@ -177,13 +186,13 @@ final step of that level.
 
 | Area | State |
 |---|---|
-| Specification, interface, review table, integration notes | written |
-| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); bench passes all ten runs at RTL (`signoff run --only bench`); on both levels' final netlists (run 17) it passed its nine runs as they were before the partition clock checks and the `edges` run were added, and the bench as it is now has not been run on netlists |
-| Constraints | `func` and `shift` at both levels |
-| Partition flow | to GDS and timing views (one corner a session, extracted with the kit's rules for that corner); whole sign-off SIGNOFF PASS, 28 checks (run 17) |
-| Top flow | H-tree on met5, six top regions with at most six sinks a leaf and two pclk trees, routing with no router markers, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, drc, LVS and levels among them; antenna (12 nets), slack (one test output), clocks (105 pins) and electrical (152 pins) open (run 17) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass (run 17); flat timing on the hand-off views misses setup, tap spread, insertion delay and skew at the slow corner, and finds no region tap at either corner (run 17) |
-| Outlines | partition 228.16 x 1,721.76 um (die_area_um2 392,837), die 2,430.64 x 1,868.64 um (die_area_um2 4,541,991), from the utilizations of doc/plan.rst; not yet in the limits |
+| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table |
+| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 20) |
+| Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en` |
+| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 20, on run 17's layout) |
+| Top flow | H-tree by geometry with eleven named taps, routing with no router marker, GDS; whole sign-off with 26 checks passed, antenna, clocks and electrical open (run 20); the repair stage after routing stopped in run 20 and was fixed afterwards (run 20e) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass; flat timing passes at the fast corner and misses tap spread and flat skew at the slow corner (run 20) |
+| Release 1.0 | not made: the release bars fail on the top's open items (run 20) |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
