@@ -117,6 +117,7 @@ Tap spread, slow / fast              236 / 87 ps (4)  151 / 40 ps (11)
 Insertion delay, slow / fast         6.065 / 2.145 ns 5.550 / 2.027 ns
 Flat skew, slow / fast               1.786 / 0.591 ns 0.891 / 0.315 ns
 Hold buffers, top / partition        1.39% / 1.20%    0.93% / 1.20%
+Idle power ratio, commit / reset     6.62% / 6.62%    5.63% / 5.64%
 ==================================== ================ =================
 
 The top's slack check failed only because ``signoff/pending`` still held the
@@ -126,7 +127,9 @@ were recorded afterwards (release run below). The partition's sign-off gave
 SIGNOFF PASS with 29 checks, the bench of ten runs passed on both levels'
 final netlists (gatesim 20 of 20 at the top), and the four-state reset
 simulation, the multicycle proof and the scan shift through all 4 and 20
-chains passed.
+chains passed. The idle power ratio, now on the typical parasitics of the
+views, is 5.63% after a commit and 5.64% after a reset (run 17's 6.62% was
+read on slow-corner parasitics).
 
 At the slow corner the taps spread 151 ps: slice 1's clock pin at 2.803 ns
 is the latest, and the region taps behind the ``buf_8`` and ``buf_6`` head

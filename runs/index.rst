@@ -61,6 +61,12 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 19    xc_core  signoff    -0.117   -0.275     +0.168  n/r        0      197,250          010-slew-leaves-clean-rebuild.rst
 17e   xc_core  eco        -0.286   -0.743     +0.105  n/r        0      n/r              012-top-repair-stage.rst
 17e   xc_core  signoff    -0.289   -0.754     +0.109  n/r        0      n/r              012-top-repair-stage.rst
+20a   xc_core  signoff    -6.456   n/r        +0.050  n/r        2      n/r              013-htree-geometry-rebuild.rst
+20b   xc_core  groute     -0.152   n/r        +0.195  n/a        n/r    n/r              013-htree-geometry-rebuild.rst
+20b   xc_core  droute     n/r      n/r        n/r     n/r        0      n/r              013-htree-geometry-rebuild.rst
+20    xc_slice signoff    +1.872   0.00       +0.074  n/r        0      203,808          013-htree-geometry-rebuild.rst
+20    xc_core  groute     -0.256   n/r        +0.195  n/a        n/r    n/r              013-htree-geometry-rebuild.rst
+20    xc_core  signoff    +0.253   0.00       +0.109  n/r        0      189,800          013-htree-geometry-rebuild.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -79,7 +85,10 @@ and run 19 are trials of the top on run 17's placement whose changes were
 not kept (drc failed on one npc.2 marker). Run 17e is the repair stage on run
 17's routed top; its eco row is the stage's own report on its last
 extraction, and its sign-off row a run of the timing, antenna, drc and LVS
-checks alone. From run 16 on, extraction uses the kit's
+checks alone. Runs 20a and 20b are trials of the new tree on run 17's
+partition views; run 20a's sign-off row is a run of the timing checks alone.
+Run 20 is the top from a clean clone on run 17's partition, whose inputs it
+shares. From run 16 on, extraction uses the kit's
 rules for each corner.
 Record 011 adds no row. It holds the hand-off views and the flat timing and
 idle power ratio read from them, all on run 17's databases.

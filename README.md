@@ -54,7 +54,7 @@ path is an estimate.
 | Insertion delay | at most 6.0 ns | 5.550 ns slow, 2.027 ns fast | run 20 |
 | Flat skew | at most 0.8 ns | **0.891 ns slow** (inside the engine tree), 0.315 ns fast | run 20 |
 | Hold buffers | under 8% of cell area | partition 1.20%, top 0.93% (final databases) | run 20 |
-| Idle power ratio | at most 15% | IDLE_RATIO (typical cells and typical extracted wires of the views) | run 20 |
+| Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (typical cells and typical extracted wires of the views) | run 20 |
 | Partition power | | 24.2 mW at the workload, typical corner (sign-off) | run 20 |
 | Top power | | 171.7 mW at the workload (sign-off), with the partitions and six SRAMs at 8 mW each; an estimate | run 20 |
 | IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (sign-off, static) | run 20 |
