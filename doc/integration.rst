@@ -7,9 +7,12 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-The figures are those of run 17, the rebuild from a clean checkout, and each
-table names its run. The SRAMs have a typical-only timing view, so a figure
-that rests on it is marked as an estimate.
+The figures are those of run 20, the rebuild from a clean checkout, and each
+table names its run. The partition's inputs in run 20 are those of run 17 and
+its final database is identical to run 17's, so its layout and its own
+figures are those of run 17, measured again in run 20. The SRAMs have a
+typical-only timing view, so a figure that rests on it is marked as an
+estimate.
 
 Outline
 -------
@@ -17,7 +20,7 @@ Outline
 Both levels are built in orientation R0 with the origin at the lower left
 corner of the die. The partition is placed in R0 in all four instances.
 
-.. list-table:: Outlines, run 17
+.. list-table:: Outlines, run 20
    :header-rows: 1
 
    * - Level
@@ -45,7 +48,7 @@ The spine (x from 526.70 to 1,903.94 um) holds the SRAMs in two columns
 64.40 um apart, and the engine sits beside the map SRAM. Every SRAM has a
 placement halo of 10 um.
 
-.. list-table:: Placement of the partitions and SRAMs, run 17
+.. list-table:: Placement of the partitions and SRAMs, run 20
    :header-rows: 1
 
    * - Instance
@@ -126,24 +129,23 @@ Signal pins lie on the south, north and west edges. The east edge has none.
 The south and north pins are met2 rectangles of 0.28 x 2.0 um on the met2
 track grid (0.46 um pitch, offset 0.23 um), and each lies directly below or
 above the partition pin that it feeds, so neighbouring pins are one or two
-tracks apart. Within a partition's group the pins run west to east by port
-(0 to 31) and, within a port, by bit (partition bit ``9p + i`` is top bit
+tracks apart. Within a partition's group the data pins run west to east by
+port (0 to 31) and, within a port, by bit (partition bit ``9p + i`` is top bit
 ``36p + 9k + i`` of slice ``k``).
 
-The scan pins of chains 0 to 15 move in the next build. The top's
-``scan_in[4N + c]`` will lie on the south edge directly below the
-``scan_in[c]`` pin of partition N, and ``scan_out[4N + c]`` on the north edge
-directly above its ``scan_out[c]`` pin, both on met2. Their x positions below
-are those of the partition's pins in run 17. In run 17 all 20 chains still
-had their pins on the west edge.
+Scan chain ``4k + c`` passes through partition ``k``. Its ``scan_in[4k + c]``
+lies on the south edge directly below the partition's ``scan_in[c]`` pin and
+its ``scan_out[4k + c]`` on the north edge directly above the partition's
+``scan_out[c]`` pin, east of the partition's data pins. Chains 16 to 19 hold
+the top's own flops and keep their pins on the west edge.
 
-.. list-table:: South edge (y = 0), met2
+.. list-table:: South edge (y = 0), met2, run 20
    :header-rows: 1
 
    * - Partition
      - Pins, west to east
      - Count
-     - x (um), run 17
+     - x (um)
    * - 0
      - ``ingress_data[36p + 0]`` to ``ingress_data[36p + 8]``, p = 0 to 31
      - 288
@@ -177,13 +179,13 @@ had their pins on the west edge.
      - 4
      - 2,368.31, 2,369.23, 2,369.69, 2,370.15
 
-.. list-table:: North edge (y = 1,868.64 um), met2
+.. list-table:: North edge (y = 1,868.64 um), met2, run 20
    :header-rows: 1
 
    * - Partition
      - Pins, west to east
      - Count
-     - x (um), run 17
+     - x (um)
    * - 0
      - ``egress_data[36p + 0]`` to ``egress_data[36p + 8]``, p = 0 to 31
      - 288
@@ -217,64 +219,59 @@ had their pins on the west edge.
      - 4
      - 2,368.31, 2,369.23, 2,369.69, 2,370.15
 
-The west pins are met3 rectangles of 2.0 x 0.3 um, 6.8 um apart, in the order
-below from south to north. The row is placed so that ``clk`` sits at the
-middle of the edge, and the pins keep that order and pitch in the next build.
+The west pins are met3 rectangles of 2.0 x 0.3 um, 6.8 um apart without a
+gap, in the order below from south to north. The row is placed so that
+``clk`` lies level with the root of the H-tree (see Clocks).
 
-.. list-table:: West edge (x = 0), met3, south to north
+.. list-table:: West edge (x = 0), met3, south to north, run 20
    :header-rows: 1
 
    * - Pins
      - Count
-     - y (um), run 17
+     - y (um)
    * - ``scan_in[16]`` to ``scan_in[19]``
      - 4
-     - 539.58 to 559.98
+     - 874.14 to 894.54
    * - ``scan_en``
      - 1
-     - 566.78
+     - 901.34
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
      - 3
-     - 573.58 to 587.18
+     - 908.14 to 921.74
    * - ``apb_paddr[0]`` to ``apb_paddr[11]``
      - 12
-     - 593.98 to 668.78
+     - 928.54 to 1,003.34
    * - ``apb_pstrb[0]`` to ``apb_pstrb[3]``
      - 4
-     - 675.58 to 695.98
+     - 1,010.14 to 1,030.54
    * - ``apb_pwdata[0]`` to ``apb_pwdata[31]``
      - 32
-     - 702.78 to 913.58
+     - 1,037.34 to 1,248.14
    * - ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``frame_start``
      - 5
-     - 920.38 to 947.58 (``clk`` at 933.98)
+     - 1,254.94 to 1,282.14 (``clk`` at 1,268.54)
    * - ``apb_prdata[0]`` to ``apb_prdata[31]``
      - 32
-     - 954.38 to 1,165.18
+     - 1,288.94 to 1,499.74
    * - ``apb_pready``, ``apb_pslverr``
      - 2
-     - 1,171.98, 1,178.78
+     - 1,506.54, 1,513.34
    * - ``alarm_settings[0]`` to ``[3]``, ``alarm_parity[0]`` to ``[3]``
      - 8
-     - 1,185.58 to 1,233.18
+     - 1,520.14 to 1,567.74
    * - ``alarm_map``, ``alarm_address``
      - 2
-     - 1,239.98, 1,246.78
+     - 1,574.54, 1,581.34
    * - ``scan_out[16]`` to ``scan_out[19]``
      - 4
-     - 1,362.38 to 1,382.78
-
-In run 17 the west row also held ``scan_in[0]`` to ``scan_in[15]`` (y 431.46
-to 532.78) and ``scan_out[0]`` to ``scan_out[15]`` (y 1,253.58 to 1,355.58),
-so the ``scan_out[16]`` to ``[19]`` group will sit closer to
-``alarm_address`` in the next build.
+     - 1,588.14 to 1,608.54
 
 The partition's pins are met2 rectangles of 0.28 x 1.0 um, spread evenly over
 the met2 tracks that lie more than 10 um from either end of the edge. Its clock
-pin is a met4 square of
-1.6 um at the middle of the column, which the top reaches from met5.
+pin is a met4 square of 1.6 um at the middle of the column, which the top
+reaches from met5.
 
-.. list-table:: Partition pins, run 17
+.. list-table:: Partition pins, run 20 (the layout of run 17)
    :header-rows: 1
 
    * - Edge
@@ -313,7 +310,7 @@ The top's supplies are ``VDD`` and ``VSS``. The partitions (``VPWR``,
 pin shapes (its two horizontal ring sides and 67 horizontal straps across the
 core).
 
-.. list-table:: Supply grid, run 17
+.. list-table:: Supply grid, run 20
    :header-rows: 1
 
    * - Level
@@ -368,7 +365,7 @@ for the top and 1% for a partition, the ``ir_drop_pct`` of each level's
 sign-off limits, so that the drop from the ring to a partition cell stays
 within 3%.
 
-.. list-table:: Static drop and power, run 17
+.. list-table:: Static drop and power, run 20
    :header-rows: 1
 
    * - Level
@@ -389,24 +386,31 @@ within 3%.
    * - ``xc_core``
      - ``VDD``
      - 2%
-     - 0.50% (9.00 mV), estimate
+     - 0.49% (8.81 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
    * - ``xc_core``
      - ``VSS``
      - 2%
-     - 0.50% (8.92 mV), estimate
+     - 0.49% (8.74 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
 
 The drop was computed from the power of the workload run at the typical
-corner. A partition takes 24.18 mW. The top takes 173.5 mW, an estimate, of
+corner. A partition takes 24.18 mW. The top takes 171.7 mW, an estimate, of
 which 96.7 mW are the four partitions, 61.8 mW the six SRAMs (13.8 mW from
-their Liberty and 8 mW each that the sign-off limits add) and 15.1 mW the
+their Liberty and 8 mW each that the sign-off limits add) and 13.2 mW the
 top's own cells.
+
+While the core is idle, the root gates stop the partition clocks. The idle
+power bench of run 20, on the netlists and typical parasitics of both levels
+from the hand-off views, gives 199.1 mW for the standard cells at full load,
+11.2 mW once traffic stops after a commit (5.63%) and 11.2 mW after a core
+reset (5.64%), within the target of at most 15%. The SRAMs (9.67 mW
+in every window) are not counted in those figures.
 
 Clocks
 ------
 
-.. list-table:: Clock pins, run 17
+.. list-table:: Clock pins, run 20
    :header-rows: 1
 
    * - Pin
@@ -414,80 +418,177 @@ Clocks
      - Period, func
      - Period, shift
    * - ``clk``
-     - west edge, met3, y 933.98 um
+     - west edge, met3, y 1,268.54 um
      - 12.86 ns (77.76 MHz)
      - 50 ns
    * - ``pclk``
-     - west edge, met3, y 920.38 um
+     - west edge, met3, y 1,254.94 um
      - 40 ns (25 MHz)
      - 50 ns
 
-The two clocks are asynchronous. ``clk`` enters an H-tree whose trunk, root,
-gates, branch buffers and taps are placed by the flow's script. The trunk, the
-root's net and the branches from the root to the channels are routed on met5
-by route guides. The wire from the buffer beside the root to the west strip
-region's tap has no guides and was routed on met1 to met4 in run 17 (see Open
-items).
+The two clocks are asynchronous. ``clk`` enters an H-tree whose cells are
+placed by the flow's script and held in place. Two trunk buffers carry it
+straight along met5 to the root, a ``clkbuf_16`` at the centre of the four
+partition clock pins (x 1,215.78 um, y 1,268.88 um) in the channel north of
+the map SRAM. The root drives one head for each of eleven branches: the four
+partition gates and the engine gate, and for each of the six ungated top
+regions a ``buf_8`` followed by a ``buf_6``, which together match a gate's
+delay. Every branch then runs through two ``clkbuf_16`` with the same wire
+lengths to its tap, so the taps are matched by construction and not by
+sizing. Every load on the wires from the first trunk buffer to the taps has
+an antenna diode beside it (``clk_tree_diode_*``, ``clk_slice*_diode``).
 
-.. list-table:: H-tree of ``clk``, run 17
+.. list-table:: Branch wires of the partitions, run 20 (tree step's log)
+   :header-rows: 1
+
+   * - Wire
+     - Length (um)
+     - Route
+   * - head to first buffer
+     - 114.2
+     - from the root's row to the top or bottom row of the root channel
+   * - first buffer to second buffer
+     - 1,090.2 to 1,105.6
+     - along met5, then down a channel on met4
+   * - second buffer to tap
+     - 399.5 to 400.4
+     - to the partition's met4 clock pin
+
+The inner partition's pin is 248.4 um nearer its channel than the outer one's,
+so the inner partition's second buffer sits that far below its pin and both
+wires behind it are as long as the outer partition's. A region's branch has
+wires of the same lengths, and its tap is placed on a 10 um grid as near the
+centre of its registers as those lengths allow.
+
+These wires are given route guides on met5 and met4. In the routed top of run
+20 the trunk and the partition branches lie on those layers but for short
+drops at the cell pins (at most 97 um of met3 on a wire), while the first
+wires of the west, spine and north region branches run 618, 496 and 228 um on
+met3.
+
+.. list-table:: H-tree of ``clk``, run 20
    :header-rows: 1
 
    * - Stage
      - Cells
      - Master
-     - Location (um)
+     - Lower left (um)
    * - trunk, west strip
-     - ``clk_trunk_0*``
+     - ``clk_trunk_0``
      - ``clkbuf_16``
-     - 35.42, 931.60
+     - 30.82, 1,267.52
    * - trunk, west channel
-     - ``clk_trunk_1*``
+     - ``clk_trunk_1``
      - ``clkbuf_16``
-     - 569.02, 939.76
-   * - root, spine channel
-     - ``clk_root_0*``
+     - 564.88, 1,267.52
+   * - root
+     - ``clk_root_0``
      - ``clkbuf_16``
-     - 1,321.58, 934.32
-   * - root gates
+     - 1,215.78, 1,272.96
+   * - heads of the partition and engine branches (root gates)
      - ``u_gate_slice0.u_cell`` to ``u_gate_slice3.u_cell``,
        ``u_gate_engine.u_cell``
      - ``sdlclkp_4``
-     - beside the root, within 12 um
-   * - partition branch, beside its gate
-     - ``clk_slice0_0*`` to ``clk_slice3_0*``
+     - beside the root, x 1,155.98 to 1,227.74, the partition gates on their
+       branch's side
+   * - heads of the region branches
+     - ``clk_match_<region>_a``, ``clk_match_<region>_b``
+     - ``buf_8``, ``buf_6``
+     - beside the root, x 1,155.98 to 1,255.80
+   * - first branch buffer
+     - ``clk_slice0_0`` to ``clk_slice3_0``, ``clk_branch_<region>_0``
      - ``clkbuf_16``
-     - around the root
-   * - partition branch, west channel
-     - ``clk_slice0_1*``, ``clk_slice1_1*``
+     - near the bottom and top rows of the root channel (y 1,151.92 and
+       1,385.84)
+   * - second branch buffer, slices 0 and 1
+     - ``clk_slice0_1``, ``clk_slice1_1``
      - ``clkbuf_16``
-     - 569.48, 937.04 and 569.02, 934.32
-   * - partition branch, east channel
-     - ``clk_slice2_1*``, ``clk_slice3_1*``
-     - ``clkbuf_2``, ``clkbuf_8``
-     - 1,868.06, 937.04 and 1,869.21, 934.32
+     - west channel, 564.88, 935.68 and 564.88, 685.44
+   * - second branch buffer, slices 2 and 3
+     - ``clk_slice2_1``, ``clk_slice3_1``
+     - ``clkbuf_16``
+     - east channel, 1,866.68, 685.44 and 1,867.14, 935.68
+   * - second branch buffer, regions
+     - ``clk_branch_<region>_1``
+     - ``clkbuf_16``
+     - between the first buffer and the region's tap
    * - partition taps
      - ``u_slice0/clk`` to ``u_slice3/clk``, met4
      -
-     - x 164.68, 413.08, 2,018.48, 2,266.88, all at y 934.32
-   * - top region taps, quadrants
-     - ``clk_top_match0*`` to ``clk_top_match3*``
-     - ``buf_8``
-     - beside the root, behind 8 to 10 ``clkbuf_2`` delay cells each
-   * - top region tap, west strip
-     - ``clk_top_match4_0*`` beside the root, ``clk_top_match4_1*`` in the strip
-     - ``buf_8``
-     - 1,298.58, 937.04 and 37.26, 947.92, behind 10 delay cells
-   * - engine
-     - ``u_gate_engine.u_cell``
-     - ``sdlclkp_4``
-     - behind 9 delay cells
+     - centres at x 164.68, 413.08, 2,018.48, 2,266.88, all at y 934.32
+   * - region taps
+     - ``clk_tap_<region>``
+     - ``clkbuf_16``
+     - see the next table
+   * - latency delay cells, below each region tap
+     - ``clk_delay_<region>_<n>``
+     - ``clkbuf_2``
+     - beside the region's tree driver
+   * - region tree drivers
+     - ``clk_drive_<region>``
+     - ``buf_12``
+     - beside the region's tap
+   * - SRAM clock leaves, one for each of the 12 SRAM clock pins
+     - ``clk_sram_<instance>_<pin>``
+     - ``clkbuf_16``
+     - beside the SRAM, on the parent net of its nearest register's leaf
 
-The east channel buffers are smaller because the spine lies east of the die's
-centre and the east branches are shorter. The delay cells bring the top
-regions' registers to the partitions' latency. ``pclk`` is buffered at its pin
-(``pclk_pin*``, ``buf_8`` at 37.26, 920.72) and split into two taps,
-``pclk_west*`` in the west strip (37.26, 928.88) and ``pclk_channel*`` in the
-west channel (567.18, 928.88).
+.. list-table:: Region taps of ``clk``, run 20
+   :header-rows: 1
+
+   * - Tap
+     - Registers
+     - Lower left (um)
+     - Delay cells
+     - Clock sinks
+   * - ``clk_tap_east``
+     - channel between settings SRAMs 1 and 2
+     - 1,541.92, 636.48
+     - 5
+     - 34
+   * - ``clk_tap_north``
+     - north band
+     - 1,432.44, 1,841.44
+     - 4
+     - 66
+   * - ``clk_tap_south``
+     - south band
+     - 1,282.02, 29.92
+     - 5
+     - 62
+   * - ``clk_tap_spine``
+     - around the root
+     - 1,713.96, 1,147.84
+     - 4
+     - 40
+   * - ``clk_tap_strip``
+     - strip west of slice 0 (the core reset synchroniser)
+     - 151.80, 1,814.24
+     - 6
+     - 2
+   * - ``clk_tap_west``
+     - west channel
+     - 648.14, 1,194.08
+     - 3
+     - 151
+   * - ``clk_tap_engine``
+     - engine, behind ``u_gate_engine``
+     - 1,627.94, 1,379.04
+     - 0
+     - 897
+
+Below each region tap, the delay cells and the ``buf_12`` lead to the
+region's own tree, whose leaves hold at most 12 sinks within 60 um. The delay
+cells bring the mean arrival at the region's registers to that of the
+partitions' registers at the slow corner, because a partition's own tree is
+about 2 ns deep and a region's far less. The SRAM clock pins are kept out of
+the region trees, and each is driven by a leaf buffer of its own beside the
+SRAM.
+
+``pclk`` is buffered at its pin (``pclk_pin_0``, ``buf_8`` at 34.50,
+1,253.92) and split into two taps, each with a tree of its own:
+``pclk_west_0`` in the west strip (34.50, 1,262.08, 68 sinks) and
+``pclk_channel_0`` in the west channel (564.42, 1,259.36, 24 sinks).
 
 The five root gates are clock gates with a test enable. Their enables are
 registers in the ungated part of the top, and their test enable is
@@ -519,9 +620,11 @@ clocks may stop and ``egress_data`` is not defined.
 
 The top's port budgets count from the mean arrival of each clock at its port
 registers, so the chip's clock tree must account for that latency between the
-``xc_core`` clock pins and its own registers that meet the ports.
+``xc_core`` clock pins and its own registers that meet the ports. The flat
+timing reads both levels from the hand-off views at the slow and fast corners
+only, so its rows have no typical figure.
 
-.. list-table:: Clock latency, run 17 (ns)
+.. list-table:: Clock latency, run 20 (ns)
    :header-rows: 1
 
    * - Figure
@@ -530,34 +633,39 @@ registers, so the chip's clock tree must account for that latency between the
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's port registers (top sign-off)
-     - 4.393
-     - 2.419
-     - 1.607
+     - 4.762
+     - 2.639
+     - 1.757
      -
    * - ``clk``, spread of the port registers about that mean
-     - 0.289
-     - 0.199
-     - 0.124
+     - 0.280
+     - 0.134
+     - 0.084
      - 0.5
    * - ``pclk``, mean arrival at the top's port registers (top sign-off)
-     - 1.436
-     - 0.794
-     - 0.527
+     - 1.343
+     - 0.743
+     - 0.496
      -
    * - ``pclk``, spread of the port registers about that mean
-     - 0.148
-     - 0.091
-     - 0.063
+     - 0.099
+     - 0.061
+     - 0.043
      - 1.2
-   * - ``clk`` at the partition taps (flat timing)
-     - 2.256 to 2.492
+   * - ``clk`` at the four partition taps (flat timing)
+     - 2.704 to 2.803
      - not timed
-     - 0.817 to 0.904
+     - 0.976 to 1.016
      -
-   * - tap spread (flat timing)
-     - 0.236
+   * - ``clk`` at the seven region taps (flat timing)
+     - 2.652 to 2.766
      - not timed
-     - 0.087
+     - 0.980 to 1.016
+     -
+   * - tap spread over the eleven taps (flat timing)
+     - 0.151
+     - not timed
+     - 0.040
      - 0.150
    * - partition's mean tap-to-register latency (partition views)
      - 1.983
@@ -565,33 +673,38 @@ registers, so the chip's clock tree must account for that latency between the
      - 0.765
      -
    * - ``clk`` at the top's registers (flat timing)
-     - 4.279 to 6.065
+     - 4.659 to 5.550
      - not timed
-     - 1.553 to 2.145
+     - 1.712 to 2.027
      -
    * - ``clk`` at the partitions' registers (flat timing)
-     - 4.321 to 4.783
+     - 4.737 to 5.055
      - not timed
-     - 1.601 to 1.778
+     - 1.753 to 1.880
      -
    * - ``clk`` at the SRAM clock pins (flat timing), estimate
-     - 4.375 to 5.116
+     - 4.689 to 5.365
      - not timed
-     - 1.610 to 1.872
+     - 1.727 to 1.967
      -
    * - insertion delay, the latest register (flat timing)
-     - 6.065
+     - 5.550
      - not timed
-     - 2.145
+     - 2.027
      - 6.0
    * - flat skew over every ``clk`` register (flat timing)
-     - 1.786
+     - 0.891
      - not timed
-     - 0.591
+     - 0.315
      - 0.8
 
-The latest register at both corners is ``u_core_reset_sync.q_reg`` in the
-west strip.
+At the slow corner the six region taps, behind the ``buf_8`` and ``buf_6``
+heads, arrive at 2.652 to 2.762 ns and the five taps behind root gates at
+2.704 to 2.803 ns. The latest tap is ``u_slice1/clk`` and the earliest
+``clk_tap_east``, 1 ps more apart than the limit. The latest register at both
+corners is ``u_engine.word[54]_reg`` in the engine region, and at the slow
+corner the earliest is ``u_engine.map_word[9]_reg`` in the same region, so
+the flat skew over the limit lies within the engine's own tree.
 
 Resets
 ------
@@ -641,12 +754,12 @@ Scan
 In shift mode ``scan_en`` is 1, both clocks run at 20 MHz (50 ns) and the root
 gates pass ``clk`` through their test enable. Each chain holds registers of one
 clock only. The engine's gated flops share the top's ``clk`` chains without
-lockup latches, because every one of them takes the rising edge. The ten synchroniser flops
-(``u_apb_core.u_request_sync`` and ``u_core_reset_sync`` on ``clk``,
-``u_apb_port.u_ack_sync``, ``u_ready_sync`` and ``u_reset_sync`` on ``pclk``)
-are plain flops and on no chain.
+lockup latches, because every one of them takes the rising edge. The ten
+synchroniser flops (``u_apb_core.u_request_sync`` and ``u_core_reset_sync`` on
+``clk``, ``u_apb_port.u_ack_sync``, ``u_ready_sync`` and ``u_reset_sync`` on
+``pclk``) are plain flops and on no chain.
 
-.. list-table:: Scan chains, run 17
+.. list-table:: Scan chains, run 20
    :header-rows: 1
 
    * - Chains
@@ -657,47 +770,78 @@ are plain flops and on no chain.
    * - ``4N`` to ``4N + 3``, chains 0 to 3 of partition N
      - ``clk`` through ``u_gate_sliceN``
      - 1,256
-     - ``scan_in[4N + c]``, south edge below the partition, into the
-       partition's ``scan_in[c]``, then through the c-th quarter of its
-       flops from west to east, south to north, turning at every row
+     - ``scan_in[4N + c]`` on the south edge, directly below the partition's
+       ``scan_in[c]``, then through the c-th quarter of its flops from west
+       to east, south to north, turning at every row
      - the partition's ``scan_out[c]`` in its north row, then
-       ``scan_out[4N + c]`` on the north edge above it
-   * - 16, 17, 18
+       ``scan_out[4N + c]`` on the north edge directly above it
+   * - 16
      - ``clk``
      - 416
-     - ``scan_in[16]`` to ``[18]``, west edge, then the top's ``clk`` flops in
-       three bands from south to north, in nearest-neighbour order from the
-       pin
-     - ``scan_out[16]`` to ``[18]``, west edge
+     - ``scan_in[16]``, west edge, then ``u_apb_core.map_write_data[22]_reg``
+     - ``u_control.slice_clock_enable_reg``, then ``scan_out[16]``, west edge
+   * - 17
+     - ``clk``
+     - 416
+     - ``scan_in[17]``, west edge, then ``u_apb_core.alarm_clear[5]_reg``
+     - ``u_engine.count[2]_reg``, then ``scan_out[17]``, west edge
+   * - 18
+     - ``clk``
+     - 416
+     - ``scan_in[18]``, west edge, then ``u_control.alarm[0]_reg``
+     - ``u_settings_read.capture[153]_reg``, then ``scan_out[18]``, west edge
    * - 19
      - ``pclk``
      - 86
-     - ``scan_in[19]``, west edge, then the APB side's flops
-     - ``scan_out[19]``, west edge
+     - ``scan_in[19]``, west edge, then ``u_apb_port.write_reg``
+     - ``u_apb_port.state[2]_reg``, then ``scan_out[19]``, west edge
 
-The 20 chains hold 21,430 flops, 5,024 in each partition and 1,334 in the top.
-In run 17 the chains began and ended at the west edge pins, and a shift of
-1,320 bits through all 20 chains at once on the final databases passed. The
-first and last flops of the top's chains in run 17 were
-``u_apb_core.map_write_data[4]_reg`` and ``u_engine.word[52]_reg`` (chain
-16), ``u_control.alarm[7]_reg`` and ``u_engine.mismatch_seen[1]_reg`` (17),
-``u_engine.free[21]_reg`` and ``u_apb_core.counter_clear[1]_reg`` (18), and
-``u_apb_port.strobe[0]_reg`` and ``u_apb_port.write_data[28]_reg`` (19).
+Chains 16 to 18 take the top's ``clk`` flops in three bands from south to
+north, each in nearest-neighbour order from its pin, and chain 19 takes the
+APB side's flops. The 20 chains hold 21,430 flops, 5,024 in each partition
+and 1,334 in the top. In run 20 a shift of 1,320 bits through all 20 chains
+at once on the final databases of both levels passed.
 
-.. list-table:: Shift mode, flat timing, run 17 (ns)
+The top's shift SDC holds only the root gates' test enables and times
+``scan_en`` as an input with the shift budget of the other ports (see Port
+budgets), so its fan-out to every scan enable of both levels is timed in the
+flat timing.
+
+.. list-table:: Shift mode, flat timing, run 20 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - setup slack, worst
-     - +0.312
-     - +4.602
+     - +0.347
+     - +4.185
    * - hold slack, worst
-     - +0.297
-     - +0.033
+     - +0.298
+     - +0.031
+   * - ``scan_en``, setup slack
+     - +0.621
+     - +18.624
+   * - ``scan_en``, hold slack
+     - +1.526
+     - +0.506
+   * - ``scan_in[0]`` to ``[15]``, setup / hold slack
+     - +26.646 / +1.192
+     - +28.659 / +0.344
+   * - ``scan_in[16]`` to ``[19]``, setup / hold slack
+     - +25.328 / +1.157
+     - +28.043 / +0.342
+   * - ``scan_out[0]`` to ``[15]``, setup / hold slack
+     - +26.737 / +1.403
+     - +28.660 / +0.426
+   * - ``scan_out[16]`` to ``[19]``, setup / hold slack
+     - +24.983 / +2.131
+     - +27.873 / +0.679
 
-The timing of the moved scan pins has not been measured yet.
+The worst setup path of shift mode at both corners is the 12.86 ns bound from
+``rst_n`` (see Port budgets), and the worst hold path is an ingress path, as
+in func mode. The worst ``scan_en`` path at the slow corner ends at a scan
+enable in the north part of slice 2 (``g_stage[9]``).
 
 Port budgets
 ------------
@@ -710,12 +854,13 @@ shift mode every port of both levels has 20 ns (0 ns minimum), and the resets
 keep 6.4 ns.
 
 The slacks below were timed by port group on the netlists and extracted
-parasitics of the flat timing of run 17, in func mode with both clocks
-propagated. A path through a partition pin also crosses the top's wiring, so
-its slack shows whether the split between the two budgets holds. None of the
-worst paths in the tables starts or ends at an SRAM.
+parasitics of the hand-off views of run 20, read as in the flat timing, in
+func mode with both clocks propagated. A path through a partition pin also
+crosses the top's wiring, so its slack shows whether the split between the
+two budgets holds. None of the worst paths in the tables starts or ends at an
+SRAM.
 
-.. list-table:: Top ports, func mode, flat timing, run 17
+.. list-table:: Top ports, func mode, flat timing, run 20
    :header-rows: 1
 
    * - Ports
@@ -728,80 +873,86 @@ worst paths in the tables starts or ends at an SRAM.
      - ``clk``
      - 6.4
      - 0.0
-     - +2.840 / +5.023
-     - +0.297 / +0.033
+     - +2.887 / +5.049
+     - +0.298 / +0.031
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +1.602 / +4.844
-     - +2.253 / +0.796
+     - +2.247 / +5.106
+     - +1.794 / +0.603
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +1.350 / +4.602
+     - +0.549 / +4.249
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.778 / +5.326
-     - +1.259 / +0.370
+     - +3.159 / +5.107
+     - +1.391 / +0.418
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.619 / +6.384
-     - +1.957 / +0.654
+     - +4.559 / +6.352
+     - +1.156 / +0.397
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +16.823 / +19.954
-     - +1.148 / +0.343
+     - +13.850 / +18.787
+     - +1.445 / +0.421
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
-     - +20.132 / +21.129
-     - +0.800 / +0.225
+     - +19.919 / +21.065
+     - +0.948 / +0.274
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.126 / +5.939
+     - +5.233 / +5.976
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +0.238 / +3.985
-     - +2.137 / +0.664
+     - +3.106 / +5.119
+     - +1.192 / +0.344
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.334 / +4.343
-     - +1.293 / +0.387
+     - +1.788 / +4.503
+     - +1.157 / +0.342
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - -0.429 / +3.866
-     - +2.253 / +0.732
+     - +3.197 / +5.120
+     - +1.403 / +0.426
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +2.396 / +4.806
-     - +2.558 / +0.845
+     - +1.443 / +4.333
+     - +2.131 / +0.679
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
-there. The miss on ``scan_out[10]`` and ``scan_out[11]`` is an open item
-(below).
+there. The ``rst_n`` row gives the worst register, the recovery check of
+``u_apb_port.u_ready_sync.q_reg``. The 12.86 ns bound from ``rst_n`` also
+reaches four antenna diodes on its net (``ANTENNA_862`` to ``ANTENNA_865``),
+which the timer counts as endpoints, at +0.347 ns slow and +4.185 ns fast.
+These are the worst setup slacks of the flat timing at the slow corner in both
+modes and at the fast corner in shift mode. The worst func setup path at the
+fast corner is an SRAM read (``u_map.u_sram/dout0[18]`` to
+``u_apb_core.response_data[18]_reg``, +4.009 ns, an estimate).
 
-.. list-table:: Partition ports, func mode, flat timing, run 17
+.. list-table:: Partition ports, func mode, flat timing, run 20
    :header-rows: 1
 
    * - Partition pins
@@ -814,61 +965,62 @@ there. The miss on ``scan_out[10]`` and ``scan_out[11]`` is an open item
      - 8.0
      - 0.5
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.840 / +5.023
-     - +0.297 / +0.033
+     - +2.887 / +5.049
+     - +0.298 / +0.031
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.5
      - capture register at the SRAM read port, across the die in one cycle
-     - +7.046 / +10.656
-     - +1.806 / +0.560
+     - +6.522 / +10.529
+     - +1.755 / +0.555
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +6.162 / +10.398
-     - +2.286 / +0.683
+     - +6.580 / +10.529
+     - +1.670 / +0.494
    * - ``rst_n``
      - 8.0
      - 0.5
      - top register in the west strip
-     - +1.405 / +8.648
-     - +6.694 / +2.317
+     - +1.126 / +8.562
+     - +6.181 / +2.182
    * - ``egress_data``
      - 8.0
      - 0.5
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.778 / +5.326
-     - +1.259 / +0.370
+     - +3.159 / +5.107
+     - +1.391 / +0.418
    * - ``counter_data``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +2.157 / +9.239
-     - +2.715 / +0.819
+     - +4.629 / +9.942
+     - +2.701 / +0.804
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +2.465 / +9.079
-     - +2.312 / +0.725
+     - +3.502 / +9.444
+     - +2.520 / +0.772
    * - ``scan_in``
      - 8.0
      - 0.5
-     - as the other inputs
-     - +0.238 / +3.985
-     - +2.137 / +0.664
+     - top pin on the south edge below the partition pin, about 75 um of wire
+     - +3.106 / +5.119
+     - +1.192 / +0.344
    * - ``scan_out``
      - 8.0
      - 0.5
-     - as the other outputs
-     - -0.429 / +3.866
-     - +2.253 / +0.732
+     - top pin on the north edge above the partition pin, about 75 um of wire
+       ahead of the test output's 6.4 ns budget
+     - +3.197 / +5.120
+     - +1.403 / +0.426
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
 above on every port, gives these slacks.
 
-.. list-table:: Partition sign-off against its budgets, run 17 (ns)
+.. list-table:: Partition sign-off against its budgets, run 20 (ns)
    :header-rows: 1
 
    * - Figure
@@ -957,34 +1109,46 @@ The project's flat timing reads the two levels the same way.
 Open items
 ----------
 
-``xc_slice`` is signed off in run 17. ``xc_core`` is not, and the items below
-stand open in the sign-off's pending list.
+``xc_slice`` is signed off in run 20 (SIGNOFF PASS, 29 checks passed), on the
+same layout as in run 17. ``xc_core`` is not. Its sign-off of run 20 passes 26
+checks, drc, LVS, routing, IR drop, power and levels among them, and the
+items below stand open in the sign-off's pending list, each with its figure
+from the sign-off report or the flat timing of run 20.
 
-.. list-table:: Open items, run 17
+.. list-table:: Open items, run 20
    :header-rows: 1
 
    * - Item
      - Figure
    * - antenna
-     - 12 nets over the ratio after the diodes on the global routes and one
-       round after detailed routing, worst ``counter_data[58]`` on met3 at
-       815 against 400
-   * - slack
-     - func setup -0.295 ns at the slow corner on ``scan_out[11]`` from
-       ``u_slice2/scan_out[3]`` (top sign-off), 3 of 1,216 port endpoints.
-       The func SDC gives the test outputs the 6.4 ns egress budget.
+     - 15 nets over the ratio: the via4 drop to each of the four partition
+       clock pins (10.67 against 6.00), six nets into SRAM pins on met3 and
+       met4 (worst ``u_settings0.u_sram/addr0[1]`` at 6,570 against 4,687),
+       one into ``u_slice2/settings_data[50]`` and four into repeaters (worst
+       ``net4133`` on met4 at 1,072 against 400)
    * - clocks
-     - clock slew over 150 ps at the typical corner on 105 of 1,344 clock
-       pins, worst ``u_settings_read.capture[116]_reg/CLK`` at 287 ps, on
-       leaves of the region trees along the SRAMs
+     - clock slew over 150 ps at the typical corner on 34 of 1,344 clock
+       pins, worst ``u_engine.word[37]_reg/CLK`` at 314 ps, on leaves of the
+       engine's tree
    * - electrical
-     - 152 pins over the SDC's 0.5 ns slew limit at the slow corner (65 at
-       typical, 64 at fast), worst 2.406 ns at the 63 antenna diodes of the
-       wire from the buffer beside the root to the west strip region's tap
+     - 215 pins over the SDC's 0.5 ns slew limit at the slow corner, worst
+       ``u_settings4.u_sram/addr0[2]`` at 0.691 ns, 176 of them antenna
+       diodes on long signal wires and 27 repeater inputs. The typical and
+       fast corners pass.
    * - flat timing
-     - at the slow corner setup -0.429 ns in func mode, tap spread 236 ps,
-       insertion delay 6.065 ns at ``u_core_reset_sync.q_reg`` and flat skew
-       1.786 ns. The fast corner passes.
+     - at the slow corner tap spread 151 ps over the eleven taps (limit 150)
+       and flat skew 0.891 ns within the engine's tree (limit 0.8). Setup,
+       hold, the taps and insertion delay pass, and the fast corner passes.
+
+The top's repair stage after routing stopped in its first round in run 20,
+so the layout of run 20 is the routed database without that stage's
+repeaters and antenna repair. The top's sign-off of run 20 ended SIGNOFF FAIL
+rather than open for two further reasons: its slack check failed on the
+pending row of run 17's slack miss, under which nothing failed any more and
+which has since left the pending list, and its record check failed on five
+figures that changed from the recorded ones (cell area, setup slack, timed
+and excepted endpoints and wire length). The slack of the top alone passes
+at every mode and corner (setup +0.253 ns slow, hold +0.109 ns fast).
 
 The pending list also holds the testbench's known gaps and the mutants that no
 port can show, which do not bear on integration.

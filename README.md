@@ -65,7 +65,7 @@ model, so every timing figure on an SRAM path is an estimate.
 | `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 17) |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 20) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of `tests/cases/` |
