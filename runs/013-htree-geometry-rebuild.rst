@@ -100,9 +100,8 @@ load (``can't read "x1"``), and the routed database went on as
 ==================================== ================ =================
 Figure                               Run 17           Run 20
 ==================================== ================ =================
-Top sign-off                         OPEN, 27 passed  26 passed; slack
-                                                      and record fail,
-                                                      see below
+Top sign-off                         OPEN, 27 passed  OPEN, 27 passed
+                                                      (recording run)
 Setup, top alone, slow               -0.295 ns        +0.253 ns
 Hold, top alone, fast                +0.108 ns        +0.109 ns
 Antenna nets                         12               15
@@ -122,8 +121,10 @@ Idle power ratio, commit / reset     6.62% / 6.62%    5.63% / 5.64%
 
 The top's slack check failed only because ``signoff/pending`` still held the
 row of run 17's test output miss, which nothing failed under any more, and
-its record check because the figures changed; the row went and the figures
-were recorded afterwards (release run below). The partition's sign-off gave
+its record check because the figures changed. With the row gone, ``signoff
+run --record`` gave SIGNOFF OPEN with 27 checks passed and antenna, clocks and
+electrical open, and wrote the figures to ``runs/signoff.csv``; the partition's
+recording run gave SIGNOFF PASS. The partition's sign-off gave
 SIGNOFF PASS with 29 checks, the bench of ten runs passed on both levels'
 final netlists (gatesim 20 of 20 at the top), and the four-state reset
 simulation, the multicycle proof and the scan shift through all 4 and 20

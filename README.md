@@ -14,8 +14,9 @@ The block is built in sky130hd as four hardened byte-slice partitions
 The partition `xc_slice` is **signed off**: its whole `signoff run` gives
 SIGNOFF PASS with 29 checks (run 20, on run 17's layout, whose inputs it
 shares). The top `xc_core` is **not signed off**. Its whole run in run 20
-passes 26 checks, drc, LVS, equivalence, gate-level simulation and setup
-(+0.253 ns) among them, and leaves three checks open: antenna (15 nets), clock
+is SIGNOFF OPEN with 27 checks passed, drc, LVS, equivalence, gate-level
+simulation and setup (+0.253 ns) among them (the recording run), and leaves
+three checks open: antenna (15 nets), clock
 slew at the typical corner (34 pins on the engine tree's leaves) and slew at
 the slow corner (215 pins, none at typical or fast). Flat timing across both
 levels meets setup, hold and insertion delay at both corners and everything
@@ -190,7 +191,7 @@ final step of that level.
 | RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 20) |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en` |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 20, on run 17's layout) |
-| Top flow | H-tree by geometry with eleven named taps, routing with no router marker, GDS; whole sign-off with 26 checks passed, antenna, clocks and electrical open (run 20); the repair stage after routing stopped in run 20 and was fixed afterwards (run 20e) |
+| Top flow | H-tree by geometry with eleven named taps, routing with no router marker, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, antenna, clocks and electrical open (run 20); the repair stage after routing stopped in run 20 and was fixed afterwards (run 20e) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass; flat timing passes at the fast corner and misses tap spread and flat skew at the slow corner (run 20) |
 | Release 1.0 | not made: the release bars fail on the top's open items (run 20) |
 
