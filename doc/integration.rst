@@ -14,6 +14,15 @@ figures are those of run 17, measured again in run 20. The SRAMs have a
 typical-only timing view, so a figure that rests on it is marked as an
 estimate.
 
+Run 21 rebuilt the top from its clock tree on run 20's placement, with a
+``buf_8`` and a ``buf_4`` as the ungated branch heads in place of run 20's
+``buf_8`` and ``buf_6``, and with the repair stage after routing. The pins,
+outline, supply grid and scan chains are unchanged. Its measured clock and
+sign-off figures (taps within 103 ps at the slow corner, insertion delay
+5.565 ns, flat skew 0.958 ns, setup +0.411 ns, four antenna nets and four slew
+pins open) are in the README and the run record; the tables below keep run
+20's.
+
 Outline
 -------
 

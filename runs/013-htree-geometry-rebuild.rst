@@ -144,3 +144,35 @@ with a 0.405 ns slew. The 34 clock pins over 150 ps at the typical corner are
 that tree's leaves too. The 215 slew pins at the slow corner are 176 antenna
 diodes on long signal wires, 27 repeater inputs and SRAM pins, which the
 repair stage would have taken.
+
+Run 21
+------
+
+Run 21 is ``make signoff`` on 8 threads at commit b58096c in a copy of run
+20's build folder, so its stages up to placement are run 20's and it rebuilt
+the top from the tree step on. Two changes went in: the ungated heads are a
+``buf_8`` and a ``buf_4``, since the ``buf_6`` pair ran about 60 ps ahead of
+the gates at the slow corner, and the repair stage with the fix of 46ba392.
+On the placement estimate the tree step put all eleven taps within 2.711 to
+2.730 ns at the slow corner.
+
+The repair stage took four rounds and kept its result. By its own reports on
+the extracted layout, slew pins over the limit at the slow corner went from
+157 to 4, nets over an antenna ratio from 9 to the 4 partition clock taps,
+with setup at +0.411 ns and hold at +0.105 ns after it.
+
+==================================== ================ =================
+Figure                               Run 20           Run 21
+==================================== ================ =================
+Flat setup, func, slow               +0.347 ns        +0.507 ns
+Flat hold, fast                      +0.031 ns        +0.029 ns
+Tap spread, slow / fast              151 / 40 ps      103 / 49 ps
+Insertion delay, slow / fast         5.550 / 2.027 ns 5.565 / 2.031 ns
+Flat skew, slow / fast               0.891 / 0.315 ns 0.958 / 0.330 ns
+==================================== ================ =================
+
+The taps now lie within 103 ps at the slow corner (slice 1's clock pin the
+latest at 2.846 ns, slice 2's the earliest at 2.743 ns). The flat skew at the
+slow corner grew to 0.958 ns, from ``u_apb_core.counter_select[5]_reg`` at
+4.607 ns to ``u_engine.word[54]_reg`` at 5.565 ns; the engine tree's latest
+registers set its end in both runs.

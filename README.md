@@ -9,27 +9,28 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 20: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 21: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
 The partition `xc_slice` is **signed off**: its whole `signoff run` gives
-SIGNOFF PASS with 29 checks (run 20, on run 17's layout, whose inputs it
-shares). The top `xc_core` is **not signed off**. Its whole run in run 20
-is SIGNOFF OPEN with 27 checks passed, drc, LVS, equivalence, gate-level
-simulation and setup (+0.253 ns) among them (the recording run), and leaves
-three checks open: antenna (15 nets), clock
-slew at the typical corner (34 pins on the engine tree's leaves) and slew at
-the slow corner (215 pins, none at typical or fast). Flat timing across both
-levels meets setup, hold and insertion delay at both corners and everything
-at the fast corner, but misses tap spread (151 ps) and flat skew (0.891 ns,
-inside the engine tree) at the slow corner. Each open item stands in
-`signoff/pending` with its figure; the record is
+SIGNOFF PASS with 29 checks, and so does its run with the release bars
+(run 20, on run 17's layout, whose inputs it shares). The top `xc_core` is
+**not signed off**. Its whole run in run 21 is SIGNOFF OPEN with 27 checks
+passed, drc, LVS, equivalence, gate-level simulation, setup (+0.411 ns) and
+hold (+0.107 ns) among them, and leaves three checks open: antenna (the four
+partition clock tap nets at their pins), clock slew at the typical corner (34
+pins on the engine tree's leaves) and slew at the slow corner (4 pins). Flat
+timing across both levels meets setup, hold, tap spread over the eleven taps
+(103 ps) and insertion delay at both corners, and misses flat skew at the slow
+corner (0.958 ns, at the late end of the engine tree). Each open item stands
+in `signoff/pending` with its figure; the record is
 `runs/013-htree-geometry-rebuild.rst`. Release 1.0 has not been made, since
-the release bars allow no open item.
+the top's release bars allow no open item.
 
 ## Targets and measured results
 
-Figures are those of run 20 (commit fff3a17, records in `runs/`) unless a
-row names another run. Timing after routing is on extracted parasitics. The
+Figures are those of run 21 (commit b58096c, the top rebuilt from its clock
+tree on run 20's placement) or run 20 (commit fff3a17) as each row names;
+records are in `runs/`. Timing after routing is on extracted parasitics. The
 SRAMs have a typical-only timing model, so every timing figure on an SRAM
 path is an estimate.
 
@@ -47,21 +48,21 @@ path is an estimate.
 | Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | run 20 |
 | Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (sign-off, both modes) | run 20 |
 | Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | run 20 |
-| Top setup, ss, top alone | slack >= 0 | +0.253 ns (sign-off, both modes) | run 20 |
-| Top hold, ff, top alone | slack >= 0 | +0.109 ns (sign-off, both modes) | run 20 |
-| Setup, ss, flat across both levels | slack >= 0 | +0.347 ns in both modes | run 20 |
-| Hold, ff, flat across both levels | slack >= 0 | +0.031 ns in both modes, every top-to-partition path closed | run 20 |
-| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | **151 ps slow**, 40 ps fast | run 20 |
-| Insertion delay | at most 6.0 ns | 5.550 ns slow, 2.027 ns fast | run 20 |
-| Flat skew | at most 0.8 ns | **0.891 ns slow** (inside the engine tree), 0.315 ns fast | run 20 |
-| Hold buffers | under 8% of cell area | partition 1.20%, top 0.93% (final databases) | run 20 |
+| Top setup, ss, top alone | slack >= 0 | +0.411 ns (sign-off, both modes) | run 21 |
+| Top hold, ff, top alone | slack >= 0 | +0.107 ns (sign-off, both modes) | run 21 |
+| Setup, ss, flat across both levels | slack >= 0 | +0.507 ns in func mode | run 21 |
+| Hold, ff, flat across both levels | slack >= 0 | +0.029 ns, every top-to-partition path closed | run 21 |
+| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 103 ps slow, 49 ps fast (run 20: 151 ps slow) | run 21 |
+| Insertion delay | at most 6.0 ns | 5.565 ns slow, 2.031 ns fast | run 21 |
+| Flat skew | at most 0.8 ns | **0.958 ns slow** (late end of the engine tree), 0.330 ns fast | run 21 |
+| Hold buffers | under 8% of cell area | partition 1.20%, top 0.45% (final databases) | run 21 |
 | Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (typical cells and typical extracted wires of the views) | run 20 |
 | Partition power | | 24.2 mW at the workload, typical corner (sign-off) | run 20 |
-| Top power | | 171.7 mW at the workload (sign-off), with the partitions and six SRAMs at 8 mW each; an estimate | run 20 |
-| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (sign-off, static) | run 20 |
-| Slew and capacitance | Liberty and SDC limits | partition 0 pins; top **215 pins at slow**, 0 at typical and fast | run 20 |
-| Clock slew | 150 ps at typical | partition 0; top **34 of 1,344 pins** (worst 314 ps) | run 20 |
-| Antenna | kit rules | partition 0; top **15 nets** | run 20 |
+| Top power | | 171.6 mW at the workload (sign-off), with the partitions and six SRAMs at 8 mW each; an estimate | run 21 |
+| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (sign-off, static) | run 21, run 20 |
+| Slew and capacitance | Liberty and SDC limits | partition 0 pins; top **4 pins at slow** (run 20 without the repair stage: 215), 0 at typical and fast | run 21 |
+| Clock slew | 150 ps at typical | partition 0; top **34 of 1,344 pins** (worst 302 ps) | run 21 |
+| Antenna | kit rules | partition 0; top **4 nets**, the partition clock taps at their pins (run 20: 15) | run 21 |
 | Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | run 20 |
 | Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | run 20 |
 
@@ -133,8 +134,12 @@ stages were taken from run 17's build folder once its inputs matched run 17's
 again (see the run record). The top ran `make place-core` (211 s) and then
 `make signoff` from placement on, 76 min to the end of the idle power step:
 about 30 min to GDS, 12 min for the top's whole `signoff run`, and the
-project's scripts after it. The partition's own `signoff run` took 12 min,
-and run 17 gave its route step as 98 min.
+project's scripts after it. Run 21 is `make signoff THREADS=8` at commit
+b58096c in a copy of run 20's build folder: it rebuilt the top from its tree
+step, with the repair stage after routing (about 25 min on its own), and ran
+every step of the target in RUN21_TIME. Every step passed but the top's whole
+`signoff run` (open items and the record, which a run of its own then wrote)
+and flat timing (flat skew at the slow corner).
 
 ## Hand-off views
 
@@ -191,9 +196,9 @@ final step of that level.
 | RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 20) |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en` |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 20, on run 17's layout) |
-| Top flow | H-tree by geometry with eleven named taps, routing with no router marker, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, antenna, clocks and electrical open (run 20); the repair stage after routing stopped in run 20 and was fixed afterwards (run 20e) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass; flat timing passes at the fast corner and misses tap spread and flat skew at the slow corner (run 20) |
-| Release 1.0 | not made: the release bars fail on the top's open items (run 20) |
+| Top flow | H-tree by geometry with eleven named taps, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, antenna (4 nets), clocks (34 pins) and electrical (4 pins) open (run 21) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass; flat timing passes at the fast corner and misses flat skew alone at the slow corner (run 21) |
+| Release 1.0 | not made: with the release bars the partition passes and the top fails on its open items (run 20) |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
