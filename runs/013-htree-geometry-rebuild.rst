@@ -167,9 +167,23 @@ Figure                               Run 20           Run 21
 Flat setup, func, slow               +0.347 ns        +0.507 ns
 Flat hold, fast                      +0.031 ns        +0.029 ns
 Tap spread, slow / fast              151 / 40 ps      103 / 49 ps
+Top sign-off, slew pins at slow      215              4
+Top sign-off, antenna nets           15               4
 Insertion delay, slow / fast         5.550 / 2.027 ns 5.565 / 2.031 ns
 Flat skew, slow / fast               0.891 / 0.315 ns 0.958 / 0.330 ns
 ==================================== ================ =================
+
+The top's whole sign-off in its recording run is SIGNOFF OPEN with 27 checks
+passed: setup +0.411 ns, hold +0.107 ns, drc, LVS, equivalence and the bench
+on the final netlists pass, and antenna, clocks and electrical stay open. The
+four antenna nets are the partition clock tap nets, on via4 at each
+``u_sliceN/clk`` at a ratio of 10.67 against 6.00: the pin sits inside the
+partition, where no diode can go, and the 0.06 um2 gate area that the flow
+gives macro inputs sets the ratio. The four slew pins at the slow corner are
+the output ``alarm_map`` (0.542 ns) and three repeater and buffer inputs up to
+0.507 ns. The 34 clock pins over 150 ps at the typical corner (worst
+``u_engine.word[37]_reg/CLK`` at 302 ps) are leaves of the engine tree. Hold
+buffers take 0.45% of the top's cell area.
 
 The taps now lie within 103 ps at the slow corner (slice 1's clock pin the
 latest at 2.846 ns, slice 2's the earliest at 2.743 ns). The flat skew at the

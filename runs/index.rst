@@ -67,6 +67,8 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 20    xc_slice signoff    +1.872   0.00       +0.074  n/r        0      203,808          013-htree-geometry-rebuild.rst
 20    xc_core  groute     -0.256   n/r        +0.195  n/a        n/r    n/r              013-htree-geometry-rebuild.rst
 20    xc_core  signoff    +0.253   0.00       +0.109  n/r        0      189,800          013-htree-geometry-rebuild.rst
+21    xc_core  eco        +0.411   0.00       +0.105  n/r        0      n/r              013-htree-geometry-rebuild.rst
+21    xc_core  signoff    +0.411   0.00       +0.107  n/r        0      190,500          013-htree-geometry-rebuild.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -88,7 +90,8 @@ extraction, and its sign-off row a run of the timing, antenna, drc and LVS
 checks alone. Runs 20a and 20b are trials of the new tree on run 17's
 partition views; run 20a's sign-off row is a run of the timing checks alone.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
-shares. From run 16 on, extraction uses the kit's
+shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
+build folder; its eco row is the repair stage's own report. From run 16 on, extraction uses the kit's
 rules for each corner.
 Record 011 adds no row. It holds the hand-off views and the flat timing and
 idle power ratio read from them, all on run 17's databases.
