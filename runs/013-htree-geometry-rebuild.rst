@@ -183,7 +183,10 @@ gives macro inputs sets the ratio. The four slew pins at the slow corner are
 the output ``alarm_map`` (0.542 ns) and three repeater and buffer inputs up to
 0.507 ns. The 34 clock pins over 150 ps at the typical corner (worst
 ``u_engine.word[37]_reg/CLK`` at 302 ps) are leaves of the engine tree. Hold
-buffers take 0.45% of the top's cell area.
+buffers take 0.45% of the top's cell area. The partition's sign-off gave
+SIGNOFF PASS again, and the reset simulation, the multicycle proof, the scan
+shift through 4 and 20 chains and the idle power ratio (5.62% after a commit
+and after a reset) passed.
 
 The taps now lie within 103 ps at the slow corner (slice 1's clock pin the
 latest at 2.846 ns, slice 2's the earliest at 2.743 ns). The flat skew at the

@@ -56,7 +56,7 @@ path is an estimate.
 | Insertion delay | at most 6.0 ns | 5.565 ns slow, 2.031 ns fast | run 21 |
 | Flat skew | at most 0.8 ns | **0.958 ns slow** (late end of the engine tree), 0.330 ns fast | run 21 |
 | Hold buffers | under 8% of cell area | partition 1.20%, top 0.45% (final databases) | run 21 |
-| Idle power ratio | at most 15% | 5.63% by commit, 5.64% by reset (typical cells and typical extracted wires of the views) | run 20 |
+| Idle power ratio | at most 15% | 5.62% by commit, 5.62% by reset (typical cells and typical extracted wires of the views; run 20: 5.63%, 5.64%) | run 21 |
 | Partition power | | 24.2 mW at the workload, typical corner (sign-off) | run 20 |
 | Top power | | 171.6 mW at the workload (sign-off), with the partitions and six SRAMs at 8 mW each; an estimate | run 21 |
 | IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (sign-off, static) | run 21, run 20 |
@@ -137,7 +137,7 @@ about 30 min to GDS, 12 min for the top's whole `signoff run`, and the
 project's scripts after it. Run 21 is `make signoff THREADS=8` at commit
 b58096c in a copy of run 20's build folder: it rebuilt the top from its tree
 step, with the repair stage after routing (about 25 min on its own), and ran
-every step of the target in RUN21_TIME. Every step passed but the top's whole
+every step of the target in 78 min 18 s. Every step passed but the top's whole
 `signoff run` (open items and the record, which a run of its own then wrote)
 and flat timing (flat skew at the slow corner).
 
