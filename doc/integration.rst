@@ -1094,7 +1094,7 @@ so those arcs are estimates.
 For timing across both levels, read both netlists and link the top, then read
 the top's SPEF and the partition's SPEF on each instance. The partition's
 Liberty is not read in that case. The SDC counts its port budgets from the
-mean arrival of the built tree through the sign-off's ``sdc.tcl`` helper, so
+mean arrival of the built tree through the sign-off's ``sdc.tcl`` procedures, so
 ``clock_tree_built`` is set before it is read.
 
 ::
