@@ -131,6 +131,10 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 	$(call refuse,$(CASE_DIR)/xc_core_sram_turned.odb,CHECK_UTILIZATION=44,read port of u_settings1.u_sram faces north)
 	$(call refuse,$(CASE_DIR)/xc_core_egress_pin_moved.odb,CHECK_UTILIZATION=44,pin egress_data[13] is not above u_slice1)
 	$(call refuse,$(CASE_DIR)/xc_core_scan_pin_west.odb,CHECK_UTILIZATION=44,pin scan_out[9] is on the west edge, not north)
+	if python3 flow/slice_pin_antenna.py tests/cases/slice_pin_antenna_floating.def \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/slice_pin_antenna_floating.txt \
+		> $(CASE_DIR)/slice_pin_antenna_floating.log 2>&1; then echo "a partition input without a gate was accepted"; exit 1; fi
+	grep -F 'input pin floating_in reaches no gate' $(CASE_DIR)/slice_pin_antenna_floating.log
 
 # four-state reset of the synthesised netlists, then a reset that is too short and must leave the alarms unknown
 RESET_SIM = $(BUILD)/reset_sim

@@ -230,8 +230,14 @@ fix now in the specification or the flow, and the run that shows it.
      - serious
      - Each SRAM clock pin gets a leaf buffer of its own, a copy of its
        nearest register's leaf on the same parent net, and region leaves are
-       clustered by span (12 sinks within 60 um).
-     - Sign-off ``clocks`` at the typical corner and flat skew (runs 20 and 21).
+       clustered by span (12 sinks within 60 um). Run 21 still left 34 clock
+       pins over 150 ps and a flat skew of 0.958 ns, from five engine
+       registers and two SRAM clock pins 700 um south of the engine tree's
+       other sinks and two west registers 400 um north of theirs; those sinks
+       now take branches of their own from their region's tap, and a
+       register that the tree builder hangs on a branch net moves to a leaf.
+     - Sign-off ``clocks`` at the typical corner and flat skew (runs 20, 21
+       and 22).
    * - C6
      - Long unbuffered top wires took antenna diodes, and repair strung weak
        repeaters along them.

@@ -401,14 +401,30 @@ register arrival at the slow corner, because a partition's own tree is about
 2 ns deep (its mean tap-to-register latency is written with its timing views:
 1.941 ns slow, 0.792 ns fast in run 17) and a region's far less.
 
+A tree spans the box of the middle 96% of its registers' coordinates, grown by
+100 um on each side. The sinks outside that box get a branch of their own from
+the same tap: a ``buf_12`` beside the tap (``clk_drive_<region>_far``, with its
+own delay cells ahead of it) drives a met5 and met4 wire with route guides to a
+``clkbuf_16`` near their centre, which drives them or, where they lie in
+groups more than 300 um apart, a ``clkbuf_16`` beside each group. In run 21
+five engine word registers beside the data pins of settings SRAMs 0 and 1,
+700 um south of the other 892 engine registers, stretched the engine tree
+with those two SRAMs' clock pins: its root sat 300 um south of the registers
+and its late end set the flat skew. These seven sinks and two registers of the
+west region 400 um north of the others now have such branches. The tree
+builder can also hang a register on a net that drives clock buffers, ahead
+of the leaves; such a register moves to the nearest leaf of its tree.
+
 SRAM clock pins are kept out of the tree builder, which would give them a tree
 of their own. Each gets a leaf buffer of its own beside the SRAM, a copy of the
-leaf that drives its nearest register, on the same parent net, so that it is
-clocked at that register's arrival. ``pclk`` is buffered at its pin and split
+leaf that drives its nearest register outside the far branches, on the same
+parent net, so that it is clocked at that register's arrival; the clock pins
+of settings SRAMs 0 and 1 on the engine clock are sinks of the engine's far
+branch instead. ``pclk`` is buffered at its pin and split
 into two trees, one for the APB registers in the west strip and one for those
 in the west channel, so that no tree crosses a partition. The trunk, root,
-heads, branch buffers, taps, delay cells, region drivers and SRAM leaves are
-held in place once legalised. Every other clock net is routed on met3 to met5.
+heads, branch buffers, taps, delay cells, region drivers, far branch buffers
+and SRAM leaves are held in place once legalised. Every other clock net is routed on met3 to met5.
 
 Extraction
 ----------

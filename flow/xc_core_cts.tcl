@@ -199,6 +199,51 @@ foreach gate $gates {
     dict set gate_of $branch $gate
 }
 
+# sinks far from the rest of their tree
+# five word registers lie beside the data pins of settings 0 and 1, about 700 um south of the other 892 engine
+# registers, and with the clock pins of those two srams they stretched the engine's tree over 1,300 um: its root
+# sat 300 um south of the registers, nets of its second level spanned up to 1,029 um, and its late end set the
+# flat skew (0.958 ns at u_engine.word[54]) and the worst clock slew (302 ps at typical on u_engine.word[37]) in
+# run 21; two west registers 400 um north of the others did the same to the west tree. So each tree spans the
+# box of the middle 96% of its register coordinates, grown by 100 um, and the sinks outside it get a branch of
+# their own from the same tap
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+proc far_of {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        lappend xs [um [$box xCenter]]
+        lappend ys [um [$box yCenter]]
+    }
+    if {[llength $xs] < 20} {
+        return {}
+    }
+    set x0 [expr {[percentile $xs 0.02] - 100}]
+    set y0 [expr {[percentile $ys 0.02] - 100}]
+    set x1 [expr {[percentile $xs 0.98] + 100}]
+    set y1 [expr {[percentile $ys 0.98] + 100}]
+    set far {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [um [$box xCenter]]
+        set y [um [$box yCenter]]
+        if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+            lappend far $iterm
+        }
+    }
+    puts [format "tree box %.1f %.1f %.1f %.1f um, sinks outside it: %s" $x0 $y0 $x1 $y1 \
+        [join [lmap iterm $far {pin_name $iterm}] ", "]]
+    return $far
+}
+set engine_net [$block findNet engine_clk]
+set far_sinks [far_of [lmap iterm [$engine_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]
+set far_of_tree [dict create engine $far_sinks]
+
 # srams leave the tree builder and get a leaf driver of their own after it
 # the builder puts macro sinks on a tree of their own, which clocks them well ahead of the registers
 set sram_pins {}
@@ -211,10 +256,12 @@ foreach inst [$block getInsts] {
 foreach net [list $clk_net [$block findNet engine_clk]] {
     foreach iterm [$net getITerms] {
         if {![string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[lsearch -exact $far_sinks $iterm] >= 0} continue
         set pin [$iterm getBBox]
         set nearest ""
         set shortest inf
         foreach register [dict get $register_of $net] {
+            if {[lsearch -exact $far_sinks [$register findITerm CLK]] >= 0} continue
             lassign [$register getLocation] x y
             set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
             if {$distance < $shortest} {
@@ -222,12 +269,15 @@ foreach net [list $clk_net [$block findNet engine_clk]] {
                 set nearest $register
             }
         }
-        lappend sram_pins [list $iterm $nearest]
+        lappend sram_pins [list $iterm $nearest $net]
         set top_sinks [lsearch -all -inline -not -exact $top_sinks [pin_name $iterm]]
     }
 }
 foreach entry $sram_pins {
     [lindex $entry 0] disconnect
+}
+foreach iterm $far_sinks {
+    $iterm disconnect
 }
 
 # top regions
@@ -259,6 +309,37 @@ foreach pin $top_sinks {
     set box [[$block findITerm $pin] getBBox]
     dict lappend region_sinks [region_at [um [$box xCenter]] [um [$box yCenter]]] $pin
 }
+foreach region [lsort [dict keys $region_sinks]] {
+    set far [far_of [lmap pin [dict get $region_sinks $region] {$block findITerm $pin}]]
+    if {[llength $far] == 0} continue
+    dict set far_of_tree $region $far
+    set far_names [lmap iterm $far {pin_name $iterm}]
+    dict set region_sinks $region [lmap pin [dict get $region_sinks $region] {
+        expr {[lsearch -exact $far_names $pin] >= 0 ? [continue] : $pin}
+    }]
+    foreach iterm $far {
+        $iterm disconnect
+    }
+}
+# an sram whose nearest register went to a far branch takes the nearest of the others
+set all_far [concat {*}[dict values $far_of_tree]]
+set sram_pins [lmap entry $sram_pins {
+    lassign $entry iterm register net
+    if {[lsearch -exact $all_far [$register findITerm CLK]] >= 0} {
+        set pin [$iterm getBBox]
+        set shortest inf
+        foreach other [dict get $register_of $net] {
+            if {[lsearch -exact $all_far [$other findITerm CLK]] >= 0} continue
+            lassign [$other getLocation] x y
+            set distance [expr {abs($x - [$pin xCenter]) + abs($y - [$pin yCenter])}]
+            if {$distance < $shortest} {
+                set shortest $distance
+                set register $other
+            }
+        }
+    }
+    list $iterm $register $net
+}]
 set engine_sinks [lmap iterm [[$block findNet engine_clk] getITerms] {
     if {[$iterm isOutputSignal]} continue
     pin_name $iterm
@@ -388,6 +469,79 @@ foreach branch $region_branches {
     }
 }
 
+# far branches
+# a buf_12 beside the tree's tap takes a met5 wire along its row and a met4 wire down a free channel to a
+# clkbuf_16 near the centre of the far sinks, found on a 10 um grid; that clkbuf_16 drives the sinks, or, where
+# they lie in several groups more than 300 um apart, a clkbuf_16 beside each group; the branch takes delay cells
+# ahead of its buf_12 as a region does
+proc far_groups {iterms} {
+    set sinks [lsort -real -index 0 [lmap iterm $iterms {
+        set box [$iterm getBBox]
+        list [um [$box xCenter]] [um [$box yCenter]] $iterm
+    }]]
+    set groups {}
+    foreach sink $sinks {
+        lassign $sink x y
+        if {[llength $groups] > 0} {
+            lassign [lindex $groups end 0] gx gy
+            if {$x - $gx < 300 && abs($y - $gy) < 300} {
+                lset groups end [concat [lindex $groups end] [list $sink]]
+                continue
+            }
+        }
+        lappend groups [list $sink]
+    }
+    return [lmap group $groups {lmap sink $group {lindex $sink 2}}]
+}
+set far_branches {}
+dict for {name far} $far_of_tree {
+    if {[llength $far] == 0} continue
+    set branch [lindex $region_branches [lsearch -index 0 $region_branches $name]]
+    lassign [lindex $branch 4] tap_x tap_y
+    set drive_point [list [expr {$tap_x + 6}] [expr {$tap_y - 2 * $row_height}]]
+    set tap_net [[[$block findInst clk_tap_$name] findITerm X] getNet]
+    foreach iterm $far {
+        $iterm connect $tap_net
+    }
+    set far_pins [lmap iterm $far {pin_name $iterm}]
+    lassign [centre_of $far_pins] centre_x centre_y
+    set leaf_point ""
+    set best_cost inf
+    for {set dx -400} {$dx <= 400} {incr dx 10} {
+        for {set dy -300} {$dy <= 300} {incr dy 10} {
+            set point [list [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]]
+            if {![placeable {*}$point] || [elbow {*}$drive_point {*}$point] eq ""} continue
+            set cost [expr {hypot($dx, $dy)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set leaf_point $point
+            }
+        }
+    }
+    if {$leaf_point eq ""} {
+        error "no channel leads from the $name tap to its far sinks"
+    }
+    set groups [far_groups $far]
+    if {[llength $groups] == 1} {
+        place_buffer $far_pins clk_leaf_${name}_far $clock_buffer $leaf_point
+        set first clk_leaf_${name}_far/A
+    } else {
+        set leaf_pins {}
+        foreach group $groups index [lsearch -all $groups *] {
+            set pins [lmap iterm $group {pin_name $iterm}]
+            place_buffer $pins clk_leaf_${name}_far$index $clock_buffer [centre_of $pins]
+            lappend leaf_pins clk_leaf_${name}_far$index/A
+        }
+        place_buffer $leaf_pins clk_branch_${name}_far $clock_buffer $leaf_point
+        set first clk_branch_${name}_far/A
+    }
+    place_buffer [list $first] clk_drive_${name}_far sky130_fd_sc_hd__buf_12 $drive_point
+    mark_route clk_drive_${name}_far/X $drive_point $leaf_point
+    lappend far_branches ${name}_far
+    puts [format "far branch of %s: %d sinks in %d groups, first buffer at %.1f %.1f um, %.1f um from their centre and %.1f um from the tap" \
+        $name [llength $far_pins] [llength $groups] {*}$leaf_point $best_cost [manhattan $drive_point $leaf_point]]
+}
+
 # root gates at their heads
 foreach branch [concat $branches $region_branches] {
     set name [lindex $branch 0]
@@ -456,7 +610,7 @@ detailed_placement
 # in run 10b repair moved the top branch's matching cell 470 um and the pclk buffer 510 um from their places
 set tree_cells [list $root $pclk_tap {*}$pclk_taps {*}$gates]
 foreach inst [$block getInsts] {
-    if {[regexp {^clk_(trunk_\d+|root_\d+|slice\d_\d+|match_\w+|branch_\w+|tap_\w+|drive_\w+)$} [$inst getName]]} {
+    if {[regexp {^clk_(trunk_\d+|root_\d+|slice\d_\d+|match_\w+|branch_\w+|tap_\w+|drive_\w+|leaf_\w+)$} [$inst getName]]} {
         lappend tree_cells $inst
     }
 }
@@ -482,6 +636,67 @@ clock_tree_synthesis -root_buf $clock_buffer \
     -clk_nets $drive_nets -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 60 \
     -dont_use_dummy_load
 detailed_placement
+
+# registers on branch nets
+# the tree builder hung u_engine.word[65]_reg on a net of the engine tree's third level beside eleven buffers,
+# 0.26 ns ahead of the other engine registers and with a 0.26 ns slew at the slow corner on the placement estimate
+# (trial of run 22), so a register on a net that also drives clock buffers moves to the nearest leaf of its tree
+proc tree_root {inst} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        if {[regexp {^(clk_drive_\w+|pclk_\w+)$} [$inst getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+            return ""
+        }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return ""
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        dict lappend leaves [tree_root $inst] $inst
+    }
+}
+set moved {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_\d} [[$driver getInst] getName]]} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        } else {
+            incr buffers
+        }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} continue
+    set root [tree_root [$driver getInst]]
+    if {![dict exists $leaves $root]} {
+        error "no leaf of the tree of $root for the registers on [$net getName]"
+    }
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        set shortest inf
+        foreach leaf [dict get $leaves $root] {
+            lassign [$leaf getLocation] lx ly
+            set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$distance < $shortest} {
+                set shortest $distance
+                set nearest $leaf
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm X] getNet]
+        lappend moved "[pin_name $iterm] to [$nearest getName]"
+    }
+}
+puts "registers moved from branch nets to leaves: [llength $moved] [join $moved {, }]"
 
 # sram leaf drivers
 # each sram clock pin gets a leaf buffer of its own beside it, on the net that feeds the leaf of its nearest
@@ -546,6 +761,13 @@ foreach register [dict get $register_of [$block findNet engine_clk]] {
 foreach entry $sram_pins {
     dict set region_of [plain [[[lindex $entry 0] getInst] getName]] [dict get $region_of [plain [[lindex $entry 1] getName]]]
 }
+# far sinks by pin, since a far sram's other clock pin belongs to another tree
+set region_of_pin [dict create]
+dict for {name far} $far_of_tree {
+    foreach iterm $far {
+        dict set region_of_pin [plain [pin_name $iterm]] ${name}_far
+    }
+}
 
 proc mean {values} {
     return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
@@ -556,7 +778,9 @@ proc region_means {corner} {
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
         set inst [plain [get_full_name [$pin instance]]]
         set time [expr {[dict get $corners $corner] * 1e9}]
-        if {[string match u_slice* $inst]} {
+        if {[dict exists $::region_of_pin [plain [get_full_name $pin]]]} {
+            dict lappend arrivals [dict get $::region_of_pin [plain [get_full_name $pin]]] $time
+        } elseif {[string match u_slice* $inst]} {
             dict lappend arrivals slices $time
         } elseif {[dict exists $::region_of $inst]} {
             dict lappend arrivals [dict get $::region_of $inst] $time
@@ -569,9 +793,12 @@ proc region_means {corner} {
 }
 
 set delay_cell sky130_fd_sc_hd__clkbuf_2
-foreach branch $region_branches {
-    set name [lindex $branch 0]
-    set tap clk_tap_$name
+set delay_groups [lmap branch $region_branches {string cat clk_tap_[lindex $branch 0] " " [lindex $branch 0]}]
+foreach name $far_branches {
+    lappend delay_groups [list $name $name]
+}
+foreach group $delay_groups {
+    lassign $group tap name
     set driver [$block findInst clk_drive_$name]
     lassign [$driver getLocation] x y
     set step 0.0
@@ -618,7 +845,7 @@ foreach corner {slow fast} {
     set means [region_means $corner]
     puts [format "%s: partition taps %.3f ns, partition latency %.3f ns" $corner [dict get $means slices] \
         [dict get $partition_latency $corner]]
-    foreach tap [lmap branch $region_branches {string cat clk_tap_[lindex $branch 0]}] {
+    foreach tap [lmap group $delay_groups {lindex $group 0}] {
         if {[dict exists $means $tap]} {
             puts [format "%s: region of %s at %.3f ns" $corner $tap [dict get $means $tap]]
         }

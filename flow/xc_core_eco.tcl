@@ -298,17 +298,31 @@ proc reroute {before} {
 
 # the point of a routed wire about halfway from its driver to its farthest load, and that load's place and
 # distance from the driver
+# a port counts as the driver of an input's net and as a load of an output's: in run 21 the last two nets over
+# the slew limit were port nets, alarm_map routed 1,000 um round slice 0 on met1 and met2, and ingress_data[984]
+# 300 um along the south edge to an input buffer 56 um from its pin
 proc halfway {net} {
-    if {[$net getFirstOutput] eq "NULL"} {
+    set boxes {}
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getIoType] [[lindex [$bterm getBPins] 0] getBBox]
+    }
+    if {[$net getFirstOutput] ne "NULL"} {
+        set driver [[$net getFirstOutput] getBBox]
+    } elseif {[lsearch -exact $boxes INPUT] >= 0} {
+        set driver [lindex $boxes [expr {[lsearch -exact $boxes INPUT] + 1}]]
+    } else {
         return {}
     }
-    set driver [[$net getFirstOutput] getBBox]
     set x0 [$driver xCenter]
     set y0 [$driver yCenter]
-    set far -1
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set box [$iterm getBBox]
+        if {[$iterm isInputSignal]} {
+            lappend boxes LOAD [$iterm getBBox]
+        }
+    }
+    set far -1
+    foreach {kind box} $boxes {
+        if {$kind eq "INPUT"} continue
         set distance [expr {abs([$box xCenter] - $x0) + abs([$box yCenter] - $y0)}]
         if {$distance > $far} {
             set far $distance
@@ -434,8 +448,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }]
         puts [format "repeater halfway along %s (%.0f um routed) at %.2f %.2f um for %d loads" $name \
             [expr {[wire_length $net] / double($dbu)}] {*}$point [llength $loads]]
-        insert_buffer -net $timer_name -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 -location $point \
-            -buffer_name eco_repeater_$repeater -net_name eco_repeater_$repeater
+        if {[llength [$net getBTerms]] > 0} {
+            # a port net: the repeater takes every load beyond the driver, or the whole net behind an input port
+            insert_buffer -net $timer_name -buffer_cell sky130_fd_sc_hd__buf_8 -location $point \
+                -buffer_name eco_repeater_$repeater -net_name eco_repeater_$repeater
+        } else {
+            insert_buffer -net $timer_name -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 -location $point \
+                -buffer_name eco_repeater_$repeater -net_name eco_repeater_$repeater
+        }
         incr repeater
     }
 

@@ -15,7 +15,29 @@ file mkdir $reports
 # antenna gate area on macro inputs
 # neither the sram lefs nor the partition abstract give one, so wires into them would pass check_antennas
 # here and break the rule in the merged layout
-foreach name {xc_slice sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+# a partition input takes the gate and diode area of the partition's own cells on its net, from the routed
+# partition (flow/slice_pin_antenna.py); with a default of 0.06 um2 in run 21 a single via4 onto a partition
+# clock pin read 10.67 against 6.00, where the clkbuf_16 behind the pin has 0.852 um2 of gate
+set channel [open $slice_dir/xc_slice_pin_antenna.txt]
+set slice_pin_areas [dict create]
+foreach line [split [read $channel] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line pin gate diff length
+    dict set slice_pin_areas $pin [list $gate $diff]
+}
+close $channel
+foreach mterm [[[ord::get_db] findMaster xc_slice] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+    if {![dict exists $slice_pin_areas [$mterm getName]]} {
+        error "no antenna area for partition input [$mterm getName] in $slice_dir/xc_slice_pin_antenna.txt"
+    }
+    lassign [dict get $slice_pin_areas [$mterm getName]] gate diff
+    [$mterm createDefaultAntennaModel] addGateAreaEntry $gate
+    if {$diff > 0} {
+        $mterm addDiffAreaEntry $diff
+    }
+}
+foreach name {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
     foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
         if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
             [$mterm createDefaultAntennaModel] addGateAreaEntry 0.06
