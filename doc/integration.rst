@@ -1074,7 +1074,8 @@ Views
      - Corners or modes
    * - GDS
      -
-   * - LEF abstract (outline, pins, obstructions)
+   * - LEF abstract (outline, pins, obstructions; the partition's input
+       pins with the gate and diode area of its own cells on their nets)
      -
    * - Liberty
      - slow (``ss_100C_1v60``), typical (``tt_025C_1v80``), fast
@@ -1085,6 +1086,14 @@ Views
      - slow, typical, fast
    * - SDC
      - ``func``, ``shift``
+
+The partition's abstract gives each input pin ``ANTENNAGATEAREA`` and, where
+the partition has a diode on the pin's net, ``ANTENNADIFFAREA``, from its
+routed layout (``flow/slice_pin_antenna.py``); the top's antenna check reads
+the same areas. The partition's own wires on those nets, judged by its own
+antenna check, are not in the abstract: the longest is 157 um
+(``ingress_data[35]``, with a diode on it). The top's abstract carries no
+antenna values.
 
 The top's GDS, as the flow merges it, contains the layouts of the partitions,
 the SRAMs and the standard cells. Any view of the top that

@@ -6,9 +6,11 @@ gives each partition input pin that gate and diode area, so that the top's anten
 against the gates that they charge; the partition's own check has judged its wires already.
 
     python3 flow/slice_pin_antenna.py FINAL.def CELLS.lef [CELLS.lef ...] OUT.txt
+    python3 flow/slice_pin_antenna.py --lef AREAS.txt ABSTRACT.lef OUT.lef
 
 A pin whose net reaches no gate, a net statement that can't be read, or a cell without a LEF macro stops the
-script with an error.
+script with an error. The second form writes the areas into each input pin of the partition's abstract, for
+the hand-off views; an input pin of the abstract without an area, or an area without a pin, is an error.
 """
 import re
 import sys
@@ -54,7 +56,50 @@ def statements(lines, section):
             text = []
 
 
+def annotate(areas_path, lef_path, out_path):
+    """the abstract with ANTENNAGATEAREA and ANTENNADIFFAREA on each input pin"""
+    areas = {}
+    with open(areas_path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            pin, gate, diff, _length = line.split()
+            areas[pin] = (float(gate), float(diff))
+    written = set()
+    pin = None
+    direction = None
+    out = []
+    with open(lef_path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["PIN"]:
+                pin, direction = words[1], None
+            elif words[:1] == ["DIRECTION"] and pin:
+                direction = words[1]
+            elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+                pin = None
+            out.append(line)
+            if words[:1] == ["USE"] and pin and direction == "INPUT" and words[1] in ("SIGNAL", "CLOCK"):
+                if pin not in areas:
+                    sys.exit("error: input pin %s of %s has no antenna area in %s" % (pin, lef_path, areas_path))
+                indent = line[:len(line) - len(line.lstrip())]
+                gate, diff = areas[pin]
+                out.append("%sANTENNAGATEAREA %.4f ;\n" % (indent, gate))
+                if diff > 0:
+                    out.append("%sANTENNADIFFAREA %.4f ;\n" % (indent, diff))
+                written.add(pin)
+    missing = sorted(set(areas) - written)
+    if missing:
+        sys.exit("error: %d pins with antenna areas are not input pins of %s, first %s" % (len(missing), lef_path, missing[0]))
+    with open(out_path, "w") as handle:
+        handle.writelines(out)
+    print("antenna areas written into %d input pins of %s" % (len(written), out_path))
+
+
 def main(argv):
+    if len(argv) == 5 and argv[1] == "--lef":
+        annotate(argv[2], argv[3], argv[4])
+        return
     if len(argv) < 4:
         sys.exit(__doc__)
     def_path, lef_paths, out_path = argv[1], argv[2:-1], argv[-1]

@@ -29,9 +29,12 @@ $(VIEWS_SLICE)/xc_slice.v: $(VIEWS_FINAL_SLICE)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_SLICE)/xc_slice.lef: $(VIEWS_FINAL_SLICE)/final/xc_slice.lef
+# the abstract with the gate and diode area behind each input pin
+$(VIEWS_SLICE)/xc_slice.lef: $(call stamp,flow/slice_pin_antenna.py) $(VIEWS_FINAL_SLICE)/final/xc_slice.lef \
+		$(VIEWS_FINAL_SLICE)/final/xc_slice_pin_antenna.txt
 	mkdir -p $(@D)
-	cp $< $@
+	python3 flow/slice_pin_antenna.py --lef $(VIEWS_FINAL_SLICE)/final/xc_slice_pin_antenna.txt \
+		$(VIEWS_FINAL_SLICE)/final/xc_slice.lef $@
 
 $(VIEWS_SLICE)/xc_slice_%.lib: $(VIEWS_FINAL_SLICE)/final/xc_slice_%.lib
 	mkdir -p $(@D)
