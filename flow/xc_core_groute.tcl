@@ -66,10 +66,15 @@ for {set slice 0} {$slice < 4} {incr slice} {
 # the antenna round after detailed routing gave the tree's long wires diodes and new global routes without
 # their guides, and they came back on met1 and met3 (run 20a, 185 ps on slice 1's branch), so each load
 # carries its diode from the start
+# and beside each leaf of a far branch that splits into groups, whose net has no guides: the engine's far
+# branch took 330 um of met3 to its west leaf and broke the met3 side-area ratio (617 against 400) in a
+# trial of run 22
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set tree_diodes 0
 foreach net [$block getNets] {
-    if {[odb::dbStringProperty_find $net htree_first_leg] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    set splitter [expr {$driver ne "NULL" && [regexp {^clk_branch_\w+_far$} [[$driver getInst] getName]]}]
+    if {[odb::dbStringProperty_find $net htree_first_leg] eq "NULL" && !$splitter} continue
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
         lassign [[$iterm getInst] getLocation] x y
