@@ -186,7 +186,7 @@ fix now in the specification or the flow, and the run that shows it.
        south and north edges directly below and above the partition's own
        scan pins, so their top wire is about 75 um and the 8.0 ns budget
        holds. The budget table gives the scan ports their own row.
-     - Sign-off slack of the top and flat timing (runs 20 and 21); floorplan check
+     - Sign-off slack of the top and flat timing (runs 20 to 22); floorplan check
        with a case that puts ``scan_out[9]`` back on the west edge.
    * - C2
      - The H-tree was balanced by shrinking the earliest branch's buffer at
@@ -201,7 +201,7 @@ fix now in the specification or the flow, and the run that shows it.
        lengths (the inner partitions' channel buffers sit below their pins
        by the difference of the pin distances), each gate on its branch's
        side, and the sizing loop is gone.
-     - Flat tap spread at both corners (runs 20 and 21); branch lengths in the tree
+     - Flat tap spread at both corners (runs 20 to 22); branch lengths in the tree
        step's log.
    * - C3
      - The tap spread counted the four partition clock pins only, while the
@@ -212,7 +212,7 @@ fix now in the specification or the flow, and the run that shows it.
        delay cells sit below each region's tap, ahead of the buffer that
        drives its tree.
      - Flat timing, with a case that renames ``clk_tap_north`` and must
-       fail on that tap alone (runs 20 and 21).
+       fail on that tap alone (runs 20 to 22).
    * - C4
      - The 1.28 mm wire from the buffer beside the root to the west strip
        region ran on met1 to met4 with 63 antenna diodes and set the
@@ -221,8 +221,8 @@ fix now in the specification or the flow, and the run that shows it.
      - The strip region has a branch of its own from the root, like every
        other region, with route guides on met5 and met4 and a diode at each
        load of the tree placed before global routing.
-     - Sign-off electrical and flat insertion delay (runs 20 and 21); drc of the
-       top (runs 20 and 21).
+     - Sign-off electrical and flat insertion delay (runs 20 to 22); drc of the
+       top (runs 20 to 22).
    * - C5
      - SRAM clock pins joined the nearest register's leaf after the tree was
        built, and leaves of six sinks along the SRAMs reached 287 ps at the
@@ -246,7 +246,7 @@ fix now in the specification or the flow, and the run that shows it.
        wires are cut at 500 um, and the single-size ``a222oi_1`` gates of the
        counter read each drive one ``buf_4``, since their own slew made
        repair lay up to 64 buffers behind each of them (run 20a).
-     - Sign-off electrical and antenna of the top (runs 20 and 21).
+     - Sign-off electrical and antenna of the top (runs 20 to 22).
    * - C7
      - ``scan_en`` was held by case analysis in both modes, so its fan-out
        was timed in neither.
@@ -256,7 +256,7 @@ fix now in the specification or the flow, and the run that shows it.
        its shift SDC: with ``scan_en`` timed, its rebuild in run 20 left 94
        router markers after the antenna round, while the run 17 layout
        timed with ``scan_en`` free passed (setup +1.872 ns, hold +0.069 ns).
-     - Sign-off timing of the top in shift (runs 20 and 21); the partition's shift
+     - Sign-off timing of the top in shift (runs 20 to 22); the partition's shift
        timing with ``scan_en`` free on run 17's layout.
    * - C8
      - Stale statements: a single nominal RC for both corners in the flat
@@ -266,10 +266,10 @@ fix now in the specification or the flow, and the run that shows it.
      - minor
      - Each is corrected, and the idle ratio reads the typical SPEF of both
        levels from the hand-off views.
-     - Idle power ratio on the views (runs 20 and 21).
+     - Idle power ratio on the views (runs 20 to 22).
    * - C9
      - The flat setup miss at the slow corner (-0.429 ns) was not named.
      - minor
      - It was ``u_slice2/g_stage[9].g_skew.skew_q[0][70]_reg`` to
        ``scan_out[10]``, the same test output path as C1, and goes with it.
-     - Flat timing (runs 20 and 21).
+     - Flat timing (runs 20 to 22).

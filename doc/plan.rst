@@ -35,20 +35,20 @@ registers than synthesis needed: in the partition the 5,024 flops and the
 2,322 mux2 cells, as many as the network's 129 elements need at two a bit,
 make up 69% of the cells.
 
-Clock trees, repair and hold buffers add cells in the back end. Run 17 gives
+Clock trees, repair and hold buffers add cells in the back end. Run 22 gives
 these counts from its sign-off figures:
 
 ========= ================ ============ ============
 Level     Synthesis        Logic        Placed
 ========= ================ ============ ============
-top       7,377            7,331        17,789
+top       7,377            7,331        16,979
 partition 10,615           10,306       12,973
 ========= ================ ============ ============
 
 Synthesis counts every cell of the synthesised netlist (in the top, without
 the SRAMs and partitions), logic leaves out its buffers and ties, and placed
 counts the cells of the final layout without fill, decap and tap cells. The
-top's synthesis count of run 17 is 20 cells above run 1's, from the same RTL
+top's synthesis count from run 17 on is 20 cells above run 1's, from the same RTL
 and a later synthesis script.
 
 Partition ``k`` carries byte ``k`` of every port: bit ``9p + i`` of its

@@ -100,3 +100,68 @@ registers lie within 4.658 to 4.953 ns and the partitions' within 4.742 to
 5.080 ns. The taps spread 133 ps at the slow corner, from slice 2's clock pin
 at 2.709 ns to the strip tap at 2.842 ns. ``signoff run --record`` on trial
 22b wrote the top's figures to ``runs/signoff.csv``.
+
+Run 22
+------
+
+Run 22 is the clean rebuild of both levels on 8 threads, in a fresh clone
+with an empty build folder. ``make final-slice`` ran first, at commit
+0292e21, whose partition inputs are those of the later commits. It took
+100 min, and the partition's final database, DEF, netlist, abstract and
+timing views came out bit for bit as run 17's. ``make signoff THREADS=8``
+then ran at commit fce3c69 and took 51 min 01 s; commit 1271aaa, which
+changes only ``runs/signoff.csv`` and this record, was pulled in while the
+top was routing, before any sign-off step. The top's databases from
+placement to ``final.odb`` and ``final.def`` have the md5 of trial 22b's.
+Every step of the target passed:
+
+::
+
+    SIGNOFF PASS xc_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xc_core: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS: flat skew func slow, 0.478 ns from u_settings2.u_sram/clk1 to u_slice1/align1_q[212]_reg/CLK
+    PASS: tap spread func slow, 133 ps over 11 of 11 taps
+    PASS: insertion delay func slow, 5.080 ns at u_slice1/align1_q[212]_reg/CLK, limit 6.0 ns
+    idle_commit / full: 5.79% (limit 15%)
+    idle_reset / full: 5.80% (limit 15%)
+
+The reset simulation, the multicycle proof, the scan shift through 4 and
+20 chains, the hand-off views, flat timing in both modes at both corners,
+the hold buffer shares (top 1.78%, partition 1.20%) and the idle power ratio
+passed. The sign-off figures equal trial 22b's: top setup +0.447 ns and hold
++0.140 ns, clock slew at most 117.6 ps at typical, no slew, capacitance or
+antenna violation, IR drop 0.49%, power 171.7 mW (an estimate, with the
+SRAMs' typical model), partition setup +1.872 ns and hold +0.074 ns.
+
+==================================== ================ =================
+Figure                               Run 21           Run 22
+==================================== ================ =================
+Top sign-off                         OPEN, 27 passed  PASS, 31 passed
+Setup, top alone, slow               +0.411 ns        +0.447 ns
+Hold, top alone, fast                +0.107 ns        +0.140 ns
+Antenna nets                         4                0
+Slew pins over 0.5 ns, slow          4                0
+Clock pins over 150 ps, typical      34 (302 ps)      0 (117.6 ps)
+Flat setup, func, slow               +0.507 ns        +0.319 ns
+Flat hold, fast                      +0.029 ns        +0.104 ns
+Tap spread, slow / fast              103 / 49 ps      133 / 64 ps
+Insertion delay, slow / fast         5.565 / 2.031 ns 5.080 / 1.891 ns
+Flat skew, slow / fast               0.958 / 0.330 ns 0.478 / 0.197 ns
+Hold buffers, top / partition        0.45% / 1.20%    1.78% / 1.20%
+Idle power ratio, commit / reset     5.62% / 5.62%    5.79% / 5.80%
+==================================== ================ =================
+
+The tap spread grew from 103 to 133 ps at the slow corner, within the
+150 ps limit: slice 2's clock pin is now the earliest tap at 2.709 ns and the
+strip tap the latest at 2.842 ns, and the partition pins alone spread 120 ps
+(slice 1 at 2.829 ns). The hold buffers of the top grew from 0.45% to 1.78%
+of its cell area, under the 8% limit, and flat setup fell from +0.507 to
++0.319 ns. None of these three changes was traced to its cause in this run.
+
+Release
+-------
+
+``signoff run --release`` on run 22's build, in runs of their own, gave
+SIGNOFF PASS for ``xc_slice`` (29 checks) and for ``xc_core`` (31 checks),
+so commit 1271aaa is release 1.0. ``signoff run --record`` on run 22's build
+then wrote the figures of both levels to ``runs/signoff.csv``.

@@ -69,6 +69,12 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 20    xc_core  signoff    +0.253   0.00       +0.109  n/r        0      189,800          013-htree-geometry-rebuild.rst
 21    xc_core  eco        +0.411   0.00       +0.105  n/r        0      n/r              013-htree-geometry-rebuild.rst
 21    xc_core  signoff    +0.411   0.00       +0.107  n/r        0      190,500          013-htree-geometry-rebuild.rst
+22a   xc_core  groute     +0.253   n/r        +0.193  n/a        n/r    n/r              014-far-branches-clean-signoff.rst
+22a   xc_core  eco        +0.468   0.00       +0.149  n/r        0      n/r              014-far-branches-clean-signoff.rst
+22b   xc_core  eco        +0.458   0.00       +0.154  n/r        0      n/r              014-far-branches-clean-signoff.rst
+22b   xc_core  signoff    +0.447   0.00       +0.140  n/r        0      190,813          014-far-branches-clean-signoff.rst
+22    xc_slice signoff    +1.872   0.00       +0.074  n/r        0      203,808          014-far-branches-clean-signoff.rst
+22    xc_core  signoff    +0.447   0.00       +0.140  n/r        0      190,813          014-far-branches-clean-signoff.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -91,7 +97,10 @@ checks alone. Runs 20a and 20b are trials of the new tree on run 17's
 partition views; run 20a's sign-off row is a run of the timing checks alone.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
 shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
-build folder; its eco row is the repair stage's own report. From run 16 on, extraction uses the kit's
+build folder; its eco row is the repair stage's own report. Runs 22a and 22b
+are trials of the top rebuilt from its tree step in copies of run 21's build
+folder (22a's sign-off was a run of five checks and has no row), and run 22
+is ``make signoff`` from a clean clone, whose top is bit for bit 22b's. From run 16 on, extraction uses the kit's
 rules for each corner.
 Record 011 adds no row. It holds the hand-off views and the flat timing and
 idle power ratio read from them, all on run 17's databases.

@@ -9,62 +9,58 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 21: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 22: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-The partition `xc_slice` is **signed off**: its whole `signoff run` gives
-SIGNOFF PASS with 29 checks, and so does its run with the release bars
-(run 20, on run 17's layout, whose inputs it shares). The top `xc_core` is
-**not signed off**. Its whole run in run 21 is SIGNOFF OPEN with 27 checks
-passed, drc, LVS, equivalence, gate-level simulation, setup (+0.411 ns) and
-hold (+0.107 ns) among them, and leaves three checks open: antenna (the four
-partition clock tap nets at their pins), clock slew at the typical corner (34
-pins on the engine tree's leaves) and slew at the slow corner (4 pins). Flat
-timing across both levels meets setup, hold, tap spread over the eleven taps
-(103 ps) and insertion delay at both corners, and misses flat skew at the slow
-corner (0.958 ns, at the late end of the engine tree). Each open item stands
-in `signoff/pending` with its figure; the record is
-`runs/013-htree-geometry-rebuild.rst`. Release 1.0 has not been made, since
-the top's release bars allow no open item.
+Both levels are **signed off** in run 22, `make signoff THREADS=8` from a
+clean clone at commit 1271aaa: the whole `signoff run` gives SIGNOFF PASS for
+the partition `xc_slice` (29 checks) and for the top `xc_core` (30 checks),
+and the project's own scripts pass, flat timing across both levels at the
+slow and the fast corner among them. Release 1.0 is that design, commit
+1271aaa, whose `signoff run --release` also gives SIGNOFF PASS at both
+levels. What stays open
+is listed in `signoff/pending`: one testbench gap and four mutants that no
+port can show, each with its reason. The record is
+`runs/014-far-branches-clean-signoff.rst`.
 
 ## Targets and measured results
 
-Figures are those of run 21 (commit b58096c, the top rebuilt from its clock
-tree on run 20's placement) or run 20 (commit fff3a17) as each row names;
-records are in `runs/`. Timing after routing is on extracted parasitics. The
-SRAMs have a typical-only timing model, so every timing figure on an SRAM
-path is an estimate.
+Figures are those of run 22 (commit 1271aaa, `make signoff THREADS=8` from a
+clean clone); the record is `runs/014-far-branches-clean-signoff.rst`, and
+`runs/` holds the earlier ones. Timing after routing is on extracted
+parasitics. The SRAMs have a typical-only timing model, so every timing
+figure on an SRAM path is an estimate, and so is the top's power.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured in run 22 | Source |
 |---|---|---|---|
 | Throughput | 32 words per cycle | 32 | `signoff run`, bench, workload |
 | Port-to-port latency | 13 cycles, equal for all | 13 | same |
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
-| Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,973 placed | run 20 (run 17's layout) |
-| Top own cells | 15,000 (twice the first synthesis) | 7,377 at synthesis | run 20 |
-| Partition utilization | 48% | 47.9% at the floorplan, 54.9% of the core after routing (203,808 um2 of 371,466 um2) | run 17 |
-| Top utilization | 44% around the SRAMs | 44.0% at the floorplan | run 20 floorplan check |
-| Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | run 20 |
-| Partition outline | at most 392,840 um2 | 228.16 x 1,721.76 um, 392,837 um2 | run 20 |
-| Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | run 20 |
-| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (sign-off, both modes) | run 20 |
-| Partition hold, ff | slack >= 0 | +0.074 ns (sign-off, both modes) | run 20 |
-| Top setup, ss, top alone | slack >= 0 | +0.411 ns (sign-off, both modes) | run 21 |
-| Top hold, ff, top alone | slack >= 0 | +0.107 ns (sign-off, both modes) | run 21 |
-| Setup, ss, flat across both levels | slack >= 0 | +0.507 ns in func mode | run 21 |
-| Hold, ff, flat across both levels | slack >= 0 | +0.029 ns, every top-to-partition path closed | run 21 |
-| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 103 ps slow, 49 ps fast (run 20: 151 ps slow) | run 21 |
-| Insertion delay | at most 6.0 ns | 5.565 ns slow, 2.031 ns fast | run 21 |
-| Flat skew | at most 0.8 ns | **0.958 ns slow** (late end of the engine tree), 0.330 ns fast | run 21 |
-| Hold buffers | under 8% of cell area | partition 1.20%, top 0.45% (final databases) | run 21 |
-| Idle power ratio | at most 15% | 5.62% by commit, 5.62% by reset (typical cells and typical extracted wires of the views; run 20: 5.63%, 5.64%) | run 21 |
-| Partition power | | 24.2 mW at the workload, typical corner (sign-off) | run 20 |
-| Top power | | 171.6 mW at the workload (sign-off), with the partitions and six SRAMs at 8 mW each; an estimate | run 21 |
-| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (sign-off, static) | run 21, run 20 |
-| Slew and capacitance | Liberty and SDC limits | partition 0 pins; top **4 pins at slow** (run 20 without the repair stage: 215), 0 at typical and fast | run 21 |
-| Clock slew | 150 ps at typical | partition 0; top **34 of 1,344 pins** (worst 302 ps) | run 21 |
-| Antenna | kit rules | partition 0; top **4 nets**, the partition clock taps at their pins (run 20: 15) | run 21 |
-| Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | run 20 |
-| Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | run 20 |
+| Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,973 placed | sign-off |
+| Top own cells | 15,000 (twice the first synthesis) | 7,377 at synthesis, 7,331 logic, 16,979 placed | sign-off |
+| Partition utilization | 48% | 47.9% at the floorplan, 54.9% of the core after routing (203,808 um2 of 371,466 um2) | floorplan check, sign-off |
+| Top utilization | 44% around the SRAMs | 44.0% at the floorplan | floorplan check |
+| Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | sign-off |
+| Partition outline | at most 392,840 um2 | 228.16 x 1,721.76 um, 392,837 um2 | sign-off |
+| Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | sign-off |
+| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (both modes) | sign-off |
+| Partition hold, ff | slack >= 0 | +0.074 ns (both modes) | sign-off |
+| Top setup, ss, top alone | slack >= 0 | +0.447 ns (both modes) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.140 ns (both modes) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.319 ns (both modes) | flat timing |
+| Hold, ff, flat across both levels | slack >= 0 | +0.104 ns (both modes), every top-to-partition path closed | flat timing |
+| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 133 ps slow, 64 ps fast | flat timing |
+| Insertion delay | at most 6.0 ns | 5.080 ns slow, 1.891 ns fast | flat timing |
+| Flat skew | at most 0.8 ns | 0.478 ns slow, 0.197 ns fast | flat timing |
+| Hold buffers | under 8% of cell area | partition 1.20%, top 1.78% (final databases) | flat timing |
+| Idle power ratio | at most 15% | 5.79% by commit, 5.80% by reset (typical cells and typical extracted wires of the views) | idle power |
+| Partition power | | 24.2 mW at the workload, typical corner | sign-off |
+| Top power | | 171.7 mW at the workload, with the partitions and six SRAMs at 8 mW each; an estimate | sign-off |
+| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (static) | sign-off |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at both levels and every corner | sign-off |
+| Clock slew | 150 ps at typical | partition 0 pins over; top 0 of 1,344 pins over, worst 117.6 ps | sign-off |
+| Antenna | kit rules | 0 nets at both levels | sign-off |
+| Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | sign-off |
+| Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | sign-off |
 
 ## Layout of the repository
 
@@ -128,18 +124,16 @@ the hand-off views, flat timing with the clock measurements on those views,
 and the idle power ratio. Each step runs even when an earlier one fails, and
 the target fails if any did.
 
-Run 20 was built in a clean clone on 8 threads. The partition's rebuild
-reproduced run 17's databases bit for bit up to its clock tree, and its later
-stages were taken from run 17's build folder once its inputs matched run 17's
-again (see the run record). The top ran `make place-core` (211 s) and then
-`make signoff` from placement on, 76 min to the end of the idle power step:
-about 30 min to GDS, 12 min for the top's whole `signoff run`, and the
-project's scripts after it. Run 21 is `make signoff THREADS=8` at commit
-b58096c in a copy of run 20's build folder: it rebuilt the top from its tree
-step, with the repair stage after routing (about 25 min on its own), and ran
-every step of the target in 78 min 18 s. Every step passed but the top's whole
-`signoff run` (open items and the record, which a run of its own then wrote)
-and flat timing (flat skew at the slow corner).
+Run 22 was built in a fresh clone with an empty build folder, on 8 threads.
+`make final-slice` ran first, at commit 0292e21, whose partition inputs are
+those of the final commit: the partition took 100 min and came out bit for
+bit as run 17's (md5 of its final database, DEF, netlist, abstract and timing
+views). `make signoff` then ran at commit fce3c69, with commit 1271aaa (the
+recorded sign-off figures and the run record, no flow input) pulled in while
+the top was routing: the top took 24 min from synthesis to GDS, and the whole
+target 51 min 01 s. Every step passed. The top's layout is bit for bit that of
+trial 22b, whose `signoff run --record` wrote the figures in
+`runs/signoff.csv`.
 
 ## Hand-off views
 
@@ -158,7 +152,7 @@ or `fast`, and `MODE` for `func` or `shift`.
 | File | Contents | Partition | Top |
 |---|---|---|---|
 | `LEVEL.gds` | layout | copy of `final.gds` | copy of `final.gds` |
-| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed) |
+| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed), with the gate and diode area of the partition's cells behind each input pin (`flow/slice_pin_antenna.py`) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed) |
 | `LEVEL.v` | gate-level netlist without fill, tap and decap cells | copy of `final.v` | copy of `final.v`, with the four partitions and six SRAMs as instances |
 | `LEVEL_CORNER.lib` | timing model, each corner written in an OpenROAD session of its own from that corner's extraction | the routed timing views, `flow/xc_slice_final_views.tcl` | `write_timing_model` with the partition's model of the same corner, `flow/xc_core_final_views.tcl` (slow and fast are estimates) |
 | `LEVEL_CORNER.spef` | parasitics extracted with the kit's rules for the corner (`extract_corner`, `flow/extraction.tcl`) | the routed timing views | `flow/xc_core_extract.tcl` |
@@ -192,13 +186,13 @@ final step of that level.
 
 | Area | State |
 |---|---|
-| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table |
-| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 20) |
+| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 22's figures |
+| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 22) |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en` |
-| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 20, on run 17's layout) |
-| Top flow | H-tree by geometry with eleven named taps, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF OPEN with 27 checks passed, antenna (4 nets), clocks (34 pins) and electrical (4 pins) open (run 21) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hold buffer share and idle power ratio pass; flat timing passes at the fast corner and misses flat skew alone at the slow corner (run 21) |
-| Release 1.0 | not made: with the release bars the partition passes and the top fails on its open items (run 20) |
+| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
+| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 30 checks (run 22) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
+| Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
