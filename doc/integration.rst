@@ -7,21 +7,16 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-The figures are those of run 20, the rebuild from a clean checkout, and each
-table names its run. The partition's inputs in run 20 are those of run 17 and
-its final database is identical to run 17's, so its layout and its own
-figures are those of run 17, measured again in run 20. The SRAMs have a
+The figures are those of run 22, which rebuilt both levels from a clean
+checkout (commit 1271aaa), and each table names its run. The partition came
+out identical to runs 17 and 20, with the same final database, DEF and
+netlist, so its layout is that of run 17 and its own figures, measured again
+in run 22, are unchanged. The top's floorplan, placement, pins, supply grid
+and scan chains are also the same as in run 20. The tables of these and of
+the partition's own figures keep run 20's name. Run 22 changed the top's
+clock tree, its routing and the repair stage after routing. The SRAMs have a
 typical-only timing view, so a figure that rests on it is marked as an
 estimate.
-
-Run 21 rebuilt the top from its clock tree on run 20's placement, with a
-``buf_8`` and a ``buf_4`` as the ungated branch heads in place of run 20's
-``buf_8`` and ``buf_6``, and with the repair stage after routing. The pins,
-outline, supply grid and scan chains are unchanged. Its measured clock and
-sign-off figures (taps within 103 ps at the slow corner, insertion delay
-5.565 ns, flat skew 0.958 ns, setup +0.411 ns, four antenna nets and four slew
-pins open) are in the README and the run record; the tables below keep run
-20's.
 
 Outline
 -------
@@ -374,7 +369,7 @@ for the top and 1% for a partition, the ``ir_drop_pct`` of each level's
 sign-off limits, so that the drop from the ring to a partition cell stays
 within 3%.
 
-.. list-table:: Static drop and power, run 20
+.. list-table:: Static drop and power, run 22
    :header-rows: 1
 
    * - Level
@@ -395,31 +390,31 @@ within 3%.
    * - ``xc_core``
      - ``VDD``
      - 2%
-     - 0.49% (8.81 mV), estimate
+     - 0.49% (8.82 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
    * - ``xc_core``
      - ``VSS``
      - 2%
-     - 0.49% (8.74 mV), estimate
+     - 0.49% (8.75 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
 
 The drop was computed from the power of the workload run at the typical
-corner. A partition takes 24.18 mW. The top takes 171.7 mW, an estimate, of
-which 96.7 mW are the four partitions, 61.8 mW the six SRAMs (13.8 mW from
-their Liberty and 8 mW each that the sign-off limits add) and 13.2 mW the
-top's own cells.
+corner. A partition takes 24.18 mW. In run 22 the top takes 171.7 mW, an
+estimate, of which 96.7 mW are the four partitions, 61.8 mW the six SRAMs
+(13.8 mW from their Liberty and 8 mW each that the sign-off limits add) and
+13.2 mW the top's own cells.
 
 While the core is idle, the root gates stop the partition clocks. The idle
-power bench of run 20, on the netlists and typical parasitics of both levels
-from the hand-off views, gives 199.1 mW for the standard cells at full load,
-11.2 mW once traffic stops after a commit (5.63%) and 11.2 mW after a core
-reset (5.64%), within the target of at most 15%. The SRAMs (9.67 mW
+power bench of run 22, on the netlists and typical parasitics of both levels
+from the hand-off views, gives 199.3 mW for the standard cells at full load,
+11.5 mW once traffic stops after a commit (5.79%) and 11.6 mW after a core
+reset (5.80%), within the target of at most 15%. The SRAMs (9.67 mW
 in every window) are not counted in those figures.
 
 Clocks
 ------
 
-.. list-table:: Clock pins, run 20
+.. list-table:: Clock pins, run 22
    :header-rows: 1
 
    * - Pin
@@ -441,13 +436,14 @@ straight along met5 to the root, a ``clkbuf_16`` at the centre of the four
 partition clock pins (x 1,215.78 um, y 1,268.88 um) in the channel north of
 the map SRAM. The root drives one head for each of eleven branches: the four
 partition gates and the engine gate, and for each of the six ungated top
-regions a ``buf_8`` followed by a ``buf_6``, which together match a gate's
-delay. Every branch then runs through two ``clkbuf_16`` with the same wire
-lengths to its tap, so the taps are matched by construction and not by
-sizing. Every load on the wires from the first trunk buffer to the taps has
-an antenna diode beside it (``clk_tree_diode_*``, ``clk_slice*_diode``).
+regions a ``buf_8`` followed by a ``buf_4`` in place of a gate. Every branch
+then runs through two ``clkbuf_16`` with the same wire lengths to its tap, so
+the taps are matched by construction and not by sizing. Every load on the
+wires from the first trunk buffer to the taps, and on the wires of the far
+branches (see below), has an antenna diode beside it (``clk_tree_diode_*``,
+``clk_slice*_diode``).
 
-.. list-table:: Branch wires of the partitions, run 20 (tree step's log)
+.. list-table:: Branch wires of the partitions, run 22 (tree step's log)
    :header-rows: 1
 
    * - Wire
@@ -470,12 +466,14 @@ wires of the same lengths, and its tap is placed on a 10 um grid as near the
 centre of its registers as those lengths allow.
 
 These wires are given route guides on met5 and met4. In the routed top of run
-20 the trunk and the partition branches lie on those layers but for short
-drops at the cell pins (at most 97 um of met3 on a wire), while the first
-wires of the west, spine and north region branches run 618, 496 and 228 um on
-met3.
+22 the trunk and the partition branches lie on those layers but for short
+drops at the cell pins (at most 28 um of met3 on a wire), while the first
+wires of the spine, west, north and south region branches run 584, 558, 134
+and 81 um on met3. The far branches' guided wires lie on met4 and met5 but
+for less than 1 um of met3, and the net from ``clk_branch_engine_far`` to its
+two leaves runs 535 um on met3.
 
-.. list-table:: H-tree of ``clk``, run 20
+.. list-table:: H-tree of ``clk``, run 22
    :header-rows: 1
 
    * - Stage
@@ -502,7 +500,7 @@ met3.
        branch's side
    * - heads of the region branches
      - ``clk_match_<region>_a``, ``clk_match_<region>_b``
-     - ``buf_8``, ``buf_6``
+     - ``buf_8``, ``buf_4``
      - beside the root, x 1,155.98 to 1,255.80
    * - first branch buffer
      - ``clk_slice0_0`` to ``clk_slice3_0``, ``clk_branch_<region>_0``
@@ -529,20 +527,35 @@ met3.
      - ``clk_tap_<region>``
      - ``clkbuf_16``
      - see the next table
-   * - latency delay cells, below each region tap
-     - ``clk_delay_<region>_<n>``
+   * - latency delay cells, below each region tap and ahead of each far
+       branch driver
+     - ``clk_delay_<region>_<n>``, ``clk_delay_<region>_far_<n>``
      - ``clkbuf_2``
-     - beside the region's tree driver
+     - beside the driver that they feed
    * - region tree drivers
      - ``clk_drive_<region>``
      - ``buf_12``
      - beside the region's tap
-   * - SRAM clock leaves, one for each of the 12 SRAM clock pins
+   * - far branch drivers
+     - ``clk_drive_engine_far``, ``clk_drive_west_far``
+     - ``buf_12``
+     - beside the engine and west taps, 1,633.92, 1,373.60 and 653.66,
+       1,188.64
+   * - engine far branch, split and leaves
+     - ``clk_branch_engine_far``, then ``clk_leaf_engine_far0`` (settings
+       SRAM 0) and ``clk_leaf_engine_far1`` (settings SRAM 1)
+     - ``clkbuf_16``
+     - 1,296.74, 486.88, then 972.44, 492.32 and 1,505.12, 489.60
+   * - west far branch leaf
+     - ``clk_leaf_west_far``
+     - ``clkbuf_16``
+     - 582.82, 1,795.20
+   * - SRAM clock leaves, one for each of the other 10 SRAM clock pins
      - ``clk_sram_<instance>_<pin>``
      - ``clkbuf_16``
      - beside the SRAM, on the parent net of its nearest register's leaf
 
-.. list-table:: Region taps of ``clk``, run 20
+.. list-table:: Region taps and far branches of ``clk``, run 22
    :header-rows: 1
 
    * - Tap
@@ -553,7 +566,7 @@ met3.
    * - ``clk_tap_east``
      - channel between settings SRAMs 1 and 2
      - 1,541.92, 636.48
-     - 5
+     - 4
      - 34
    * - ``clk_tap_north``
      - north band
@@ -563,36 +576,70 @@ met3.
    * - ``clk_tap_south``
      - south band
      - 1,282.02, 29.92
-     - 5
+     - 4
      - 62
    * - ``clk_tap_spine``
      - around the root
      - 1,713.96, 1,147.84
-     - 4
+     - 3
      - 40
    * - ``clk_tap_strip``
      - strip west of slice 0 (the core reset synchroniser)
      - 151.80, 1,814.24
-     - 6
+     - 5
      - 2
    * - ``clk_tap_west``
      - west channel
      - 648.14, 1,194.08
      - 3
-     - 151
+     - 149
+   * - ``clk_tap_west``, far branch
+     - ``u_apb_core.counter_clear[0]_reg`` and ``[1]_reg``, north of the
+       west channel
+     - as the west tap
+     - 7
+     - 2
    * - ``clk_tap_engine``
      - engine, behind ``u_gate_engine``
      - 1,627.94, 1,379.04
      - 0
-     - 897
+     - 892
+   * - ``clk_tap_engine``, far branch
+     - ``u_engine.word[16]``, ``[28]``, ``[37]``, ``[54]`` and ``[60]_reg``
+       beside the data pins of settings SRAMs 0 and 1, and the engine clock
+       pins (``clk0``) of those two SRAMs
+     - as the engine tap
+     - 3
+     - 7
 
 Below each region tap, the delay cells and the ``buf_12`` lead to the
 region's own tree, whose leaves hold at most 12 sinks within 60 um. The delay
 cells bring the mean arrival at the region's registers to that of the
 partitions' registers at the slow corner, because a partition's own tree is
-about 2 ns deep and a region's far less. The SRAM clock pins are kept out of
-the region trees, and each is driven by a leaf buffer of its own beside the
-SRAM.
+about 2 ns deep and a region's far less.
+
+A region's tree spans only the box of the middle 96% of its registers'
+coordinates, grown by 100 um on each side, so that a few distant sinks do not
+stretch it. The sinks outside that box are driven by a far branch from the
+same tap. Its delay cells and ``buf_12`` sit beside the tap, and the
+``buf_12`` drives a guided met5 and met4 wire to a ``clkbuf_16`` near the
+sinks. Far sinks that lie in groups more than 300 um apart get a leaf for
+each group behind that buffer. In run 22 the engine's far branch carries five
+word registers at y 490 um and the engine clock pins of settings SRAMs 0 and
+1, about 700 um south of the other engine registers, with a leaf beside each
+of the two SRAMs. The west far branch
+carries the two ``u_apb_core.counter_clear`` registers, about 400 um north of
+the rest of the west region. A register that the tree builder hangs on a net
+that also drives clock buffers is moved to the nearest leaf of its tree
+(``u_engine.word[65]_reg`` in run 22).
+
+On the placement estimate of the tree step, the mean arrival of every region
+and far branch lies between 4.518 and 4.653 ns at the slow corner, against
+4.571 ns at the partitions' registers, and between 1.825 and 1.941 ns
+against 1.841 ns at the fast corner. The figures of the engine far branch
+include two SRAM clock pins and are estimates. The other ten SRAM clock pins
+are kept out of the region trees, and each is driven by a leaf buffer of its
+own beside the SRAM.
 
 ``pclk`` is buffered at its pin (``pclk_pin_0``, ``buf_8`` at 34.50,
 1,253.92) and split into two taps, each with a tree of its own:
@@ -633,7 +680,7 @@ registers, so the chip's clock tree must account for that latency between the
 timing reads both levels from the hand-off views at the slow and fast corners
 only, so its rows have no typical figure.
 
-.. list-table:: Clock latency, run 20 (ns)
+.. list-table:: Clock latency, run 22 (ns)
    :header-rows: 1
 
    * - Figure
@@ -642,39 +689,39 @@ only, so its rows have no typical figure.
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's port registers (top sign-off)
-     - 4.762
-     - 2.639
-     - 1.757
+     - 4.550
+     - 2.517
+     - 1.676
      -
    * - ``clk``, spread of the port registers about that mean
-     - 0.280
-     - 0.134
-     - 0.084
+     - 0.149
+     - 0.103
+     - 0.076
      - 0.5
    * - ``pclk``, mean arrival at the top's port registers (top sign-off)
-     - 1.343
-     - 0.743
-     - 0.496
+     - 1.332
+     - 0.737
+     - 0.492
      -
    * - ``pclk``, spread of the port registers about that mean
-     - 0.099
-     - 0.061
-     - 0.043
+     - 0.095
+     - 0.059
+     - 0.041
      - 1.2
    * - ``clk`` at the four partition taps (flat timing)
-     - 2.704 to 2.803
+     - 2.709 to 2.829
      - not timed
-     - 0.976 to 1.016
+     - 0.977 to 1.027
      -
    * - ``clk`` at the seven region taps (flat timing)
-     - 2.652 to 2.766
+     - 2.731 to 2.842
      - not timed
-     - 0.980 to 1.016
+     - 0.989 to 1.041
      -
    * - tap spread over the eleven taps (flat timing)
-     - 0.151
+     - 0.133
      - not timed
-     - 0.040
+     - 0.064
      - 0.150
    * - partition's mean tap-to-register latency (partition views)
      - 1.983
@@ -682,38 +729,41 @@ only, so its rows have no typical figure.
      - 0.765
      -
    * - ``clk`` at the top's registers (flat timing)
-     - 4.659 to 5.550
+     - 4.658 to 4.953
      - not timed
-     - 1.712 to 2.027
+     - 1.717 to 1.839
      -
    * - ``clk`` at the partitions' registers (flat timing)
-     - 4.737 to 5.055
+     - 4.742 to 5.080
      - not timed
-     - 1.753 to 1.880
+     - 1.754 to 1.891
      -
    * - ``clk`` at the SRAM clock pins (flat timing), estimate
-     - 4.689 to 5.365
+     - 4.602 to 4.955
      - not timed
-     - 1.727 to 1.967
+     - 1.694 to 1.818
      -
    * - insertion delay, the latest register (flat timing)
-     - 5.550
+     - 5.080
      - not timed
-     - 2.027
+     - 1.891
      - 6.0
-   * - flat skew over every ``clk`` register (flat timing)
-     - 0.891
+   * - flat skew over every ``clk`` register and SRAM clock pin (flat
+       timing), estimate
+     - 0.478
      - not timed
-     - 0.315
+     - 0.197
      - 0.8
 
-At the slow corner the six region taps, behind the ``buf_8`` and ``buf_6``
-heads, arrive at 2.652 to 2.762 ns and the five taps behind root gates at
-2.704 to 2.803 ns. The latest tap is ``u_slice1/clk`` and the earliest
-``clk_tap_east``, 1 ps more apart than the limit. The latest register at both
-corners is ``u_engine.word[54]_reg`` in the engine region, and at the slow
-corner the earliest is ``u_engine.map_word[9]_reg`` in the same region, so
-the flat skew over the limit lies within the engine's own tree.
+At the slow corner the six region taps, behind the ``buf_8`` and ``buf_4``
+heads, arrive at 2.731 to 2.842 ns and the five taps behind root gates at
+2.709 to 2.829 ns. The earliest tap is ``u_slice2/clk`` and the latest
+``clk_tap_strip``. The flat skew at both corners runs from
+``u_settings2.u_sram/clk1``, an SRAM clock pin and therefore an estimate, to
+the latest register, which lies in slice 1 (``u_slice1/align1_q[212]_reg``
+at the slow corner, ``u_slice1/ingress_q[228]_reg`` at the fast corner). Over
+the registers alone the slow corner spans 0.422 ns, from
+``u_settings_read.capture[69]_reg`` at 4.658 ns to 5.080 ns.
 
 Resets
 ------
@@ -808,7 +858,7 @@ synchroniser flops (``u_apb_core.u_request_sync`` and ``u_core_reset_sync`` on
 Chains 16 to 18 take the top's ``clk`` flops in three bands from south to
 north, each in nearest-neighbour order from its pin, and chain 19 takes the
 APB side's flops. The 20 chains hold 21,430 flops, 5,024 in each partition
-and 1,334 in the top. In run 20 a shift of 1,320 bits through all 20 chains
+and 1,334 in the top. In run 22 a shift of 1,320 bits through all 20 chains
 at once on the final databases of both levels passed.
 
 The top's shift SDC holds only the root gates' test enables and times
@@ -816,41 +866,44 @@ The top's shift SDC holds only the root gates' test enables and times
 budgets), so its fan-out to every scan enable of both levels is timed in the
 flat timing.
 
-.. list-table:: Shift mode, flat timing, run 20 (ns)
+.. list-table:: Shift mode, flat timing, run 22 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - setup slack, worst
-     - +0.347
-     - +4.185
+     - +0.319
+     - +4.170
    * - hold slack, worst
-     - +0.298
-     - +0.031
+     - +0.517
+     - +0.104
    * - ``scan_en``, setup slack
-     - +0.621
-     - +18.624
+     - +0.503
+     - +18.571
    * - ``scan_en``, hold slack
-     - +1.526
-     - +0.506
+     - +1.568
+     - +0.520
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.646 / +1.192
-     - +28.659 / +0.344
+     - +26.646 / +1.160
+     - +28.660 / +0.331
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.328 / +1.157
-     - +28.043 / +0.342
+     - +25.164 / +1.197
+     - +27.995 / +0.354
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +26.737 / +1.403
-     - +28.660 / +0.426
+     - +27.260 / +1.390
+     - +28.871 / +0.424
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +24.983 / +2.131
-     - +27.873 / +0.679
+     - +25.366 / +2.186
+     - +28.024 / +0.700
 
 The worst setup path of shift mode at both corners is the 12.86 ns bound from
-``rst_n`` (see Port budgets), and the worst hold path is an ingress path, as
-in func mode. The worst ``scan_en`` path at the slow corner ends at a scan
-enable in the north part of slice 2 (``g_stage[9]``).
+``rst_n`` (see Port budgets). The worst hold path of both modes at both
+corners lies inside the partitions, between skew registers of ``g_stage[7]``,
+with the slack that the partition's own sign-off gives for it (see Port
+budgets). The worst ``scan_en``
+path at the slow corner ends at a scan enable in the north part of slice 2
+(``g_stage[9]``).
 
 Port budgets
 ------------
@@ -863,13 +916,13 @@ shift mode every port of both levels has 20 ns (0 ns minimum), and the resets
 keep 6.4 ns.
 
 The slacks below were timed by port group on the netlists and extracted
-parasitics of the hand-off views of run 20, read as in the flat timing, in
+parasitics of the hand-off views of run 22, read as in the flat timing, in
 func mode with both clocks propagated. A path through a partition pin also
 crosses the top's wiring, so its slack shows whether the split between the
 two budgets holds. None of the worst paths in the tables starts or ends at an
 SRAM.
 
-.. list-table:: Top ports, func mode, flat timing, run 20
+.. list-table:: Top ports, func mode, flat timing, run 22
    :header-rows: 1
 
    * - Ports
@@ -882,86 +935,86 @@ SRAM.
      - ``clk``
      - 6.4
      - 0.0
-     - +2.887 / +5.049
-     - +0.298 / +0.031
+     - +2.881 / +5.039
+     - +0.572 / +0.138
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +2.247 / +5.106
-     - +1.794 / +0.603
+     - +2.271 / +5.117
+     - +1.606 / +0.557
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.549 / +4.249
+     - +0.508 / +4.232
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.159 / +5.107
-     - +1.391 / +0.418
+     - +3.864 / +5.353
+     - +1.309 / +0.389
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.559 / +6.352
-     - +1.156 / +0.397
+     - +4.507 / +6.339
+     - +1.204 / +0.405
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +13.850 / +18.787
-     - +1.445 / +0.421
+     - +14.310 / +19.002
+     - +1.452 / +0.423
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
      - +19.919 / +21.065
-     - +0.948 / +0.274
+     - +0.947 / +0.274
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.233 / +5.976
+     - +5.255 / +5.984
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.106 / +5.119
-     - +1.192 / +0.344
+     - +3.106 / +5.120
+     - +1.160 / +0.331
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.788 / +4.503
-     - +1.157 / +0.342
+     - +1.624 / +4.455
+     - +1.197 / +0.354
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.197 / +5.120
-     - +1.403 / +0.426
+     - +3.720 / +5.331
+     - +1.390 / +0.424
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.443 / +4.333
-     - +2.131 / +0.679
+     - +1.826 / +4.484
+     - +2.186 / +0.700
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row gives the worst register, the recovery check of
 ``u_apb_port.u_ready_sync.q_reg``. The 12.86 ns bound from ``rst_n`` also
-reaches four antenna diodes on its net (``ANTENNA_862`` to ``ANTENNA_865``),
-which the timer counts as endpoints, at +0.347 ns slow and +4.185 ns fast.
+reaches four antenna diodes on its net (``ANTENNA_821`` to ``ANTENNA_824``),
+which the timer counts as endpoints, at +0.319 ns slow and +4.170 ns fast.
 These are the worst setup slacks of the flat timing at the slow corner in both
 modes and at the fast corner in shift mode. The worst func setup path at the
-fast corner is an SRAM read (``u_map.u_sram/dout0[18]`` to
-``u_apb_core.response_data[18]_reg``, +4.009 ns, an estimate).
+fast corner is an SRAM read (``u_map.u_sram/dout0[28]`` to
+``u_apb_core.response_data[28]_reg``, +4.062 ns, an estimate).
 
-.. list-table:: Partition ports, func mode, flat timing, run 20
+.. list-table:: Partition ports, func mode, flat timing, run 22
    :header-rows: 1
 
    * - Partition pins
@@ -974,57 +1027,57 @@ fast corner is an SRAM read (``u_map.u_sram/dout0[18]`` to
      - 8.0
      - 0.5
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.887 / +5.049
-     - +0.298 / +0.031
+     - +2.881 / +5.039
+     - +0.572 / +0.138
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.5
      - capture register at the SRAM read port, across the die in one cycle
-     - +6.522 / +10.529
-     - +1.755 / +0.555
+     - +6.688 / +10.586
+     - +1.654 / +0.520
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +6.580 / +10.529
-     - +1.670 / +0.494
+     - +6.436 / +10.469
+     - +1.624 / +0.443
    * - ``rst_n``
      - 8.0
      - 0.5
      - top register in the west strip
-     - +1.126 / +8.562
-     - +6.181 / +2.182
+     - +1.350 / +8.629
+     - +6.096 / +2.147
    * - ``egress_data``
      - 8.0
      - 0.5
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.159 / +5.107
-     - +1.391 / +0.418
+     - +3.864 / +5.353
+     - +1.309 / +0.389
    * - ``counter_data``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +4.629 / +9.942
-     - +2.701 / +0.804
+     - +4.809 / +10.003
+     - +2.571 / +0.758
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +3.502 / +9.444
-     - +2.520 / +0.772
+     - +3.513 / +9.447
+     - +2.326 / +0.707
    * - ``scan_in``
      - 8.0
      - 0.5
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.106 / +5.119
-     - +1.192 / +0.344
+     - +3.106 / +5.120
+     - +1.160 / +0.331
    * - ``scan_out``
      - 8.0
      - 0.5
      - top pin on the north edge above the partition pin, about 75 um of wire
        ahead of the test output's 6.4 ns budget
-     - +3.197 / +5.120
-     - +1.403 / +0.426
+     - +3.720 / +5.331
+     - +1.390 / +0.424
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
 above on every port, gives these slacks.
@@ -1127,46 +1180,50 @@ The project's flat timing reads the two levels the same way.
 Open items
 ----------
 
-``xc_slice`` is signed off in run 20 (SIGNOFF PASS, 29 checks passed), on the
-same layout as in run 17. ``xc_core`` is not. Its sign-off of run 20 passes 26
-checks, drc, LVS, routing, IR drop, power and levels among them, and the
-items below stand open in the sign-off's pending list, each with its figure
-from the sign-off report or the flat timing of run 20.
+Both levels give SIGNOFF PASS in run 22. ``xc_slice`` passes 29 checks on the
+layout of run 17, and ``xc_core`` passes 31, antenna, clocks, electrical, drc,
+LVS, IR drop and levels among them. The top's antenna check gives each
+partition input pin the gate and diode area of the partition's own cells on
+its net, as the partition's abstract does (see Views), so the via4 drop onto
+each partition clock pin is judged against the gate of the ``clkbuf_16``
+behind it. The top's repair stage after routing converged in its third
+round, with no pin over a slew or capacitance limit, no antenna net and no
+router marker at its last extraction. Flat timing across both levels passes
+setup, hold, tap spread, insertion delay and flat skew at both corners in
+both modes (see Clocks, Scan and Port budgets).
 
-.. list-table:: Open items, run 20
+No item that bears on integration is open. The sign-off's pending list holds
+only the testbench's known gap and the mutants that no port can show, which
+are listed below with the reason for each.
+
+.. list-table:: Open items, run 22
    :header-rows: 1
 
-   * - Item
-     - Figure
-   * - antenna
-     - 15 nets over the ratio: the via4 drop to each of the four partition
-       clock pins (10.67 against 6.00), six nets into SRAM pins on met3 and
-       met4 (worst ``u_settings0.u_sram/addr0[1]`` at 6,570 against 4,687),
-       one into ``u_slice2/settings_data[50]`` and four into repeaters (worst
-       ``net4133`` on met4 at 1,072 against 400)
-   * - clocks
-     - clock slew over 150 ps at the typical corner on 34 of 1,344 clock
-       pins, worst ``u_engine.word[37]_reg/CLK`` at 314 ps, on leaves of the
-       engine's tree
-   * - electrical
-     - 215 pins over the SDC's 0.5 ns slew limit at the slow corner, worst
-       ``u_settings4.u_sram/addr0[2]`` at 0.691 ns, 176 of them antenna
-       diodes on long signal wires and 27 repeater inputs. The typical and
-       fast corners pass.
-   * - flat timing
-     - at the slow corner tap spread 151 ps over the eleven taps (limit 150)
-       and flat skew 0.891 ns within the engine's tree (limit 0.8). Setup,
-       hold, the taps and insertion delay pass, and the fast corner passes.
-
-The top's repair stage after routing stopped in its first round in run 20,
-so the layout of run 20 is the routed database without that stage's
-repeaters and antenna repair. The top's sign-off of run 20 ended SIGNOFF FAIL
-rather than open for two further reasons: its slack check failed on the
-pending row of run 17's slack miss, under which nothing failed any more and
-which has since left the pending list, and its record check failed on five
-figures that changed from the recorded ones (cell area, setup slack, timed
-and excepted endpoints and wire length). The slack of the top alone passes
-at every mode and corner (setup +0.253 ns slow, hold +0.109 ns fast).
-
-The pending list also holds the testbench's known gaps and the mutants that no
-port can show, which do not bear on integration.
+   * - Pending row
+     - Reason
+   * - ``bench_gap_clear_meets_increment``
+     - A counter clear that meets an increment is checked as a bound on the
+       count after the clear, not as exactly 1. Neither the edge on which a
+       clear acts nor the edge on which an egress parity error is counted
+       shows at a port, and a clear that wins over an increment on its own
+       edge reads the same as one that acts an edge later.
+   * - ``mutant_slice_settings_error_reset``
+     - The partition's settings error flag without its reset differs only if
+       a settings parity error is found on the last partition edge of a core
+       reset. The first reset edge clears every valid bit, the gates stay open
+       through the reset and a core reset lasts at least 16 cycles.
+   * - ``mutant_apb_request_dropped``
+     - The mutant differs only if the request falls and rises again between
+       the two ``clk`` edges of a map read. After an APB reset the ``pclk``
+       side raises a new request no sooner than its two-cycle reset release
+       and the acknowledge synchroniser allow, over 4 ``pclk`` cycles later.
+   * - ``mutant_engine_busy_stuck``
+     - The engine clock gate stays open while the engine is idle. An idle
+       engine keeps phase IDLE and its SRAM selects high and only steps its
+       own cycle counters, which every start clears. Only the gate's ``GATE``
+       pin differs, and the testbench does not probe inside the design.
+   * - ``mutant_engine_clock_busy_inverted``
+     - The engine clock gate also opens while the engine is idle, and a fill
+       keeps it open through the fill busy terms anyway. As with
+       ``mutant_engine_busy_stuck``, an idle engine with a running clock
+       changes no port.
