@@ -164,4 +164,6 @@ Release
 ``signoff run --release`` on run 22's build, in runs of their own, gave
 SIGNOFF PASS for ``xc_slice`` (29 checks) and for ``xc_core`` (31 checks),
 so commit 1271aaa is release 1.0. ``signoff run --record`` on run 22's build
-then wrote the figures of both levels to ``runs/signoff.csv``.
+then wrote the figures of both levels to ``runs/signoff.csv`` (SIGNOFF PASS,
+28 and 30 checks with the record check not applicable), and no line of the
+file changed.
