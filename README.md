@@ -99,9 +99,8 @@ partition flow through placement and the top flow through placement with their f
 damaged cases, the early sign-off of both levels, the four-state reset
 simulation, the formal proof behind the counter read's multicycle path (with a
 case that must fail) and the partition scan shift simulation. `.ci/run` installs what
-it needs and calls it. From a clean clone it passed in 17 min 37 s on 4
-threads (commit 929d522), before the testbench cases (2.5 min on their own)
-joined it.
+it needs and calls it. From a clean clone, with an empty `HOME`, it passed
+in 13 min 08 s on 4 threads (commit e2cdb79).
 
 ## Building
 
