@@ -12,15 +12,14 @@ The block is built in sky130hd as four hardened byte-slice partitions
 ![Routed top level, run 22: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
 Both levels are **signed off** in run 22, `make signoff THREADS=8` from a
-clean clone at commit 1271aaa: the whole `signoff run` gives SIGNOFF PASS for
-the partition `xc_slice` (29 checks) and for the top `xc_core` (30 checks),
-and the project's own scripts pass, flat timing across both levels at the
-slow and the fast corner among them. Release 1.0 is that design, commit
-1271aaa, whose `signoff run --release` also gives SIGNOFF PASS at both
-levels. What stays open
-is listed in `signoff/pending`: one testbench gap and four mutants that no
-port can show, each with its reason. The record is
-`runs/014-far-branches-clean-signoff.rst`.
+clean clone at commit 1271aaa (see Building): the whole `signoff run` gives
+SIGNOFF PASS for the partition `xc_slice` (29 checks) and for the top
+`xc_core` (31 checks), and the project's own scripts pass, flat timing across
+both levels at the slow and the fast corner among them. Release 1.0 is that
+design, commit 1271aaa (tag `release-1.0`), whose `signoff run --release` also
+gives SIGNOFF PASS at both levels. What stays open is listed in
+`signoff/pending`: one testbench gap and four mutants that no port can show,
+each with its reason. The record is `runs/014-far-branches-clean-signoff.rst`.
 
 ## Targets and measured results
 
