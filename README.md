@@ -16,7 +16,7 @@ clean clone at commit 1271aaa (see Building): the whole `signoff run` gives
 SIGNOFF PASS for the partition `xc_slice` (29 checks) and for the top
 `xc_core` (31 checks), and the project's own scripts pass, flat timing across
 both levels at the slow and the fast corner among them. Release 1.0 is that
-design, commit 1271aaa (tag `release-1.0`), whose `signoff run --release` also
+design, commit 1271aaa, whose `signoff run --release` also
 gives SIGNOFF PASS at both levels. What stays open is listed in
 `signoff/pending`: one testbench gap and four mutants that no port can show,
 each with its reason. The record is `runs/014-far-branches-clean-signoff.rst`.
