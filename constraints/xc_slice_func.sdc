@@ -3,10 +3,11 @@ set input_max 8.0
 # the top needs 1.6 ns of wiring ahead of its own 6.4 ns egress budget
 set output_max 8.0
 
-# the top's ports have a minimum delay of 0.0 ns from the top's mean clock arrival, and the partition's own
-# registers trail that mean by up to 0.29 ns (slow corner, 0.13 ns fast, run 22), so the inputs fed straight
-# from ports (ingress_data, scan_in, scan_en) may arrive 0.35 ns ahead of the partition's mean
-set port_input_min -0.35
+# the top's ports have a minimum delay of 0.0 ns from the top's mean clock arrival, which the partition's own
+# registers trail by up to 0.13 ns at the fast corner (run 22), so inputs fed straight from ports (ingress_data,
+# scan_in, scan_en) may arrive 0.15 ns ahead of the partition's mean; at the slow corner they trail by 0.29 ns,
+# which the slower cells of those paths cover, and the flat timing checks both corners
+set port_input_min -0.15
 # the other inputs come from top registers, whose clock to output covers that lag: the earliest of them,
 # counter_clear, arrived 0.06 ns after the partition's mean at the fast corner in run 22
 set register_input_min 0.0

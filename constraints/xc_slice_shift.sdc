@@ -3,9 +3,9 @@ set port_max 20.0
 # scan_en reaches the partitions through the top's own buffer tree, which took up to 7.3 ns at the slow
 # corner behind the 20 ns port budget in run 22
 set enable_max 28.0
-# ports feed scan_in and scan_en straight, and the partition's registers trail the top's mean arrival by up
-# to 0.29 ns (run 22), as in the functional mode; the other inputs come from top registers
-set port_input_min -0.35
+# ports feed scan_in and scan_en straight, and the partition's registers trail the top's mean arrival as in
+# the functional mode; the other inputs come from top registers
+set port_input_min -0.15
 set register_input_min 0.0
 set output_min 0.0
 
