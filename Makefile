@@ -28,7 +28,7 @@ SLICE_RTL = rtl/xc_pkg.sv rtl/xc_waksman_stage.sv $(sort $(wildcard rtl/xc_slice
 CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
-.PHONY: all ci picture model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-cases \
+.PHONY: all ci picture model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-core-routed check-cases \
 	early-slice early-core reset-sim scan-sim clean
 
 all: place-slice slice-views check-slice
@@ -136,6 +136,15 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 		> $(CASE_DIR)/slice_pin_antenna_floating.log 2>&1; then echo "a partition input without a gate was accepted"; exit 1; fi
 	grep -F 'input pin floating_in reaches no gate' $(CASE_DIR)/slice_pin_antenna_floating.log
 
+# h-tree layers on the routed top, first on a copy with one tree wire moved to met3
+check-core-routed: $(BUILD)/xc_core/final.odb
+	mkdir -p $(CASE_DIR)
+	CASE_INPUT=$(BUILD)/xc_core/final.odb CASE_OUTPUT=$(CASE_DIR)/xc_core_htree_met3.odb \
+		$(OPENROAD_RUN) tests/cases/xc_core_htree_met3.tcl
+	$(call refuse,$(CASE_DIR)/xc_core_htree_met3.odb,CHECK_CLOCK_LAYERS=$(CASE_DIR)/xc_core_htree_met3.txt,h-tree net clk_branch_spine_1_out runs 200.)
+	CHECK_INPUT=$(BUILD)/xc_core/final.odb CHECK_CLOCK_LAYERS=$(BUILD)/xc_core/reports/htree_layers.txt \
+		$(OPENROAD_RUN) flow/check_floorplan.tcl
+
 # four-state reset of the synthesised netlists, then a reset that is too short and must leave the alarms unknown
 RESET_SIM = $(BUILD)/reset_sim
 
@@ -197,6 +206,7 @@ picture: $(BUILD)/xc_core/5_place.odb
 SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/xc_slice.toml -j $(THREADS)" \
 	"$(SIGNOFF) run signoff/xc_core.toml -j $(THREADS)" \
+	"$(MAKE) check-core-routed" \
 	"$(MAKE) reset-sim" \
 	"$(MAKE) multicycle-proof" \
 	"$(MAKE) scan-sim" \

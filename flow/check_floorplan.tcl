@@ -374,10 +374,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL"} {
-        set highest [expr {max($highest, [$layer getRoutingLevel])}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+        set highest [expr {max($highest, [[$decoder getLayer] getRoutingLevel])}]
       }
     }
   }
@@ -496,6 +497,54 @@ if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
   if {[llength $left_out] > 0} {
     lappend failures "[llength $left_out] scan flops are on no chain, [lindex $left_out 0] among them"
   }
+}
+
+# h-tree layers on the routed top
+# every wire from the trunk to the taps and of the far branches runs on met4 and met5, and only its drops to
+# the cell pins may use the layers below, up to 15 um a pin (a via stack and a short jog on met1 to met3)
+if {[info exists ::env(CHECK_CLOCK_LAYERS)]} {
+  source [file dirname [info script]]/clock_tree_nets.tcl
+  set drop_allowance 15.0
+  set report [open $::env(CHECK_CLOCK_LAYERS) w]
+  set tree_nets [htree_nets $block]
+  if {[llength $tree_nets] < 40} {
+    lappend failures "only [llength $tree_nets] h-tree nets found"
+  }
+  foreach net $tree_nets {
+    utl::teeStringBegin
+    report_wire_length -net [$net getName] -detailed_route -verbose
+    set lines [utl::teeStringEnd]
+    set lengths [dict create]
+    foreach line [split $lines \n] {
+      if {[regexp {Layer (\S+)\s*:\s*([0-9.]+)um} $line -> layer length]} {
+        dict set lengths $layer $length
+      } elseif {[string trim $line] ne "" && ![regexp {GRT-0240} $line]} {
+        lappend failures "h-tree net [$net getName]: unread line '$line'"
+      }
+    }
+    if {[dict size $lengths] == 0} {
+      lappend failures "h-tree net [$net getName] has no routed wire"
+      continue
+    }
+    set low 0.0
+    foreach layer {li1 met1 met2 met3} {
+      if {[dict exists $lengths $layer]} {
+        set low [expr {$low + [dict get $lengths $layer]}]
+      }
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set allowed [expr {$drop_allowance * $pins}]
+    set line [format "%-28s %3d pins, below met4 %7.2f um of %7.2f allowed:" [$net getName] $pins $low $allowed]
+    dict for {layer length} $lengths {
+      append line " $layer $length"
+    }
+    puts $report $line
+    if {$low > $allowed} {
+      lappend failures [format "h-tree net %s runs %.2f um below met4, over the %.2f um of its %d pin drops" \
+        [$net getName] $low $allowed $pins]
+    }
+  }
+  close $report
 }
 
 # macros fixed inside the core

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/xc_core_load.tcl
+source [file dirname [info script]]/clock_tree_nets.tcl
 
 read_db $core_dir/6_cts.odb
 
@@ -100,8 +101,22 @@ proc tap_pins {action} {
 }
 
 # global route
-# clock wires stay off met1 and met2, whose resistance made the trunk of run 10b 0.56 ns slower than planned
-set_routing_layers -signal met1-met5 -clock met3-met5
+# the clock layers bind the clock nets that drive no register, the h-tree among them: with met3 allowed, the
+# antenna round after detailed routing gave the first wires of four region branches and the engine's far split
+# 81 to 584 um of met3 in run 22, where the guides of the tree step asked for met5 and met4
+set_routing_layers -signal met1-met5 -clock met4-met5
+
+# h-tree spacing
+# the tree's wires ran beside signal wires and beside each other at the minimum spacing, and slice 1's two
+# branch wires carried 44 and 24 fF more than those of slice 2, its mirror image, for 120 ps at the tap at the
+# slow corner (run 22), so they keep twice the spacing on met4 and met5
+create_ndr -name clock_tree -spacing {met4 *2 met5 *2} -width {li1 *1 met1 *1 met2 *1 met3 *1 met4 *1 met5 *1}
+set htree [htree_nets $block]
+set clock_rule [$block findNonDefaultRule clock_tree]
+foreach net $htree {
+    $net setNonDefaultRule $clock_rule
+}
+puts "h-tree nets with double spacing: [llength $htree]"
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.2
