@@ -14,11 +14,14 @@ VIEWS_FINAL_CORE = $(BUILD)/xc_core
 
 view_files = $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/cells.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib $(VIEWS)/$(1)/$(1)_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1)_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(mode)_$(corner).sdc))
+VIEWS_CHECKS = $(VIEWS)/checks
+view_checks = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECKS)/$(1)_$(mode)_$(corner).txt))
 
 .PHONY: views
 
-views: $(call view_files,xc_slice) $(call view_files,xc_core)
+views: $(call view_files,xc_slice) $(call view_files,xc_core) $(call view_checks,xc_slice) $(call view_checks,xc_core) \
+	$(VIEWS_CHECKS)/views_sdc_sourced.log
 
 # partition, copied from its final step and its timing views
 $(VIEWS_SLICE)/xc_slice.gds: $(VIEWS_FINAL_SLICE)/final.gds
@@ -47,10 +50,6 @@ $(VIEWS_FINAL_SLICE)/final/xc_slice_%.spef: $(VIEWS_FINAL_SLICE)/final/xc_slice_
 $(VIEWS_SLICE)/xc_slice_%.spef: $(VIEWS_FINAL_SLICE)/final/xc_slice_%.spef
 	mkdir -p $(@D)
 	cp $< $@
-
-$(VIEWS_SLICE)/xc_slice_%.sdc: $(call stamp,constraints/xc_slice_%.sdc)
-	mkdir -p $(@D)
-	cp constraints/xc_slice_$*.sdc $@
 
 # top
 $(VIEWS_CORE)/xc_core.gds: $(VIEWS_FINAL_CORE)/final.gds
@@ -82,12 +81,46 @@ $(VIEWS_CORE)/xc_core_%.lib: $(call stamp,flow/xc_core_final_views.tcl) $(VIEWS_
 		VIEWS_SDC=$(VIEWS_FINAL_CORE)/xc_core_views.sdc VIEWS_SLICE_LIB=$(VIEWS_SLICE)/xc_slice_$*.lib VIEWS_LIB=$@ \
 		$(OPENROAD_RUN) -log $(VIEWS)/logs/xc_core_views_$*.log flow/xc_core_final_views.tcl
 
-$(VIEWS_CORE)/xc_core_%.sdc: $(call stamp,constraints/xc_core_%.sdc)
-	mkdir -p $(@D)
-	cp constraints/xc_core_$*.sdc $@
-
 # cell area and hold buffers of each level, for the flat timing
 $(VIEWS)/%/cells.txt: $(call stamp,flow/views_cells.tcl) $(BUILD)/%/final.odb
 	mkdir -p $(@D) $(VIEWS)/logs
 	VIEWS_DATABASE=$(BUILD)/$*/final.odb VIEWS_CELLS=$@ \
 		$(OPENROAD_RUN) -log $(VIEWS)/logs/$*_cells.log flow/views_cells.tcl
+
+# sdc of each mode and corner, with the port budgets resolved on the final database as the sign-off's session
+# of that corner resolves them, and the slacks of that session for the check
+view_sdc_inputs = $(call stamp,flow/views_sdc.tcl) $(call stamp,flow/views_sdc_commands.tcl) $(BUILD)/$(1)/final.odb $(4) $(5)
+view_sdc_run = VIEWS_LEVEL=$(1) CORNER=$(3) VIEWS_DATABASE=$(BUILD)/$(1)/final.odb VIEWS_SPEF=$(4) VIEWS_SLICE_LIB=$(5) \
+	VIEWS_SDC=$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc VIEWS_SLACK=$(VIEWS_CHECKS)/$(1)_$(2)_$(3).slack
+
+define view_sdc_rules
+$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc $(VIEWS_CHECKS)/$(1)_$(2)_$(3).slack &: $(call view_sdc_inputs,$(1),$(2),$(3),$(4),$(5)) \
+		$(call stamp,constraints/$(1)_$(2).sdc)
+	mkdir -p $(VIEWS)/$(1) $(VIEWS_CHECKS) $(VIEWS)/logs
+	$(call view_sdc_run,$(1),$(2),$(3),$(4),$(5)) VIEWS_SDC_INPUT=constraints/$(1)_$(2).sdc \
+		$(OPENROAD_RUN) -log $(VIEWS)/logs/$(1)_sdc_$(2)_$(3).log flow/views_sdc.tcl
+
+# the view alone, without the sign-off's procedures, must give the slacks of the committed sdc within 1 ps
+$(VIEWS_CHECKS)/$(1)_$(2)_$(3).txt: $(call stamp,flow/views_sdc_check.tcl) $(call view_sdc_inputs,$(1),$(2),$(3),$(4),$(5)) \
+		$(VIEWS)/$(1)/$(1)_$(2)_$(3).sdc $(VIEWS_CHECKS)/$(1)_$(2)_$(3).slack
+	$(call view_sdc_run,$(1),$(2),$(3),$(4),$(5)) VIEWS_CHECK=$$@ \
+		$(OPENROAD_RUN) -log $(VIEWS)/logs/$(1)_sdc_check_$(2)_$(3).log flow/views_sdc_check.tcl
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	$(eval $(call view_sdc_rules,xc_slice,$(mode),$(corner),$(VIEWS_FINAL_SLICE)/final/xc_slice_$(corner).spef,)) \
+	$(eval $(call view_sdc_rules,xc_core,$(mode),$(corner),$(VIEWS_CORE)/xc_core_$(corner).spef,$(VIEWS_SLICE)/xc_slice_$(corner).lib))))
+
+# a view that still sources the sign-off's procedures and calls one, which the check must refuse for both
+VIEWS_SOURCED_CASE = tests/cases/views_sdc_sourced.sdc
+
+$(VIEWS_CHECKS)/views_sdc_sourced.log: $(VIEWS_SOURCED_CASE) $(call stamp,flow/views_sdc_check.tcl) $(call stamp,flow/views_sdc_commands.tcl)
+	mkdir -p $(@D)
+	if VIEWS_LEVEL=xc_slice CORNER=slow VIEWS_SDC=$(VIEWS_SOURCED_CASE) $(OPENROAD_RUN) flow/views_sdc_check.tcl > $@.part 2>&1; then \
+		echo "a view sdc with a source line was accepted"; exit 1; \
+	fi
+	grep -F 'FAIL: $(VIEWS_SOURCED_CASE):4: source is not an sdc command' $@.part \
+		|| { echo "the view sdc was refused without its source line"; exit 1; }
+	grep -F 'FAIL: $(VIEWS_SOURCED_CASE):5: at_mean_arrival is not an sdc command' $@.part \
+		|| { echo "the view sdc was refused without its call of at_mean_arrival"; exit 1; }
+	mv $@.part $@

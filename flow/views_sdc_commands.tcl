@@ -1,0 +1,16 @@
+# the commands of the sdc standard, version 2.1
+set sdc_commands {
+  all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock create_voltage_area
+  current_design current_instance expr get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets
+  get_pins get_ports group_path list sdc_version set set_case_analysis set_clock_gating_check
+  set_clock_groups set_clock_latency set_clock_sense set_clock_transition set_clock_uncertainty
+  set_data_check set_disable_timing set_drive set_driving_cell set_false_path set_fanout_load
+  set_hierarchy_separator set_ideal_latency set_ideal_network set_ideal_transition set_input_delay
+  set_input_transition set_level_shifter_strategy set_level_shifter_threshold set_load set_logic_dc
+  set_logic_one set_logic_zero set_max_area set_max_capacitance set_max_delay set_max_dynamic_power
+  set_max_fanout set_max_leakage_power set_max_time_borrow set_max_transition set_min_capacitance
+  set_min_delay set_min_porosity set_min_pulse_width set_multicycle_path set_operating_conditions
+  set_output_delay set_port_fanout_number set_propagated_clock set_resistance set_sense
+  set_timing_derate set_units set_wire_load_min_block_size set_wire_load_mode set_wire_load_model
+  set_wire_load_selection_group
+}
