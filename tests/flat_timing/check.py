@@ -108,6 +108,12 @@ def check_run(run):
         elif sram is not None and sram < 0:
             text += f", estimate in part: sram paths miss by up to {-sram:.3f} ns"
         verdict(usable and worst >= 0, text)
+    for check in ("setup", "hold"):
+        sram = run[check][2]
+        if sram is None:
+            verdict(False, f"sram paths {check} {label}: no path starts or ends at an sram")
+        else:
+            verdict(usable and sram >= 0, f"sram paths {check} {label}, worst {sram:.3f} ns, estimate")
 
     # every one of the eleven taps must be there with an arrival, and no other clk_tap_ cell
     states = {tap: tap_state(run["taps"][tap]) if tap in run["taps"] else "missing" for tap in TAPS}

@@ -72,9 +72,7 @@ foreach line [split $annotation \n] {
 puts $figures "unannotated [llength $unannotated] [lrange $unannotated 0 9]"
 
 # constraints
-# the sdc measures its port budgets from the mean arrival of the built tree, and a name that matches
-# nothing only warns in OpenSTA, so a warning stops the run
-set ::clock_tree_built 1
+# a name that matches nothing only warns in OpenSTA, so a warning stops the run
 sta::redirect_string_begin
 set failed [catch {read_sdc $sdc} message]
 set log [sta::redirect_string_end]

@@ -25,14 +25,19 @@ flat_report = mkdir -p $(dir $(4)) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$
 	$(STA) -no_init -no_splash -exit -threads $(THREADS) tests/flat_timing/report.tcl > $(4).log 2>&1 \
 	|| { tail -n 5 $(4).log; exit 1; }
 
-$(FLAT)/reports/%.figures: constraints/xc_core_func.sdc constraints/xc_core_shift.sdc $(FLAT_LINKED)
-	$(call flat_report,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),constraints/xc_core_$(word 1,$(subst _, ,$*)).sdc,$(@D)/$*,$(FLAT_CORE))
+# the top's view sdc of the mode and corner, whose port budgets count from the reference pins of its own sign-off
+$(FLAT)/reports/%.figures: $(FLAT_CORE)/xc_core_%.sdc $(FLAT_LINKED)
+	$(call flat_report,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$(@D)/$*,$(FLAT_CORE))
 
-# a clock tightened to 5 ns, which must fail on setup
+# a clock tightened to 5 ns after the func view of the slow corner, which must fail on setup
 FLAT_CLOCK_CASE = $(FLAT)/cases/flat_timing_clock_tight
 
-$(FLAT_CLOCK_CASE).figures: tests/cases/flat_timing_clock_tight.sdc constraints/xc_core_func.sdc $(FLAT_LINKED)
-	$(call flat_report,func,slow,tests/cases/flat_timing_clock_tight.sdc,$(FLAT_CLOCK_CASE),$(FLAT_CORE))
+$(FLAT_CLOCK_CASE).sdc: tests/cases/flat_timing_clock_tight.sdc $(FLAT_CORE)/xc_core_func_slow.sdc
+	mkdir -p $(@D)
+	cat $(FLAT_CORE)/xc_core_func_slow.sdc tests/cases/flat_timing_clock_tight.sdc > $@
+
+$(FLAT_CLOCK_CASE).figures: $(FLAT_CLOCK_CASE).sdc $(FLAT_LINKED)
+	$(call flat_report,func,slow,$(FLAT_CLOCK_CASE).sdc,$(FLAT_CLOCK_CASE),$(FLAT_CORE))
 
 # the top's views with clk_tap_north renamed, which must fail on that tap alone
 FLAT_TAP_CASE = $(FLAT)/cases/flat_timing_tap_missing
@@ -42,8 +47,8 @@ $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef &: tests/cases/fla
 	CASE_INPUT=$(FLAT_CORE) CASE_OUTPUT=$(FLAT_TAP_CASE) CASE_CORNER=slow \
 		$(STA) -no_init -no_splash -exit tests/cases/flat_timing_tap_missing.tcl
 
-$(FLAT_TAP_CASE).figures: $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef constraints/xc_core_func.sdc $(FLAT_LINKED)
-	$(call flat_report,func,slow,constraints/xc_core_func.sdc,$(FLAT_TAP_CASE),$(FLAT_TAP_CASE))
+$(FLAT_TAP_CASE).figures: $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef $(FLAT_CORE)/xc_core_func_slow.sdc $(FLAT_LINKED)
+	$(call flat_report,func,slow,$(FLAT_CORE)/xc_core_func_slow.sdc,$(FLAT_TAP_CASE),$(FLAT_TAP_CASE))
 
 # the check first on both cases, then on the design
 flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures
