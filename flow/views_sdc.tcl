@@ -73,6 +73,20 @@ proc resolve {command} {
   return $resolved$command
 }
 
+# a name that matches nothing only warns in OpenSTA, so a warning stops the view
+proc evaluate {command} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $command} message]
+  set log [sta::redirect_string_end]
+  puts -nonewline $log
+  if {$failed} {
+    error "$::source_sdc: $message"
+  }
+  if {[regexp -line {^\[?(Warning|WARNING).*$} $log line]} {
+    error "$::source_sdc: $line"
+  }
+}
+
 # a variable set once, to a number or to one sdc query, keeps its line and its name in the view
 set channel [open $source_sdc]
 set text [read $channel]
@@ -100,7 +114,11 @@ foreach line [split $text \n] {
   if {$name eq "source"} {
     uplevel #0 $command
   } elseif {$name eq "set"} {
-    uplevel #0 $command
+    if {[string match {*at_mean_arrival*} $command]} {
+      uplevel #0 $command
+    } else {
+      evaluate $command
+    }
     regexp {^\s*set\s+(\w+)\s+(.*)$} $command -> variable value
     set query [expr {[regexp {^\[(\w+) [^][$]*\]$} $value -> called] && $called in $sdc_commands}]
     if {[dict get $assigned $variable] == 1 && ([string is double -strict $value] || $query)} {
@@ -108,10 +126,10 @@ foreach line [split $text \n] {
       lappend written $command
     }
   } elseif {$name in {for foreach lappend incr}} {
-    uplevel #0 $command
+    evaluate $command
   } elseif {$name in $sdc_commands} {
     set command [resolve $command]
-    uplevel #0 $command
+    evaluate $command
     lappend written $command
   } else {
     error "$source_sdc: $name is neither an sdc command nor a tcl statement of this file"
