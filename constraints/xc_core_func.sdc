@@ -70,8 +70,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[19]}]
 
 # resets
 # both resets are asynchronous inputs and get a bound in place of the cycle
-set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn]
+# the bounds end at the synchronisers, because a bound without -to also ends at the antenna diodes on the nets
+set rst_n_sync [get_pins {u_core_reset_sync.first_reg/D u_apb_port.u_ready_sync.first_reg/RESET_B u_apb_port.u_ready_sync.q_reg/RESET_B}]
+set presetn_sync [get_pins {u_apb_port.u_reset_sync.first_reg/RESET_B u_apb_port.u_reset_sync.reset_n_reg/RESET_B}]
+set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n] -to $rst_n_sync
+set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync
 # rst_n enters clk through the core reset synchroniser and also clears the core_ready synchroniser on pclk,
 # so in both domains a first stage resolves the sample, and neither hold nor removal is checked
 set_false_path -hold -from [get_ports rst_n]
