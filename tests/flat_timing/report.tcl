@@ -12,6 +12,7 @@ puts $figures "sdc $sdc"
 # liberty
 # the srams have a typical view only, read at both corners
 set library(slow) sky130_fd_sc_hd__ss_100C_1v60
+set library(typical) sky130_fd_sc_hd__tt_025C_1v80
 set library(fast) sky130_fd_sc_hd__ff_n40C_1v95
 set views $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty $views/sky130_fd_sc_hd/lib/$library($corner).lib
@@ -181,6 +182,111 @@ foreach cell [get_cells -quiet clk_tap_*] {
   }
   puts $figures "tap $name $name/A [tap_arrival $pin]"
 }
+
+# slack by port group and by partition pin group, for the integration tables
+set groups [open $::env(FLAT_GROUPS).part w]
+proc group_worst {side args} {
+  set worst none
+  foreach path [find_timing_paths {*}$args -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "none" ? "none" : [format %.4f $worst]}]
+}
+
+set port_groups {
+  ingress_data {-from {ingress_data[*]}}
+  frame_start {-from frame_start}
+  rst_n {-from rst_n}
+  egress_data {-to {egress_data[*]}}
+  alarm {-to {alarm_*}}
+  apb_inputs {-from {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*]}}
+  apb_outputs {-to {apb_prdata[*] apb_pready apb_pslverr}}
+  presetn {-from presetn}
+  scan_en {-from scan_en}
+  scan_in_partitions {-from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}}
+  scan_in_top {-from {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}}
+  scan_out_partitions {-to {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}}
+  scan_out_top {-to {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}}
+}
+dict for {group selection} $port_groups {
+  lassign $selection direction names
+  set ports [get_ports $names]
+  puts $groups [format "ports %s %s %s" $group [group_worst max $direction $ports] [group_worst min $direction $ports]]
+}
+
+set pin_groups {
+  ingress_data {ingress_data[*]}
+  settings_data {settings_data[*] settings_valid}
+  counter_select {counter_select[*] counter_clear}
+  rst_n rst_n
+  egress_data {egress_data[*]}
+  counter_data {counter_data[*]}
+  alarm {alarm_settings alarm_parity}
+  scan_in {scan_in[*]}
+  scan_out {scan_out[*]}
+}
+dict for {group names} $pin_groups {
+  set patterns {}
+  foreach instance $slices {
+    foreach name $names {
+      lappend patterns [get_full_name $instance]/$name
+    }
+  }
+  set pins [get_pins $patterns]
+  puts $groups [format "pins %s %s %s" $group [group_worst max -through $pins] [group_worst min -through $pins]]
+}
+
+# clock arrival midway between the early and the late edge, as the sign-off measures it
+proc middle {pin} {
+  return [expr {([arrival $pin] + [get_property $pin arrival_min_rise]) / 2}]
+}
+
+# the reference pins of the port budgets, as the sdc names them
+foreach {match clock name} [regexp -all -inline {\-clock (\w+) -reference_pin \[get_pins \{([^\}]*)\}\]} \
+    [read [set channel [open $sdc]]]] {
+  set references($clock) $name
+}
+close $channel
+foreach clock [lsort [array names references]] {
+  puts $groups [format "reference %s %s %.4f" $clock $references($clock) [middle [get_pins $references($clock)]]]
+}
+
+# mean arrival over the top's own registers of each clock, which the reference pins lie nearest
+foreach clock {clk pclk} {
+  set times {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {[regexp {^[^/]+/[^/]+$} $name] && $name ni $sram_clocks} {
+      lappend times [middle $pin]
+    }
+  }
+  if {[llength $times] == 0} {
+    error "no register of the top is clocked by $clock"
+  }
+  puts $groups [format "top_mean %s %d %.4f" $clock [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# the partition's own latency, from its clock pin to its registers
+set total 0.0
+set count 0
+foreach entry $arrivals(partition) {
+  lassign $entry time name
+  set instance [lindex [split $name /] 0]
+  if {![info exists tap_times($instance)]} {
+    set tap_times($instance) [arrival [lindex [get_pins -of_objects [get_nets $instance/clk] -filter "direction == input && is_hierarchical == 0"] 0]]
+  }
+  set total [expr {$total + $time - $tap_times($instance)}]
+  incr count
+}
+puts $groups [format "partition_latency %d %.4f" $count [expr {$total / $count}]]
+puts $groups end
+close $groups
+file rename -force $::env(FLAT_GROUPS).part $::env(FLAT_GROUPS)
 
 # report
 set channel [open $report w]

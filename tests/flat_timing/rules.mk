@@ -12,16 +12,17 @@ FLAT_CORE = $(VIEWS)/xc_core
 FLAT_SLICE = $(VIEWS)/xc_slice
 FLAT_RUNS = func_slow func_fast shift_slow shift_fast
 FLAT_FIGURES = $(FLAT_RUNS:%=$(FLAT)/reports/%.figures)
+FLAT_TABLE_FIGURES = $(FLAT_FIGURES) $(FLAT)/reports/func_typical.figures $(FLAT)/reports/shift_typical.figures
 FLAT_CHECK = python3 tests/flat_timing/check.py --core $(FLAT_CORE) --slice $(FLAT_SLICE)
 FLAT_LINKED = tests/flat_timing/report.tcl $(FLAT_CORE)/cells.txt $(FLAT_SLICE)/cells.txt \
-	$(FLAT_CORE)/xc_core.v $(FLAT_CORE)/xc_core_slow.spef $(FLAT_CORE)/xc_core_fast.spef \
-	$(FLAT_SLICE)/xc_slice.v $(FLAT_SLICE)/xc_slice_slow.spef $(FLAT_SLICE)/xc_slice_fast.spef
+	$(FLAT_CORE)/xc_core.v $(FLAT_SLICE)/xc_slice.v \
+	$(foreach corner,slow typical fast,$(FLAT_CORE)/xc_core_$(corner).spef $(FLAT_SLICE)/xc_slice_$(corner).spef)
 
 .PHONY: flat-timing
 
 # one sta session for each mode and corner, on the top's views in the folder given
 flat_report = mkdir -p $(dir $(4)) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) \
-	FLAT_CORE=$(5) FLAT_SLICE=$(FLAT_SLICE) FLAT_REPORT=$(4).txt FLAT_FIGURES=$(4).figures \
+	FLAT_CORE=$(5) FLAT_SLICE=$(FLAT_SLICE) FLAT_REPORT=$(4).txt FLAT_FIGURES=$(4).figures FLAT_GROUPS=$(4).groups \
 	$(STA) -no_init -no_splash -exit -threads $(THREADS) tests/flat_timing/report.tcl > $(4).log 2>&1 \
 	|| { tail -n 5 $(4).log; exit 1; }
 
@@ -50,8 +51,12 @@ $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef &: tests/cases/fla
 $(FLAT_TAP_CASE).figures: $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef $(FLAT_CORE)/xc_core_func_slow.sdc $(FLAT_LINKED)
 	$(call flat_report,func,slow,$(FLAT_CORE)/xc_core_func_slow.sdc,$(FLAT_TAP_CASE),$(FLAT_TAP_CASE))
 
+# the integration tables, from the flat runs of the views alone, typical corner included
+$(FLAT)/tables.txt: tests/flat_timing/tables.py $(FLAT_TABLE_FIGURES)
+	python3 tests/flat_timing/tables.py $(FLAT)/reports $@
+
 # the check first on both cases, then on the design
-flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures
+flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures $(FLAT)/tables.txt
 	if $(FLAT_CHECK) $(FLAT_CLOCK_CASE).figures $(filter-out %/func_slow.figures,$(FLAT_FIGURES)) > $(FLAT_CLOCK_CASE).log; then \
 		echo "a clock of 5 ns was accepted"; exit 1; \
 	fi; \
