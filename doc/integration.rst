@@ -674,13 +674,33 @@ registers in the ungated part of the top, and their test enable is
 While the active page is invalid or has no equipped output, the partition
 clocks may stop and ``egress_data`` is not defined.
 
-The top's port budgets count from the mean arrival of each clock at its port
-registers, so the chip's clock tree must account for that latency between the
-``xc_core`` clock pins and its own registers that meet the ports. The flat
-timing reads both levels from the hand-off views at the slow and fast corners
-only, so its rows have no typical figure.
+The top's port budgets count from a reference pin, the clock pin of the
+top's register that lies nearest the mean arrival of its clock over the top's
+own registers at that corner. The SDC of each mode and corner names its pin
+(see Views), so the chip's clock tree must account for the latency between
+the ``xc_core`` clock pins and that pin. The tables below are written by
+``tests/flat_timing/tables.py`` from the flat timing of the hand-off views of
+run 22 at all three corners, with the view SDCs and the reset bounds given in
+Resets. The latency figures are those of func mode, and shift mode uses the
+same tree.
 
-.. list-table:: Clock latency, run 22 (ns)
+.. list-table:: Reference pins of the port budgets, run 22
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - ``u_settings_read.capture[10]_reg/CLK``
+     - ``u_control.engine_cancel_reg/CLK``
+     - ``u_control.engine_cancel_reg/CLK``
+   * - ``pclk``
+     - ``u_apb_port.write_data[22]_reg/CLK``
+     - ``u_apb_port.write_data[22]_reg/CLK``
+     - ``u_apb_port.write_data[22]_reg/CLK``
+
+.. list-table:: Clock latency, func mode, flat timing, run 22 (ns)
    :header-rows: 1
 
    * - Figure
@@ -688,72 +708,77 @@ only, so its rows have no typical figure.
      - Typical
      - Fast
      - Limit
-   * - ``clk``, mean arrival at the top's port registers (top sign-off)
-     - 4.550
+   * - ``clk``, mean arrival at the top's own registers
+     - 4.551
      - 2.517
      - 1.676
      -
-   * - ``clk``, spread of the port registers about that mean
-     - 0.149
-     - 0.103
-     - 0.076
-     - 0.5
-   * - ``pclk``, mean arrival at the top's port registers (top sign-off)
+   * - ``clk`` at the reference pin of the port budgets
+     - 4.551
+     - 2.517
+     - 1.676
+     -
+   * - ``pclk``, mean arrival at the top's own registers
      - 1.332
      - 0.737
      - 0.492
      -
-   * - ``pclk``, spread of the port registers about that mean
-     - 0.095
-     - 0.059
-     - 0.041
-     - 1.2
-   * - ``clk`` at the four partition taps (flat timing)
+   * - ``pclk`` at the reference pin of the port budgets
+     - 1.343
+     - 0.744
+     - 0.496
+     -
+   * - ``clk`` at the four partition taps
      - 2.709 to 2.829
-     - not timed
+     - 1.473 to 1.552
      - 0.977 to 1.027
      -
-   * - ``clk`` at the seven region taps (flat timing)
+   * - ``clk`` at the seven region taps
      - 2.731 to 2.842
-     - not timed
+     - 1.495 to 1.567
      - 0.989 to 1.041
      -
-   * - tap spread over the eleven taps (flat timing)
+   * - tap spread over the eleven taps
      - 0.133
-     - not timed
+     - 0.094
      - 0.064
      - 0.150
-   * - partition's mean tap-to-register latency (partition views)
-     - 1.983
-     - 1.131
-     - 0.765
+   * - partition's mean latency from its clock pin to its registers
+     - 2.148
+     - 1.220
+     - 0.822
      -
-   * - ``clk`` at the top's registers (flat timing)
+   * - ``clk`` at the top's registers
      - 4.658 to 4.953
-     - not timed
+     - 2.573 to 2.751
      - 1.717 to 1.839
      -
-   * - ``clk`` at the partitions' registers (flat timing)
+   * - ``clk`` at the partitions' registers
      - 4.742 to 5.080
-     - not timed
+     - 2.627 to 2.833
      - 1.754 to 1.891
      -
-   * - ``clk`` at the SRAM clock pins (flat timing), estimate
+   * - ``clk`` at the SRAM clock pins, estimate
      - 4.602 to 4.955
-     - not timed
+     - 2.540 to 2.721
      - 1.694 to 1.818
      -
-   * - insertion delay, the latest register (flat timing)
+   * - insertion delay, the latest register
      - 5.080
-     - not timed
+     - 2.833
      - 1.891
      - 6.0
-   * - flat skew over every ``clk`` register and SRAM clock pin (flat
-       timing), estimate
+   * - flat skew over every ``clk`` register and SRAM clock pin, estimate
      - 0.478
-     - not timed
+     - 0.293
      - 0.197
      - 0.8
+
+The mean arrival and the arrival at the reference pins lie midway between
+the early and the late arrival, as the sign-off measures them, and the other
+figures are late arrivals. The spread of the top's port registers about the
+mean arrival is judged by the top's sign-off (at most 0.5 ns for ``clk`` and
+1.2 ns for ``pclk`` in func mode) and is not part of the views.
 
 At the slow corner the six region taps, behind the ``buf_8`` and ``buf_4``
 heads, arrive at 2.731 to 2.842 ns and the five taps behind root gates at
@@ -793,8 +818,12 @@ Resets
 ``clk`` must run while ``rst_n`` is low, for at least 16 cycles, because the
 core reset is synchronous. The two resets are independent and can be
 released in either order. Both pins are timed as asynchronous inputs with a
-6.4 ns budget and a bound of 12.86 ns from the pin, and no hold or removal
-check.
+6.4 ns budget and no hold or removal check. A bound of 12.86 ns runs from
+each pin to its synchronisers alone: from ``rst_n`` to
+``u_core_reset_sync.first_reg/D`` and the ``RESET_B`` pins of
+``u_apb_port.u_ready_sync``, and from ``presetn`` to the ``RESET_B`` pins of
+``u_apb_port.u_reset_sync``. Without those end points the bound would also end
+at the antenna diodes on the ``rst_n`` net.
 
 After ``rst_n`` rises, the core is ready within 3 ``clk`` and 3 ``pclk``
 cycles. An APB access in that window may be answered with PSLVERR and then
@@ -864,63 +893,72 @@ at once on the final databases of both levels passed.
 The top's shift SDC holds only the root gates' test enables and times
 ``scan_en`` as an input with the shift budget of the other ports (see Port
 budgets), so its fan-out to every scan enable of both levels is timed in the
-flat timing.
+flat timing. The table below is written by ``tests/flat_timing/tables.py``
+from the flat timing of run 22's views.
 
 .. list-table:: Shift mode, flat timing, run 22 (ns)
    :header-rows: 1
 
    * - Figure
      - Slow
+     - Typical
      - Fast
    * - setup slack, worst
-     - +0.319
-     - +4.170
+     - +0.631
+     - +3.206
+     - +4.289
    * - hold slack, worst
-     - +0.517
-     - +0.104
+     - +0.456
+     - +0.177
+     - +0.086
    * - ``scan_en``, setup slack
-     - +0.503
-     - +18.571
+     - +0.631
+     - +13.430
+     - +18.628
    * - ``scan_en``, hold slack
-     - +1.568
-     - +0.520
+     - +1.452
+     - +0.756
+     - +0.468
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.646 / +1.160
-     - +28.660 / +0.331
+     - +26.775 / +1.044
+     - +28.211 / +0.449
+     - +28.717 / +0.279
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.164 / +1.197
-     - +27.995 / +0.354
+     - +25.292 / +1.197
+     - +27.238 / +0.563
+     - +28.052 / +0.354
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +27.260 / +1.390
-     - +28.871 / +0.424
+     - +27.132 / +1.506
+     - +28.332 / +0.762
+     - +28.814 / +0.476
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +25.366 / +2.186
-     - +28.024 / +0.700
+     - +25.237 / +2.186
+     - +27.168 / +1.124
+     - +27.967 / +0.700
 
-The worst setup path of shift mode at both corners is the 12.86 ns bound from
-``rst_n`` (see Port budgets). The worst hold path of both modes at both
-corners lies inside the partitions, between skew registers of ``g_stage[7]``,
-with the slack that the partition's own sign-off gives for it (see Port
-budgets). The worst ``scan_en``
-path at the slow corner ends at a scan enable in the north part of slice 2
-(``g_stage[9]``).
+The worst setup path of shift mode at the slow corner runs from ``scan_en``
+to a scan enable in the north part of slice 2
+(``u_slice2/g_stage[9].g_skew.skew_q[0][133]_reg/SCE``). At the typical and
+fast corners it is the 12.86 ns bound from ``rst_n`` (see Port budgets). The
+worst hold path of both modes at every corner is the hold of an
+``ingress_data`` port into slice 0 (``u_slice0/ingress_q[167]_reg``).
 
 Port budgets
 ------------
 
-Every budget is an input or output delay counted from the mean clock arrival
-at the level's port registers (see Clocks). The top's budgets are given by the
+Every budget is an input or output delay counted from the reference pin of
+its clock, the register nearest the clock's mean arrival at the level's
+registers (see Clocks). The top's budgets are given by the
 specification. The partition's are derived from them in the specification,
 Timing budgets, because every partition input and output is registered. In
 shift mode every port of both levels has 20 ns (0 ns minimum), and the resets
 keep 6.4 ns.
 
-The slacks below were timed by port group on the netlists and extracted
-parasitics of the hand-off views of run 22, read as in the flat timing, in
-func mode with both clocks propagated. A path through a partition pin also
-crosses the top's wiring, so its slack shows whether the split between the
-two budgets holds. None of the worst paths in the tables starts or ends at an
-SRAM.
+The slacks below were timed by port group in the flat timing of the hand-off
+views of run 22, in func mode with both clocks propagated, and written by
+``tests/flat_timing/tables.py``. A path through a partition pin also crosses
+the top's wiring, so its slack shows whether the split between the two
+budgets holds.
 
 .. list-table:: Top ports, func mode, flat timing, run 22
    :header-rows: 1
@@ -929,90 +967,92 @@ SRAM.
      - Clock
      - Max (ns)
      - Min (ns)
-     - Setup slack, slow / fast (ns)
-     - Hold slack, slow / fast (ns)
+     - Setup slack, slow / typical / fast (ns)
+     - Hold slack, slow / typical / fast (ns)
    * - ``ingress_data`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +2.881 / +5.039
-     - +0.572 / +0.138
+     - +3.009 / +4.558 / +5.096
+     - +0.456 / +0.177 / +0.086
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +2.271 / +5.117
-     - +1.606 / +0.557
+     - +2.400 / +4.362 / +5.174
+     - +1.490 / +0.808 / +0.505
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.508 / +4.232
+     - +0.636 / +3.206 / +4.289
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.864 / +5.353
-     - +1.309 / +0.389
+     - +3.735 / +4.847 / +5.295
+     - +1.425 / +0.715 / +0.441
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.507 / +6.339
-     - +1.204 / +0.405
+     - +4.378 / +5.736 / +6.282
+     - +1.320 / +0.706 / +0.457
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +14.310 / +19.002
-     - +1.452 / +0.423
+     - +14.310 / +17.425 / +19.003
+     - +1.452 / +0.675 / +0.423
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
-     - +19.919 / +21.065
-     - +0.947 / +0.274
+     - +19.919 / +20.763 / +21.065
+     - +0.947 / +0.457 / +0.274
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.255 / +5.984
+     - +5.255 / +5.767 / +5.984
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.106 / +5.120
-     - +1.160 / +0.331
+     - +3.235 / +4.671 / +5.177
+     - +1.044 / +0.449 / +0.279
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.624 / +4.455
-     - +1.197 / +0.354
+     - +1.752 / +3.698 / +4.512
+     - +1.197 / +0.563 / +0.354
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.720 / +5.331
-     - +1.390 / +0.424
+     - +3.592 / +4.792 / +5.274
+     - +1.506 / +0.762 / +0.476
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.826 / +4.484
-     - +2.186 / +0.700
+     - +1.697 / +3.627 / +4.427
+     - +2.186 / +1.124 / +0.700
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
-there. The ``rst_n`` row gives the worst register, the recovery check of
-``u_apb_port.u_ready_sync.q_reg``. The 12.86 ns bound from ``rst_n`` also
-reaches four antenna diodes on its net (``ANTENNA_821`` to ``ANTENNA_824``),
-which the timer counts as endpoints, at +0.319 ns slow and +4.170 ns fast.
-These are the worst setup slacks of the flat timing at the slow corner in both
-modes and at the fast corner in shift mode. The worst func setup path at the
-fast corner is an SRAM read (``u_map.u_sram/dout0[28]`` to
-``u_apb_core.response_data[28]_reg``, +4.062 ns, an estimate).
+there. The ``rst_n`` row is the recovery check of
+``u_apb_port.u_ready_sync.q_reg`` under the 12.86 ns bound. At the slow
+corner it is the worst setup slack of the flat timing in func mode (+0.636
+ns), and the worst path between ``clk`` registers ends at
+``u_engine.inverse[15]_reg/D`` from ``u_engine.free[31]_reg`` (+0.734 ns). The worst func setup path at the
+typical and fast corners is an SRAM read (``u_map.u_sram/dout0[28]`` to
+``u_apb_core.response_data[28]_reg``, +4.062 ns fast, an estimate). The
+paths that start or end at an SRAM have a worst setup slack of +1.202 ns and a
+worst hold slack of +0.602 ns at the slow corner in func mode, and +4.062 ns
+and +0.197 ns at the fast corner, all estimates.
 
 .. list-table:: Partition ports, func mode, flat timing, run 22
    :header-rows: 1
@@ -1021,63 +1061,62 @@ fast corner is an SRAM read (``u_map.u_sram/dout0[28]`` to
      - Max (ns)
      - Min (ns)
      - Derivation (specification, Timing budgets)
-     - Setup slack, slow / fast (ns)
-     - Hold slack, slow / fast (ns)
+     - Setup slack, slow / typical / fast (ns)
+     - Hold slack, slow / typical / fast (ns)
    * - ``ingress_data``
      - 8.0
      - 0.5
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.881 / +5.039
-     - +0.572 / +0.138
+     - +3.009 / +4.558 / +5.096
+     - +0.456 / +0.177 / +0.086
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.5
      - capture register at the SRAM read port, across the die in one cycle
-     - +6.688 / +10.586
-     - +1.654 / +0.520
+     - +6.688 / +9.464 / +10.586
+     - +1.654 / +0.841 / +0.520
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +6.436 / +10.469
-     - +1.624 / +0.443
+     - +6.436 / +9.301 / +10.469
+     - +1.624 / +0.749 / +0.443
    * - ``rst_n``
      - 8.0
      - 0.5
      - top register in the west strip
-     - +1.350 / +8.629
-     - +6.096 / +2.147
+     - +1.350 / +6.466 / +8.629
+     - +6.096 / +3.266 / +2.147
    * - ``egress_data``
      - 8.0
      - 0.5
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.864 / +5.353
-     - +1.309 / +0.389
+     - +3.735 / +4.847 / +5.295
+     - +1.425 / +0.715 / +0.441
    * - ``counter_data``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +4.809 / +10.003
-     - +2.571 / +0.758
+     - +4.809 / +8.448 / +10.003
+     - +2.571 / +1.270 / +0.758
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
      - 0.5
      - top registers in the spine
-     - +3.513 / +9.447
-     - +2.326 / +0.707
+     - +3.513 / +7.732 / +9.447
+     - +2.325 / +1.174 / +0.707
    * - ``scan_in``
      - 8.0
      - 0.5
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.106 / +5.120
-     - +1.160 / +0.331
+     - +3.235 / +4.671 / +5.177
+     - +1.044 / +0.449 / +0.279
    * - ``scan_out``
      - 8.0
      - 0.5
-     - top pin on the north edge above the partition pin, about 75 um of wire
-       ahead of the test output's 6.4 ns budget
-     - +3.720 / +5.331
-     - +1.390 / +0.424
+     - top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget
+     - +3.592 / +4.792 / +5.274
+     - +1.506 / +0.762 / +0.476
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
 above on every port, gives these slacks.
@@ -1138,7 +1177,8 @@ Views
    * - SPEF, extracted with the kit's rules for the corner
      - slow, typical, fast
    * - SDC
-     - ``func``, ``shift``
+     - ``func`` and ``shift``, each at slow, typical and fast
+       (``LEVEL_MODE_CORNER.sdc``)
 
 The partition's abstract gives each input pin ``ANTENNAGATEAREA`` and, where
 the partition has a diode on the pin's net, ``ANTENNADIFFAREA``, from its
@@ -1153,11 +1193,24 @@ the SRAMs and the standard cells. Any view of the top that
 times a path through an SRAM takes the SRAMs' typical view at every corner,
 so those arcs are estimates.
 
+The SDC of a mode and corner is the committed SDC of the mode, resolved on
+the level's final database as the sign-off session of that corner resolves
+it (``flow/views_sdc.tcl``). Every port budget is a plain
+``set_input_delay`` or ``set_output_delay`` against a named clock and
+reference pin, and the reference pin can differ by corner (see Clocks). The
+comments, and with them the reason for every timing exception, are kept. A
+view SDC calls only commands of the SDC standard and sources no file, so it
+can be read without the sign-off's procedures. ``make views`` refuses a view
+SDC that holds any other command, then times each level's final database with
+each view SDC in a session that has none of those procedures. Its worst setup
+and hold slack must equal those of the committed SDC, read the sign-off's way
+in the same session, within 1 ps. On the databases of run 22 all 24 figures
+of both levels agree to within 0.001 ps.
+
 For timing across both levels, read both netlists and link the top, then read
 the top's SPEF and the partition's SPEF on each instance. The partition's
-Liberty is not read in that case. The SDC counts its port budgets from the
-mean arrival of the built tree through the sign-off's ``sdc.tcl`` procedures, so
-``clock_tree_built`` is set before it is read.
+Liberty is not read in that case. The top's view SDC of the mode and corner
+is read as it is, with no other file.
 
 ::
 
@@ -1171,8 +1224,7 @@ mean arrival of the built tree through the sign-off's ``sdc.tcl`` procedures, so
     foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
         read_spef -path $instance <xc_slice SPEF at the corner>
     }
-    set ::clock_tree_built 1
-    read_sdc <xc_core SDC of the mode>
+    read_sdc <xc_core SDC of the mode at the corner>
     set_propagated_clock [all_clocks]
 
 The project's flat timing reads the two levels the same way.
@@ -1191,6 +1243,14 @@ round, with no pin over a slew or capacitance limit, no antenna net and no
 router marker at its last extraction. Flat timing across both levels passes
 setup, hold, tap spread, insertion delay and flat skew at both corners in
 both modes (see Clocks, Scan and Port budgets).
+
+The reset bounds were given their end points after run 22 (see Resets). The
+sign-off's timing checks (parasitics, electrical, slack, corners, clocks,
+exceptions, constrained and sdc) were run again on the databases of run 22
+with that SDC and pass, with no unconstrained endpoint. Its worst setup slack
+is now +0.636 ns at the slow corner in both modes, the ``rst_n`` bound at
+``u_apb_port.u_ready_sync.q_reg/RESET_B``, against +0.447 ns in run 22, and
+the hold slacks are unchanged. The rest of the sign-off was not run again.
 
 No item that bears on integration is open. The sign-off's pending list holds
 only the testbench's known gap and the mutants that no port can show, which
