@@ -21,7 +21,7 @@ view_checks = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VI
 .PHONY: views
 
 views: $(call view_files,xc_slice) $(call view_files,xc_core) $(call view_checks,xc_slice) $(call view_checks,xc_core) \
-	$(VIEWS_CHECKS)/views_sdc_sourced.log
+	$(VIEWS_CHECKS)/views_sdc_sourced.log $(VIEWS_CHECKS)/views_sdc_reset_unmatched.log
 
 # partition, copied from its final step and its timing views
 $(VIEWS_SLICE)/xc_slice.gds: $(VIEWS_FINAL_SLICE)/final.gds
@@ -123,4 +123,21 @@ $(VIEWS_CHECKS)/views_sdc_sourced.log: $(VIEWS_SOURCED_CASE) $(call stamp,flow/v
 		|| { echo "the view sdc was refused without its source line"; exit 1; }
 	grep -F 'FAIL: $(VIEWS_SOURCED_CASE):5: at_mean_arrival is not an sdc command' $@.part \
 		|| { echo "the view sdc was refused without its call of at_mean_arrival"; exit 1; }
+	mv $@.part $@
+
+# the top's func sdc with a synchroniser pin misnamed, whose reset bound would then end nowhere
+VIEWS_UNMATCHED_CASE = $(VIEWS_CHECKS)/views_sdc_reset_unmatched
+
+$(VIEWS_UNMATCHED_CASE).log: tests/cases/views_sdc_reset_unmatched.sed $(call stamp,constraints/xc_core_func.sdc) \
+		$(call view_sdc_inputs,xc_core,func,slow,$(VIEWS_CORE)/xc_core_slow.spef,$(VIEWS_SLICE)/xc_slice_slow.lib)
+	mkdir -p $(@D)
+	sed -f tests/cases/views_sdc_reset_unmatched.sed constraints/xc_core_func.sdc > $(VIEWS_UNMATCHED_CASE).sdc
+	if VIEWS_LEVEL=xc_core CORNER=slow VIEWS_DATABASE=$(VIEWS_FINAL_CORE)/final.odb VIEWS_SPEF=$(VIEWS_CORE)/xc_core_slow.spef \
+		VIEWS_SLICE_LIB=$(VIEWS_SLICE)/xc_slice_slow.lib VIEWS_SDC_INPUT=$(VIEWS_UNMATCHED_CASE).sdc \
+		VIEWS_SDC=$(VIEWS_UNMATCHED_CASE).view.sdc VIEWS_SLACK=$(VIEWS_UNMATCHED_CASE).slack \
+		$(OPENROAD_RUN) flow/views_sdc.tcl > $@.part 2>&1; then \
+		echo "a reset bound to a pin that does not exist was accepted"; exit 1; \
+	fi
+	grep -F "pin 'u_core_reset_sync.first_sync_reg/D' not found" $@.part \
+		|| { echo "the misnamed synchroniser pin failed without its name"; exit 1; }
 	mv $@.part $@
