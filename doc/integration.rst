@@ -1044,15 +1044,15 @@ budgets holds.
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row is the recovery check of
-``u_apb_port.u_ready_sync.q_reg`` under the 12.86 ns bound. At the slow
-corner it is the worst setup slack of the flat timing in func mode (+0.636
-ns), and the worst path between ``clk`` registers ends at
-``u_engine.inverse[15]_reg/D`` from ``u_engine.free[31]_reg`` (+0.734 ns). The worst func setup path at the
-typical and fast corners is an SRAM read (``u_map.u_sram/dout0[28]`` to
-``u_apb_core.response_data[28]_reg``, +4.062 ns fast, an estimate). The
-paths that start or end at an SRAM have a worst setup slack of +1.202 ns and a
-worst hold slack of +0.602 ns at the slow corner in func mode, and +4.062 ns
-and +0.197 ns at the fast corner, all estimates.
+``u_apb_port.u_ready_sync.q_reg`` under the 12.86 ns bound. At the slow corner
+it is the worst setup slack of the flat timing in func mode (+0.636 ns), and
+the worst path between ``clk`` registers ends at
+``u_engine.inverse[15]_reg/D`` from ``u_engine.free[31]_reg`` (+0.734 ns). The
+worst func setup path at the typical and fast corners is an SRAM read
+(``u_map.u_sram/dout0[28]`` to ``u_apb_core.response_data[28]_reg``, +4.062 ns
+fast, an estimate). The paths that start or end at an SRAM have a worst setup
+slack of +1.202 ns and a worst hold slack of +0.602 ns at the slow corner in
+func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
 
 .. list-table:: Partition ports, func mode, flat timing, run 22
    :header-rows: 1
