@@ -16,6 +16,7 @@ if {$level eq "xc_core"} {
 read_db $::env(VIEWS_DATABASE)
 read_spef $::env(VIEWS_SPEF)
 
+# the sign-off reads the sdc of a routed level after the tree is built
 source flow/views_sdc_commands.tcl
 set ::clock_tree_built 1
 
