@@ -29,11 +29,11 @@ CORE_RTL = rtl/xc_pkg.sv $(filter-out rtl/xc_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
 .PHONY: all ci picture model-check function-slice function-core synth-slice synth-core floorplan-slice gpl-slice place-slice slice-views check-slice check-slice-gpl check-core check-cases \
-	early-slice early-core reset-sim scan-sim clean
+	derate-check early-slice early-core reset-sim scan-sim clean
 
 all: place-slice slice-views check-slice
 
-ci: model-check function-slice function-core bench-cases synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
+ci: model-check derate-check function-slice function-core bench-cases synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
 
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
@@ -163,6 +163,21 @@ model-check:
 	python3 model/xc_model.py
 	python3 model/make_cases.py
 	git diff --exit-code -- tests/cases
+
+# the sram derates of both top sdcs equal to their generator's output, after a copy of the functional sdc
+# with its late delay derate set back to 1.10 has been refused
+DERATE_CHECK = python3 flow/sram_derates.py --check
+DERATE_CASE = $(BUILD)/derate_check/sram_derate_changed
+
+derate-check:
+	mkdir -p $(dir $(DERATE_CASE))
+	sed -f tests/cases/sram_derate_changed.sed constraints/xc_core_func.sdc > $(DERATE_CASE).sdc
+	if $(DERATE_CHECK) $(DERATE_CASE).sdc > $(DERATE_CASE).log; then \
+		echo "a changed sram derate was accepted"; exit 1; \
+	fi; \
+	grep -F 'FAIL: $(DERATE_CASE).sdc: -late -cell_delay sram derate is 1.10, the generator gives' $(DERATE_CASE).log \
+		|| { echo "the changed sram derate failed without its late delay derate"; exit 1; }
+	$(DERATE_CHECK) constraints/xc_core_func.sdc constraints/xc_core_shift.sdc
 
 # sign-off function checks at both levels
 function-slice:
