@@ -16,6 +16,10 @@ TYPICAL_ONLY_EARLY = 0.90
 # held to 2.0 and the figure it would have had is printed beside it
 TIMER_LATE = 2.00
 
+# the sign-off takes an early check derate below 1 for help, whatever the sign of the margin, so the early
+# check derate stays at 1.0 although the negative hold margins would take a smaller one
+SIGNOFF_EARLY_CHECK = 1.00
+
 # stages of the worst sram paths of run 22 in flat timing, each at the typical, slow and fast corner
 # delay arcs: cell, input, output, output edge, then input slew (ns) and load (pF) at each corner
 DELAY_ARCS = [
@@ -214,6 +218,8 @@ def derive(folder):
         else:
             derived[side, kind] = min(math.floor(round(value * 100, 6)) / 100, TYPICAL_ONLY_EARLY)
             derates[side, kind] = derived[side, kind]
+            if kind == "cell_check":
+                derates[side, kind] = max(derived[side, kind], SIGNOFF_EARLY_CHECK)
 
     lines.append("")
     for kind in ("delay", "check"):
