@@ -489,6 +489,90 @@ it is given two cycles for setup, with hold on the launch edge. A formal proof
 before the capture, and a copy of the core whose select moves during the
 access fails it.
 
+SRAM derates
+------------
+
+The SRAM macros have a typical view only (TT, 1.8 V, 25 C), which is read at
+every corner, so their arcs are scaled by the factors that the kit gives the
+standard cells on the same paths. The stages compared are those of the worst
+setup and hold path into and out of each SRAM in run 22: the launch
+registers, the buffers and gates, and the registers that capture the read
+data. Each stage's slow (``ss_100C_1v60``) and fast (``ff_n40C_1v95``) Liberty
+table is compared with its typical one, at the input slew and load that the
+stage has at that corner in flat timing.
+
+=============================== =============== ============== ==============
+Arcs                            Stages          Slow/typical   Fast/typical
+=============================== =============== ============== ==============
+launch, clock to output         4               1.937 - 2.020  0.625 - 0.638
+drive, buffers and gates        28              1.681 - 2.597  0.450 - 0.691
+capture, setup and hold         6               2.193 - 2.402  0.526 - 0.628
+=============================== =============== ============== ==============
+
+A late derate takes the largest slow ratio and an early derate the smallest
+fast ratio, rounded outward to 0.01. The delay derates also carry the 5% by
+which every standard cell is derated on top of its corner's view, while check
+arcs are not derated at either level. The hold margins of the registers and
+of the SRAMs (-0.056 ns) are negative, so the derived early check derate
+below 1 would make the SRAMs' hold requirement stricter.
+
+=============================== =============== ==============
+Derate on the SRAMs             Derived         SDC
+=============================== =============== ==============
+late, delay arcs                2.73            2.00
+early, delay arcs               0.42            0.42
+late, check arcs                2.41            2.00
+early, check arcs               0.52            1.00
+=============================== =============== ==============
+
+One set of derates serves every corner. Placement, clock tree synthesis and
+repair time the slow and fast corners in one session, where a derate cannot
+be given per corner, so the late derates come from the slow corner and the
+early ones from the fast corner and both apply at every corner. As derived,
+this is conservative at each corner: a setup path at the fast corner sees the
+SRAM at its slow delay, and a hold path at the slow corner sees it at its fast
+delay. The sign-off and flat timing read the same SDC, so every stage times
+the SRAMs alike. The delay derates lie well beyond the 10% that the sign-off
+requires of an instance with a typical view only.
+
+Two limits move the SDC's figures away from the derived ones. OpenSTA warns
+on a derate above 2.0, and flat timing refuses an SDC that warns, so both late
+derates are held to 2.0. At the derived figures the read arc of the map (0.41
+ns typical on its worst path) would be 0.30 ns later. The sign-off takes an
+early check derate below 1 for help, whatever the sign of the margin, so the
+SRAMs keep their typical hold margin, 0.027 ns less strict than the derived
+one. The flow's derate generator prints the ratios and both sets of derates
+from the kit's Liberty files alone, and ``make derate-check`` fails when either
+top SDC differs from it.
+
+The derates move only the paths through an SRAM. Flat timing of the run 22
+layout gives these worst slacks, in ns, and those of SRAM paths are
+estimates:
+
+=================================== ========== ========== ========== ==========
+Paths and derates                   func slow  func fast  shift slow shift fast
+=================================== ========== ========== ========== ==========
+SRAM setup, 1.10 and 0.90           +1.202     +4.062     +19.772    +22.632
+SRAM setup, SDC                     +0.835     +3.698     +19.405    +22.268
+SRAM setup, derived                 +0.537     +3.396     +19.107    +21.966
+SRAM hold, 1.10 and 0.90, or SDC    +0.602     +0.197     +0.602     +0.197
+SRAM hold, derived                  +0.575     +0.170     +0.575     +0.170
+all setup, 1.10 and 0.90            +0.319     +4.062     +0.319     +4.170
+all setup, SDC                      +0.319     +3.698     +0.319     +4.170
+all hold, every set                 +0.517     +0.104     +0.517     +0.104
+=================================== ========== ========== ========== ==========
+
+The worst setup path through an SRAM is the APB read of the map (``u_map``
+port 0 to ``u_apb_core.response_data[28]_reg``). The settings read, from the
+falling edge at the read port to the capture register, follows at +2.300 ns
+at the slow corner (``u_settings2`` to ``u_settings_read.capture[83]_reg``).
+The worst hold path through an SRAM is the read address of ``u_settings4``
+from ``u_settings_read.slot[5]_reg``. The sign-off's timing checks on the same
+layout pass with the SDC's derates. Their worst setup slack changes only in
+``func``, where an SRAM path is the worst, from +4.062 to +3.698 ns at the fast
+corner and from +3.112 to +2.826 ns at the typical corner, and the overall
+worst slacks (setup +0.447 ns, hold +0.140 ns) are unchanged.
+
 Floorplan
 ---------
 
