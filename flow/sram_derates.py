@@ -151,11 +151,11 @@ def interpolate(index_1, index_2, values, x, y):
     # linear, and extrapolated past the table as the timer does
     i, j = bracket(index_1, x), bracket(index_2, y)
     width = len(index_2)
-    corner = [[values[(i + a) * width + j + b] for b in (0, 1)] for a in (0, 1)]
+    grid = [[values[(i + a) * width + j + b] for b in (0, 1)] for a in (0, 1)]
     u = (x - index_1[i]) / (index_1[i + 1] - index_1[i])
     v = (y - index_2[j]) / (index_2[j + 1] - index_2[j])
-    low = corner[0][0] + (corner[0][1] - corner[0][0]) * v
-    high = corner[1][0] + (corner[1][1] - corner[1][0]) * v
+    low = grid[0][0] + (grid[0][1] - grid[0][0]) * v
+    high = grid[1][0] + (grid[1][1] - grid[1][0]) * v
     return low + (high - low) * u
 
 
@@ -217,9 +217,8 @@ def derive(folder):
             derates[side, kind] = min(derived[side, kind], TIMER_LATE)
         else:
             derived[side, kind] = min(math.floor(round(value * 100, 6)) / 100, TYPICAL_ONLY_EARLY)
-            derates[side, kind] = derived[side, kind]
-            if kind == "cell_check":
-                derates[side, kind] = max(derived[side, kind], SIGNOFF_EARLY_CHECK)
+            least = SIGNOFF_EARLY_CHECK if kind == "cell_check" else 0.0
+            derates[side, kind] = max(derived[side, kind], least)
 
     lines.append("")
     for kind in ("delay", "check"):
