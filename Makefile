@@ -135,6 +135,10 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/slice_pin_antenna_floating.txt \
 		> $(CASE_DIR)/slice_pin_antenna_floating.log 2>&1; then echo "a partition input without a gate was accepted"; exit 1; fi
 	grep -F 'input pin floating_in reaches no gate' $(CASE_DIR)/slice_pin_antenna_floating.log
+	if python3 flow/core_pin_antenna.py tests/cases/core_pin_antenna_floating.def tests/cases/core_pin_antenna_slice.txt \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/core_pin_antenna_floating.txt \
+		> $(CASE_DIR)/core_pin_antenna_floating.log 2>&1; then echo "a top input without a gate was accepted"; exit 1; fi
+	grep -F 'input pin ingress_data[0] reaches no gate inside the top' $(CASE_DIR)/core_pin_antenna_floating.log
 
 # four-state reset of the synthesised netlists, then a reset that is too short and must leave the alarms unknown
 RESET_SIM = $(BUILD)/reset_sim

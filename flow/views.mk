@@ -1,5 +1,7 @@
 BUILD ?= build
 THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_RUN ?= openroad -no_init -exit -threads $(THREADS)
 stamp ?= $(1)
 
@@ -61,10 +63,29 @@ $(VIEWS_CORE)/xc_core.v: $(VIEWS_FINAL_CORE)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_CORE)/xc_core.lef: $(call stamp,flow/xc_core_abstract.tcl) $(VIEWS_FINAL_CORE)/final.odb
-	mkdir -p $(@D) $(VIEWS)/logs
+$(VIEWS_FINAL_CORE)/xc_core_abstract.lef: $(call stamp,flow/xc_core_abstract.tcl) $(VIEWS_FINAL_CORE)/final.odb
+	mkdir -p $(VIEWS)/logs
 	VIEWS_DATABASE=$(VIEWS_FINAL_CORE)/final.odb VIEWS_LEF=$@ \
 		$(OPENROAD_RUN) -log $(VIEWS)/logs/xc_core_abstract.log flow/xc_core_abstract.tcl
+
+# synthesis leaves these ports without a load, because the APB port ignores bits 1:0 of the byte address
+# and does not need apb_penable, so they reach no gate and carry no area
+VIEWS_OPEN_PORTS = apb_paddr[0] apb_paddr[1] apb_penable
+VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+$(VIEWS_FINAL_CORE)/xc_core_pin_antenna.txt: $(call stamp,flow/core_pin_antenna.py) $(call stamp,flow/slice_pin_antenna.py) \
+		$(VIEWS_FINAL_CORE)/final.def $(VIEWS_FINAL_SLICE)/final/xc_slice_pin_antenna.txt
+	python3 flow/core_pin_antenna.py $(foreach port,$(VIEWS_OPEN_PORTS),--open '$(port)') $(VIEWS_FINAL_CORE)/final.def \
+		$(VIEWS_FINAL_SLICE)/final/xc_slice_pin_antenna.txt $(VIEWS_CELL_LEFS) $@
+
+# the abstract with the gate and diode area behind each signal pin, the partitions' own included
+$(VIEWS_CORE)/xc_core.lef: $(call stamp,flow/core_pin_antenna.py) $(VIEWS_FINAL_CORE)/xc_core_abstract.lef \
+		$(VIEWS_FINAL_CORE)/xc_core_pin_antenna.txt
+	mkdir -p $(@D)
+	python3 flow/core_pin_antenna.py --lef $(VIEWS_FINAL_CORE)/xc_core_pin_antenna.txt \
+		$(VIEWS_FINAL_CORE)/xc_core_abstract.lef $@
 
 $(VIEWS_CORE)/xc_core_%.spef: $(call stamp,flow/xc_core_extract.tcl) $(call stamp,flow/extraction.tcl) $(VIEWS_FINAL_CORE)/final.odb
 	mkdir -p $(@D) $(VIEWS)/logs
