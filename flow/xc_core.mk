@@ -95,8 +95,18 @@ $(CORE_DIR)/7_eco.odb: $(call stamp,flow/xc_core_eco.tcl) $(call stamp,flow/xc_c
 		tail -n 5 $(CORE_DIR)/logs/7_eco.log > $(CORE_DIR)/reports/7_eco_refused.txt; cp $(CORE_DIR)/7_route.odb $@; }
 
 # given no round, the repair stage must refuse its result for the antennas on signal nets of the routed top
-# and for the markers of a damaged route report
+# and for the markers of a damaged route report, then for a tree wire and a setup slack that a case script
+# changes ahead of its checks
 ECO_CASE = $(BUILD)/check_cases/eco
+eco_refuse = mkdir -p $(ECO_CASE)/$(1)/reports $(ECO_CASE)/$(1)/logs; \
+	ln -s $(abspath $(CORE_DIR)/lib) $(ECO_CASE)/$(1)/lib; \
+	ln -s $(abspath $(CORE_DIR)/7_route.odb) $(ECO_CASE)/$(1)/7_route.odb; \
+	cp $(CORE_DIR)/reports/7_route_drc.rpt $(ECO_CASE)/$(1)/reports/7_route_drc.rpt; \
+	ECO_ROUNDS=0 ECO_CASE_SCRIPT=tests/cases/xc_core_eco_$(1).tcl PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) \
+		CORE_DIR=$(ECO_CASE)/$(1) SLICE_VIEWS=$(SLICE_FINAL) CORE_SDC=$(CORE_SDC) \
+		$(OPENROAD) -no_init -exit -threads $(THREADS) flow/xc_core_eco.tcl > $(ECO_CASE)/$(1)/eco.log 2>&1; \
+	test -f $(ECO_CASE)/$(1)/reports/7_eco_refused.txt || { echo "the repair stage accepted the case $(1)"; exit 1; }; \
+	grep -F '$(2)' $(ECO_CASE)/$(1)/reports/7_eco_refused.txt || { echo "the repair stage refused $(1) without: $(2)"; exit 1; }
 
 check-eco-cases: $(CORE_DIR)/7_route.odb
 	rm -rf $(ECO_CASE)
@@ -109,6 +119,8 @@ check-eco-cases: $(CORE_DIR)/7_route.odb
 	test -f $(ECO_CASE)/reports/7_eco_refused.txt || { echo "the repair stage accepted antennas and router markers"; exit 1; }
 	grep -F 'the router left 2 violations' $(ECO_CASE)/eco.log || { echo "the repair stage failed without the markers"; exit 1; }
 	grep -F 'signal nets break an antenna rule' $(ECO_CASE)/eco.log || { echo "the repair stage failed without the antennas"; exit 1; }
+	$(call eco_refuse,tree_moved,clock tree wires changed by the repair: clk_trunk_1_out)
+	$(call eco_refuse,slack_drop,setup slack at the fast corner fell by 100 ps)
 
 $(CORE_DIR)/reports/7_eco_%_slow.txt $(CORE_DIR)/reports/7_eco_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/extraction.tcl) \
 		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/7_eco.odb

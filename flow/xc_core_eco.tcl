@@ -384,6 +384,24 @@ dict for {name net} $clock_nets {
     dict set clock_wires $name [list [wire_shapes $net] [wire_length $net]]
 }
 
+# nets of the H-tree and the far branches, from the clk port to the region tree drivers and far leaves
+# their wires were laid on guides and matched by the tree step, so a round that moves one is refused
+set tree_nets [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    if {[regexp {^(clk_\w+|u_gate_(slice\d|engine)\.u_cell)$} [[$driver getInst] getName]]} {
+        dict set tree_nets [$net getName] $net
+    }
+}
+dict set tree_nets clk [[$block findBTerm clk] getNet]
+dict for {name net} $tree_nets {
+    if {![dict exists $clock_wires $name]} {
+        error "tree net $name is not a clock net"
+    }
+}
+puts "tree nets whose wires must stay: [dict size $tree_nets]"
+
 # gates over the antenna ratio on signal nets
 proc signal_antenna_gates {} {
     set gates {}
@@ -499,6 +517,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     read_extracted $core_dir/7_eco_unchecked.odb
 }
 
+# a case script damages the result ahead of the checks, for check-eco-cases
+if {[info exists ::env(ECO_CASE_SCRIPT)]} {
+    source $::env(ECO_CASE_SCRIPT)
+}
+
 # result
 foreach net $held_nets {
     $net setDoNotTouch 0
@@ -511,11 +534,16 @@ read_extracted $core_dir/7_eco_unchecked.odb
 set after [figures after $markers]
 
 set moved {}
+set tree_moved {}
 dict for {name net} $clock_nets {
     lassign [dict get $clock_wires $name] shapes length
     if {[wire_shapes $net] ne $shapes} {
-        lappend moved [format "clock wire moved by the router %-40s %8.1f um, was %8.1f um" $name \
+        set kind [expr {[dict exists $tree_nets $name] ? "tree" : "region"}]
+        lappend moved [format "clock wire moved by the router %-6s %-40s %8.1f um, was %8.1f um" $kind $name \
             [expr {[wire_length $net] / double($dbu)}] [expr {$length / double($dbu)}]]
+        if {$kind eq "tree"} {
+            lappend tree_moved $name
+        }
     }
 }
 set report [open $reports/7_eco_after.txt a]
@@ -528,6 +556,14 @@ if {$markers > 0} {
 if {[dict get $after antenna] > 0} {
     lappend failures "[dict get $after antenna] signal nets break an antenna rule (reports/7_eco_after_antennas.txt)"
 }
+if {[llength $tree_moved] > 0} {
+    lappend failures "clock tree wires changed by the repair: [join $tree_moved {, }] (reports/7_eco_after.txt)"
+}
+
+# a positive slack may fall by at most 20 ps
+# the repeaters and diodes of run 22 took 10 ps of setup slack at the slow corner, and a larger loss means
+# that a round has lengthened a path, which a later round does not take back
+set slack_loss 0.020
 foreach corner {slow fast} {
     foreach check {setup hold} {
         lassign [dict get $before $corner $check] wns_before tns_before
@@ -535,11 +571,15 @@ foreach corner {slow fast} {
         if {$wns_after < min($wns_before, 0.0) - 0.0005 || $tns_after < $tns_before - 0.0005} {
             lappend failures [format "%s at the %s corner is worse: wns %.3f ns, tns %.3f ns, from %.3f and %.3f ns" \
                 $check $corner $wns_after $tns_after $wns_before $tns_before]
+        } elseif {$wns_before > 0.0 && $wns_after < $wns_before - $slack_loss - 0.0005} {
+            lappend failures [format "%s slack at the %s corner fell by %.0f ps, from %.3f to %.3f ns, more than %.0f ps" \
+                $check $corner [expr {($wns_before - $wns_after) * 1000}] $wns_before $wns_after [expr {$slack_loss * 1000}]]
         }
     }
 }
-# a repair that leaves markers, signal antennas or worse timing is not taken: the routed database goes on in
-# its place, so that the rest of the flow and sign-off judge the layout as routed, and the refusal is written
+# a repair that leaves markers, signal antennas, worse timing or a moved tree wire is not taken: the routed
+# database goes on in its place, so that the rest of the flow and sign-off judge the layout as routed, and the
+# refusal is written
 set refusal $reports/7_eco_refused.txt
 file delete $refusal
 if {[llength $failures] > 0} {
