@@ -106,7 +106,7 @@ check-slice-gpl: $(SLICE)/3_pdn.odb $(SLICE)/4_place_global.odb
 	CHECK_INPUT=$(SLICE)/4_place_global.odb CHECK_SCAN_CHAINS=4 $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 check-core: $(BUILD)/xc_core/3_pdn.odb $(BUILD)/xc_core/5_place.odb
-	CHECK_INPUT=$(BUILD)/xc_core/3_pdn.odb CHECK_UTILIZATION=44 $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_INPUT=$(BUILD)/xc_core/3_pdn.odb CHECK_UTILIZATION=44 CHECK_FEEDS=signoff/xc_core.toml $(OPENROAD_RUN) flow/check_floorplan.tcl
 	CHECK_INPUT=$(BUILD)/xc_core/5_place.odb CHECK_SCAN_FIRST=16 CHECK_SCAN_CHAINS=4 $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 # every case is a bad floorplan or a damaged copy of a database, and the check must refuse it for the reason given
@@ -131,6 +131,7 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 	$(call refuse,$(CASE_DIR)/xc_core_sram_turned.odb,CHECK_UTILIZATION=44,read port of u_settings1.u_sram faces north)
 	$(call refuse,$(CASE_DIR)/xc_core_egress_pin_moved.odb,CHECK_UTILIZATION=44,pin egress_data[13] is not above u_slice1)
 	$(call refuse,$(CASE_DIR)/xc_core_scan_pin_west.odb,CHECK_UTILIZATION=44,pin scan_out[9] is on the west edge, not north)
+	$(call refuse,$(BUILD)/xc_core/3_pdn.odb,CHECK_FEEDS=tests/cases/xc_core_feed_off_ring.toml,VDD feed point met5 250.00 14.54 is not on the core ring)
 	if python3 flow/slice_pin_antenna.py tests/cases/slice_pin_antenna_floating.def \
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/slice_pin_antenna_floating.txt \
 		> $(CASE_DIR)/slice_pin_antenna_floating.log 2>&1; then echo "a partition input without a gate was accepted"; exit 1; fi
@@ -139,6 +140,16 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/core_pin_antenna_floating.txt \
 		> $(CASE_DIR)/core_pin_antenna_floating.log 2>&1; then echo "a top input without a gate was accepted"; exit 1; fi
 	grep -F 'input pin ingress_data[0] reaches no gate inside the top' $(CASE_DIR)/core_pin_antenna_floating.log
+	mkdir -p $(CASE_DIR)/floorplan/xc_slice $(CASE_DIR)/floorplan/xc_core
+	cp tests/cases/xc_slice_floorplan_sparse.v $(CASE_DIR)/floorplan/xc_slice/1_synth.v
+	if BUILD=$(CASE_DIR)/floorplan $(OPENROAD_RUN) flow/xc_slice_floorplan.tcl > $(CASE_DIR)/xc_slice_floorplan_sparse.log 2>&1; then \
+		echo "a partition netlist far below 48% was accepted"; exit 1; fi
+	grep -F 'utilization 0.0% of the frozen outline is more than 1 point off 48%' $(CASE_DIR)/xc_slice_floorplan_sparse.log
+	ln -sfn $(abspath $(BUILD)/xc_core/lib) $(CASE_DIR)/floorplan/xc_core/lib
+	if PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CORE_DIR=$(CASE_DIR)/floorplan/xc_core CORE_NETLIST=tests/cases/xc_core_floorplan_sparse.v \
+		SLICE_VIEWS=$(SLICE) CORE_SDC=$(CORE_SDC) $(OPENROAD_RUN) flow/xc_core_floorplan.tcl > $(CASE_DIR)/xc_core_floorplan_sparse.log 2>&1; then \
+		echo "a top netlist of srams alone was accepted"; exit 1; fi
+	grep -F 'utilization 41.7% of the frozen outline is more than 1 point off 44%' $(CASE_DIR)/xc_core_floorplan_sparse.log
 
 # four-state reset of the synthesised netlists, then a reset that is too short and must leave the alarms unknown
 RESET_SIM = $(BUILD)/reset_sim

@@ -498,6 +498,57 @@ if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
   }
 }
 
+# power feed points on the core ring
+# the sign-off feeds the grid at the points of its configuration, so each must lie on a ring shape of its net
+if {[info exists ::env(CHECK_FEEDS)]} {
+  set reader {
+import sys, tomllib
+with open(sys.argv[1], "rb") as handle:
+    sources = tomllib.load(handle)["power"]["sources"]
+for net, points in sources.items():
+    for layer, x, y in points:
+        print(net, layer, x, y)
+}
+  if {[catch {exec python3 -c $reader $::env(CHECK_FEEDS)} feeds]} {
+    lappend failures "no power feed points read from $::env(CHECK_FEEDS): [lindex [split $feeds \n] end]"
+    set feeds {}
+  } elseif {$feeds eq ""} {
+    lappend failures "no power feed points in $::env(CHECK_FEEDS)"
+  }
+  set rings [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] eq "RING"} {
+          dict lappend rings "[$net getName] [[$box getTechLayer] getName]" $box
+        }
+      }
+    }
+  }
+  set count 0
+  foreach {net layer x y} $feeds {
+    incr count
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set found 0
+    if {[dict exists $rings "$net $layer"]} {
+      foreach box [dict get $rings "$net $layer"] {
+        if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      lappend failures [format "%s feed point %s %.2f %.2f is not on the core ring" $net $layer $x $y]
+    }
+  }
+  puts "$count power feed points checked against the rings of [dict size $rings] net layers"
+}
+
 # macros fixed inside the core
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -57,32 +57,35 @@ set east_column [list [lindex $settings 1] [lindex $settings 2] [lindex $setting
 set west_width [tcl::mathfunc::max {*}[lmap inst $west_column {um [[$inst getMaster] getWidth]}]]
 set east_width [tcl::mathfunc::max {*}[lmap inst $east_column {um [[$inst getMaster] getWidth]}]]
 set gap 64.40
-set side_min 30.0
 
-# die from utilization
-# utilization counts the top's cells and srams over the die area outside the partition outlines
+# die
+# fixed at RTL freeze as 5196 sites by 673 rows of core, 2430.64 x 1868.64 um, so that a new netlist keeps
+# every pin, strap and feed point
 set slice_master [[ord::get_db] findMaster xc_slice]
 set slice_width [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
-set utilization 0.44
-set aspect 1.3
 set margin_x 20.24
 set margin_y 19.04
-set band_min 54.4
 set strip 29.90
 set channel 20.24
-set die_target [expr {($cell_area + $sram_area) / $utilization + 4 * $slice_width * $slice_height}]
-set core_height [snap [expr {sqrt($die_target / $aspect) - 2 * $margin_y}] 2.72]
-set core_height [expr {max($core_height, $slice_height + 2 * $band_min)}]
+set core_height [expr {673 * 2.72}]
+set core_width [expr {5196 * 0.46}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [snap [expr {$die_target / $die_height - 2 * $margin_x}] 0.46]
-set spine_min [expr {$west_width + $gap + $east_width + 2 * $side_min}]
-set core_width [expr {max($core_width, 2 * $strip + 4 * $slice_width + 2 * $channel + $spine_min)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-# the partition height is derived for this aspect, and a top that has grown or shrunk moves it
-if {abs($die_width / $die_height - $aspect) > 0.03} {
-    error [format "die %.2f x %.2f um is not about %.1f:1, derive the partition height again" $die_width $die_height $aspect]
+
+# the netlist against the outline
+# utilization counts the top's cells and srams over the die area outside the partition outlines
+# the die is sized for 44%, and a netlist more than one point off it no longer fits the frozen outline as the
+# specification derives it, so the stage stops
+set slice_area [expr {4 * $slice_width * $slice_height}]
+set top_area [expr {$die_width * $die_height - $slice_area}]
+set utilization [expr {100 * ($cell_area + $sram_area) / $top_area}]
+puts [format "die %.2f x %.2f um, top cells %.0f um2, srams %.0f um2, utilization %.1f%%" \
+    $die_width $die_height $cell_area $sram_area $utilization]
+if {abs($utilization - 44.0) > 1.0} {
+    error [format "utilization %.1f%% of the frozen outline is more than 1 point off 44%%" $utilization]
 }
+
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -282,8 +285,6 @@ foreach name $west_pins {
 }
 
 # report
-set slice_area [expr {4 * $slice_width * $slice_height}]
-set top_area [expr {$die_width * $die_height - $slice_area}]
 file mkdir $core_dir/reports
 set report [open $core_dir/reports/2_floorplan.rpt w]
 puts $report [format "die              %.2f x %.2f um (%.3f mm2, aspect %.3f)" $die_width $die_height \
@@ -293,7 +294,7 @@ puts $report [format "core             %.2f %.2f %.2f %.2f" $margin_x $margin_y 
 puts $report [format "top cells        %.0f um2" $cell_area]
 puts $report [format "srams            %.0f um2" $sram_area]
 puts $report [format "partitions       %.0f um2 (4 x %.2f x %.2f)" $slice_area $slice_width $slice_height]
-puts $report [format "top utilization  %.1f %%" [expr {100 * ($cell_area + $sram_area) / $top_area}]]
+puts $report [format "top utilization  %.1f %%" $utilization]
 foreach inst [concat $slices $settings [list $map]] {
     set box [$inst getBBox]
     puts $report [format "%-28s %-34s %-3s %9.2f %9.2f %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] \

@@ -28,28 +28,17 @@ foreach inst [$block getInsts] {
 }
 
 # outline
+# fixed at RTL freeze as a whole number of sites and rows, 228.16 x 1721.76 um, so that a new netlist keeps
+# every pin, strap and feed point of the partition and of the top
 set site_width 0.46
 set row_height 2.72
-set utilization 0.48
+set sites 472
+set rows 629
 # whole sites and met1 tracks between die and core edges
 set margin_x [expr {12 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-
-# the partition is a full-height column of a 1.3:1 die, so its height follows from the die area
-# the die holds the top's cells and srams (1.307 mm2 after synthesis) at 44% and four partitions at 48%,
-# and the top keeps 73.44 um at either end of the column for its core margin and pin band
-set top_area 1.307e6
-set core_height 1800.0
-for {set step 0} {$step < 5} {incr step} {
-  set slice_area [expr {($logic_area / $utilization / $core_height + 2 * $margin_x) * ($core_height + 2 * $margin_y)}]
-  set top_height [expr {sqrt(($top_area / 0.44 + 4 * $slice_area) / 1.3)}]
-  set core_height [expr {$top_height - 2 * 73.44 - 2 * $margin_y}]
-}
-puts [format "top die %.2f x %.2f um, partition core height %.2f um" [expr {1.3 * $top_height}] $top_height $core_height]
-
-set rows [expr {int($core_height / $row_height)}]
+set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {ceil($logic_area / $utilization / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
@@ -59,11 +48,17 @@ initialize_floorplan -site unithd \
 source $platform/make_tracks.tcl
 set_routing_layers -signal met1-met4 -clock met1-met4
 
+# the netlist against the outline
+# the rows are sized for 48%, and a netlist more than one point off it (about 3,700 um2 of cells) no longer
+# fits the frozen outline as the specification derives it, so the stage stops
 set row_area [expr {$rows * $row_height * $core_width}]
+set utilization [expr {100.0 * $logic_area / $row_area}]
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, %d rows" \
   $die_width $die_height $core_width $core_height $rows]
-puts [format "scan-replaced cell area %.0f um2 (%d flops), utilization %.1f%%" \
-  $logic_area $flops [expr {100.0 * $logic_area / $row_area}]]
+puts [format "scan-replaced cell area %.0f um2 (%d flops), utilization %.1f%%" $logic_area $flops $utilization]
+if {abs($utilization - 48.0) > 1.0} {
+  error [format "utilization %.1f%% of the frozen outline is more than 1 point off 48%%" $utilization]
+}
 
 # taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
