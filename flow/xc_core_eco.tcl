@@ -384,8 +384,9 @@ dict for {name net} $clock_nets {
     dict set clock_wires $name [list [wire_shapes $net] [wire_length $net]]
 }
 
-# nets of the H-tree and the far branches, from the clk port to the region tree drivers and far leaves
-# their wires were laid on guides and matched by the tree step, so a round that moves one is refused
+# nets of the H-tree and the far branches: the clk port and the nets of the tree step's own cells, from the
+# trunk to the region drivers, far leaves and sram leaves
+# the tree step laid and matched these wires on its guides, so a round that moves one is refused
 set tree_nets [dict create]
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -538,7 +539,7 @@ set tree_moved {}
 dict for {name net} $clock_nets {
     lassign [dict get $clock_wires $name] shapes length
     if {[wire_shapes $net] ne $shapes} {
-        set kind [expr {[dict exists $tree_nets $name] ? "tree" : "region"}]
+        set kind [expr {[dict exists $tree_nets $name] ? "tree" : "other"}]
         lappend moved [format "clock wire moved by the router %-6s %-40s %8.1f um, was %8.1f um" $kind $name \
             [expr {[wire_length $net] / double($dbu)}] [expr {$length / double($dbu)}]]
         if {$kind eq "tree"} {
@@ -560,9 +561,8 @@ if {[llength $tree_moved] > 0} {
     lappend failures "clock tree wires changed by the repair: [join $tree_moved {, }] (reports/7_eco_after.txt)"
 }
 
-# a positive slack may fall by at most 20 ps
-# the repeaters and diodes of run 22 took 10 ps of setup slack at the slow corner, and a larger loss means
-# that a round has lengthened a path, which a later round does not take back
+# a positive slack may fall by at most 20 ps, twice what the three rounds of run 22 took from the setup slack
+# at the slow corner (0.468 to 0.458 ns)
 set slack_loss 0.020
 foreach corner {slow fast} {
     foreach check {setup hold} {
