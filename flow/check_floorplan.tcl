@@ -545,6 +545,7 @@ if {[info exists ::env(CHECK_CLOCK_LAYERS)]} {
     }
   }
   close $report
+}
 
 # power feed points on the core ring
 # the sign-off feeds the grid at the points of its configuration, so each must lie on a ring shape of its net
