@@ -12,13 +12,14 @@ OCV_EARLY = 0.95
 TYPICAL_ONLY_LATE = 1.10
 TYPICAL_ONLY_EARLY = 0.90
 
-# OpenSTA warns on a derate above 2.0 and the flat timing refuses an sdc that warns, so a late derate is
-# held to 2.0 and the figure it would have had is printed beside it
-TIMER_LATE = 2.00
-
 # the sign-off takes an early check derate below 1 for help, whatever the sign of the margin, so the early
-# check derate stays at 1.0 although the negative hold margins would take a smaller one
+# check derate stays at 1.0 although the negative hold margins take a smaller one, and the hold uncertainty
+# of the sram clock pins carries the difference on the srams' own hold margin
 SIGNOFF_EARLY_CHECK = 1.00
+HOLD_UNCERTAINTY = 0.05
+SRAM_LIBS = ["sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"]
+UNCERTAINTY_LINE = re.compile(
+    r"^\s*set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_pins \{u_\*\.u_sram/clk0 u_\*\.u_sram/clk1\}\]\s*$")
 
 # stages of the worst sram paths of run 22 in flat timing, each at the typical, slow and fast corner
 # delay arcs: cell, input, output, output edge, then input slew (ns) and load (pF) at each corner
@@ -171,6 +172,17 @@ def check(library, cell, pin, kind, edge, point):
     return library.lookup(arc, f"{edge}_constraint", axes)
 
 
+def sram_hold_margin(folder):
+    margins = []
+    for name in SRAM_LIBS:
+        text = (folder / name).read_text()
+        for block in re.findall(r"timing_type\s*:\s*hold_rising\s*;(.*?)\}\s*\}", text, re.S):
+            margins.extend(numbers(block))
+    if not margins:
+        raise ValueError(f"no sram hold margin in {folder}")
+    return min(margins)
+
+
 def derive(folder):
     libraries = {corner: Library(folder / f"sky130_fd_sc_hd__{name}.lib") for corner, name in CORNERS.items()}
     lines = []
@@ -214,7 +226,7 @@ def derive(folder):
     for (side, kind), value in derates.items():
         if side == "late":
             derived[side, kind] = max(math.ceil(round(value * 100, 6)) / 100, TYPICAL_ONLY_LATE)
-            derates[side, kind] = min(derived[side, kind], TIMER_LATE)
+            derates[side, kind] = derived[side, kind]
         else:
             derived[side, kind] = min(math.floor(round(value * 100, 6)) / 100, TYPICAL_ONLY_EARLY)
             least = SIGNOFF_EARLY_CHECK if kind == "cell_check" else 0.0
@@ -228,12 +240,27 @@ def derive(folder):
     for (side, kind), value in derates.items():
         held = f"  ;# derived {derived[side, kind]:.2f}" if derived[side, kind] != value else ""
         lines.append(f"set_timing_derate -{side} -{kind} {value:.2f} [get_lib_cells */sky130_sram_*]{held}")
+
+    # the derived early check derate would make the srams' negative hold margin this much smaller
+    margin = sram_hold_margin(folder.parent.parent / "sky130_sram_macros/lib")
+    shortfall = abs(margin) * (derates["early", "cell_check"] - derived["early", "cell_check"])
+    uncertainty = math.ceil(round((HOLD_UNCERTAINTY + shortfall) * 100, 6)) / 100
+    lines.append(f"set_clock_uncertainty -hold {uncertainty:.2f} [get_pins {{u_*.u_sram/clk0 u_*.u_sram/clk1}}]"
+                 f"  ;# sram hold margin {margin:.3f} ns")
+    derates["hold", "uncertainty"] = uncertainty
     return derates, lines
 
 
 def compare(path, derates):
     found = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
+        if "set_clock_uncertainty" in line and "u_sram" in line:
+            match = UNCERTAINTY_LINE.match(line)
+            if not match or ("hold", "uncertainty") in found:
+                print(f"FAIL: {path}:{number}: unparsed or second sram hold uncertainty: {line.strip()}")
+                return False
+            found["hold", "uncertainty"] = float(match.group(1))
+            continue
         if "set_timing_derate" not in line or "sky130_sram_" not in line:
             continue
         match = DERATE_LINE.match(line)
@@ -247,11 +274,12 @@ def compare(path, derates):
         found[key] = float(match.group(3))
     passed = True
     for (side, kind), value in derates.items():
+        name = "sram hold uncertainty" if kind == "uncertainty" else f"-{side} -{kind} sram derate"
         if (side, kind) not in found:
-            print(f"FAIL: {path}: no -{side} -{kind} sram derate, the generator gives {value:.2f}")
+            print(f"FAIL: {path}: no {name}, the generator gives {value:.2f}")
             passed = False
         elif abs(found[side, kind] - value) > 1e-9:
-            print(f"FAIL: {path}: -{side} -{kind} sram derate is {found[side, kind]:.2f}, the generator gives {value:.2f}")
+            print(f"FAIL: {path}: {name} is {found[side, kind]:.2f}, the generator gives {value:.2f}")
             passed = False
     if passed:
         print(f"PASS: {path}: sram derates " +

@@ -83,8 +83,11 @@ proc evaluate {command} {
   if {$failed} {
     error "$::source_sdc: $message"
   }
-  if {[regexp -line {^\[?(Warning|WARNING).*$} $log line]} {
-    error "$::source_sdc: $line"
+  # the sram derates are above 2.0 by derivation, and OpenSTA warns on them
+  foreach line [split $log \n] {
+    if {[regexp {^\[?(Warning|WARNING)} $line] && ![string match "*derating factor greater than 2.0*" $line]} {
+      error "$::source_sdc: $line"
+    }
   }
 }
 

@@ -65,9 +65,12 @@ if {$failed} {
   puts "FAIL: $sdc: $message"
   exit 1
 }
-if {[regexp -line {^\[?(Warning|WARNING).*$} $log line]} {
-  puts "FAIL: $sdc: $line"
-  exit 1
+# the sram derates are above 2.0 by derivation, and OpenSTA warns on them
+foreach line [split $log \n] {
+  if {[regexp {^\[?(Warning|WARNING)} $line] && ![string match "*derating factor greater than 2.0*" $line]} {
+    puts "FAIL: $sdc: $line"
+    exit 1
+  }
 }
 if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival] || [info exists ::clock_tree_built]} {
   puts "FAIL: $sdc: the sign-off's sdc procedures were loaded"

@@ -81,8 +81,11 @@ puts -nonewline $log
 if {$failed} {
   error "$sdc: $message"
 }
-if {[regexp -line {^Warning.*$} $log line]} {
-  error "$sdc: $line"
+# the sram derates are above 2.0 by derivation, and OpenSTA warns on them
+foreach line [split $log \n] {
+  if {[regexp {^Warning} $line] && ![string match "*derating factor greater than 2.0*" $line]} {
+    error "$sdc: $line"
+  }
 }
 set_propagated_clock [all_clocks]
 
