@@ -519,9 +519,9 @@ below 1 would make the SRAMs' hold requirement stricter.
 =============================== =============== ==============
 Derate on the SRAMs             Derived         SDC
 =============================== =============== ==============
-late, delay arcs                2.73            2.00
+late, delay arcs                2.73            2.73
 early, delay arcs               0.42            0.42
-late, check arcs                2.41            2.00
+late, check arcs                2.41            2.41
 early, check arcs               0.52            1.00
 =============================== =============== ==============
 
@@ -533,17 +533,17 @@ this is conservative at each corner: a setup path at the fast corner sees the
 SRAM at its slow delay, and a hold path at the slow corner sees it at its fast
 delay. The sign-off and flat timing read the same SDC, so every stage times
 the SRAMs alike. The delay derates lie well beyond the 10% that the sign-off
-requires of an instance with a typical view only.
+requires of an instance with a typical view only. OpenSTA warns on a derate
+above 2.0, and the flat timing and the view SDC steps let that warning pass
+for these lines alone.
 
-Two limits move the SDC's figures away from the derived ones. OpenSTA warns
-on a derate above 2.0, and flat timing refuses an SDC that warns, so both late
-derates are held to 2.0. At the derived figures the read arc of the map (0.41
-ns typical on its worst path) would be 0.30 ns later. The sign-off takes an
-early check derate below 1 for help, whatever the sign of the margin, so the
-SRAMs keep their typical hold margin, 0.027 ns less strict than the derived
-one. The flow's derate generator prints the ratios and both sets of derates
-from the kit's Liberty files alone, and ``make derate-check`` fails when either
-top SDC differs from it.
+The sign-off takes an early check derate below 1 for help, whatever the sign
+of the margin, so the SDC keeps 1.0 there. The SRAM clock pins get a hold
+uncertainty of 0.08 ns in place of the clock's 0.05 ns, which carries the
+0.027 ns by which the derived 0.52 would make the SRAMs' -0.056 ns hold margin
+stricter. The flow's derate generator prints the ratios, the derates and that
+uncertainty from the kit's Liberty files alone, and ``make derate-check`` fails
+when either top SDC differs from it.
 
 The derates move only the paths through an SRAM. Flat timing of the run 22
 layout gives these worst slacks, in ns, and those of SRAM paths are

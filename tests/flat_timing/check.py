@@ -56,6 +56,9 @@ def read_figures(path):
         elif key in ("setup", "hold"):
             worst, total, sram = values
             run[key] = (float(worst), float(total), None if sram == "none" else float(sram))
+        elif key == "register_setup":
+            slack, start, end = values
+            run[key] = (float(slack), start, end)
         elif key == "arrival":
             group, count, earliest, earliest_pin, latest, latest_pin = values
             run["arrival"][group] = (int(count), float(earliest), earliest_pin, float(latest), latest_pin)
@@ -70,7 +73,7 @@ def read_figures(path):
             raise ValueError(f"{path}: unparsed line: {line}")
     if not ended:
         raise ValueError(f"{path}: the run ended early, no end line")
-    for key in ("mode", "corner", "sdc", "slices", "check_setup", "unannotated", "setup", "hold"):
+    for key in ("mode", "corner", "sdc", "slices", "check_setup", "unannotated", "setup", "hold", "register_setup"):
         if key not in run:
             raise ValueError(f"{path}: no {key} line")
     for group in ("top", "partition", "sram"):
@@ -108,6 +111,8 @@ def check_run(run):
         elif sram is not None and sram < 0:
             text += f", estimate in part: sram paths miss by up to {-sram:.3f} ns"
         verdict(usable and worst >= 0, text)
+    slack, start, end = run["register_setup"]
+    verdict(usable and slack >= 0, f"register to register setup {label}, worst {slack:.3f} ns from {start} to {end}")
     for check in ("setup", "hold"):
         sram = run[check][2]
         if sram is None:

@@ -111,6 +111,18 @@ foreach {check side} {setup max hold min} {
   puts $figures [format "%s %.4f %.4f %s" $check $worst $total $sram_worst]
 }
 
+# register to register
+# the worst path between two registers' data and clock pins, apart from the port paths, the reset bounds
+# and the recovery checks of the synchronisers
+set register_paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -path_delay max -sort_by_slack -group_path_count 1]
+if {[llength $register_paths] == 0} {
+  error "no path runs from one register to another"
+}
+set register_path [lindex $register_paths 0]
+puts $figures [format "register_setup %.4f %s %s" [get_property $register_path slack] \
+  [get_full_name [get_property $register_path startpoint]] [get_full_name [get_property $register_path endpoint]]]
+
 # clock arrival, late edge
 proc arrival {pin} {
   set time [get_property $pin arrival_max_rise]
