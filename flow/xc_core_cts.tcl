@@ -534,6 +534,20 @@ dict for {name far} $far_of_tree {
         }
         place_buffer $leaf_pins clk_branch_${name}_far $clock_buffer $leaf_point
         set first clk_branch_${name}_far/A
+
+        # the split's wire to each leaf keeps its first leg for the route guides, as the tree's own wires do:
+        # unguided, the engine's split took 535 um of met3 in run 22
+        set split_net [[[$block findInst clk_branch_${name}_far] findITerm X] getNet]
+        foreach group $groups index [lsearch -all $groups *] {
+            set leaf_location [centre_of [lmap iterm $group {pin_name $iterm}]]
+            set corner [elbow {*}$leaf_point {*}$leaf_location]
+            if {$corner eq ""} {
+                puts "no channel for the wire from clk_branch_${name}_far to clk_leaf_${name}_far$index, left unguided"
+                continue
+            }
+            set first_leg [expr {abs([lindex $corner 1] - [lindex $leaf_point 1]) < 1.0 ? "met5" : "met4"}]
+            odb::dbStringProperty_create $split_net htree_leg_clk_leaf_${name}_far$index $first_leg
+        }
     }
     place_buffer [list $first] clk_drive_${name}_far sky130_fd_sc_hd__buf_12 $drive_point
     mark_route clk_drive_${name}_far/X $drive_point $leaf_point

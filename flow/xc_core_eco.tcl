@@ -10,6 +10,7 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source [file dirname [info script]]/htree_guides.tcl
 set reports $core_dir/reports
 file mkdir $reports
 
@@ -293,6 +294,7 @@ proc reroute {before} {
 
     # the global router would otherwise rip up and reroute untouched nets round the full partition columns
     global_route -end_incremental -allow_congestion
+    htree_guides
     detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
 }
 

@@ -1,5 +1,4 @@
 source [file dirname [info script]]/xc_core_load.tcl
-source [file dirname [info script]]/clock_tree_nets.tcl
 
 read_db $core_dir/6_cts.odb
 
@@ -101,22 +100,8 @@ proc tap_pins {action} {
 }
 
 # global route
-# the clock layers bind the clock nets that drive no register, the h-tree among them: with met3 allowed, the
-# antenna round after detailed routing gave the first wires of four region branches and the engine's far split
-# 81 to 584 um of met3 in run 22, where the guides of the tree step asked for met5 and met4
-set_routing_layers -signal met1-met5 -clock met4-met5
-
-# h-tree spacing
-# the tree's wires ran beside signal wires and beside each other at the minimum spacing, and slice 1's two
-# branch wires carried 44 and 24 fF more than those of slice 2, its mirror image, for 120 ps at the tap at the
-# slow corner (run 22), so they keep twice the spacing on met4 and met5
-create_ndr -name clock_tree -spacing {met4 *2 met5 *2} -width {li1 *1 met1 *1 met2 *1 met3 *1 met4 *1 met5 *1}
-set htree [htree_nets $block]
-set clock_rule [$block findNonDefaultRule clock_tree]
-foreach net $htree {
-    $net setNonDefaultRule $clock_rule
-}
-puts "h-tree nets with double spacing: [llength $htree]"
+# clock wires stay off met1 and met2, whose resistance made the trunk of run 10b 0.56 ns slower than planned
+set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.2
@@ -175,87 +160,8 @@ foreach corner {slow fast} {
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap} -digits 3
 
 # h-tree guides
-# every wire of the tree carries its first leg from the tree step: met5 along the rows between the straps, met4
-# down the channels, a stack at each cell pin and met4 alone at a partition's clock pin
-set gcell [expr {round(6.9 * $dbu)}]
-proc gcell_of {value} {
-    return [expr {($value / $::gcell) * $::gcell}]
-}
-proc guide {net layer x0 y0 x1 y1} {
-    set layer [[[ord::get_db] getTech] findLayer $layer]
-    set xa [gcell_of [expr {min($x0, $x1)}]]
-    set ya [gcell_of [expr {min($y0, $y1)}]]
-    set xb [expr {[gcell_of [expr {max($x0, $x1)}]] + $::gcell}]
-    set yb [expr {[gcell_of [expr {max($y0, $y1)}]] + $::gcell}]
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $xa $ya $xb $yb] 0
-}
-# a leg's guide is three gcells wide, so that two tree wires on one row can pass each other: with one gcell,
-# slice 0's wire and slice 1's drop to its clock pin shorted on met5 in run 20
-proc segment {net layer x0 y0 x1 y1} {
-    if {$x0 == $x1 && $y0 == $y1} return
-    if {$layer eq "met5"} {
-        guide $net $layer $x0 [expr {$y0 - $::gcell}] $x1 [expr {$y1 + $::gcell}]
-    } else {
-        guide $net $layer [expr {$x0 - $::gcell}] $y0 [expr {$x1 + $::gcell}] $y1
-    }
-}
-set tree_nets 0
-foreach net [$block getNets] {
-    set property [odb::dbStringProperty_find $net htree_first_leg]
-    if {$property eq "NULL"} continue
-    set first_leg [$property getValue]
-    set driver [[$net getFirstOutput] getBBox]
-    set dx [$driver xCenter]
-    set dy [$driver yCenter]
-    set load ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} continue
-        set load $iterm
-    }
-    if {$load eq ""} {
-        error "h-tree net [$net getName] has no load"
-    }
-    set lx [[$load getBBox] xCenter]
-    set ly [[$load getBBox] yCenter]
-    foreach old [$net getGuides] {
-        odb::dbGuide_destroy $old
-    }
-    # along met5 first and down the channel at the load, or down the channel at the driver first; a partition's
-    # clock pin is reached along met5 from the channel, since met4 is blocked around it
-    if {[[[$load getInst] getMaster] isBlock]} {
-        set first_leg met4
-    }
-    if {$first_leg eq "met5"} {
-        set ex $lx
-        set ey $dy
-    } else {
-        set ex $dx
-        set ey $ly
-    }
-    set second_leg [expr {$first_leg eq "met5" ? "met4" : "met5"}]
-    segment $net $first_leg $dx $dy $ex $ey
-    segment $net $second_leg $ex $ey $lx $ly
-    foreach layer {met4 met5} {
-        guide $net $layer $ex $ey $ex $ey
-    }
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            guide $net met4 [$box xCenter] [$box yCenter] [$box xCenter] [$box yCenter]
-            continue
-        }
-        foreach layer {li1 met1 met2 met3 met4} {
-            guide $net $layer [$box xCenter] [$box yCenter] [$box xCenter] [$box yCenter]
-        }
-    }
-    incr tree_nets
-    puts [format "h-tree net %s: %.2f %.2f to %.2f %.2f um by %.2f %.2f" [$net getName] [expr {$dx / double($dbu)}] \
-        [expr {$dy / double($dbu)}] [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] \
-        [expr {$ex / double($dbu)}] [expr {$ey / double($dbu)}]]
-}
-if {$tree_nets < 30} {
-    error "only $tree_nets nets of the h-tree carry a wire corner"
-}
+source [file dirname [info script]]/htree_guides.tcl
+puts "h-tree nets guided: [htree_guides]"
 
 # pclk feed
 # the pin buffer's net to the strip and west channel taps runs on met5 between the straps

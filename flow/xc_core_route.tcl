@@ -29,6 +29,11 @@ if {[drt::detailed_route_num_drvs] < 20 && [check_antennas] > 0} {
         $pin connect $net
     }
     global_connect
+    # the antenna round writes fresh global routes for every net, and the h-tree's would let detailed routing
+    # lay its wires on met3: the first wires of four region branches took 81 to 584 um of met3 in run 22
+    set dbu [$block getDbUnitsPerMicron]
+    source [file dirname [info script]]/htree_guides.tcl
+    puts "h-tree nets guided again: [htree_guides]"
     detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file $reports/7_antennas.txt
