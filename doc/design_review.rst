@@ -273,3 +273,123 @@ fix now in the specification or the flow, and the run that shows it.
      - It was ``u_slice2/g_stage[9].g_skew.skew_q[0][70]_reg`` to
        ``scan_out[10]``, the same test output path as C1, and goes with it.
      - Flat timing (runs 20 to 22).
+
+Hand-off review
+---------------
+
+A read of release 1.0 (run 22) as an integrator receives it found faults in
+the hand-off views and in figures and margins that the next change on the
+routed top would lose. Each row gives the failing case, the fix and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The view SDCs sourced the sign-off's procedures and picked their
+       reference register when read, from whatever design was loaded, so
+       the views did not stand alone and flat timing counted the port
+       budgets from another register than the top's sign-off.
+     - serious
+     - ``make views`` writes an SDC for each level, mode and corner with
+       the budgets resolved against the reference pin that the final
+       database gives at that corner, keeps the committed SDC's reasons,
+       and times each one in a session without the sign-off's procedures
+       against the committed SDC, within 1 ps. Flat timing reads the top's
+       view SDC of its mode and corner.
+     - ``make views`` and its case with a ``source`` line; flat timing
+       (run 23).
+   * - H2
+     - The top's abstract carried no antenna areas on its 2,445 signal
+       pins.
+     - serious
+     - Each pin of the abstract carries the gate and diode area behind it
+       in the routed top, a partition's own area where a port feeds a
+       partition pin. A port that reaches no gate fails the step.
+     - ``make views``; ``check-cases`` with a floating port (run 23).
+   * - H3
+     - Four region branches and the engine's far split ran 81 to 584 um on
+       met3. The antenna round of the route stage writes fresh global
+       routes for every net, so the tree's guides were lost before the
+       second detailed route.
+     - serious
+     - The guides are laid again after that round and ahead of the repair
+       stage's detailed route, and the far split carries a first leg for
+       each leaf. ``check-core-routed`` holds every tree wire to 15 um a
+       pin below met4 on the final database.
+     - ``check-core-routed`` and its case with one tree wire moved to met3
+       (run 23).
+   * - H4
+     - The tap spread of run 22 was 133 ps against 150 ps. Slice 1's two
+       branch wires carried 44 and 24 fF more than those of slice 2, its
+       mirror image, from coupling to long signal wires in the west channel
+       and from 37 um of met1 and met3 at its ends.
+     - serious
+     - See the run record of run 23 for the traced causes, the fix and the
+       arrival of every tap at both corners on extracted parasitics.
+     - Flat timing and the report stage's tap list (run 23).
+   * - H5
+     - The repair stage took a round when the worst slack did not go
+       below zero, so a positive slack could fall to zero, and a tree wire
+       that the router moved was only listed.
+     - serious
+     - The stage refuses a result that moves a wire of the h-tree or of a
+       far branch, or that lowers a positive slack at either corner by
+       more than 20 ps, and writes why.
+     - ``check-eco-cases`` with a moved trunk wire and a slack drop (run 23).
+   * - H6
+     - The partition's minimum port budgets of 0.5 ns assumed a top register
+       behind every input, while ``ingress_data``, ``scan_in`` and
+       ``scan_en`` come straight from ports with a minimum of 0.0 ns.
+     - serious
+     - Inputs fed from ports get -0.15 ns, since the partition's registers
+       trail the top's mean arrival by up to 0.13 ns at the fast corner;
+       the other inputs and every output get 0.0 ns.
+     - Partition sign-off and flat hold by port group (run 23).
+   * - H7
+     - The partition never timed ``scan_en``. Its fan-out to 5,024 scan
+       enables was a string of 62 slew buffers, 21 ns of the 50 ns shift
+       cycle, and the flat shift slack was +0.503 ns.
+     - serious
+     - Both levels build a buffer tree for the scan enable before repair.
+       The partition's shift mode times ``scan_en`` with 28 ns, the 20 ns
+       port budget and the top's share.
+     - Sign-off timing of the partition in shift and flat shift timing
+       (run 23).
+   * - H8
+     - The SRAM derates of 0.90 and 1.10 were not derived, while the slow
+       corner's standard cells run about twice their typical delay.
+     - serious
+     - The derates come from the kit's slow and fast ratios of the standard
+       cells on the SRAM paths (section SRAM derates of the specification),
+       and ``derate-check`` holds both top SDCs to the generator.
+     - ``derate-check`` and its case; SRAM path slacks in flat timing
+       (run 23).
+   * - H9
+     - Both outlines were derived again at every build from the synthesized
+       area, with 3 and 9 um2 of headroom against the outline goals.
+     - minor
+     - The outlines are constants, the floorplan stages fail more than one
+       point off 48% and 44%, and the floorplan check fails on a power feed
+       point off the core ring.
+     - ``check-core``, ``check-cases`` (run 23).
+   * - H10
+     - The integration notes' latency, shift and port tables came from no
+       script, and the flat setup figure was a reset bound ending at four
+       antenna diodes.
+     - minor
+     - Flat timing writes those tables from the views, the reset bounds end
+       at the synchronisers, and the flat check gives the worst
+       register-to-register setup.
+     - Flat timing (run 23).
+   * - H11
+     - Release 1.0 was stitched from runs at three commits.
+     - minor
+     - Release 1.1 is one ``make signoff`` from a clean clone at one commit.
+     - Run 23.
