@@ -45,7 +45,11 @@ foreach corner {slow fast} {
 }
 
 # tap arrivals
-# the rising clock at each partition's clock pin and at each region's clk_tap_ input, the latest of early and late
+# the rising clock at each partition's clock pin and at each region's clk_tap_ input, the latest of early and late,
+# once the tree is built
+if {$stage eq "5_place"} {
+    return
+}
 set tap_pins [concat [get_pins u_slice*/clk] [get_pins clk_tap_*/A]]
 if {[llength $tap_pins] != 11} {
     error "[llength $tap_pins] taps found, not 11"
