@@ -47,32 +47,31 @@ foreach corner {slow fast} {
 # tap arrivals
 # the rising clock at each partition's clock pin and at each region's clk_tap_ input, the latest of early and late,
 # once the tree is built
-if {$stage eq "5_place"} {
-    return
-}
-set tap_pins [concat [get_pins u_slice*/clk] [get_pins clk_tap_*/A]]
-if {[llength $tap_pins] != 11} {
-    error "[llength $tap_pins] taps found, not 11"
-}
-set taps_report [open $reports/${stage}_${mode}_taps.txt w]
-foreach corner {slow fast} {
-    set arrivals {}
-    foreach pin $tap_pins {
-        set latest ""
-        dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-            lassign $key clock scene
-            if {$clock eq "clk" && $scene eq $corner} {
-                set latest [expr {$time * 1e9}]
-            }
-        }
-        if {$latest eq ""} {
-            error "no $corner clock arrival at [get_full_name $pin]"
-        }
-        lappend arrivals [list [get_full_name $pin] $latest]
-        puts $taps_report [format "%s %-16s %.3f ns" $corner [get_full_name $pin] $latest]
+if {$stage ne "5_place"} {
+    set tap_pins [concat [get_pins u_slice*/clk] [get_pins clk_tap_*/A]]
+    if {[llength $tap_pins] != 11} {
+        error "[llength $tap_pins] taps found, not 11"
     }
-    set sorted [lsort -real -index 1 $arrivals]
-    puts $taps_report [format "%s spread %.0f ps, %s earliest, %s latest" $corner \
-        [expr {1000 * ([lindex $sorted end 1] - [lindex $sorted 0 1])}] [lindex $sorted 0 0] [lindex $sorted end 0]]
+    set taps_report [open $reports/${stage}_${mode}_taps.txt w]
+    foreach corner {slow fast} {
+        set arrivals {}
+        foreach pin $tap_pins {
+            set latest ""
+            dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+                lassign $key clock scene
+                if {$clock eq "clk" && $scene eq $corner} {
+                    set latest [expr {$time * 1e9}]
+                }
+            }
+            if {$latest eq ""} {
+                error "no $corner clock arrival at [get_full_name $pin]"
+            }
+            lappend arrivals [list [get_full_name $pin] $latest]
+            puts $taps_report [format "%s %-16s %.3f ns" $corner [get_full_name $pin] $latest]
+        }
+        set sorted [lsort -real -index 1 $arrivals]
+        puts $taps_report [format "%s spread %.0f ps, %s earliest, %s latest" $corner \
+            [expr {1000 * ([lindex $sorted end 1] - [lindex $sorted 0 1])}] [lindex $sorted 0 0] [lindex $sorted end 0]]
+    }
+    close $taps_report
 }
-close $taps_report
