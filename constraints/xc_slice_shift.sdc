@@ -31,9 +31,11 @@ set outside [at_mean_arrival clk]
 
 set data_inputs [get_ports {ingress_data[*] scan_in[*]}]
 set register_inputs [get_ports {settings_data[*] settings_valid counter_select[*] counter_clear rst_n}]
-set_input_delay {*}$outside -max $port_max [concat $data_inputs $register_inputs]
+set_input_delay {*}$outside -max $port_max $data_inputs
+set_input_delay {*}$outside -max $port_max $register_inputs
 set_input_delay {*}$outside -max $enable_max [get_ports scan_en]
-set_input_delay {*}$outside -min $port_input_min [concat $data_inputs [get_ports scan_en]]
+set_input_delay {*}$outside -min $port_input_min $data_inputs
+set_input_delay {*}$outside -min $port_input_min [get_ports scan_en]
 set_input_delay {*}$outside -min $register_input_min $register_inputs
 set_output_delay {*}$outside -max $port_max [all_outputs]
 set_output_delay {*}$outside -min $output_min [all_outputs]

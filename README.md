@@ -150,20 +150,26 @@ or `fast`, and `MODE` for `func` or `shift`.
 | File | Contents | Partition | Top |
 |---|---|---|---|
 | `LEVEL.gds` | layout | copy of `final.gds` | copy of `final.gds` |
-| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed), with the gate and diode area of the partition's cells behind each input pin (`flow/slice_pin_antenna.py`) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed) |
+| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed), with the gate and diode area of the partition's cells behind each input pin (`flow/slice_pin_antenna.py`) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed), with the gate and diode area behind each signal pin in the routed top, a partition's own where a port feeds a partition pin (`flow/core_pin_antenna.py`) |
 | `LEVEL.v` | gate-level netlist without fill, tap and decap cells | copy of `final.v` | copy of `final.v`, with the four partitions and six SRAMs as instances |
 | `LEVEL_CORNER.lib` | timing model, each corner written in an OpenROAD session of its own from that corner's extraction | the routed timing views, `flow/xc_slice_final_views.tcl` | `write_timing_model` with the partition's model of the same corner, `flow/xc_core_final_views.tcl` (slow and fast are estimates) |
 | `LEVEL_CORNER.spef` | parasitics extracted with the kit's rules for the corner (`extract_corner`, `flow/extraction.tcl`) | the routed timing views | `flow/xc_core_extract.tcl` |
-| `LEVEL_MODE.sdc` | constraints of the mode | copy of `constraints/` | copy of `constraints/` |
+| `LEVEL_MODE_CORNER.sdc` | constraints of the mode, standing alone | `flow/views_sdc.tcl` | `flow/views_sdc.tcl` |
 | `cells.txt` | cell count, cell area and hold buffers, for the flat timing | `flow/views_cells.tcl` | `flow/views_cells.tcl` |
 
-The SDCs are the mode SDCs themselves. The partition's SDCs set a driving
-cell on its ports, which holds for the partition timed alone. Both levels'
-timing models are written with the func SDC less its driving cells and case
-analysis (`xc_slice_views.sdc` and `xc_core_views.sdc` in the build folder),
-so they keep the scan arcs. Every SDC sources `/opt/signoff/sdc.tcl` for its
-port budgets, and that file must be present where the SDC is read. The
-SRAMs have a typical Liberty only, so the top's slow and fast models are
+The view SDCs are the committed mode SDCs with their comments, resolved for
+one corner: each port budget is a plain `set_input_delay` or
+`set_output_delay` against a named clock and the reference register pin that
+the final database gives at that corner, so they source nothing and call no
+procedure beyond standard SDC. `make views` times each level's final database
+with each view SDC in a session without the sign-off's procedures and
+compares it with the committed SDC read the sign-off's way, within 1 ps, and
+fails on a `source` line or another procedure call (a case in `tests/cases/`
+must fail). The partition's SDCs set a driving cell on its ports, which holds
+for the partition timed alone. Both levels' timing models are written with
+the func SDC less its driving cells and case analysis (`xc_slice_views.sdc`
+and `xc_core_views.sdc` in the build folder), so they keep the scan arcs.
+The SRAMs have a typical Liberty only, so the top's slow and fast models are
 estimates.
 
 A flat read of the top takes the top's netlist and SPEF and the partition's
