@@ -112,7 +112,8 @@ def check_run(run):
             text += f", estimate in part: sram paths miss by up to {-sram:.3f} ns"
         verdict(usable and worst >= 0, text)
     slack, start, end = run["register_setup"]
-    verdict(usable and slack >= 0, f"register to register setup {label}, worst {slack:.3f} ns from {start} to {end}")
+    verdict(usable and slack >= 0, f"register to register setup {label}, worst {slack:.3f} ns from {start} to {end}"
+            + (", estimate: the path starts or ends at an sram" if "u_sram/" in start + end else ""))
     for check in ("setup", "hold"):
         sram = run[check][2]
         if sram is None:

@@ -69,7 +69,7 @@ def read_run(folder, mode, corner):
                 run["top_mean"][values[0]] = float(values[2])
             elif key == "partition_latency":
                 run["partition_latency"] = float(values[1])
-            elif key not in ("mode", "corner", "sdc", "slices", "unannotated", "check_setup"):
+            elif key not in ("mode", "corner", "sdc", "slices", "unannotated", "check_setup", "register_setup"):
                 raise ValueError(f"{path}: unparsed line: {line}")
         if not ended:
             raise ValueError(f"{path}: no end line")
