@@ -386,43 +386,6 @@ set first_length [expr {([manhattan [lindex $branches 0 2] [lindex $branches 0 3
 set second_length [expr {([manhattan [lindex $branches 0 3] [lindex $branches 0 4]] + \
     [manhattan [lindex $branches 1 3] [lindex $branches 1 4]]) / 2}]
 
-# met5 lanes
-# a met5 wire runs in the 12 um gap between two straps, three tracks wide, and run 22 laid three and four tree
-# wires along each branch row and some taps onto a strap's edge: the detailed router took 81 to 584 um of them
-# to met3. So each region branch leaves the root channel on a lane of its own, one strap gap further in from
-# the partitions' rows for each branch already on that row and side, and the corners and taps of its wires lie
-# in the middle of a gap.
-set gaps {}
-set straps {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} continue
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "met5" || [$box getDX] < [$box getDY]} continue
-            lappend straps [list [um [$box yMin]] [um [$box yMax]]]
-        }
-    }
-}
-set straps [lsort -real -index 0 -unique $straps]
-foreach below [lrange $straps 0 end-1] above [lrange $straps 1 end] {
-    lappend gaps [expr {([lindex $below 1] + [lindex $above 0]) / 2}]
-}
-if {[llength $gaps] < 100} {
-    error "only [llength $gaps] gaps between met5 straps found"
-}
-set strap_step [expr {([lindex $gaps end] - [lindex $gaps 0]) / ([llength $gaps] - 1)}]
-proc on_gap {point} {
-    lassign $point x y
-    set best [lindex $::gaps 0]
-    foreach gap $::gaps {
-        if {abs($gap - $y) < abs($best - $y)} {
-            set best $gap
-        }
-    }
-    return [list $x $best]
-}
-set lanes [dict create]
-
 # region and engine branches
 # each ends at a tap of its own in or near its region, behind wires as long as a partition branch's, found
 # on a 10 um grid; the head slots beside the root are taken from the root outwards on the region's side
@@ -443,15 +406,12 @@ proc find_branch {name centre} {
         lassign $slot x y side row
         if {$side * ([lindex $centre 0] - $::root_x) < -100} continue
         set head [list $x $y]
-        set lane [expr {[dict exists $::lanes $row,$side] ? [dict get $::lanes $row,$side] : 1}]
-        set first [on_gap [list $x [expr {$row > 0 ? $::upper_y - $lane * $::strap_step : $::lower_y + $lane * $::strap_step}]]]
+        set first [list $x [expr {$row > 0 ? $::upper_y : $::lower_y}]]
         foreach second [ring $first $::first_length 10] {
-            set second [on_gap $second]
             if {![placeable {*}$second] || [elbow {*}$first {*}$second] eq ""} continue
             set reach [expr {hypot([lindex $second 0] - [lindex $centre 0], [lindex $second 1] - [lindex $centre 1]) - $::second_length}]
             if {$reach > $best_cost} continue
             foreach tap [ring $second $::second_length 10] {
-                set tap [on_gap $tap]
                 if {![placeable {*}$tap] || [elbow {*}$second {*}$tap] eq ""} continue
                 set cost [expr {hypot([lindex $tap 0] - [lindex $centre 0], [lindex $tap 1] - [lindex $centre 1])}]
                 if {$cost < $best_cost} {
@@ -465,8 +425,6 @@ proc find_branch {name centre} {
         error "no branch of the h-tree reaches region $name"
     }
     lappend ::taken [lindex $best 5]
-    lassign [lindex $best 5] x y side row
-    dict set ::lanes $row,$side [expr {([dict exists $::lanes $row,$side] ? [dict get $::lanes $row,$side] : 1) + 1}]
     puts [format "branch %s: tap at %.1f %.1f um, %.1f um from the centre of its sinks" $name \
         {*}[lindex $best 4] $best_cost]
     return [lrange $best 0 4]
