@@ -1,18 +1,15 @@
 # the top's scan paths to and from the partition take at most this much of the 50 ns cycle
 set port_max 20.0
-# scan_en reaches the partitions through the top's own buffer tree, which took up to 7.3 ns at the slow
-# corner behind the 20 ns port budget in run 22
-set enable_max 28.0
-# ports feed scan_in and scan_en straight, and the partition's registers trail the top's mean arrival as in
-# the functional mode; the other inputs come from top registers
-set port_input_min -0.15
-set register_input_min 0.0
-set output_min 0.0
+set port_min 0.0
 
 # clk
 create_clock -name clk -period 50.0 [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# shift mode
+# scan_en holds every scan flop on its scan input, which is what this mode times
+set_case_analysis 1 [get_ports scan_en]
 
 # derates and limits
 set_timing_derate -early 0.95 -cell_delay
@@ -29,13 +26,7 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports {ingress_data[*] scan_in[*]}]
-set register_inputs [get_ports {settings_data[*] settings_valid counter_select[*] counter_clear rst_n}]
-set_input_delay {*}$outside -max $port_max $data_inputs
-set_input_delay {*}$outside -max $port_max $register_inputs
-set_input_delay {*}$outside -max $enable_max [get_ports scan_en]
-set_input_delay {*}$outside -min $port_input_min $data_inputs
-set_input_delay {*}$outside -min $port_input_min [get_ports scan_en]
-set_input_delay {*}$outside -min $register_input_min $register_inputs
+set_input_delay {*}$outside -max $port_max [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $port_min [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $port_max [all_outputs]
-set_output_delay {*}$outside -min $output_min [all_outputs]
+set_output_delay {*}$outside -min $port_min [all_outputs]

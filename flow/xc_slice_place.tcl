@@ -1,5 +1,4 @@
 source flow/xc_slice_common.tcl
-source flow/enable_tree.tcl
 
 read_db $build/4_place_global.odb
 read_corners {slow fast}
@@ -7,12 +6,9 @@ set_dont_use [get_lib_cells $dont_use]
 source $platform/setRC.tcl
 read_sdc_strict constraints/xc_slice_func.sdc
 
-# scan enable tree
+estimate_parasitics -placement
 # repair passes over a net held by case analysis, and the scan enable still needs its buffers
 unset_case_analysis [get_ports scan_en]
-enable_tree scan_en scan_enable 24
-
-estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
