@@ -322,17 +322,24 @@ that covers it.
      - The guides are laid again after that round and ahead of the repair
        stage's detailed route, and the far split carries a first leg for
        each leaf. ``check-core-routed`` holds every tree wire to 15 um a
-       pin below met4 on the final database.
+       pin below met4 on the final database. Open: the met5 straps leave
+       three tracks between them and three or four tree wires share each
+       branch row, so some legs still fall to met3. Lanes of their own for
+       the region branches cleared them but moved slice 1's first wire to
+       met1 and broke the tap spread (run 23 record).
      - ``check-core-routed`` and its case with one tree wire moved to met3
-       (run 23).
+       (run 23), listed in ``signoff/pending`` while it fails.
    * - H4
      - The tap spread of run 22 was 133 ps against 150 ps. Slice 1's two
        branch wires carried 44 and 24 fF more than those of slice 2, its
        mirror image, from coupling to long signal wires in the west channel
        and from 37 um of met1 and met3 at its ends.
      - serious
-     - See the run record of run 23 for the traced causes, the fix and the
-       arrival of every tap at both corners on extracted parasitics.
+     - Open. The trace is in the run 23 record. Neither twice the spacing on
+       the tree (dropped by the global router under congestion) nor
+       met4-met5 clock layers (global routing did not converge) could be
+       kept; the report stage now lists every tap at both corners on
+       extracted parasitics.
      - Flat timing and the report stage's tap list (run 23).
    * - H5
      - The repair stage took a round when the worst slack did not go
@@ -348,20 +355,22 @@ that covers it.
        behind every input, while ``ingress_data``, ``scan_in`` and
        ``scan_en`` come straight from ports with a minimum of 0.0 ns.
      - serious
-     - Inputs fed from ports get -0.15 ns, since the partition's registers
-       trail the top's mean arrival by up to 0.13 ns at the fast corner;
-       the other inputs and every output get 0.0 ns.
-     - Partition sign-off and flat hold by port group (run 23).
+     - Open. Inputs fed from ports need -0.15 ns, since the partition's
+       registers trail the top's mean arrival by up to 0.13 ns at the fast
+       corner, and the other inputs and every output 0.0 ns. The partition
+       rebuilt with these budgets and the scan enable tree of H7 stopped in
+       its antenna round (DRT-0352), so its flow stays at run 22's.
+     - Flat hold by port group (run 23); the rebuild is the next run.
    * - H7
      - The partition never timed ``scan_en``. Its fan-out to 5,024 scan
        enables was a string of 62 slew buffers, 21 ns of the 50 ns shift
        cycle, and the flat shift slack was +0.503 ns.
      - serious
-     - Both levels build a buffer tree for the scan enable before repair.
-       The partition's shift mode times ``scan_en`` with 28 ns, the 20 ns
-       port budget and the top's share.
-     - Sign-off timing of the partition in shift and flat shift timing
-       (run 23).
+     - The top builds a buffer tree for its scan enable before repair. The
+       partition's tree and its shift mode timing ``scan_en`` with 28 ns,
+       the 20 ns port budget and the top's share, wait for the partition
+       rebuild of H6.
+     - Flat shift timing (run 23).
    * - H8
      - The SRAM derates of 0.90 and 1.10 were not derived, while the slow
        corner's standard cells run about twice their typical delay.
@@ -391,5 +400,6 @@ that covers it.
    * - H11
      - Release 1.0 was stitched from runs at three commits.
      - minor
-     - Release 1.1 is one ``make signoff`` from a clean clone at one commit.
-     - Run 23.
+     - Release 1.1 is to be one ``make signoff`` from a clean clone at one
+       commit.
+     - Not yet run.

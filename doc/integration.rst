@@ -1185,8 +1185,12 @@ the partition has a diode on the pin's net, ``ANTENNADIFFAREA``, from its
 routed layout (``flow/slice_pin_antenna.py``); the top's antenna check reads
 the same areas. The partition's own wires on those nets, judged by its own
 antenna check, are not in the abstract: the longest is 157 um
-(``ingress_data[35]``, with a diode on it). The top's abstract carries no
-antenna values.
+(``ingress_data[35]``, with a diode on it). The top's abstract gives each
+signal pin the gate and diode area behind it in the routed top, with a
+partition's own area where a port feeds a partition pin directly
+(``flow/core_pin_antenna.py``); an output pin carries the diode area of its
+driver and of any diode on its net. Three ports reach no cell after
+synthesis (``apb_paddr[1:0]`` and ``apb_penable``) and carry no area.
 
 The top's GDS, as the flow merges it, contains the layouts of the partitions,
 the SRAMs and the standard cells. Any view of the top that
