@@ -16,10 +16,31 @@ clean clone at commit 1271aaa (see Building): the whole `signoff run` gives
 SIGNOFF PASS for the partition `xc_slice` (29 checks) and for the top
 `xc_core` (31 checks), and the project's own scripts pass, flat timing across
 both levels at the slow and the fast corner among them. Release 1.0 is that
-design, commit 1271aaa, whose `signoff run --release` also
-gives SIGNOFF PASS at both levels. What stays open is listed in
-`signoff/pending`: one testbench gap and four mutants that no port can show,
-each with its reason. The record is `runs/014-far-branches-clean-signoff.rst`.
+design, commit 1271aaa, whose `signoff run --release` also gives SIGNOFF PASS
+at both levels. The targets table below is that release's.
+
+**This commit is not signed off.** It carries the hand-off corrections of
+release 1.0 (rows H1 to H11 of the review table): view SDCs that stand alone,
+antenna areas in the top's abstract, SRAM derates derived from the kit, a
+repair stage that refuses to move a tree wire or give away slack, frozen
+outlines, the reset bounds ending at the synchronisers and the flat tables
+from a script. Run 23 rebuilt the top at this commit's flow on run 22's
+partition (the partition's own flow is unchanged, byte for byte run 22's
+floorplan): the partition passes (`signoff run`, 28 checks), the top fails
+three checks, and the rebuild of the partition with its new port budgets and
+scan enable tree stopped in its antenna round. What is open, with figures and
+causes, is in `signoff/pending` and the run record
+`runs/015-handoff-corrections.rst`; release 1.1 is not yet built.
+
+| Run 23, top | Limit | Measured | Source |
+|---|---|---|---|
+| Top setup, ss, top alone | slack >= 0 | +0.592 ns (SRAM derates 2.73 late, an estimate) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.060 ns | sign-off |
+| Clock slew | 150 ps at typical | 219.4 ps at `u_settings_read.slot[0]_reg`, 8 of 1,344 pins over: **fails** | sign-off |
+| Antenna | kit rules | 2 clock nets over the ratio (473.9 and 492.8 against 400): **fails** | sign-off |
+| Slew, slow corner | 0.5 ns (SDC) | 3 pins at 0.5095 ns on `u_slice0/counter_data[5]`: **fails** | sign-off |
+| Tree wires below met4 | 15 um a pin | 9 of 45 nets over, up to 572 um of met3: **fails** | `make check-core-routed` |
+| Other sign-off checks of the top | | 27 pass, IR drop 0.49%, 171.5 mW (an estimate) | sign-off |
 
 ## Targets and measured results
 
@@ -68,7 +89,7 @@ figure on an SRAM path is an estimate, and so is the top's power.
 | `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 20) |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 22, with the view SDCs and tables of this commit) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -192,9 +213,9 @@ final step of that level.
 |---|---|
 | Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 22's figures |
 | RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 22) |
-| Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en` |
+| Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
-| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 30 checks (run 22) |
+| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22); at this commit SIGNOFF FAIL on clocks, antenna and electrical (run 23) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
