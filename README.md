@@ -41,6 +41,11 @@ causes, is in `signoff/pending` and the run record
 | Slew, slow corner | 0.5 ns (SDC) | 3 pins at 0.5095 ns on `u_slice0/counter_data[5]`: **fails** | sign-off |
 | Tree wires below met4 | 15 um a pin | 9 of 45 nets over, up to 572 um of met3: **fails** | `make check-core-routed` |
 | Other sign-off checks of the top | | 27 pass, IR drop 0.49%, 171.5 mW (an estimate) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.592 ns func, +0.736 ns shift; the worst is the map's APB read, an estimate | flat timing |
+| Hold, ff, flat across both levels | slack >= 0 | +0.004 ns | flat timing |
+| Tap spread | 150 ps | 149 ps slow (`u_slice2` 2.698 to `u_slice1` 2.847 ns), 71 ps fast | flat timing |
+| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.095 and 0.473 ns slow, 1.892 and 0.192 ns fast | flat timing |
+| Hold buffers | under 8% | top 0.70%, partition 1.20% | flat timing |
 
 ## Targets and measured results
 
