@@ -399,7 +399,7 @@ builder makes with leaves of at most 12 sinks within 60 um. The delay cells
 bring the mean arrival at the region's registers to the partitions' mean
 register arrival at the slow corner, because a partition's own tree is about
 2 ns deep (its mean tap-to-register latency is written with its timing views:
-1.941 ns slow, 0.792 ns fast in run 17) and a region's far less.
+1.983 ns slow, 0.765 ns fast in runs 17 and 22) and a region's far less.
 
 A tree spans the box of the middle 96% of its registers' coordinates, grown by
 100 um on each side. The sinks outside that box get a branch of their own from
@@ -553,25 +553,23 @@ estimates:
 Paths and derates                   func slow  func fast  shift slow shift fast
 =================================== ========== ========== ========== ==========
 SRAM setup, 1.10 and 0.90           +1.202     +4.062     +19.772    +22.632
-SRAM setup, SDC                     +0.835     +3.698     +19.405    +22.268
-SRAM setup, derived                 +0.537     +3.396     +19.107    +21.966
-SRAM hold, 1.10 and 0.90, or SDC    +0.602     +0.197     +0.602     +0.197
-SRAM hold, derived                  +0.575     +0.170     +0.575     +0.170
+SRAM setup, derived (the SDC)       +0.537     +3.396     +19.107    +21.966
+SRAM hold, 1.10 and 0.90            +0.602     +0.197     +0.602     +0.197
+SRAM hold, derived with 0.52        +0.575     +0.170     +0.575     +0.170
 all setup, 1.10 and 0.90            +0.319     +4.062     +0.319     +4.170
-all setup, SDC                      +0.319     +3.698     +0.319     +4.170
 all hold, every set                 +0.517     +0.104     +0.517     +0.104
 =================================== ========== ========== ========== ==========
 
 The worst setup path through an SRAM is the APB read of the map (``u_map``
 port 0 to ``u_apb_core.response_data[28]_reg``). The settings read, from the
 falling edge at the read port to the capture register, follows at +2.300 ns
-at the slow corner (``u_settings2`` to ``u_settings_read.capture[83]_reg``).
-The worst hold path through an SRAM is the read address of ``u_settings4``
-from ``u_settings_read.slot[5]_reg``. The sign-off's timing checks on the same
-layout pass with the SDC's derates. Their worst setup slack changes only in
-``func``, where an SRAM path is the worst, from +4.062 to +3.698 ns at the fast
-corner and from +3.112 to +2.826 ns at the typical corner, and the overall
-worst slacks (setup +0.447 ns, hold +0.140 ns) are unchanged.
+at the slow corner with 2.00 on the late delay arc, and less at 2.73
+(``u_settings2`` to ``u_settings_read.capture[83]_reg``). The worst hold path
+through an SRAM is the read address of ``u_settings4`` from
+``u_settings_read.slot[5]_reg``. On the same layout, the sign-off's timing
+checks pass with the SDC's derates (setup +0.537 ns at the slow corner, on
+the map's APB read, and hold +0.140 ns). The top rebuilt with them in run 23
+gives +0.592 ns at the slow corner on the same path, an estimate.
 
 Floorplan
 ---------

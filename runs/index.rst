@@ -75,9 +75,16 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 22b   xc_core  signoff    +0.447   0.00       +0.140  n/r        0      190,813          014-far-branches-clean-signoff.rst
 22    xc_slice signoff    +1.872   0.00       +0.074  n/r        0      203,808          014-far-branches-clean-signoff.rst
 22    xc_core  signoff    +0.447   0.00       +0.140  n/r        0      190,813          014-far-branches-clean-signoff.rst
+23p   xc_slice cts        +1.832   0.00       +0.084  n/a        n/a    200,252          015-handoff-corrections.rst
+23p   xc_slice droute     n/r      n/r        n/r     2          2      n/r              015-handoff-corrections.rst
+23    xc_core  eco        +0.550   0.00       +0.102  n/r        0      n/r              015-handoff-corrections.rst
+23    xc_core  signoff    +0.592   0.00       +0.060  n/r        0      190,356          015-handoff-corrections.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
+Run 23p is the partition with this commit's budgets and scan enable tree,
+whose route stopped in its antenna round, and run 23 the top on run 22's
+partition; its sign-off row fails three checks (see its record).
 From run 9 on, the routed stages are timed on extracted parasitics, the
 sign-off rows are the ``signoff run`` figures (setup at the slow corner,
 hold at the fast corner, over both modes), and the global-route rows of the
