@@ -43,7 +43,7 @@ $(CORE_DIR)/3_pdn.odb: $(call stamp,flow/xc_core_pdn.tcl) $(CORE_DIR)/2_floorpla
 $(CORE_DIR)/3_scan.odb: $(call stamp,flow/xc_core_scan.tcl) $(call stamp,flow/xc_core_load.tcl) $(CORE_DIR)/3_pdn.odb
 	$(CORE_RUN) -log $(CORE_DIR)/logs/3_scan.log flow/xc_core_scan.tcl
 
-$(CORE_DIR)/5_place.odb: $(call stamp,flow/xc_core_place.tcl) $(call stamp,flow/enable_tree.tcl) $(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) $(CORE_DIR)/3_scan.odb
+$(CORE_DIR)/5_place.odb: $(call stamp,flow/xc_core_place.tcl) $(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) $(CORE_DIR)/3_scan.odb
 	$(CORE_RUN) -log $(CORE_DIR)/logs/5_place.log flow/xc_core_place.tcl
 
 $(CORE_DIR)/reports/5_place_%_slow.txt $(CORE_DIR)/reports/5_place_%_fast.txt: $(call stamp,flow/xc_core_report.tcl) $(call stamp,flow/xc_core_load.tcl) \

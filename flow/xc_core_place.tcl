@@ -1,5 +1,4 @@
 source [file dirname [info script]]/xc_core_load.tcl
-source [file dirname [info script]]/enable_tree.tcl
 
 read_db $core_dir/3_scan.odb
 
@@ -148,14 +147,6 @@ foreach inst [$block getInsts] {
 }
 global_connect
 puts "a222oi_1 rebuilt as a22o_1 and a21oi_2: $rebuilt"
-
-# scan enable tree
-# behind its port buffer, scan_en reaches the partitions and every top scan flop; slew repair alone made it a
-# string of 17 buffers to the partitions (7.3 ns at the slow corner in run 22)
-set enable_port_buffer [get_cells -of_objects [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
-set enable_net [get_nets -of_objects [get_pins -of_objects $enable_port_buffer -filter "direction == output"]]
-enable_tree [get_full_name $enable_net] scan_enable 24
-global_connect
 
 # electrical repair
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
