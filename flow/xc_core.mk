@@ -88,7 +88,7 @@ $(CORE_DIR)/reports/6_cts_%_slow.txt $(CORE_DIR)/reports/6_cts_%_fast.txt: $(cal
 	STAGE=6_cts MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_cts_$*.log flow/xc_core_report.tcl
 
 # slew, capacitance and antenna repair on the routed top, each routed state extracted in a session of its own
-$(CORE_DIR)/7_eco.odb: $(call stamp,flow/xc_core_eco.tcl) $(call stamp,flow/htree_guides.tcl) $(call stamp,flow/xc_core_eco_extract.tcl) $(call stamp,flow/extraction.tcl) \
+$(CORE_DIR)/7_eco.odb: $(call stamp,flow/xc_core_eco.tcl) $(call stamp,flow/htree_guides.tcl) $(call stamp,flow/clock_tree_nets.tcl) $(call stamp,flow/xc_core_eco_extract.tcl) $(call stamp,flow/extraction.tcl) \
 		$(call stamp,flow/xc_core_load.tcl) $(call stamp,$(CORE_SDC)) $(CORE_DIR)/7_route.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_eco.log flow/xc_core_eco.tcl || { \
 		echo "FAILED: the repair stage stopped, and the routed database goes on as 7_eco.odb"; \

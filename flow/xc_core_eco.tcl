@@ -386,18 +386,14 @@ dict for {name net} $clock_nets {
     dict set clock_wires $name [list [wire_shapes $net] [wire_length $net]]
 }
 
-# nets of the H-tree and the far branches: the clk port and the nets of the tree step's own cells, from the
-# trunk to the region drivers, far leaves and sram leaves
-# the tree step laid and matched these wires on its guides, so a round that moves one is refused
+# h-tree wires
+# the tree step laid and matched the wires from the trunk to the taps and those of the far branches on its
+# guides, so a round that moves one is refused; the region trees below the taps may move
+source [file dirname [info script]]/clock_tree_nets.tcl
 set tree_nets [dict create]
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    if {[regexp {^(clk_\w+|u_gate_(slice\d|engine)\.u_cell)$} [[$driver getInst] getName]]} {
-        dict set tree_nets [$net getName] $net
-    }
+foreach net [htree_nets $block] {
+    dict set tree_nets [$net getName] $net
 }
-dict set tree_nets clk [[$block findBTerm clk] getNet]
 dict for {name net} $tree_nets {
     if {![dict exists $clock_wires $name]} {
         error "tree net $name is not a clock net"
