@@ -328,7 +328,7 @@ that covers it.
        the region branches cleared them but moved slice 1's first wire to
        met1 and broke the tap spread (run 23 record).
      - ``check-core-routed`` and its case with one tree wire moved to met3
-       (run 23), listed in ``signoff/pending`` while it fails.
+       (run 23b), listed in ``signoff/pending`` while it fails.
    * - H4
      - The tap spread of run 22 was 133 ps against 150 ps. Slice 1's two
        branch wires carried 44 and 24 fF more than those of slice 2, its
@@ -339,8 +339,8 @@ that covers it.
        the tree (dropped by the global router under congestion) nor
        met4-met5 clock layers (global routing did not converge) could be
        kept; the report stage now lists every tap at both corners on
-       extracted parasitics.
-     - Flat timing and the report stage's tap list (run 23).
+       extracted parasitics. Run 23b reads 109 ps slow and 57 ps fast.
+     - Flat timing and the report stage's tap list (run 23b).
    * - H5
      - The repair stage took a round when the worst slack did not go
        below zero, so a positive slack could fall to zero, and a tree wire
@@ -366,11 +366,13 @@ that covers it.
        enables was a string of 62 slew buffers, 21 ns of the 50 ns shift
        cycle, and the flat shift slack was +0.503 ns.
      - serious
-     - The top builds a buffer tree for its scan enable before repair. The
-       partition's tree and its shift mode timing ``scan_en`` with 28 ns,
-       the 20 ns port budget and the top's share, wait for the partition
-       rebuild of H6.
-     - Flat shift timing (run 23).
+     - Open. A buffer tree split by location before repair (341 buffers in
+       the partition, 85 in the top) and the partition's shift mode timing
+       ``scan_en`` with 28 ns, the 20 ns port budget and the top's share,
+       were built in trials of run 23. The partition's tree waits for the
+       rebuild of H6, and the top's moved the placement under a region
+       leaf (219 ps clock slew) and is out again.
+     - Flat shift timing (runs 23 and 23b).
    * - H8
      - The SRAM derates of 0.90 and 1.10 were not derived, while the slow
        corner's standard cells run about twice their typical delay.

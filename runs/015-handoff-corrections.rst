@@ -163,30 +163,39 @@ Every trial ran on 5 to 8 threads in copies of run 22's build folder.
   route guides are congested`` after 2 h 36 min in all. The partition's flow
   is therefore run 22's at this commit, and its budgets and scan enable tree
   wait on a branch of their own.
-- Top, run 23 (commit 1d91d2b, the flow of this commit, on run 22's
-  partition): routing converged to no marker in 8 passes, the antenna round
+- Top, run 23 (commit 1d91d2b, with a buffer tree for the top's scan
+  enable, on run 22's partition): routing converged to no marker in 8 passes, the antenna round
   left 7 nets for the repair stage, which took its rounds (no tree wire
   moved, slow setup +0.550 to +0.592 ns), and ``make views``, flat timing and
   the tree layer check ran on the result.
+- Top, run 23b (the flow of commit d9ef838 and of this commit:
+  run 23 without the top's scan enable tree), from its placement in a copy of
+  run 23's build folder. Its first repair stage, under the rule that held
+  every ``clk_`` net, was refused for 1 um moves of the strip region's driver
+  and delay nets and an SRAM leaf, below the taps; with the rule held to the
+  tree's own nets the stage took its rounds, and ``make views``, flat timing,
+  the idle ratio, the tree layer check and the whole sign-off of both levels
+  ran on the result.
 
-========================================= ============ ============
-Figure                                    Run 22       Run 23
-========================================= ============ ============
-Top setup, slow, top alone (ns)           +0.447       +0.592
-Top hold, fast, top alone (ns)            +0.140       +0.060
-Clock slew at typical, worst (ps)         117.6        219.4
-Antenna nets                              0            2
-Slew pins over, slow                      0            3
-Flat setup, slow, func (ns)               +0.319       +0.592
-Flat register to register, slow (ns)      +0.734       +0.592
-Flat hold, fast (ns)                      +0.104       +0.004
-Tap spread, slow and fast (ps)            133, 64      149, 71
-Insertion delay, slow (ns)                5.080        5.095
-Flat skew, slow (ns)                      0.478        0.473
-Top hold buffers                          1.78%        0.70%
-Tree nets over 15 um a pin below met4     6 of 45      9 of 45
-View SDC against committed SDC            n/a          0.000 ps
-========================================= ============ ============
+========================================= ============ ============ ============
+Figure                                    Run 22       Run 23       Run 23b
+========================================= ============ ============ ============
+Top setup, slow, top alone (ns)           +0.447       +0.592       +0.571
+Top hold, fast, top alone (ns)            +0.140       +0.060       +0.118
+Clock slew at typical, worst (ps)         117.6        219.4        117.6
+Antenna nets                              0            2            0
+Slew pins over, slow                      0            3            0
+Flat setup, slow, func (ns)               +0.319       +0.592       +0.571
+Flat register to register, slow (ns)      +0.734       +0.592       +0.571
+Flat hold, fast (ns)                      +0.104       +0.004       +0.062
+Tap spread, slow and fast (ps)            133, 64      149, 71      109, 57
+Insertion delay, slow (ns)                5.080        5.095        n/r
+Flat skew, slow (ns)                      0.478        0.473        n/r
+Top hold buffers                          1.78%        0.70%        1.67%
+Idle ratio, commit and reset              5.79, 5.80%  5.67, 5.68%  5.77, 5.77%
+Tree nets over 15 um a pin below met4     6 of 45      9 of 45      6 of 45
+View SDC against committed SDC            n/a          0.000 ps     0.000 ps
+========================================= ============ ============ ============
 
 The run 22 column is re-timed at this commit's SDCs where its figures moved:
 its flat setup of +0.319 ns was the ``rst_n`` bound at four antenna diodes,
@@ -195,7 +204,13 @@ ns, with +0.734 ns from one register to another.
 
 The sign-off of run 23 gives SIGNOFF PASS for the partition (28 checks, the
 record check not applicable under ``--record``) and SIGNOFF FAIL for the top:
-27 checks pass, and clocks, antenna and electrical fail.
+27 checks pass, and clocks, antenna and electrical fail. The scan enable tree
+of the top put its 85 buffers at the centres of their groups, and placement
+around them left a leaf of the spine region's tree 775 um across
+(``u_settings_read.slot[0]_reg`` with ``u_control`` registers at x 806 um)
+and two clock nets over the antenna ratio. Run 23b takes the tree out and
+passes both: SIGNOFF PASS for the top (30 checks, the record check not
+applicable under ``--record``) and for the partition (29 checks).
 
 ::
 
@@ -207,14 +222,15 @@ record check not applicable under ``--record``) and SIGNOFF FAIL for the top:
 Open, and not run
 -----------------
 
-- The top's clock slew, antenna and electrical misses of run 23, and the tree
-  wires on met3, stand in ``signoff/pending``. The slow leaf sits on a leaf
-  of the spine region's tree that reaches 775 um across; why was not traced.
-- Flat hold at the fast corner is +0.004 ns, on the partition's ingress
-  inputs, whose partition budget still takes the 0.5 ns credit of H6.
+- The tree wires on met3 stand in ``signoff/pending`` (``htree_layers``, 6 of
+  45 nets in run 23b).
+- The tap spread's cause, the west channel's coupling and low metal on slice
+  1's wires, stands; run 23b reads 109 ps at the slow corner, within 150 ps.
 - The partition's rebuild (H6 and H7) stopped in its antenna round; the
-  partition's scan enable is still a string of slew buffers.
+  partition's scan enable is still a string of slew buffers, its budgets take
+  the 0.5 ns credit, and the top's scan enable tree is out again.
 - Release 1.1, one ``make signoff THREADS=8`` from a clean clone at one
-  commit, was not run, since the partition's rebuild did not finish.
+  commit, was not run.
 - ``make ci`` passed from a clean clone with an empty ``HOME`` at commit
-  55a4c86 (10 min 59 s, 4 threads); it was not run again at this commit.
+  0d4a15e (10 min 37 s, 4 threads), which has the top's scan enable tree; it
+  was not run at this commit.

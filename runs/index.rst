@@ -79,12 +79,16 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 23p   xc_slice droute     n/r      n/r        n/r     2          2      n/r              015-handoff-corrections.rst
 23    xc_core  eco        +0.550   0.00       +0.102  n/r        0      n/r              015-handoff-corrections.rst
 23    xc_core  signoff    +0.592   0.00       +0.060  n/r        0      190,356          015-handoff-corrections.rst
+23b   xc_core  eco        +0.571   0.00       +0.124  n/r        0      n/r              015-handoff-corrections.rst
+23b   xc_core  signoff    +0.571   0.00       +0.118  n/r        0      190,846          015-handoff-corrections.rst
+23b   xc_slice signoff    +1.872   0.00       +0.074  n/r        0      203,808          015-handoff-corrections.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
 Run 23p is the partition with this commit's budgets and scan enable tree,
-whose route stopped in its antenna round, and run 23 the top on run 22's
-partition; its sign-off row fails three checks (see its record).
+whose route stopped in its antenna round, run 23 the top on run 22's
+partition with a scan enable tree, whose sign-off row fails three checks,
+and run 23b the same without that tree (see their record).
 From run 9 on, the routed stages are timed on extracted parasitics, the
 sign-off rows are the ``signoff run`` figures (setup at the slow corner,
 hold at the fast corner, over both modes), and the global-route rows of the

@@ -19,33 +19,35 @@ both levels at the slow and the fast corner among them. Release 1.0 is that
 design, commit 1271aaa, whose `signoff run --release` also gives SIGNOFF PASS
 at both levels. The targets table below is that release's.
 
-**This commit is not signed off.** It carries the hand-off corrections of
+**This commit is not yet a release.** It carries the hand-off corrections of
 release 1.0 (rows H1 to H11 of the review table): view SDCs that stand alone,
 antenna areas in the top's abstract, SRAM derates derived from the kit, a
 repair stage that refuses to move a tree wire or give away slack, frozen
 outlines, the reset bounds ending at the synchronisers and the flat tables
-from a script. Run 23 rebuilt the top at this commit's flow on run 22's
-partition (the partition's own flow is unchanged, byte for byte run 22's
-floorplan): the partition passes (`signoff run`, 28 checks), the top fails
-three checks, and the rebuild of the partition with its new port budgets and
-scan enable tree stopped in its antenna round. What is open, with figures and
-causes, is in `signoff/pending` and the run record
-`runs/015-handoff-corrections.rst`; release 1.1 is not yet built.
+from a script. Run 23b rebuilt the top at this commit's flow on run 22's
+partition, whose own flow is unchanged (byte for byte run 22's floorplan), in
+a copy of run 22's build folder: `signoff run` gives SIGNOFF PASS for the
+partition (29 checks) and the top (30 checks, the record check not
+applicable under `--record`), and the project's own scripts pass but for the
+tree layer check of `make check-core-routed`, which is listed in
+`signoff/pending`. The partition's rebuild with its new port budgets and scan
+enable tree stopped in its antenna round, and release 1.1, one
+`make signoff` from a clean clone at one commit, is not yet built. The run
+record is `runs/015-handoff-corrections.rst`.
 
-| Run 23, top | Limit | Measured | Source |
+| Run 23b | Limit | Measured | Source |
 |---|---|---|---|
-| Top setup, ss, top alone | slack >= 0 | +0.592 ns (SRAM derates 2.73 late, an estimate) | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.060 ns | sign-off |
-| Clock slew | 150 ps at typical | 219.4 ps at `u_settings_read.slot[0]_reg`, 8 of 1,344 pins over: **fails** | sign-off |
-| Antenna | kit rules | 2 clock nets over the ratio (473.9 and 492.8 against 400): **fails** | sign-off |
-| Slew, slow corner | 0.5 ns (SDC) | 3 pins at 0.5095 ns on `u_slice0/counter_data[5]`: **fails** | sign-off |
-| Tree wires below met4 | 15 um a pin | 9 of 45 nets over, up to 572 um of met3: **fails** | `make check-core-routed` |
-| Other sign-off checks of the top | | 27 pass, IR drop 0.49%, 171.5 mW (an estimate) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.592 ns func, +0.736 ns shift; the worst is the map's APB read, an estimate | flat timing |
-| Hold, ff, flat across both levels | slack >= 0 | +0.004 ns | flat timing |
-| Tap spread | 150 ps | 149 ps slow (`u_slice2` 2.698 to `u_slice1` 2.847 ns), 71 ps fast | flat timing |
-| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.095 and 0.473 ns slow, 1.892 and 0.192 ns fast | flat timing |
-| Hold buffers | under 8% | top 0.70%, partition 1.20% | flat timing |
+| Top setup, ss, top alone | slack >= 0 | +0.571 ns (SRAM derates 2.73 late, an estimate) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.118 ns | sign-off |
+| Clock slew | 150 ps at typical | worst 117.6 ps | sign-off |
+| Antenna, slew, capacitance | kit and SDC limits | 0 over | sign-off |
+| IR drop, top power | 2% | 0.49%; 171.7 mW (an estimate) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.571 ns, the map's APB read, an estimate | flat timing |
+| Hold, ff, flat across both levels | slack >= 0 | +0.062 ns | flat timing |
+| Tap spread | 150 ps | 109 ps slow (`u_slice2` 2.729 to `u_slice1` 2.827 ns), 57 ps fast | flat timing |
+| Hold buffers | under 8% | top 1.67%, partition 1.20% | flat timing |
+| Idle power ratio | at most 15% | 5.77% by commit and by reset | idle power |
+| Tree wires below met4 | 15 um a pin | 6 of 45 nets over, up to 590 um of met3: **fails** | `make check-core-routed` |
 
 ## Targets and measured results
 
@@ -220,7 +222,7 @@ final step of that level.
 | RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 22) |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
-| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22); at this commit SIGNOFF FAIL on clocks, antenna and electrical (run 23) |
+| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22), and at this commit 30 checks (run 23b) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
