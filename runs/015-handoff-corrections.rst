@@ -232,5 +232,4 @@ Open, and not run
 - Release 1.1, one ``make signoff THREADS=8`` from a clean clone at one
   commit, was not run.
 - ``make ci`` passed from a clean clone with an empty ``HOME`` at commit
-  0d4a15e (10 min 37 s, 4 threads), which has the top's scan enable tree; it
-  was not run at this commit.
+  d79decc (11 min 36 s, 4 threads), whose flow is this commit's.
