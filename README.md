@@ -127,7 +127,7 @@ damaged cases, the early sign-off of both levels, the four-state reset
 simulation, the formal proof behind the counter read's multicycle path (with a
 case that must fail) and the partition scan shift simulation. `.ci/run` installs what
 it needs and calls it. From a clean clone, with an empty `HOME`, it passed
-in 13 min 08 s on 4 threads (commit e2cdb79).
+in 11 min 36 s on 4 threads (commit d79decc).
 
 ## Building
 
