@@ -76,7 +76,7 @@ place-slice: $(SLICE)/5_place.odb $(SLICE)/reports/5_place_func_slow.txt $(SLICE
 $(SLICE)/4_place_global.odb: $(call stamp,flow/xc_slice_global_place.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,constraints/xc_slice_func.sdc) $(SLICE)/3_pdn.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/4_place_global.log flow/xc_slice_global_place.tcl
 
-$(SLICE)/5_place.odb: $(call stamp,flow/xc_slice_place.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,constraints/xc_slice_func.sdc) $(SLICE)/4_place_global.odb
+$(SLICE)/5_place.odb: $(call stamp,flow/xc_slice_place.tcl) $(call stamp,flow/enable_tree.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,constraints/xc_slice_func.sdc) $(SLICE)/4_place_global.odb
 	$(OPENROAD_RUN) -log $(SLICE)/logs/5_place.log flow/xc_slice_place.tcl
 
 $(SLICE)/reports/5_place_%.txt: $(call stamp,flow/xc_slice_report.tcl) $(call stamp,flow/xc_slice_common.tcl) $(call stamp,$(SLICE_SDC)) $(SLICE)/5_place.odb

@@ -1,11 +1,24 @@
 # the top's ingress pins arrive 6.4 ns after the clock and cross up to 1.6 ns of top wiring
 set input_max 8.0
-# a top register right beside the partition reaches its pins no sooner than this
-set input_min 0.5
 # the top needs 1.6 ns of wiring ahead of its own 6.4 ns egress budget
 set output_max 8.0
-# the shortest top path from a partition pin to a top register
-set output_min 0.5
+
+# minimum budgets by source
+# the top's ports have a minimum delay of 0.0 ns from the top's mean clock arrival, and the partition's registers
+# trail that mean (run 23b: by 0.04 to 0.08 ns at the fast corner and 0.08 to 0.18 ns at the slow one), so inputs
+# fed straight from ports through the top's band wires (ingress_data, scan_in) may come ahead of the
+# partition's mean: the earliest reached the first cell behind a pin 0.077 ns ahead at the fast corner and
+# 0.156 ns ahead at the slow one (run 23b, u_slice1 scan_in[0]); the budget leaves 0.09 ns for a rebuilt clock
+# tree, and flat timing checks every input's earliest data against it at both corners
+set port_input_min -0.25
+# the other inputs come from top registers, whose clock to output more than covers that lag: the earliest,
+# counter_clear, came 0.153 ns after the partition's mean at the fast corner and 0.569 ns at the slow one (run 23b)
+set register_input_min 0.0
+# scan_en comes from its port through the top's own buffers: 0.423 ns after the partition's mean at the first cell
+# behind the pin at the fast corner, and 1.108 ns at the slow one (run 23b, shift mode)
+set enable_min 0.0
+# no credit is taken for top wiring behind the outputs, to ports or to registers
+set output_min 0.0
 
 # clk
 create_clock -name clk -period 12.86 [get_ports clk]
@@ -30,7 +43,11 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+set port_inputs [get_ports {ingress_data[*] scan_in[*]}]
+set register_inputs [get_ports {settings_data[*] settings_valid counter_select[*] counter_clear rst_n}]
 set_input_delay {*}$outside -max $input_max [all_inputs -no_clocks]
-set_input_delay {*}$outside -min $input_min [all_inputs -no_clocks]
+set_input_delay {*}$outside -min $port_input_min $port_inputs
+set_input_delay {*}$outside -min $register_input_min $register_inputs
+set_input_delay {*}$outside -min $enable_min [get_ports scan_en]
 set_output_delay {*}$outside -max $output_max [all_outputs]
 set_output_delay {*}$outside -min $output_min [all_outputs]

@@ -1,15 +1,19 @@
 # the top's scan paths to and from the partition take at most this much of the 50 ns cycle
 set port_max 20.0
-set port_min 0.0
+# scan_en reaches the partitions through the top's own buffers behind the 20 ns port budget; the top's share
+# is 8 ns, which those buffers use up to 7.3 ns of at the slow corner (run 22)
+set enable_max 28.0
+# ports feed ingress_data and scan_in, top registers the other inputs and the top's buffers scan_en, as in the
+# functional mode, whose sdc gives the figures
+set port_input_min -0.25
+set register_input_min 0.0
+set enable_min 0.0
+set output_min 0.0
 
 # clk
 create_clock -name clk -period 50.0 [get_ports clk]
 set_clock_uncertainty -setup 0.4 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
-
-# shift mode
-# scan_en holds every scan flop on its scan input, which is what this mode times
-set_case_analysis 1 [get_ports scan_en]
 
 # derates and limits
 set_timing_derate -early 0.95 -cell_delay
@@ -26,7 +30,13 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set_input_delay {*}$outside -max $port_max [all_inputs -no_clocks]
-set_input_delay {*}$outside -min $port_min [all_inputs -no_clocks]
+set data_inputs [get_ports {ingress_data[*] scan_in[*]}]
+set register_inputs [get_ports {settings_data[*] settings_valid counter_select[*] counter_clear rst_n}]
+set_input_delay {*}$outside -max $port_max $data_inputs
+set_input_delay {*}$outside -max $port_max $register_inputs
+set_input_delay {*}$outside -max $enable_max [get_ports scan_en]
+set_input_delay {*}$outside -min $port_input_min $data_inputs
+set_input_delay {*}$outside -min $enable_min [get_ports scan_en]
+set_input_delay {*}$outside -min $register_input_min $register_inputs
 set_output_delay {*}$outside -max $port_max [all_outputs]
-set_output_delay {*}$outside -min $port_min [all_outputs]
+set_output_delay {*}$outside -min $output_min [all_outputs]

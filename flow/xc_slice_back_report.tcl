@@ -34,3 +34,12 @@ report_clock_latency >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 3 -fields {slew capacitance fanout} -digits 3 >> $report
+
+# the scan enable, timed in shift mode only, where its own budget counts from the mean clock arrival
+if {$mode eq "shift"} {
+  set channel [open $report a]
+  puts $channel "scan_en paths"
+  close $channel
+  report_checks -from [get_ports scan_en] -path_delay max -fields {slew capacitance fanout} -digits 3 >> $report
+  report_checks -from [get_ports scan_en] -path_delay min -fields {slew capacitance fanout} -digits 3 >> $report
+}

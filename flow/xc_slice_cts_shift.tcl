@@ -8,9 +8,10 @@ set ::clock_tree_built 1
 read_sdc_strict constraints/xc_slice_shift.sdc
 estimate_parasitics -placement
 
-# shift hold
-# scan_en is held at 1 here, so only the chains and the port paths are repaired
+# shift repair
+# scan_en is timed here with its own budget, and the scan chains and port paths are repaired for hold
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 optimize_mirroring

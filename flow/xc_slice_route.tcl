@@ -85,8 +85,10 @@ detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 10 -ve
 # antennas
 # diodes at global route move cells, and rerouting them through the congested middle of the column fails
 # (GRT-0232), so they go in on the detailed routes as in the stock flow, with fill after them
+# the diodes' reroutes allow congestion, as in the repair stage: a partition with 71 more hold buffers and a scan
+# enable tree had its first round's guides refused by the detailed router (DRT-0352, trial 23p)
 for {set round 0} {$round < 5 && [check_antennas] > 0} {incr round} {
-  repair_antennas sky130_fd_sc_hd__diode_2
+  repair_antennas sky130_fd_sc_hd__diode_2 -allow_congestion
   detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/7_antennas.txt

@@ -14,14 +14,26 @@ sdc = ["constraints/xc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/xc_slice_shift.sdc"]
 
-# budgets derived from the top in the specification, Floorplan
+# budgets from the top in the specification, Timing budgets; the minimum budgets by source are the
+# partition SDCs', whose comments give the figures behind them
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.5, 8.0]
-output_ns = [0.5, 8.0]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+# inputs fed straight from the top's ports
+[[timing.port]]
+name = "ingress_data*"
+modes = ["func"]
+input_ns = [-0.25, 8.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.25, 8.0]
 
 [[timing.port]]
 name = "*"
@@ -30,6 +42,22 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+[[timing.port]]
+name = "ingress_data*"
+modes = ["shift"]
+input_ns = [-0.25, 20.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.25, 20.0]
+
+# scan_en has the top's share of 8 ns behind its port budget
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 28.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import re
+import shlex
 import sys
 from pathlib import Path
 
@@ -41,7 +43,7 @@ def read_level(folder):
 
 
 def read_figures(path):
-    run = {"taps": {}, "arrival": {}}
+    run = {"taps": {}, "arrival": {}, "inputs": {}}
     ended = False
     for line in path.read_text().splitlines():
         if ended:
@@ -67,6 +69,13 @@ def read_figures(path):
             if arrival not in TAP_FAULTS:
                 arrival = float(arrival)
             run["taps"].setdefault(instance, []).append((arrival, pin))
+        elif key == "input":
+            if values[1:] == ["untimed"]:
+                run["inputs"][values[0]] = None
+            elif len(values) == 3:
+                run["inputs"][values[0]] = (float(values[1]), values[2])
+            else:
+                raise ValueError(f"{path}: unparsed line: {line}")
         elif key == "end":
             ended = True
         else:
@@ -79,7 +88,94 @@ def read_figures(path):
     for group in ("top", "partition", "sram"):
         if group not in run["arrival"]:
             raise ValueError(f"{path}: no arrival of the {group} group")
+    if not run["inputs"]:
+        raise ValueError(f"{path}: no input lines, the partition inputs' earliest data")
     return run
+
+
+def port_pattern(name):
+    return re.compile(re.escape(name).replace(r"\*", ".*").replace(r"\?", ".") + "$")
+
+
+def read_input_budgets(path):
+    """The minimum input delay of each partition input in a view sdc, and the inputs under case analysis.
+    Returns a list of (patterns, budget) in the order of the sdc, the last of which binds a port, and the
+    patterns held by case analysis."""
+    variables = {}
+    budgets = []
+    held = []
+
+    def targets(word):
+        if word.startswith("$"):
+            if word[1:] not in variables:
+                raise ValueError(f"{path}: no variable {word[1:]}")
+            word = variables[word[1:]]
+        match = re.fullmatch(r"\[get_ports (?:\{([^}]*)\}|(\S+))\]", word)
+        if match:
+            return (match.group(1) or match.group(2)).split()
+        if re.fullmatch(r"\[all_inputs( -no_clocks)?\]", word):
+            return ["*"]
+        raise ValueError(f"{path}: unparsed port list {word}")
+
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"set (\w+) (.*)", line)
+        if match:
+            variables[match.group(1)] = match.group(2)
+            continue
+        words = re.findall(r"\[[^\]\[]*(?:\[[^\]]*\][^\]\[]*)*\]|\S+", line)
+        if words[0] == "set_input_delay" and "-min" in words:
+            value = words[words.index("-min") + 1]
+            if value.startswith("$"):
+                value = variables.get(value[1:], value)
+            try:
+                budget = float(value)
+            except ValueError:
+                raise ValueError(f"{path}: unparsed delay {value} in: {line}")
+            budgets.append(([port_pattern(name) for name in targets(words[-1])], budget, "-add_delay" in words))
+        elif words[0] == "set_case_analysis":
+            held += [port_pattern(name) for name in targets(words[-1])]
+    if not budgets:
+        raise ValueError(f"{path}: no set_input_delay -min")
+    return budgets, held
+
+
+def check_inputs(run, slice_folder):
+    label = f"{run['mode']} {run['corner']}"
+    sdc = slice_folder / f"xc_slice_{run['mode']}_{run['corner']}.sdc"
+    try:
+        budgets, held = read_input_budgets(sdc)
+    except (OSError, ValueError) as error:
+        verdict(False, f"partition input budgets {label}: {error}")
+        return
+    misses = []
+    worst = None
+    for port, measured in sorted(run["inputs"].items()):
+        bound = None
+        for patterns, budget, added in budgets:
+            if any(pattern.match(port) for pattern in patterns):
+                bound = min(bound, budget) if added and bound is not None else budget
+        if measured is None:
+            if not any(pattern.match(port) for pattern in held):
+                misses.append((float("-inf"), f"{port} untimed, not held by case analysis in {sdc.name}"))
+            continue
+        if bound is None:
+            misses.append((float("-inf"), f"{port} has no minimum budget in {sdc.name}"))
+            continue
+        margin = measured[0] - bound
+        if worst is None or margin < worst[0]:
+            worst = (margin, port, measured, bound)
+        if margin < 0:
+            misses.append((margin, f"{port} {measured[0]:.3f} ns at {measured[1]}, budget {bound:.3f} ns"))
+    text = f"partition input budgets {label}, {len(run['inputs'])} inputs against the minimum input delays of {sdc}"
+    if worst is not None:
+        margin, port, measured, bound = worst
+        text += f", least margin {margin:.3f} ns at {port} ({measured[0]:.3f} ns at {measured[1]}, budget {bound:.3f} ns)"
+    if misses:
+        text += f"; {len(misses)} early, the earliest first: " + "; ".join(text for _, text in sorted(misses)[:5])
+    verdict(not misses and worst is not None, text)
 
 
 def tap_state(pins):
@@ -181,6 +277,7 @@ def main():
             continue
         seen.add((run["mode"], run["corner"]))
         check_run(run)
+        check_inputs(run, arguments.slice)
     for mode, corner in RUNS:
         if (mode, corner) not in seen:
             verdict(False, f"no run of the {mode} mode at the {corner} corner")

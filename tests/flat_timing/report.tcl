@@ -198,6 +198,63 @@ foreach cell [get_cells -quiet clk_tap_*] {
   puts $figures "tap $name $name/A [tap_arrival $pin]"
 }
 
+# earliest data at the partition inputs
+# for each input of the partition, the earliest arrival at the first cells behind its pin in any instance, counted
+# from that instance's mean register clock, midway between the early and the late edge as the sign-off counts
+# it; the check holds it against the partition's own minimum budget. An input without a timed load is written
+# untimed, with no arrival, so that the check can tell a held input from a lost one.
+foreach instance $slices {
+  set name [get_full_name $instance]
+  set times {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match $name/* [get_full_name $pin]]} {
+      lappend times [expr {([arrival $pin] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+  }
+  set instance_mean($name) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set earliest_inputs [dict create]
+foreach instance $slices {
+  set name [get_full_name $instance]
+  foreach port [get_pins -of_objects $instance -filter "direction == input"] {
+    set port_name [lindex [split [get_full_name $port] /] end]
+    if {$port_name eq "clk"} {
+      continue
+    }
+    set net [get_nets -quiet $name/$port_name]
+    if {$net eq ""} {
+      error "no net behind [get_full_name $port]"
+    }
+    if {![dict exists $earliest_inputs $port_name]} {
+      dict set earliest_inputs $port_name {untimed {}}
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $load is_hierarchical] || ![string match $name/* [get_full_name $load]]} {
+        continue
+      }
+      foreach edge {rise fall} {
+        set time [get_property $load arrival_min_$edge]
+        if {![string is double -strict $time] || abs($time) > 1e6} {
+          continue
+        }
+        set lead [expr {$time - $instance_mean($name)}]
+        lassign [dict get $earliest_inputs $port_name] best
+        if {$best eq "untimed" || $lead < $best} {
+          dict set earliest_inputs $port_name [list $lead [get_full_name $load]]
+        }
+      }
+    }
+  }
+}
+dict for {port_name entry} $earliest_inputs {
+  lassign $entry lead load
+  if {$lead eq "untimed"} {
+    puts $figures "input $port_name untimed"
+  } else {
+    puts $figures [format "input %s %.4f %s" $port_name $lead $load]
+  }
+}
+
 # slack by port group and by partition pin group, for the integration tables
 set groups [open $::env(FLAT_GROUPS).part w]
 proc group_worst {side args} {

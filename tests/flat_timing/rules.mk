@@ -51,12 +51,19 @@ $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef &: tests/cases/fla
 $(FLAT_TAP_CASE).figures: $(FLAT_TAP_CASE)/xc_core.v $(FLAT_TAP_CASE)/xc_core_slow.spef $(FLAT_CORE)/xc_core_func_slow.sdc $(FLAT_LINKED)
 	$(call flat_report,func,slow,$(FLAT_CORE)/xc_core_func_slow.sdc,$(FLAT_TAP_CASE),$(FLAT_TAP_CASE))
 
+# the earliest data at ingress_data[0] put ahead of its minimum budget, which must fail on that input
+FLAT_INPUT_CASE = $(FLAT)/cases/flat_timing_input_early
+
+$(FLAT_INPUT_CASE).figures: tests/cases/flat_timing_input_early.sed $(FLAT)/reports/func_fast.figures
+	mkdir -p $(@D)
+	sed -f $< $(FLAT)/reports/func_fast.figures > $@
+
 # the integration tables, from the flat runs of the views alone, typical corner included
 $(FLAT)/tables.txt: tests/flat_timing/tables.py $(FLAT_TABLE_FIGURES)
 	python3 tests/flat_timing/tables.py $(FLAT)/reports $@
 
 # the check first on both cases, then on the design
-flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures $(FLAT)/tables.txt
+flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures $(FLAT_INPUT_CASE).figures $(FLAT)/tables.txt
 	if $(FLAT_CHECK) $(FLAT_CLOCK_CASE).figures $(filter-out %/func_slow.figures,$(FLAT_FIGURES)) > $(FLAT_CLOCK_CASE).log; then \
 		echo "a clock of 5 ns was accepted"; exit 1; \
 	fi; \
@@ -67,4 +74,9 @@ flat-timing: $(FLAT_FIGURES) $(FLAT_CLOCK_CASE).figures $(FLAT_TAP_CASE).figures
 	fi; \
 	grep -F 'FAIL: taps func slow, 1 of 11 unusable: clk_tap_north missing' $(FLAT_TAP_CASE).log \
 		|| { echo "the missing clk_tap_north failed without that tap alone"; exit 1; }
+	if $(FLAT_CHECK) $(FLAT_INPUT_CASE).figures $(filter-out %/func_fast.figures,$(FLAT_FIGURES)) > $(FLAT_INPUT_CASE).log; then \
+		echo "an input ahead of its minimum budget was accepted"; exit 1; \
+	fi; \
+	grep -F 'FAIL: partition input budgets func fast' $(FLAT_INPUT_CASE).log | grep -F 'ingress_data[0] -0.500 ns at u_slice0/case_load/A' \
+		|| { echo "the early ingress_data[0] failed without that input"; exit 1; }
 	$(FLAT_CHECK) $(FLAT_FIGURES) > $(FLAT)/check.txt; status=$$?; cat $(FLAT)/check.txt; exit $$status

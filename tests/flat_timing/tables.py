@@ -23,19 +23,23 @@ TOP_PORTS = [
     ("scan_out_top", "``scan_out[16]`` to ``[19]`` (out)", "``clk``, ``pclk`` (19)", "6.4", "0.0"),
 ]
 
-# partition pins and the derivation of their 8.0 ns and 0.5 ns budgets in the specification
+# partition pins, their func budgets (max, min) and the derivation of the max in the specification, and for
+# inputs the partition ports whose earliest data is given; the min budgets are those of the partition's func sdc
 PARTITION_PINS = [
-    ("ingress_data", "``ingress_data``", "top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge"),
-    ("settings_data", "``settings_data``, ``settings_valid``",
-     "capture register at the SRAM read port, across the die in one cycle"),
-    ("counter_select", "``counter_select``, ``counter_clear``", "top registers in the spine"),
-    ("rst_n", "``rst_n``", "top register in the west strip"),
-    ("egress_data", "``egress_data``", "1.6 ns of top wiring ahead of the 6.4 ns egress budget"),
-    ("counter_data", "``counter_data``", "top registers in the spine"),
-    ("alarm", "``alarm_settings``, ``alarm_parity``", "top registers in the spine"),
-    ("scan_in", "``scan_in``", "top pin on the south edge below the partition pin, about 75 um of wire"),
-    ("scan_out", "``scan_out``",
-     "top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget"),
+    ("ingress_data", "``ingress_data``", "8.0", "-0.25",
+     "top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge", ["ingress_data["]),
+    ("settings_data", "``settings_data``, ``settings_valid``", "8.0", "0.0",
+     "capture register at the SRAM read port, across the die in one cycle", ["settings_data[", "settings_valid"]),
+    ("counter_select", "``counter_select``, ``counter_clear``", "8.0", "0.0", "top registers in the spine",
+     ["counter_select[", "counter_clear"]),
+    ("rst_n", "``rst_n``", "8.0", "0.0", "top register in the west strip", ["rst_n"]),
+    ("egress_data", "``egress_data``", "8.0", "0.0", "1.6 ns of top wiring ahead of the 6.4 ns egress budget", []),
+    ("counter_data", "``counter_data``", "8.0", "0.0", "top registers in the spine", []),
+    ("alarm", "``alarm_settings``, ``alarm_parity``", "8.0", "0.0", "top registers in the spine", []),
+    ("scan_in", "``scan_in``", "8.0", "-0.25", "top pin on the south edge below the partition pin, about 75 um of wire",
+     ["scan_in["]),
+    ("scan_out", "``scan_out``", "8.0", "0.0",
+     "top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget", []),
 ]
 
 SHIFT_GROUPS = [
@@ -47,7 +51,7 @@ SHIFT_GROUPS = [
 
 
 def read_run(folder, mode, corner):
-    run = {"taps": {}, "arrival": {}, "ports": {}, "pins": {}, "reference": {}, "top_mean": {}}
+    run = {"taps": {}, "arrival": {}, "ports": {}, "pins": {}, "reference": {}, "top_mean": {}, "inputs": {}}
     for suffix in ("figures", "groups"):
         path = folder / f"{mode}_{corner}.{suffix}"
         ended = False
@@ -67,6 +71,8 @@ def read_run(folder, mode, corner):
                 run["reference"][values[0]] = (values[1], float(values[2]))
             elif key == "top_mean":
                 run["top_mean"][values[0]] = float(values[2])
+            elif key == "input":
+                run["inputs"][values[0]] = None if values[1] == "untimed" else float(values[1])
             elif key == "partition_latency":
                 run["partition_latency"] = float(values[1])
             elif key not in ("mode", "corner", "sdc", "slices", "unannotated", "check_setup", "register_setup"):
@@ -169,14 +175,30 @@ def main():
                      ["Ports", "Clock", "Max (ns)", "Min (ns)", "Setup slack, slow / typical / fast (ns)",
                       "Hold slack, slow / typical / fast (ns)"], rows))
 
+    def earliest(run, prefixes):
+        times = [time for port, time in run["inputs"].items()
+                 if time is not None and any(port == prefix or port.startswith(prefix) for prefix in prefixes)]
+        if not times:
+            raise ValueError(f"no earliest data at the partition inputs {', '.join(prefixes)}")
+        return min(times)
+
     rows = []
-    for group, label, derivation in PARTITION_PINS:
-        rows.append([label, "8.0", "0.5", derivation,
+    for group, label, maximum, minimum, derivation, prefixes in PARTITION_PINS:
+        rows.append([label, maximum, minimum, derivation,
                      corners([run["pins"][group][0] for run in func]),
-                     corners([run["pins"][group][1] for run in func])])
+                     corners([run["pins"][group][1] for run in func]),
+                     corners([earliest(run, prefixes) for run in func]) if prefixes else "output"])
     out.append(table(f"Partition ports, func mode, flat timing{run_name}",
-                     ["Partition pins", "Max (ns)", "Min (ns)", "Derivation (specification, Timing budgets)",
-                      "Setup slack, slow / typical / fast (ns)", "Hold slack, slow / typical / fast (ns)"], rows))
+                     ["Partition pins", "Max (ns)", "Min (ns)", "Derivation of the max (specification, Timing budgets)",
+                      "Setup slack, slow / typical / fast (ns)", "Hold slack, slow / typical / fast (ns)",
+                      "Earliest data from the partition's mean clock, slow / typical / fast (ns)"], rows))
+
+    rows = []
+    for run, corner in zip(shift, CORNERS):
+        time = run["inputs"].get("scan_en")
+        rows.append([corner, "not timed" if time is None else f"{time:+.3f}"])
+    out.append(table(f"Earliest ``scan_en`` at the partitions, shift mode, flat timing{run_name} (ns)",
+                     ["Corner", "From the partition's mean clock"], rows))
 
     missing = [f"{mode} {corner} {group}" for (mode, corner), run in runs.items()
                for group in [entry[0] for entry in TOP_PORTS] + ["scan_en"] if group not in run["ports"]]
