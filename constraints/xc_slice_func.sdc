@@ -8,9 +8,13 @@ set output_max 8.0
 # trail that mean (run 23b: by 0.04 to 0.08 ns at the fast corner and 0.08 to 0.18 ns at the slow one), so inputs
 # fed straight from ports through the top's band wires (ingress_data, scan_in) may come ahead of the
 # partition's mean: the earliest reached the first cell behind a pin 0.077 ns ahead at the fast corner and
-# 0.156 ns ahead at the slow one (run 23b, u_slice1 scan_in[0]); the budget leaves 0.09 ns for a rebuilt clock
-# tree, and flat timing checks every input's earliest data against it at both corners
-set port_input_min -0.25
+# 0.156 ns ahead at the slow one (run 23b, u_slice1 scan_in[0]). The budget leaves 0.044 ns against that at the
+# slow corner, where the rebuilt partition's registers sit 0.018 ns later at the clock tree stage, and 0.123 ns at
+# the fast one, where hold is repaired. A deeper budget costs a second delay cell on ingress inputs at the fast
+# corner, which crowds the south band: -0.22 ns gave 14 such inputs and global-route overflow 13 there, -0.25 ns
+# gave 62 and overflow 90 (trials on this flow's placement). Flat timing checks every input's earliest data
+# against the budget at both corners.
+set port_input_min -0.20
 # the other inputs come from top registers, whose clock to output more than covers that lag: the earliest,
 # counter_clear, came 0.153 ns after the partition's mean at the fast corner and 0.569 ns at the slow one (run 23b)
 set register_input_min 0.0

@@ -5,7 +5,7 @@ set port_max 20.0
 set enable_max 28.0
 # ports feed ingress_data and scan_in, top registers the other inputs and the top's buffers scan_en, as in the
 # functional mode, whose sdc gives the figures
-set port_input_min -0.25
+set port_input_min -0.20
 set register_input_min 0.0
 set enable_min 0.0
 set output_min 0.0

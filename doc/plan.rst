@@ -462,23 +462,42 @@ one side of the boundary and one partition wire on the other.
 ========================= ========= ========= ===================================================
 Partition port            Max (ns)  Min (ns)  Derivation
 ========================= ========= ========= ===================================================
-``ingress_data``          8.0       0.5       top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-``settings_*``            8.0       0.5       capture register at the SRAM read port, across the die in one cycle
-``counter_*``, ``rst_n``  8.0       0.5       top registers in the spine
-``egress_data``           8.0       0.5       1.6 ns of top wiring ahead of the 6.4 ns egress budget
-``scan_in``               8.0       0.5       top pin on the south edge below the partition pin, about 75 um of wire
-``scan_out``              8.0       0.5       top pin on the north edge above the partition pin, about 75 um of wire
+``ingress_data``          8.0       -0.20     top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
+``settings_*``            8.0       0.0       capture register at the SRAM read port, across the die in one cycle
+``counter_*``, ``rst_n``  8.0       0.0       top registers in the spine
+``egress_data``           8.0       0.0       1.6 ns of top wiring ahead of the 6.4 ns egress budget
+``scan_in``               8.0       -0.20     top pin on the south edge below the partition pin, about 75 um of wire
+``scan_out``              8.0       0.0       top pin on the north edge above the partition pin, about 75 um of wire
                                               ahead of the test output's 6.4 ns budget
-other outputs             8.0       0.5       top registers in the spine
+other outputs             8.0       0.0       top registers in the spine
 ========================= ========= ========= ===================================================
 
-The 0.5 ns minimum is the shortest top path between a partition pin and a
-top register. In shift mode every port has 20 ns. The top's shift SDC holds
-only the root gates' test enables at 1 and times ``scan_en`` as an input with
-that budget. The partition's shift SDC holds ``scan_en`` at 1: a rebuild of the
-partition with it timed left 94 router markers after its antenna round (run
-20), so the partition keeps the layout of run 17, on which ``scan_en`` timed
-as an input passes (setup +1.872 ns, hold +0.069 ns in shift).
+The minimum budgets follow the source of each input. ``ingress_data`` and
+``scan_in`` come straight from top ports, whose minimum is 0.0 ns from the
+top's mean clock arrival, and the partition's registers trail that mean, so
+their data may come ahead of the partition's own mean: on the routed top of
+run 23b the earliest reached the first cell behind a partition pin 0.077 ns
+ahead at the fast corner and 0.156 ns ahead at the slow one. The budget of
+-0.20 ns leaves 0.044 ns against that at the slow corner and 0.123 ns at the
+fast one, where hold is repaired; a deeper budget needs a second delay cell on
+some ingress inputs, which crowds the south band of the partition (-0.22 ns:
+14 inputs and global-route overflow 13 there; -0.25 ns: 62 and 90). The other inputs come from
+top registers (the earliest, ``counter_clear``, 0.153 ns after the partition's
+mean at the fast corner in run 23b) and ``scan_en`` through the top's buffers,
+so they get 0.0 ns, as do the outputs, which take no credit for top wiring.
+Flat timing measures each of the 443 inputs' earliest data at every corner of
+both modes and fails any that comes ahead of its budget in the partition's
+view SDC.
+
+In shift mode every port has 20 ns, and ``scan_en`` 28 ns: the 20 ns port
+budget and the top's share of 8 ns, of which the top's buffers used up to
+7.3 ns at the slow corner in run 22. Both levels time ``scan_en`` as an input
+in shift mode; the top's shift SDC holds only the root gates' test enables at
+1. Slew repair had made the partition's scan enable a string of 62 buffers in
+series, 21 ns of the shift cycle (run 22), so the placement stage splits its
+5,024 loads by location, four groups a level, into a tree of 85 buffers with
+64 leaves of up to 79 loads, and the clock tree stage repairs shift mode for
+setup and hold.
 
 The counter read is the one multicycle path. The partition select of a counter
 access is loaded when the access starts and held until its last step, six

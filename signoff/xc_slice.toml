@@ -28,12 +28,12 @@ load_ff = 10
 [[timing.port]]
 name = "ingress_data*"
 modes = ["func"]
-input_ns = [-0.25, 8.0]
+input_ns = [-0.20, 8.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.25, 8.0]
+input_ns = [-0.20, 8.0]
 
 [[timing.port]]
 name = "*"
@@ -46,12 +46,12 @@ load_ff = 10
 [[timing.port]]
 name = "ingress_data*"
 modes = ["shift"]
-input_ns = [-0.25, 20.0]
+input_ns = [-0.20, 20.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.25, 20.0]
+input_ns = [-0.20, 20.0]
 
 # scan_en has the top's share of 8 ns behind its port budget
 [[timing.port]]

@@ -26,7 +26,7 @@ TOP_PORTS = [
 # partition pins, their func budgets (max, min) and the derivation of the max in the specification, and for
 # inputs the partition ports whose earliest data is given; the min budgets are those of the partition's func sdc
 PARTITION_PINS = [
-    ("ingress_data", "``ingress_data``", "8.0", "-0.25",
+    ("ingress_data", "``ingress_data``", "8.0", "-0.20",
      "top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge", ["ingress_data["]),
     ("settings_data", "``settings_data``, ``settings_valid``", "8.0", "0.0",
      "capture register at the SRAM read port, across the die in one cycle", ["settings_data[", "settings_valid"]),
@@ -36,7 +36,7 @@ PARTITION_PINS = [
     ("egress_data", "``egress_data``", "8.0", "0.0", "1.6 ns of top wiring ahead of the 6.4 ns egress budget", []),
     ("counter_data", "``counter_data``", "8.0", "0.0", "top registers in the spine", []),
     ("alarm", "``alarm_settings``, ``alarm_parity``", "8.0", "0.0", "top registers in the spine", []),
-    ("scan_in", "``scan_in``", "8.0", "-0.25", "top pin on the south edge below the partition pin, about 75 um of wire",
+    ("scan_in", "``scan_in``", "8.0", "-0.20", "top pin on the south edge below the partition pin, about 75 um of wire",
      ["scan_in["]),
     ("scan_out", "``scan_out``", "8.0", "0.0",
      "top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget", []),
