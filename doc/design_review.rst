@@ -339,8 +339,9 @@ that covers it.
        the tree (dropped by the global router under congestion) nor
        met4-met5 clock layers (global routing did not converge) could be
        kept; the report stage now lists every tap at both corners on
-       extracted parasitics. Run 23b reads 109 ps slow and 57 ps fast.
-     - Flat timing and the report stage's tap list (run 23b).
+       extracted parasitics. Run 23b reads 109 ps slow and 57 ps fast, run
+       24 92 ps and 51 ps.
+     - Flat timing and the report stage's tap list (runs 23b and 24).
    * - H5
      - The repair stage took a round when the worst slack did not go
        below zero, so a positive slack could fall to zero, and a tree wire
@@ -355,24 +356,34 @@ that covers it.
        behind every input, while ``ingress_data``, ``scan_in`` and
        ``scan_en`` come straight from ports with a minimum of 0.0 ns.
      - serious
-     - Open. Inputs fed from ports need -0.15 ns, since the partition's
-       registers trail the top's mean arrival by up to 0.13 ns at the fast
-       corner, and the other inputs and every output 0.0 ns. The partition
-       rebuilt with these budgets and the scan enable tree of H7 stopped in
-       its antenna round (DRT-0352), so its flow stays at run 22's.
-     - Flat hold by port group (run 23); the rebuild is the next run.
+     - The minimum budgets follow each input's source (specification,
+       Timing budgets): -0.20 ns for ``ingress_data`` and ``scan_in``, whose
+       earliest data came 0.077 ns (fast) and 0.156 ns (slow) ahead of the
+       partition's mean register clock on the routed top of run 23b, and
+       0.0 ns for the register-fed inputs, ``scan_en`` and every output.
+       Flat timing measures every partition input's earliest data at both
+       corners of both modes and fails one that comes ahead of its budget in
+       the partition's view SDC; run 23b's views with the 0.5 ns budgets
+       fail it on 354 inputs. -0.25 ns, with a margin of 0.09 ns at the slow
+       corner, put a second delay cell on 62 ingress inputs and overflowed
+       global routing in the partition's south band (90), and -0.22 ns
+       still on 14 (13), so the budget is -0.20 ns.
+     - Flat timing with its case of an early ``ingress_data[0]``, and flat
+       hold by partition pin group (run 24).
    * - H7
      - The partition never timed ``scan_en``. Its fan-out to 5,024 scan
        enables was a string of 62 slew buffers, 21 ns of the 50 ns shift
        cycle, and the flat shift slack was +0.503 ns.
      - serious
-     - Open. A buffer tree split by location before repair (341 buffers in
-       the partition, 85 in the top) and the partition's shift mode timing
-       ``scan_en`` with 28 ns, the 20 ns port budget and the top's share,
-       were built in trials of run 23. The partition's tree waits for the
-       rebuild of H6, and the top's moved the placement under a region
-       leaf (219 ps clock slew) and is out again.
-     - Flat shift timing (runs 23 and 23b).
+     - The +0.503 ns path was that slow net, not a half-cycle check. The
+       partition's shift mode times ``scan_en`` with 28 ns, the 20 ns port
+       budget and the top's share of 8 ns, and the placement stage splits
+       its loads by location into a tree of 85 buffers (64 leaves of up to
+       79 loads) ahead of slew repair, 178 cells fewer than the string. The
+       top keeps its slew-repaired fan-out: a tree there (run 23) moved the
+       placement under a region leaf (219 ps clock slew).
+     - The partition's sign-off in shift mode and flat shift timing
+       (run 24).
    * - H8
      - The SRAM derates of 0.90 and 1.10 were not derived, while the slow
        corner's standard cells run about twice their typical delay.
@@ -402,6 +413,7 @@ that covers it.
    * - H11
      - Release 1.0 was stitched from runs at three commits.
      - minor
-     - Release 1.1 is to be one ``make signoff`` from a clean clone at one
-       commit.
-     - Not yet run.
+     - Release 1.1 is one ``make signoff THREADS=8`` from a clean clone at
+       commit 8ccd20c with an empty build folder, and its records land in a
+       later commit that changes no flow input.
+     - Run 24.

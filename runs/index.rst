@@ -82,9 +82,15 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 23b   xc_core  eco        +0.571   0.00       +0.124  n/r        0      n/r              015-handoff-corrections.rst
 23b   xc_core  signoff    +0.571   0.00       +0.118  n/r        0      190,846          015-handoff-corrections.rst
 23b   xc_slice signoff    +1.872   0.00       +0.074  n/r        0      203,808          015-handoff-corrections.rst
+24    xc_slice cts        n/r      n/r        n/r     1          n/a    n/r              016-release-1.1.rst
+24    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          016-release-1.1.rst
+24    xc_core  signoff    +0.438   0.00       +0.155  n/r        0      188,282          016-release-1.1.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
+Run 24 is release 1.1, ``make signoff THREADS=8`` from a clean clone at
+commit 8ccd20c; its cts row gives global routing's overflow, its top area is
+the sign-off's cell area.
 Run 23p is the partition with this commit's budgets and scan enable tree,
 whose route stopped in its antenna round, run 23 the top on run 22's
 partition with a scan enable tree, whose sign-off row fails three checks,

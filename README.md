@@ -11,43 +11,38 @@ The block is built in sky130hd as four hardened byte-slice partitions
 
 ![Routed top level, run 22: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-Both levels are **signed off** in run 22, `make signoff THREADS=8` from a
-clean clone at commit 1271aaa (see Building): the whole `signoff run` gives
-SIGNOFF PASS for the partition `xc_slice` (29 checks) and for the top
-`xc_core` (31 checks), and the project's own scripts pass, flat timing across
-both levels at the slow and the fast corner among them. Release 1.0 is that
-design, commit 1271aaa, whose `signoff run --release` also gives SIGNOFF PASS
-at both levels. The targets table below is that release's.
+**Release 1.1** is run 24: one `make signoff THREADS=8` from a clean clone at
+commit 8ccd20c with an empty build folder (3 h 24 min), with the records
+landed after it in commit b589789, which changes no flow input. On that build
+`signoff run --release` gives SIGNOFF PASS for the partition `xc_slice` (29
+checks) and the top `xc_core` (31 checks). It carries the hand-off
+corrections of release 1.0 (rows H1 to H11 of the review table): view SDCs
+that stand alone, antenna areas in the top's abstract, SRAM derates derived
+from the kit, a repair stage that refuses to move a tree wire or give away
+slack, frozen outlines, the partition's minimum port budgets by source and its
+scan enable timed in shift mode behind a tree of 85 buffers. Within
+`make signoff` the partition's record check failed against release 1.0's
+figures until `signoff run --record` renewed them, and the top's levels check
+with it; every own script passed but the tree layer check of
+`make check-core-routed`, listed in `signoff/pending` (`htree_layers`). The
+picture above is still run 22's: `make pictures` was not run on run 24. The
+run record is `runs/016-release-1.1.rst`.
 
-**This commit is not yet a release.** It carries the hand-off corrections of
-release 1.0 (rows H1 to H11 of the review table): view SDCs that stand alone,
-antenna areas in the top's abstract, SRAM derates derived from the kit, a
-repair stage that refuses to move a tree wire or give away slack, frozen
-outlines, the reset bounds ending at the synchronisers and the flat tables
-from a script. Run 23b rebuilt the top at this commit's flow on run 22's
-partition, whose own flow is unchanged (byte for byte run 22's floorplan), in
-a copy of run 22's build folder: `signoff run` gives SIGNOFF PASS for the
-partition (29 checks) and the top (30 checks, the record check not
-applicable under `--record`), and the project's own scripts pass but for the
-tree layer check of `make check-core-routed`, which is listed in
-`signoff/pending`. The partition's rebuild with its new port budgets and scan
-enable tree stopped in its antenna round, and release 1.1, one
-`make signoff` from a clean clone at one commit, is not yet built. The run
-record is `runs/015-handoff-corrections.rst`.
-
-| Run 23b | Limit | Measured | Source |
+| Run 24 | Limit | Measured | Source |
 |---|---|---|---|
-| Top setup, ss, top alone | slack >= 0 | +0.571 ns (SRAM derates 2.73 late, an estimate) | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.118 ns | sign-off |
-| Clock slew | 150 ps at typical | worst 117.6 ps | sign-off |
+| Partition setup, ss / hold, ff | slack >= 0 | +1.562 ns / +0.098 ns | sign-off |
+| Top setup, ss, top alone | slack >= 0 | +0.438 ns (`rst_n` recovery; worst register path +0.516 ns, an SRAM read, an estimate) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.155 ns | sign-off |
+| Clock slew | 150 ps at typical | worst 117.3 ps | sign-off |
 | Antenna, slew, capacitance | kit and SDC limits | 0 over | sign-off |
-| IR drop, top power | 2% | 0.49%; 171.7 mW (an estimate) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.571 ns, the map's APB read, an estimate | flat timing |
-| Hold, ff, flat across both levels | slack >= 0 | +0.062 ns | flat timing |
-| Tap spread | 150 ps | 109 ps slow (`u_slice2` 2.729 to `u_slice1` 2.827 ns), 57 ps fast | flat timing |
-| Hold buffers | under 8% | top 1.67%, partition 1.20% | flat timing |
-| Idle power ratio | at most 15% | 5.77% by commit and by reset | idle power |
-| Tree wires below met4 | 15 um a pin | 6 of 45 nets over, up to 590 um of met3: **fails** | `make check-core-routed` |
+| IR drop, top power | 2% | 0.491%; 171.9 mW (an estimate) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.438 ns, +0.516 ns register to register (an estimate) | flat timing |
+| Hold, ff, flat across both levels | slack >= 0 | +0.100 ns | flat timing |
+| Tap spread | 150 ps | 92 ps slow (`u_slice2` 2.739 to `u_slice1` 2.831 ns), 51 ps fast | flat timing |
+| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.163 ns, 0.448 ns slow (skew an estimate) | flat timing |
+| Hold buffers | under 8% | top 0.43%, partition 1.56% | flat timing |
+| Idle power ratio | at most 15% | 5.91% by commit, 5.92% by reset | idle power |
+| Tree wires below met4 | 15 um a pin | 6 of 45 nets over, up to 592.90 um: **fails** | `make check-core-routed` |
 
 ## Targets and measured results
 
@@ -127,7 +122,7 @@ damaged cases, the early sign-off of both levels, the four-state reset
 simulation, the formal proof behind the counter read's multicycle path (with a
 case that must fail) and the partition scan shift simulation. `.ci/run` installs what
 it needs and calls it. From a clean clone, with an empty `HOME`, it passed
-in 11 min 36 s on 4 threads (commit d79decc).
+in 11 min 18 s on 4 threads (commit 8ccd20c).
 
 ## Building
 
@@ -224,6 +219,7 @@ final step of that level.
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
 | Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22), and at this commit 30 checks (run 23b) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
+| Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
