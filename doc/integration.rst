@@ -7,7 +7,11 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-The figures are those of run 22, which rebuilt both levels from a clean
+The reference pins, clock latency, shift mode, top port and partition port
+tables are those of run 24 (release 1.1), written by flat timing's table
+script from that run's views; the prose around them still quotes run 22
+where it names a run. The other figures are those of run 22, which rebuilt
+both levels from a clean
 checkout (commit 1271aaa), and each table names its run. The partition came
 out identical to runs 17 and 20, with the same final database, DEF and
 netlist, so its layout is that of run 17 and its own figures, measured again
@@ -684,7 +688,7 @@ run 22 at all three corners, with the view SDCs and the reset bounds given in
 Resets. The latency figures are those of func mode, and shift mode uses the
 same tree.
 
-.. list-table:: Reference pins of the port budgets, run 22
+.. list-table:: Reference pins of the port budgets, run 24
    :header-rows: 1
 
    * - Clock
@@ -692,15 +696,15 @@ same tree.
      - Typical
      - Fast
    * - ``clk``
-     - ``u_settings_read.capture[10]_reg/CLK``
-     - ``u_control.engine_cancel_reg/CLK``
-     - ``u_control.engine_cancel_reg/CLK``
+     - ``u_engine.count[3]_reg/CLK``
+     - ``u_engine.forward[157]_reg/CLK``
+     - ``u_engine.target[64]_reg/CLK``
    * - ``pclk``
-     - ``u_apb_port.write_data[22]_reg/CLK``
-     - ``u_apb_port.write_data[22]_reg/CLK``
-     - ``u_apb_port.write_data[22]_reg/CLK``
+     - ``u_apb_port.write_data[7]_reg/CLK``
+     - ``u_apb_port.write_data[7]_reg/CLK``
+     - ``u_apb_port.write_data[7]_reg/CLK``
 
-.. list-table:: Clock latency, func mode, flat timing, run 22 (ns)
+.. list-table:: Clock latency, func mode, flat timing, run 24 (ns)
    :header-rows: 1
 
    * - Figure
@@ -709,69 +713,69 @@ same tree.
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's own registers
-     - 4.551
-     - 2.517
-     - 1.676
+     - 4.745
+     - 2.625
+     - 1.746
      -
    * - ``clk`` at the reference pin of the port budgets
-     - 4.551
-     - 2.517
-     - 1.676
+     - 4.745
+     - 2.625
+     - 1.746
      -
    * - ``pclk``, mean arrival at the top's own registers
-     - 1.332
-     - 0.737
-     - 0.492
-     -
-   * - ``pclk`` at the reference pin of the port budgets
-     - 1.343
-     - 0.744
+     - 1.344
+     - 0.742
      - 0.496
      -
+   * - ``pclk`` at the reference pin of the port budgets
+     - 1.351
+     - 0.746
+     - 0.497
+     -
    * - ``clk`` at the four partition taps
-     - 2.709 to 2.829
-     - 1.473 to 1.552
-     - 0.977 to 1.027
+     - 2.739 to 2.831
+     - 1.488 to 1.543
+     - 0.986 to 1.020
      -
    * - ``clk`` at the seven region taps
-     - 2.731 to 2.842
-     - 1.495 to 1.567
-     - 0.989 to 1.041
+     - 2.745 to 2.816
+     - 1.518 to 1.557
+     - 1.003 to 1.037
      -
    * - tap spread over the eleven taps
-     - 0.133
-     - 0.094
-     - 0.064
+     - 0.092
+     - 0.069
+     - 0.051
      - 0.150
    * - partition's mean latency from its clock pin to its registers
-     - 2.148
-     - 1.220
-     - 0.822
+     - 2.197
+     - 1.248
+     - 0.838
      -
    * - ``clk`` at the top's registers
-     - 4.658 to 4.953
-     - 2.573 to 2.751
-     - 1.717 to 1.839
+     - 4.732 to 5.110
+     - 2.635 to 2.824
+     - 1.755 to 1.875
      -
    * - ``clk`` at the partitions' registers
-     - 4.742 to 5.080
-     - 2.627 to 2.833
-     - 1.754 to 1.891
+     - 4.791 to 5.163
+     - 2.651 to 2.870
+     - 1.767 to 1.911
      -
    * - ``clk`` at the SRAM clock pins, estimate
-     - 4.602 to 4.955
-     - 2.540 to 2.721
-     - 1.694 to 1.818
+     - 4.715 to 5.047
+     - 2.623 to 2.785
+     - 1.747 to 1.847
      -
    * - insertion delay, the latest register
-     - 5.080
-     - 2.833
-     - 1.891
+     - 5.163
+     - 2.870
+     - 1.911
      - 6.0
    * - flat skew over every ``clk`` register and SRAM clock pin, estimate
-     - 0.478
-     - 0.293
-     - 0.197
+     - 0.448
+     - 0.247
+     - 0.164
      - 0.8
 
 The mean arrival and the arrival at the reference pins lie midway between
@@ -896,45 +900,49 @@ budgets), so its fan-out to every scan enable of both levels is timed in the
 flat timing. The table below is written by ``tests/flat_timing/tables.py``
 from the flat timing of run 22's views.
 
-.. list-table:: Shift mode, flat timing, run 22 (ns)
+.. list-table:: Shift mode, flat timing, run 24 (ns)
    :header-rows: 1
+
+.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 24 (ns)
+   :header-rows: 1
+
 
    * - Figure
      - Slow
      - Typical
      - Fast
    * - setup slack, worst
-     - +0.631
-     - +3.206
-     - +4.289
+     - +0.438
+     - +3.093
+     - +4.215
    * - hold slack, worst
-     - +0.456
-     - +0.177
-     - +0.086
+     - +0.528
+     - +0.215
+     - +0.100
    * - ``scan_en``, setup slack
-     - +0.631
-     - +13.430
-     - +18.628
+     - +17.945
+     - +23.085
+     - +25.231
    * - ``scan_en``, hold slack
-     - +1.452
-     - +0.756
-     - +0.468
+     - +2.498
+     - +1.362
+     - +0.864
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.775 / +1.044
-     - +28.211 / +0.449
-     - +28.717 / +0.279
+     - +26.622 / +1.212
+     - +28.124 / +0.549
+     - +28.653 / +0.344
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.292 / +1.197
-     - +27.238 / +0.563
-     - +28.052 / +0.354
+     - +25.478 / +1.214
+     - +27.338 / +0.570
+     - +28.107 / +0.358
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +27.132 / +1.506
-     - +28.332 / +0.762
-     - +28.814 / +0.476
+     - +27.304 / +1.385
+     - +28.426 / +0.693
+     - +28.878 / +0.425
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +25.237 / +2.186
-     - +27.168 / +1.124
-     - +27.967 / +0.700
+     - +25.508 / +2.117
+     - +27.349 / +1.080
+     - +28.083 / +0.675
 
 The worst setup path of shift mode at the slow corner runs from ``scan_en``
 to a scan enable in the north part of slice 2
@@ -960,7 +968,7 @@ views of run 22, in func mode with both clocks propagated, and written by
 the top's wiring, so its slack shows whether the split between the two
 budgets holds.
 
-.. list-table:: Top ports, func mode, flat timing, run 22
+.. list-table:: Top ports, func mode, flat timing, run 24
    :header-rows: 1
 
    * - Ports
@@ -973,74 +981,74 @@ budgets holds.
      - ``clk``
      - 6.4
      - 0.0
-     - +3.009 / +4.558 / +5.096
-     - +0.456 / +0.177 / +0.086
+     - +2.663 / +4.362 / +4.976
+     - +1.019 / +0.454 / +0.283
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +2.400 / +4.362 / +5.174
-     - +1.490 / +0.808 / +0.505
+     - +2.394 / +4.359 / +5.179
+     - +1.604 / +0.862 / +0.553
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.636 / +3.206 / +4.289
+     - +0.438 / +3.093 / +4.215
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.735 / +4.847 / +5.295
-     - +1.425 / +0.715 / +0.441
+     - +3.903 / +4.948 / +5.365
+     - +1.332 / +0.660 / +0.402
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.378 / +5.736 / +6.282
-     - +1.320 / +0.706 / +0.457
+     - +4.432 / +5.716 / +6.265
+     - +1.498 / +0.818 / +0.531
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +14.310 / +17.425 / +19.003
-     - +1.452 / +0.675 / +0.423
+     - +14.016 / +17.324 / +18.864
+     - +1.465 / +0.677 / +0.423
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
-     - +19.919 / +20.763 / +21.065
-     - +0.947 / +0.457 / +0.274
+     - +19.896 / +20.750 / +21.056
+     - +0.951 / +0.458 / +0.275
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.255 / +5.767 / +5.984
+     - +5.239 / +5.762 / +5.981
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.235 / +4.671 / +5.177
-     - +1.044 / +0.449 / +0.279
+     - +3.083 / +4.584 / +5.113
+     - +1.212 / +0.549 / +0.344
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.752 / +3.698 / +4.512
-     - +1.197 / +0.563 / +0.354
+     - +1.938 / +3.798 / +4.567
+     - +1.214 / +0.570 / +0.358
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.592 / +4.792 / +5.274
-     - +1.506 / +0.762 / +0.476
+     - +3.764 / +4.886 / +5.338
+     - +1.385 / +0.693 / +0.425
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.697 / +3.627 / +4.427
-     - +2.186 / +1.124 / +0.700
+     - +1.968 / +3.808 / +4.543
+     - +2.117 / +1.080 / +0.675
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row is the recovery check of
@@ -1054,69 +1062,79 @@ fast, an estimate). The paths that start or end at an SRAM have a worst setup
 slack of +1.202 ns and a worst hold slack of +0.602 ns at the slow corner in
 func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
 
-.. list-table:: Partition ports, func mode, flat timing, run 22
+.. list-table:: Partition ports, func mode, flat timing, run 24
    :header-rows: 1
 
    * - Partition pins
      - Max (ns)
      - Min (ns)
-     - Derivation (specification, Timing budgets)
+     - Derivation of the max (specification, Timing budgets)
      - Setup slack, slow / typical / fast (ns)
      - Hold slack, slow / typical / fast (ns)
+     - Earliest data from the partition's mean clock, slow / typical / fast (ns)
    * - ``ingress_data``
      - 8.0
-     - 0.5
+     - -0.20
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +3.009 / +4.558 / +5.096
-     - +0.456 / +0.177 / +0.086
+     - +2.663 / +4.362 / +4.976
+     - +1.019 / +0.454 / +0.283
+     - -0.030 / -0.032 / -0.023
    * - ``settings_data``, ``settings_valid``
      - 8.0
-     - 0.5
+     - 0.0
      - capture register at the SRAM read port, across the die in one cycle
-     - +6.688 / +9.464 / +10.586
-     - +1.654 / +0.841 / +0.520
+     - +6.535 / +9.369 / +10.530
+     - +1.738 / +0.888 / +0.552
+     - +0.846 / +0.452 / +0.289
    * - ``counter_select``, ``counter_clear``
      - 8.0
-     - 0.5
+     - 0.0
      - top registers in the spine
-     - +6.436 / +9.301 / +10.469
-     - +1.624 / +0.749 / +0.443
+     - +6.259 / +9.216 / +10.418
+     - +1.694 / +0.789 / +0.480
+     - +0.583 / +0.276 / +0.164
    * - ``rst_n``
      - 8.0
-     - 0.5
+     - 0.0
      - top register in the west strip
-     - +1.350 / +6.466 / +8.629
-     - +6.096 / +3.266 / +2.147
+     - +1.188 / +6.396 / +8.569
+     - +6.191 / +3.339 / +2.196
+     - +5.573 / +3.045 / +2.020
    * - ``egress_data``
      - 8.0
-     - 0.5
+     - 0.0
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.735 / +4.847 / +5.295
-     - +1.425 / +0.715 / +0.441
+     - +3.903 / +4.948 / +5.365
+     - +1.332 / +0.660 / +0.402
+     - output
    * - ``counter_data``
      - 8.0
-     - 0.5
+     - 0.0
      - top registers in the spine
-     - +4.809 / +8.448 / +10.003
-     - +2.571 / +1.270 / +0.758
+     - +4.700 / +8.386 / +9.970
+     - +2.590 / +1.272 / +0.758
+     - output
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
-     - 0.5
+     - 0.0
      - top registers in the spine
-     - +3.513 / +7.732 / +9.447
-     - +2.325 / +1.174 / +0.707
+     - +3.374 / +7.665 / +9.402
+     - +2.409 / +1.187 / +0.706
+     - output
    * - ``scan_in``
      - 8.0
-     - 0.5
+     - -0.20
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.235 / +4.671 / +5.177
-     - +1.044 / +0.449 / +0.279
+     - +3.083 / +4.584 / +5.113
+     - +1.212 / +0.549 / +0.344
+     - -0.020 / -0.029 / -0.021
    * - ``scan_out``
      - 8.0
-     - 0.5
+     - 0.0
      - top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget
-     - +3.592 / +4.792 / +5.274
-     - +1.506 / +0.762 / +0.476
+     - +3.764 / +4.886 / +5.338
+     - +1.385 / +0.693 / +0.425
+     - output
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
 above on every port, gives these slacks.

@@ -9,7 +9,7 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 22: met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 24 (release 1.1): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
 **Release 1.1** is run 24: one `make signoff THREADS=8` from a clean clone at
 commit 8ccd20c with an empty build folder (3 h 24 min), with the records
@@ -25,7 +25,7 @@ scan enable timed in shift mode behind a tree of 85 buffers. Within
 figures until `signoff run --record` renewed them, and the top's levels check
 with it; every own script passed but the tree layer check of
 `make check-core-routed`, listed in `signoff/pending` (`htree_layers`). The
-picture above is still run 22's: `make pictures` was not run on run 24. The
+picture above is run 24's GDS, drawn by `make pictures` on its build. The
 run record is `runs/016-release-1.1.rst`.
 
 | Run 24 | Limit | Measured | Source |
