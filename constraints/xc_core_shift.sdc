@@ -65,12 +65,15 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival pclk] -max 6.4 [get_ports presetn]
 set_input_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports presetn]
 # the bounds end at the synchronisers, because a bound without -to also ends at the antenna diodes on the nets
-set rst_n_sync [get_pins {u_core_reset_sync.first_reg/D u_apb_port.u_ready_sync.first_reg/RESET_B u_apb_port.u_ready_sync.q_reg/RESET_B}]
+set rst_n_sync [get_pins {u_core_reset_sync.first_reg/D u_apb_port.u_ready_sync.first_reg/RESET_B}]
 set presetn_sync [get_pins {u_apb_port.u_reset_sync.first_reg/RESET_B u_apb_port.u_reset_sync.reset_n_reg/RESET_B}]
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n] -to $rst_n_sync
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync
-# rst_n enters clk through the core reset synchroniser and also clears the core_ready synchroniser on pclk,
-# so in both domains a first stage resolves the sample, and neither hold nor removal is checked
+# rst_n enters clk through the core reset synchroniser, whose first stage resolves the sample. On pclk it clears
+# the first stage of the core_ready synchroniser alone: the state machine reads its second stage, which has no
+# clear, and request, whose one load is the request synchroniser on clk, is the only other reader of the first.
+# At the release that first stage samples the synchronised core reset, which is still low for two clk edges,
+# so it stays low whether or not removal is met. Neither hold nor removal is checked
 set_false_path -hold -from [get_ports rst_n]
 # presetn clears only its own synchroniser, whose second stage resolves the release, so removal is not checked
 set_false_path -hold -from [get_ports presetn]
@@ -97,7 +100,7 @@ set response [get_pins {u_apb_core.response_data*_reg/CLK u_apb_core.response_er
 set response_capture [get_pins {u_apb_port.prdata*_reg/D u_apb_port.pslverr_reg/D}]
 set_max_delay 12.86 -ignore_clock_latency -from $response -to $response_capture
 set_false_path -hold -from $response -to $response_capture
-# synchronised core reset into the core_ready synchroniser
+# synchronised core reset into the first stage of the core_ready synchroniser
 set core_reset [get_pins u_core_reset_sync.q_reg/CLK]
 set core_ready_sync [get_pins u_apb_port.u_ready_sync.first_reg/D]
 set_max_delay 12.86 -ignore_clock_latency -from $core_reset -to $core_ready_sync

@@ -7,6 +7,7 @@
     "rtl/xc_slice.sv",
     "rtl/xc_sync.sv",
     "rtl/xc_reset_sync.sv",
+    "rtl/xc_ready_sync.sv",
     "rtl/xc_clock_gate.sv",
     "rtl/xc_settings_ram.sv",
     "rtl/xc_map_ram.sv",

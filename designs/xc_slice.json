@@ -24,6 +24,7 @@
     "files": [
       "rtl/xc_sync.sv",
       "rtl/xc_reset_sync.sv",
+      "rtl/xc_ready_sync.sv",
       "rtl/xc_clock_gate.sv",
       "rtl/xc_settings_ram.sv",
       "rtl/xc_map_ram.sv",

@@ -11,8 +11,7 @@ module xc_apb_core (
   output logic        response_error,
   input  logic [31:0] status,
   input  logic [9:0]  alarm,
-  input  logic        fill_busy,
-  input  logic        swap_armed,
+  input  logic        commands_refused,
   output logic        command_commit,
   output logic        command_cancel,
   output logic [9:0]  alarm_clear,
@@ -76,7 +75,6 @@ module xc_apb_core (
   logic [7:0] counter_offset;
   logic [1:0] partition;
   logic [5:0] counter_index;
-  logic refused;
 
   assign is_register = address <= ALARM_ADDRESS;
   assign counter_offset = address[7:0] - COUNTER_BASE[7:0];
@@ -84,7 +82,6 @@ module xc_apb_core (
   assign counter_index = counter_offset[5:0];
   assign is_counter = address >= COUNTER_BASE && address < COUNTER_END && counter_index <= 6'd32;
   assign is_map = address >= MAP_BASE && address < MAP_END;
-  assign refused = fill_busy | swap_armed;
 
   // an APB reset can drop the request and reload the holding registers while an access
   // runs here. they are read only in the cycle that starts an access, and an access whose
@@ -145,7 +142,7 @@ module xc_apb_core (
                 CONTROL_ADDRESS: begin
                   if (write && write_data[1]) begin
                     command_cancel <= 1'b1;
-                  end else if (write && write_data[0] && refused) begin
+                  end else if (write && write_data[0] && commands_refused) begin
                     response_error <= 1'b1;
                   end else if (write && write_data[0]) begin
                     command_commit <= 1'b1;
@@ -168,13 +165,21 @@ module xc_apb_core (
               counter_select <= counter_index;
               counter_partition <= partition;
               state <= COUNTER_ACCESS;
-            end else if (is_map && !(write && refused)) begin
-              map_select_n <= 1'b0;
-              map_write_n <= ~write;
+            end else if (is_map) begin
+              // address, mask and data are loaded for a refused write too, with the macro
+              // not selected, so that only the select and the answer wait for the refusal
               map_mask <= strobe;
               map_address <= address[8:0];
               map_write_data <= write_data;
-              state <= MAP_ACCESS;
+              if (write && commands_refused) begin
+                ack <= 1'b1;
+                response_error <= 1'b1;
+                state <= DONE;
+              end else begin
+                map_select_n <= 1'b0;
+                map_write_n <= ~write;
+                state <= MAP_ACCESS;
+              end
             end else begin
               ack <= 1'b1;
               response_error <= 1'b1;

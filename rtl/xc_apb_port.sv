@@ -31,6 +31,7 @@ module xc_apb_port (
   state_t state;
   logic apb_reset_n;
   logic ack_seen;
+  logic ready_caught;
   logic core_ready;
 
   xc_reset_sync u_reset_sync (
@@ -50,12 +51,15 @@ module xc_apb_port (
     .q       (ack_seen)
   );
 
-  xc_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_ready_sync (
+  // the state machine reads core_ready. ready_caught, cleared at once by rst_n, is read
+  // as data only by core_ready and by request, whose one load is the request
+  // synchroniser on clk, so a disagreement between the two on the edge of the clear
+  // ends in PSLVERR one or two edges later either way
+  xc_ready_sync u_ready_sync (
     .clk     (pclk),
-    .reset_n (rst_n),
+    .clear_n (rst_n),
     .d       (core_reset_n),
+    .first   (ready_caught),
     .q       (core_ready)
   );
 
@@ -85,8 +89,10 @@ module xc_apb_port (
       prdata <= '0;
       case (state)
         IDLE: begin
+          // ready_caught keeps the request low if a core reset came while pclk stood still,
+          // since core_ready may not have seen it yet
           if (psel && core_ready) begin
-            request <= 1'b1;
+            request <= ready_caught;
             state <= REQUEST;
           end else if (psel) begin
             pready <= 1'b1;

@@ -21,6 +21,7 @@ module xc_control (
   output logic [1:0]  page_equipped,
   output logic        fill_busy,
   output logic        swap_armed,
+  output logic        commands_refused,
   output logic [31:0] status,
   output logic [9:0]  alarm,
   output logic        engine_start,
@@ -53,6 +54,11 @@ module xc_control (
   assign fill_reported = fill_busy & ~engine_start & ~command_cancel;
   assign fill_failed = fill_reported & engine_error;
   assign fill_done = fill_reported & engine_done & ~engine_error;
+
+  // fill_busy | swap_armed as this edge leaves them. A commit or map write is decided
+  // here one edge before it is performed, so it sees a flip or an error stop on this edge
+  assign commands_refused = ~command_cancel
+                          & (command_commit | (fill_busy & ~fill_failed) | (swap_armed & ~flip));
 
   // pages, fill and swap
   always_ff @(posedge clk) begin

@@ -42,6 +42,7 @@ module xc_core (
   logic page;
   logic fill_busy;
   logic swap_armed;
+  logic commands_refused;
   logic command_commit;
   logic command_cancel;
   logic [9:0] alarm_clear;
@@ -138,8 +139,7 @@ module xc_core (
     .response_error (response_error),
     .status         (status),
     .alarm          (alarm),
-    .fill_busy      (fill_busy),
-    .swap_armed     (swap_armed),
+    .commands_refused (commands_refused),
     .command_commit (command_commit),
     .command_cancel (command_cancel),
     .alarm_clear    (alarm_clear),
@@ -179,6 +179,7 @@ module xc_core (
     .page_equipped        (page_equipped),
     .fill_busy            (fill_busy),
     .swap_armed           (swap_armed),
+    .commands_refused     (commands_refused),
     .status               (status),
     .alarm                (alarm),
     .engine_start         (engine_start),
