@@ -805,13 +805,23 @@ Resets
      - Assertion
      - Release
      - Reaches
-   * - ``rst_n``
+   * - ``rst_n`` on ``clk``
      - ``u_core_reset_sync``, two plain flops on ``clk`` in the west strip
      - two ``clk`` cycles after the pin falls
      - two ``clk`` cycles after the pin rises
-     - every ``clk`` register as a synchronous reset, the partitions as a
-       registered input (``rst_n``), and the clear of the ``core_ready``
-       synchroniser on ``pclk``
+     - every ``clk`` register as a synchronous reset, and the partitions as a
+       registered input (``rst_n``)
+   * - ``rst_n`` on ``pclk``
+     - ``u_apb_port.u_ready_sync``, a first flop that the pin clears at once
+       and that samples the synchronised core reset, and a plain second flop
+       (``core_ready``)
+     - ``core_ready`` falls on the first or second ``pclk`` edge after the
+       pin falls
+     - ``core_ready`` rises two ``pclk`` edges after the synchronised core
+       reset rises
+     - the APB state machine through ``core_ready``. The first flop also
+       holds a new request low, so that an access set up on the first edge
+       after a ``pclk`` stop that spans a core reset is not passed on
    * - ``presetn``
      - ``u_apb_port.u_reset_sync``, two flops on ``pclk`` with asynchronous
        clear
@@ -824,17 +834,21 @@ core reset is synchronous. The two resets are independent and can be
 released in either order. Both pins are timed as asynchronous inputs with a
 6.4 ns budget and no hold or removal check. A bound of 12.86 ns runs from
 each pin to its synchronisers alone: from ``rst_n`` to
-``u_core_reset_sync.first_reg/D`` and the ``RESET_B`` pins of
-``u_apb_port.u_ready_sync``, and from ``presetn`` to the ``RESET_B`` pins of
-``u_apb_port.u_reset_sync``. Without those end points the bound would also end
-at the antenna diodes on the ``rst_n`` net.
+``u_core_reset_sync.first_reg/D`` and
+``u_apb_port.u_ready_sync.first_reg/RESET_B``, and from ``presetn`` to the
+``RESET_B`` pins of ``u_apb_port.u_reset_sync``. Without those end points the
+bound would also end at the antenna diodes on the ``rst_n`` net. The clear of
+``u_ready_sync.first_reg`` is asynchronous to ``pclk``, so only
+``core_ready`` and ``request`` read that flop, and the one load of
+``request`` is the request synchroniser on ``clk``. When the pin rises, that
+flop samples the synchronised core reset, which is still low for two ``clk``
+edges, so it stays low whether or not removal is met.
 
-After ``rst_n`` rises, the core is ready within 3 ``clk`` and 3 ``pclk``
-cycles. An APB access in that window may be answered with PSLVERR and then
-changes nothing, and later accesses are performed normally. The map is not
-reset, so software writes all 384 map words before the first commit. After a
-core reset both pages are invalid, and ``egress_data`` carries traffic only
-once a fill has completed and the swap has happened at a frame start.
+The APB accesses around a core reset behave as the Pikake-XC switch core
+interface gives under Resets. The map is not reset, so software writes all
+384 map words before the first commit. After a core reset both pages are
+invalid, and ``egress_data`` carries traffic only once a fill has completed
+and the swap has happened at a frame start.
 
 After ``presetn`` rises, the first access waits with ``apb_pready`` low until
 the ``clk`` side is idle and is then performed normally. An APB reset alone

@@ -29,7 +29,7 @@ Port                 Dir   Width  Clock    Edge  Description
 ``apb_pslverr``      out   1      ``pclk`` west  error response
 ``alarm_settings``   out   4      ``clk``  west  bit ``k``: partition ``k`` found a settings parity error
 ``alarm_parity``     out   4      ``clk``  west  bit ``k``: partition ``k`` found an egress parity error
-``alarm_map``        out   1      ``clk``  west  the last fill stopped on an error
+``alarm_map``        out   1      ``clk``  west  a fill stopped on an error (ALARM.MAP)
 ``alarm_address``    out   1      ``clk``  west  a settings word's tag or address check failed
 ``scan_en``          in    1               west  scan shift enable, 0 in functional mode
 ``scan_in``          in    20              south chain inputs; chains 16 to 19 on the west edge
@@ -90,21 +90,23 @@ count and does nothing else.
 APB access
 ----------
 
-The APB interface follows APB4 with wait states. The ``pclk`` side passes each
-access to the ``clk`` side through a four-phase handshake, and
+The APB interface follows APB4 with wait states. ``pclk`` may run at any
+frequency up to 25 MHz and may stop between accesses. The ``pclk`` side passes
+each access to the ``clk`` side through a four-phase handshake, and
 ``apb_pready`` stays low until the ``clk`` side has performed it. At the
-nominal clocks a register access has 4 wait states, a map access 5 and a
-counter access 6. No access is performed twice or in
-part. An access is taken in its setup phase, when ``apb_psel`` is high, and
+nominal clocks a register access has 3 wait states, a map read 4, a map write
+3 or 4 and a counter access 5 or 6, depending on the phase of the two clocks.
+No access is performed twice or in part. An access is taken in its setup phase, when ``apb_psel`` is high, and
 because ``apb_pready`` can rise only in the access phase, ``apb_penable`` is
 not read.
 
 At the nominal clocks the ``pclk`` side is ready for the next access 4
 ``pclk`` cycles after ``apb_pready`` rises, and it takes an access that
 starts later on the first rising ``pclk`` edge of its setup phase. The
-``clk`` side performs a write to CONTROL a fixed number of ``clk`` edges after
+``clk`` side performs a write to CONTROL or to the map 3 ``clk`` edges after
 the first rising ``clk`` edge that follows that ``pclk`` edge, the same for
-every such write.
+every such write. A read returns the register or counter as it stands at one
+``clk`` edge between its setup phase and ``apb_pready``; which edge is free.
 
 The address space is 4 KB. An access to an address that holds nothing, a
 write to a read-only register, and a refused map write or commit are answered
@@ -175,7 +177,9 @@ Bits   Name      Set when
 
 Writing 1 to a bit clears it. An event in the same cycle as the clear leaves
 the bit set. The alarm outputs follow the register within two ``clk`` cycles
-of the event.
+of the event. An egress parity error in a valid word sets its PARITY bit on
+the second ``clk`` edge after the one on which the word leaves on
+``egress_data``.
 
 COUNTERS (0x200-0x5FC)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -232,7 +236,9 @@ and one to register its completion).
 
 On an error the fill stops: FILL_BUSY falls, FILL_ERROR, ERROR_CODE,
 ERROR_SLOT and ERROR_OUTPUT are set, the MAP alarm is set, and the shadow
-page stays invalid. The active page and traffic are not affected. The error
+page stays invalid. FILL_BUSY falls, and the error fields and the MAP alarm
+are set, on one ``clk`` edge within the schedule of the slot where the error is
+found; which edge is free. The active page and traffic are not affected. The error
 reported is the one at the lowest output of the lowest slot; at one output a
 parity error is reported before a duplicate. A duplicate is reported at the
 higher of the two outputs, and a failed route check at the lowest output
@@ -241,25 +247,26 @@ that the new word routes wrongly.
 Where requests meet
 -------------------
 
-================================================== =====================================================================
-Case                                               Outcome
-================================================== =====================================================================
-map read during a fill                             performed; the engine reads the map on the other port
-map write during a fill or with a swap armed       refused with PSLVERR, map unchanged
-commit during a fill or with a swap armed          refused with PSLVERR
-commit after a fill stopped on an error            accepted
-commit after a cancel                              accepted
-cancel during a fill                               fill stops, shadow page invalid, no error recorded
-cancel with a swap armed                           disarmed, shadow page invalid, the page does not flip
-cancel sampled with the flipping frame start       cancel wins: no flip, shadow page invalid, SWAP_DONE stays 0
-cancel on the edge where the fill completes        cancel wins: not armed, shadow page invalid
-cancel with nothing running                        accepted, no effect
-frame start during a fill                          slot count restarts, the fill goes on
-frame start on the edge that arms the swap         no flip; the next frame start flips
-counter clear and increment in one cycle           counter reads 1
-counter increment at 0xFFFF                        stays 0xFFFF
-alarm clear and event in one cycle                 bit stays set
-================================================== =====================================================================
+================================================================== ============================================================
+Case                                                               Outcome
+================================================================== ============================================================
+map read during a fill                                             performed; the engine reads the map on the other port
+map write during a fill or with a swap armed                       refused with PSLVERR, map unchanged
+commit during a fill or with a swap armed                          refused with PSLVERR
+commit after a fill stopped on an error                            accepted
+commit after a cancel                                              accepted
+cancel during a fill                                               fill stops, shadow page invalid, no error recorded
+cancel with a swap armed                                           disarmed, shadow page invalid, the page does not flip
+commit performed on the edge that samples the flipping frame start refused with PSLVERR; the page flips
+cancel sampled with the flipping frame start                       cancel wins: no flip, shadow page invalid, SWAP_DONE stays 0
+cancel on the edge where the fill completes                        cancel wins: not armed, shadow page invalid
+cancel with nothing running                                        accepted, no effect
+frame start during a fill                                          slot count restarts, the fill goes on
+frame start on the edge that arms the swap                         no flip; the next frame start flips
+counter clear and increment in one cycle                           counter reads 1
+counter increment at 0xFFFF                                        stays 0xFFFF
+alarm clear and event in one cycle                                 bit stays set
+================================================================== ============================================================
 
 Resets
 ------
@@ -277,10 +284,10 @@ A core reset (``rst_n`` low) alone:
 * leaves the map as it is; a map write in progress is performed completely
   or not at all;
 * makes every APB access that starts, or is waiting, while the core is in
-  reset end with PSLVERR. After ``rst_n`` rises the core is ready within
-  3 ``clk`` and 3 ``pclk`` cycles. An access in that window may still be
-  answered with PSLVERR and then changes nothing; a later access is performed
-  normally.
+  reset end with PSLVERR. An access whose setup phase begins more than
+  3 ``clk`` cycles and then 3 ``pclk`` cycles after ``rst_n`` rises is
+  performed normally; one that begins earlier may be answered with PSLVERR and
+  then changes nothing.
 
 An APB reset (``presetn`` low) alone:
 
@@ -317,3 +324,10 @@ Every input is registered on entry and every output leaves a register.
 ``counter_data`` gives the counter that ``counter_select`` named two edges
 earlier. ``counter_clear`` clears the counter named in the same cycle, one edge
 after it is registered.
+
+``alarm_parity`` is 1 in the cycle after a valid word with a parity error
+leaves on ``egress_data``, and that port's counter counts it on the next edge.
+``alarm_settings`` is 1 in the cycle after a stage's settings register takes a
+piece with bad parity in a valid word, and the settings counter counts it on
+the next edge. A word whose settings are not valid is routed by the settings
+presented with it and is neither checked nor counted.

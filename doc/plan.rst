@@ -322,6 +322,10 @@ register of the ``clk`` domain, the partitions included (they receive it as a
 registered input). Assertion and release are therefore both synchronous, and
 ``clk`` must run while ``rst_n`` is low. ``presetn`` is asserted
 asynchronously and released through a two-stage synchroniser on ``pclk``.
+The APB side learns of a core reset through a two-stage synchroniser on
+``pclk`` behind the synchronised core reset. ``rst_n`` also clears its first
+stage at once, so that a core reset is seen however slowly ``pclk`` runs, and
+the APB state machine reads only the second stage.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks
 run at 20 MHz, and the root clock gates pass the clock through their test
