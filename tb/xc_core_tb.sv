@@ -58,6 +58,28 @@ module xc_core_tb;
   localparam int DRAIN_RUN = 24;
   localparam real PCLK_OFFSET = 3.217;
 
+  // a write to CONTROL or the map is performed this many clk edges after the first clk edge that follows the
+  // pclk edge taking it
+  localparam int COMMAND_EDGES = 3;
+
+  // reset split
+  localparam int PORT_REGISTERS = 15;
+  localparam int SPLIT_REGISTERS = 10;
+  localparam real SPLIT_STEP = 0.1;
+  localparam int SPLIT_RESET = 20;
+  localparam int SPLIT_WORD = 77;
+  // an access cut by a core reset is answered within the shortest reset, 16 clk cycles
+  localparam int CUT_CYCLES = 5;
+  // five times the 4 wait states of a register access
+  localparam int ANSWER_CYCLES = 20;
+  localparam int DUT_SIDE = 0;
+  localparam int SHADOW_SIDE = 1;
+`ifdef BENCH_INSIDE
+  localparam bit SPLIT_FORCES = 1;
+`else
+  localparam bit SPLIT_FORCES = 0;
+`endif
+
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 0;
@@ -126,6 +148,9 @@ module xc_core_tb;
     .scan_out(scan_out)
   );
 
+  logic shadow_rst_n = 0;
+  bit split_hold = 0;
+
   real clk_period = 12.86;
   real pclk_period = 40.0;
   real pclk_stretch = 0.0;
@@ -134,6 +159,7 @@ module xc_core_tb;
   initial begin
     while (running) begin
       dut_rst_n = rst_n;
+      shadow_rst_n = rst_n | split_hold;
       dut_presetn = presetn;
       dut_frame_start = frame_start;
       dut_ingress_data = ingress_data;
@@ -220,6 +246,18 @@ module xc_core_tb;
   bit address_event = 0;
 
   bit apb_reset_watch = 0;
+
+  // reset split
+  int split_countdown = 0;
+  bit split_done = 0;
+  logic [PORT_REGISTERS-1:0] split_mask = '0;
+  logic [PORT_REGISTERS-1:0] split_before = '0;
+  logic [PORT_REGISTERS-1:0] split_differ = '0;
+
+  // edges of frame starts and map alarms
+  int frame_word = NONE;
+  int alarm_map_rise = NONE;
+  logic last_alarm_map = 0;
 
   // partition clocks, seen as egress words that move
   logic [WIDTH-1:0] last_egress = '0;
@@ -600,6 +638,7 @@ module xc_core_tb;
       if (start) begin
         slot = 0;
         frames++;
+        frame_word = word;
         next_frame = frame_period > 0 ? word + frame_period : -1;
         if (armed_known && word >= armed_from) begin
           active_case = armed_case;
@@ -778,11 +817,13 @@ module xc_core_tb;
       end
     endtask
 
-    static task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+    // an access left unanswered after limit access-phase edges is abandoned with answered 0
+    static task apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           input int limit, output logic [31:0] read_data, output bit error, output bit answered);
       int waited;
       read_data = '0;
       error = 1;
+      answered = 0;
       apb_aborted = 0;
       @(negedge pclk);
       apb_psel = 1;
@@ -807,17 +848,17 @@ module xc_core_tb;
           break;
         end
         waited++;
-        if (waited > 1000) begin
-          $display("BENCH FAIL APB access to %h never completed", address);
-          $finish;
+        if (waited > limit) begin
+          break;
         end
         @(negedge pclk);
       end
-      if (apb_aborted) begin
+      if (apb_aborted || waited > limit) begin
         apb_psel = 0;
         apb_penable = 0;
         return;
       end
+      answered = 1;
       read_data = apb_prdata;
       error = apb_pslverr;
       apb_end = cycle;
@@ -831,6 +872,16 @@ module xc_core_tb;
       #1;
       apb_psel = 0;
       apb_penable = 0;
+    endtask
+
+    static task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+      bit answered;
+      apb_access(write, address, data, strobe, 1000, read_data, error, answered);
+      if (!answered && !apb_aborted) begin
+        $display("BENCH FAIL APB access to %h never completed", address);
+        $finish;
+      end
     endtask
 
     static task reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -2127,6 +2178,391 @@ module xc_core_tb;
       end
     endtask
 
+    // the clk edge on which the clk side performs a write taken on a pclk edge in clk cycle take
+    static function int performed_edge(input int take);
+      return take + 1 + COMMAND_EDGES;
+    endfunction
+
+    // One low phase of pclk is stretched while the bridge is idle, so that the next access is taken on a
+    // pclk edge in clk cycle take.
+    static task place_take(input int take);
+      longint target_ps;
+      longint stretch_ps;
+      if (cycle > take - 20) begin
+        $display("BENCH FAIL bench: pclk edge in cycle %0d cannot be placed from cycle %0d", take, cycle);
+        $finish;
+      end
+      target_ps = longint'((2 * (take + 1) - 1) * clk_period * 500.0) - 4001;
+      wait_until(take - 20);
+      forever begin
+        @(posedge pclk);
+        stretch_ps = target_ps - longint'($realtime * 1000.0) - longint'(pclk_period * 1000.0);
+        if (stretch_ps < 2000) begin
+          $display("BENCH FAIL bench: pclk cannot be stretched by %0d ps", stretch_ps);
+          $finish;
+        end
+        if (stretch_ps < longint'(pclk_period * 1000.0) + 2000) begin
+          break;
+        end
+      end
+      pclk_stretch = real'(stretch_ps) / 1000.0;
+    endtask
+
+    static function void expect_take(input int take);
+      if (apb_take_cycle != take) begin
+        fail($sformatf("bench: access taken in cycle %0d, not %0d", apb_take_cycle, take));
+      end
+    endfunction
+
+    // same map with a parity error in one entry
+    static function int make_parity_error(input int base, input int slot_number, input int egress_port);
+      int index;
+      int word;
+      index = case_count;
+      case_count++;
+      case_name[index] = {case_name[base], "_parity"};
+      status_of[index] = {3'b0, 5'(egress_port), 2'b0, 6'(slot_number), 6'b0, 2'd1, 8'h40};
+      for (int word_index = 0; word_index < MAP_WORDS; word_index++) begin
+        map_of[index][word_index] = map_of[base][word_index];
+      end
+      word = 8 * slot_number + egress_port / 4;
+      map_of[index][word][8 * (egress_port % 4) + 7] = ~map_of[index][word][8 * (egress_port % 4) + 7];
+      return index;
+    endfunction
+
+    static task arm_swap(input int index);
+      load_map(index);
+      commit_map();
+      frame_period = 0;
+      next_frame = -1;
+      await_fill();
+    endtask
+
+    static task resume_frames();
+      frame_period = FRAME_CYCLES;
+      next_frame = cycle + 100;
+      wait_cycles(2 * SLOTS);
+    endtask
+
+    // a frame start on the arming edge does not flip and one on the next edge does, which fixes the edge of
+    // the commit
+    static task expect_arming(input int commit_edge, input int index, input string what);
+      int arming_edge;
+      logic [31:0] expected;
+      arming_edge = commit_edge + FILL_CYCLES + 2;
+      armed_case = case_equipped(index) ? index : NONE;
+      armed_equipped = case_equipped(index);
+      armed_known = 1;
+      armed_from = arming_edge;
+      next_frame = arming_edge - 1;
+      wait_until(arming_edge - 1);
+      #1;
+      next_frame = arming_edge;
+      wait_until(arming_edge + LATENCY + 4);
+      expected = page_state();
+      expected[SHADOW_VALID] = 1;
+      expected[SWAP_DONE] = 1;
+      expect_status(32'h0000_00FF, expected, $sformatf("frame starts on edges %0d and %0d, %s", arming_edge, arming_edge + 1, what));
+    endtask
+
+    // An access placed with frame_after_take has its frame start on edge F = c4 - after, c4 being the edge on
+    // which the write is performed.
+    static function void expect_frame_edge(input int after);
+      if (frame_word + 1 != performed_edge(apb_take_cycle) - after) begin
+        fail($sformatf("bench: frame start sampled on edge %0d, not %0d", frame_word + 1, performed_edge(apb_take_cycle) - after));
+      end
+    endfunction
+
+    static task run_refusals();
+      int base;
+      int variant;
+      int broken;
+      int chosen;
+      int commit_edge;
+      int stop_delay;
+      int stop_edge;
+      int word;
+      logic [31:0] expected;
+      logic [31:0] unused;
+      bit error;
+      watchdog_cycles = 160000;
+      power_on();
+      load_case("full_random", base);
+      variant = make_variant(base);
+      broken = make_parity_error(base, 2, 9);
+      fill_and_swap(base);
+      wait_cycles(2 * SLOTS);
+
+      // commit performed on the edge F of the flipping frame start, on F + 1 and on F + 2
+      for (int after = 0; after <= 2; after++) begin
+        chosen = active_case == base ? variant : base;
+        arm_swap(chosen);
+        wait_pclk_edge(pclk_edges + 12);
+        frame_after_take = COMMAND_EDGES - after;
+        apb_transfer(1, CONTROL_ADDRESS, COMMIT, 4'hF, unused, error);
+        expect_frame_edge(after);
+        commit_edge = performed_edge(apb_take_cycle);
+        if (after == 0) begin
+          if (!error) begin
+            fail("commit performed on edge F was accepted (F samples the flipping frame start)");
+          end
+          wait_cycles(LATENCY + 4);
+          expected = page_state();
+          expected[SWAP_DONE] = 1;
+          expect_status(32'h0000_00F7, expected, "after a commit on the edge of the flipping frame start");
+        end else if (error) begin
+          fail($sformatf("commit performed on edge F + %0d was refused (F samples the flipping frame start)", after));
+          wait_cycles(LATENCY + 4);
+        end else begin
+          commit_low = apb_start + 1;
+          commit_high = apb_end;
+          commit_cycle = apb_take_cycle;
+          clocks_from = commit_high + 1;
+          fill_case = map_case;
+          expected = page_state();
+          expected[FILL_BUSY] = 1;
+          expect_status(32'hFFFF_FFFF, expected, $sformatf("after a commit on F + %0d", after));
+          expect_arming(commit_edge, chosen, $sformatf("after a commit on F + %0d", after));
+        end
+        resume_frames();
+      end
+
+      // map write performed on F and on F + 1
+      word = 200;
+      for (int after = 0; after <= 1; after++) begin
+        chosen = active_case == base ? variant : base;
+        arm_swap(chosen);
+        wait_pclk_edge(pclk_edges + 12);
+        frame_after_take = COMMAND_EDGES - after;
+        apb_transfer(1, map_address(word), ~map_shadow[word], 4'hF, unused, error);
+        expect_frame_edge(after);
+        if (after == 0 && !error) begin
+          fail("map write performed on edge F was accepted (F samples the flipping frame start)");
+        end else if (after == 1 && error) begin
+          fail("map write performed on edge F + 1 was refused (F samples the flipping frame start)");
+        end
+        if (!error) begin
+          map_shadow[word] = ~map_shadow[word];
+        end
+        wait_cycles(LATENCY + 4);
+        expect_map(word, word);
+        expected = page_state();
+        expected[SWAP_DONE] = 1;
+        expect_status(32'h0000_00F7, expected, $sformatf("after a map write on F + %0d", after));
+        resume_frames();
+      end
+
+      // commits around the edge E on which a fill stops on a map parity error in slot 2
+      load_map(broken);
+      alarm_map_rise = NONE;
+      wait_pclk_edge(pclk_edges + 12);
+      commit_map();
+      commit_edge = performed_edge(commit_cycle);
+      await_fill();
+      wait_cycles(4);
+      expect_alarm(32'h0000_0100, "after a fill with a parity error in slot 2");
+      if (alarm_map_rise == NONE || alarm_map_rise <= commit_edge) begin
+        fail("bench: alarm_map did not rise after the commit, so the edge of the error stop is not known");
+        return;
+      end
+      stop_delay = alarm_map_rise - commit_edge;
+      note($sformatf("fill of %s stopped on the edge %0d after its commit", case_name[broken], stop_delay));
+      clear_alarms(32'h0000_0100);
+
+      alarm_map_rise = NONE;
+      wait_pclk_edge(pclk_edges + 12);
+      commit_map();
+      stop_edge = performed_edge(commit_cycle) + stop_delay;
+      place_take(stop_edge + 1 - 1 - COMMAND_EDGES);
+      apb_transfer(1, CONTROL_ADDRESS, COMMIT, 4'hF, unused, error);
+      expect_take(stop_edge - COMMAND_EDGES);
+      if (alarm_map_rise != stop_edge) begin
+        fail($sformatf("bench: the second fill of %s stopped on edge %0d, not %0d", case_name[broken], alarm_map_rise, stop_edge));
+      end
+      if (error) begin
+        fail("commit performed on edge E + 1 was refused (E is the edge on which the fill stopped on an error)");
+      end else begin
+        expect_status(32'h0000_0070, 32'h0000_0010, "after a commit on the edge after an error stop");
+        clear_alarms(32'h0000_0100);
+        map_event = 1;
+        alarm_map_rise = NONE;
+        stop_edge = stop_edge + 1 + stop_delay;
+        place_take(stop_edge - 1 - COMMAND_EDGES);
+        apb_transfer(1, CONTROL_ADDRESS, COMMIT, 4'hF, unused, error);
+        expect_take(stop_edge - 1 - COMMAND_EDGES);
+        if (!error) begin
+          fail("commit performed on edge E was accepted (E is the edge on which the fill stopped on an error)");
+        end
+        if (alarm_map_rise != stop_edge) begin
+          fail($sformatf("the fill of a commit performed on E + 1 stopped on edge %0d, not %0d", alarm_map_rise, stop_edge));
+        end
+      end
+      wait_cycles(4);
+      expected = page_state() | (status_of[broken] & ERROR_FIELDS);
+      expect_status(32'hFFFF_FFFF, expected, "after the commits around the error stop");
+      expect_alarm(32'h0000_0100, "after the commits around the error stop");
+      clear_alarms(32'h0000_0100);
+      expect_alarm(32'h0, "after the refusal run");
+    endtask
+
+    static function string port_names(input logic [PORT_REGISTERS-1:0] mask);
+      string text;
+      text = "";
+      for (int index = 0; index < PORT_REGISTERS; index++) begin
+        if (mask[index] && text == "") begin
+          text = port_register(index);
+        end else if (mask[index]) begin
+          text = {text, " ", port_register(index)};
+        end
+      end
+      if (text == "") begin
+        text = "none";
+      end
+      return text;
+    endfunction
+
+    // subset number of the registers in mask, one bit of number for each
+    static function logic [PORT_REGISTERS-1:0] port_subset(input int number, input logic [PORT_REGISTERS-1:0] mask);
+      logic [PORT_REGISTERS-1:0] chosen;
+      int position;
+      chosen = '0;
+      position = 0;
+      for (int index = 0; index < PORT_REGISTERS; index++) begin
+        if (mask[index]) begin
+          chosen[index] = number[position];
+          position++;
+        end
+      end
+      return chosen;
+    endfunction
+
+    // both ports out of every reset, with the holding registers loaded by one access
+    static task port_lockstep();
+      @(negedge pclk);
+      presetn = 0;
+      repeat (3) @(negedge pclk);
+      presetn = 1;
+      core_reset(20);
+      repeat (4) @(negedge pclk);
+      expect_register(ID_ADDRESS, ID_VALUE, "ID before a reset split");
+    endtask
+
+    // The split falls on the third rising pclk edge E after the countdown is set. A waiting read has its setup
+    // phase one edge before E, a taken write has it on E.
+    static task split_run(input bit waiting, input logic [PORT_REGISTERS-1:0] mask, output logic [PORT_REGISTERS-1:0] differ);
+      logic [31:0] data;
+      bit error;
+      bit answered;
+      string forced;
+      string what;
+      string access;
+      port_lockstep();
+      forced = port_names(mask);
+      access = "taken write";
+      if (waiting) begin
+        access = "waiting read";
+      end
+      alarm_watch = 0;
+      reset_model();
+      split_done = 0;
+      split_mask = mask;
+      @(posedge pclk);
+      #1;
+      split_countdown = 2;
+      @(posedge pclk);
+      #1;
+      if (waiting) begin
+        what = "ID read waiting when the clear of rst_n lands";
+        apb_access(0, ID_ADDRESS, '0, '0, CUT_CYCLES + 1, data, error, answered);
+      end else begin
+        @(posedge pclk);
+        #1;
+        what = "map write taken on the edge where the clear of rst_n lands";
+        apb_access(1, map_address(SPLIT_WORD), ~map_shadow[SPLIT_WORD], 4'hF, CUT_CYCLES, data, error, answered);
+      end
+      differ = split_differ;
+      if (!split_done) begin
+        fail("bench: the core reset was not split around a pclk edge");
+      end
+      if (split_before != '0) begin
+        fail($sformatf("bench: DUT and shadow port differ before the split: %s", port_names(split_before)));
+      end
+      if (!answered) begin
+        fail($sformatf("%s not answered within %0d pclk cycles (forced: %s)", what, CUT_CYCLES, forced));
+      end else if (!error) begin
+        fail($sformatf("%s answered without PSLVERR (forced: %s)", what, forced));
+      end
+
+      wait_until(reset_fall + SPLIT_RESET);
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(4);
+      repeat (4) @(posedge pclk);
+      apb_access(0, ID_ADDRESS, '0, '0, ANSWER_CYCLES, data, error, answered);
+      if (!answered) begin
+        fail($sformatf("ID read after the core reset not answered within %0d pclk cycles (%s, forced: %s)", ANSWER_CYCLES,
+                       access, forced));
+        return;
+      end
+      if (error || data !== ID_VALUE) begin
+        fail($sformatf("ID read after the core reset returned %h with PSLVERR %0d (%s, forced: %s)", data, error, access,
+                       forced));
+      end
+      if (!waiting) begin
+        reg_read(map_address(SPLIT_WORD), data);
+        if (data === ~map_shadow[SPLIT_WORD]) begin
+          map_shadow[SPLIT_WORD] = data;
+        end else if (data !== map_shadow[SPLIT_WORD]) begin
+          fail($sformatf("map word %0d is %h after a write cut by the core reset, neither old nor new (forced: %s)", SPLIT_WORD,
+                         data, forced));
+        end
+      end
+      alarm_watch = 1;
+    endtask
+
+    // Every register of the port that samples the clear on the edge where it lands may take the old or the new
+    // value. Zero-delay simulation gives the new one everywhere, so each subset of the registers that differ
+    // from the shadow's is run once with the shadow's values forced in.
+    static task run_reset_split();
+      logic [PORT_REGISTERS-1:0] found;
+      logic [PORT_REGISTERS-1:0] differ;
+      int count;
+      string access;
+      watchdog_cycles = 400000;
+      power_on();
+      if (!SPLIT_FORCES) begin
+        fail("bench: reset_split forces registers inside the APB port and needs the bench built with BENCH_INSIDE defined");
+        return;
+      end
+      write_map_word(SPLIT_WORD, 32'h2A6B_E3A0);
+
+      for (int scenario = 0; scenario < 2; scenario++) begin
+        access = "taken write";
+        if (scenario == 0) begin
+          access = "waiting read";
+        end
+        split_run(scenario == 0, '0, found);
+        count = $countones(found);
+        note($sformatf("%s: port registers that take the clear on its edge: %s", access, port_names(found)));
+        if (count == 0) begin
+          fail("no port register takes the clear of rst_n on the pclk edge where it lands");
+          continue;
+        end
+        if (count > SPLIT_REGISTERS) begin
+          fail($sformatf("%0d port registers take the clear on one edge, more than the %0d whose subsets are run", count,
+                         SPLIT_REGISTERS));
+          continue;
+        end
+        for (int number = 1; number < (1 << count); number++) begin
+          split_run(scenario == 0, port_subset(number, found), differ);
+          if (differ !== found) begin
+            fail($sformatf("bench: registers taking the clear changed from %s to %s", port_names(found), port_names(differ)));
+          end
+        end
+      end
+      port_lockstep();
+    endtask
+
     static task finish_bench();
       running = 0;
       if (errors == 0) begin
@@ -2224,6 +2660,171 @@ module xc_core_tb;
     end
   end
 
+  function automatic string port_register(input int index);
+    case (index)
+      0: return "state";
+      1: return "request";
+      2: return "pready";
+      3: return "pslverr";
+      4: return "prdata";
+      5: return "address";
+      6: return "write";
+      7: return "write_data";
+      8: return "strobe";
+      9: return "u_ready_sync.first";
+      10: return "u_ready_sync.q";
+      11: return "u_ack_sync.first";
+      12: return "u_ack_sync.q";
+      13: return "u_reset_sync.first";
+      default: return "u_reset_sync.reset_n";
+    endcase
+  endfunction
+
+  // The reset split forces registers inside the DUT's APB port. The design's bench may not reach inside the
+  // design, so this part is built only with BENCH_INSIDE defined, as the split's bench case does.
+`ifdef BENCH_INSIDE
+  xc_apb_port shadow_port (
+    .pclk(pclk),
+    .presetn(dut_presetn),
+    .rst_n(shadow_rst_n),
+    .core_reset_n(dut.core_reset_n),
+    .psel(dut_apb_psel),
+    .pwrite(dut_apb_pwrite),
+    .paddr(dut_apb_paddr[11:2]),
+    .pwdata(dut_apb_pwdata),
+    .pstrb(dut_apb_pstrb),
+    .prdata(),
+    .pready(),
+    .pslverr(),
+    .request(),
+    .address(),
+    .write(),
+    .write_data(),
+    .strobe(),
+    .ack(dut.ack),
+    .response_data(dut.response_data),
+    .response_error(dut.response_error)
+  );
+
+  logic [31:0] port_forced [PORT_REGISTERS];
+
+  function automatic logic [31:0] port_read(input int side, input int index);
+    if (side == SHADOW_SIDE) begin
+      case (index)
+        0: return 32'(shadow_port.state);
+        1: return 32'(shadow_port.request);
+        2: return 32'(shadow_port.pready);
+        3: return 32'(shadow_port.pslverr);
+        4: return shadow_port.prdata;
+        5: return 32'(shadow_port.address);
+        6: return 32'(shadow_port.write);
+        7: return shadow_port.write_data;
+        8: return 32'(shadow_port.strobe);
+        9: return 32'(shadow_port.u_ready_sync.first);
+        10: return 32'(shadow_port.u_ready_sync.q);
+        11: return 32'(shadow_port.u_ack_sync.first);
+        12: return 32'(shadow_port.u_ack_sync.q);
+        13: return 32'(shadow_port.u_reset_sync.first);
+        default: return 32'(shadow_port.u_reset_sync.reset_n);
+      endcase
+    end else begin
+      case (index)
+        0: return 32'(dut.u_apb_port.state);
+        1: return 32'(dut.u_apb_port.request);
+        2: return 32'(dut.u_apb_port.pready);
+        3: return 32'(dut.u_apb_port.pslverr);
+        4: return dut.u_apb_port.prdata;
+        5: return 32'(dut.u_apb_port.address);
+        6: return 32'(dut.u_apb_port.write);
+        7: return dut.u_apb_port.write_data;
+        8: return 32'(dut.u_apb_port.strobe);
+        9: return 32'(dut.u_apb_port.u_ready_sync.first);
+        10: return 32'(dut.u_apb_port.u_ready_sync.q);
+        11: return 32'(dut.u_apb_port.u_ack_sync.first);
+        12: return 32'(dut.u_apb_port.u_ack_sync.q);
+        13: return 32'(dut.u_apb_port.u_reset_sync.first);
+        default: return 32'(dut.u_apb_port.u_reset_sync.reset_n);
+      endcase
+    end
+  endfunction
+
+  function automatic logic [PORT_REGISTERS-1:0] port_difference();
+    logic [PORT_REGISTERS-1:0] differ;
+    for (int index = 0; index < PORT_REGISTERS; index++) begin
+      differ[index] = port_read(DUT_SIDE, index) !== port_read(SHADOW_SIDE, index);
+    end
+    return differ;
+  endfunction
+
+  // a variable keeps its forced value after the release until its next assignment
+  task automatic force_port(input logic [PORT_REGISTERS-1:0] mask);
+    for (int index = 0; index < PORT_REGISTERS; index++) begin
+      port_forced[index] = port_read(SHADOW_SIDE, index);
+    end
+    if (mask[0]) force dut.u_apb_port.state = type(dut.u_apb_port.state)'(port_forced[0][1:0]);
+    if (mask[1]) force dut.u_apb_port.request = port_forced[1][0];
+    if (mask[2]) force dut.u_apb_port.pready = port_forced[2][0];
+    if (mask[3]) force dut.u_apb_port.pslverr = port_forced[3][0];
+    if (mask[4]) force dut.u_apb_port.prdata = port_forced[4];
+    if (mask[5]) force dut.u_apb_port.address = port_forced[5][9:0];
+    if (mask[6]) force dut.u_apb_port.write = port_forced[6][0];
+    if (mask[7]) force dut.u_apb_port.write_data = port_forced[7];
+    if (mask[8]) force dut.u_apb_port.strobe = port_forced[8][3:0];
+    if (mask[9]) force dut.u_apb_port.u_ready_sync.first = port_forced[9][0];
+    if (mask[10]) force dut.u_apb_port.u_ready_sync.q = port_forced[10][0];
+    if (mask[11]) force dut.u_apb_port.u_ack_sync.first = port_forced[11][0];
+    if (mask[12]) force dut.u_apb_port.u_ack_sync.q = port_forced[12][0];
+    if (mask[13]) force dut.u_apb_port.u_reset_sync.first = port_forced[13][0];
+    if (mask[14]) force dut.u_apb_port.u_reset_sync.reset_n = port_forced[14][0];
+    #(SPLIT_STEP / 2.0);
+    if (mask[0]) release dut.u_apb_port.state;
+    if (mask[1]) release dut.u_apb_port.request;
+    if (mask[2]) release dut.u_apb_port.pready;
+    if (mask[3]) release dut.u_apb_port.pslverr;
+    if (mask[4]) release dut.u_apb_port.prdata;
+    if (mask[5]) release dut.u_apb_port.address;
+    if (mask[6]) release dut.u_apb_port.write;
+    if (mask[7]) release dut.u_apb_port.write_data;
+    if (mask[8]) release dut.u_apb_port.strobe;
+    if (mask[9]) release dut.u_apb_port.u_ready_sync.first;
+    if (mask[10]) release dut.u_apb_port.u_ready_sync.q;
+    if (mask[11]) release dut.u_apb_port.u_ack_sync.first;
+    if (mask[12]) release dut.u_apb_port.u_ack_sync.q;
+    if (mask[13]) release dut.u_apb_port.u_reset_sync.first;
+    if (mask[14]) release dut.u_apb_port.u_reset_sync.reset_n;
+  endtask
+
+  // The DUT's port sees the clear of rst_n just before the split edge E and the shadow's port just after it.
+  // Both are compared right after E, and the DUT's registers in split_mask take the shadow's values.
+  always @(posedge pclk) begin
+    if (split_countdown > 0) begin
+      split_countdown--;
+      if (split_countdown == 0) begin
+        #(pclk_period - 2.0 * SPLIT_STEP);
+        split_before = port_difference();
+        #(SPLIT_STEP);
+        split_hold = 1;
+        rst_n = 0;
+        dut_rst_n = 0;
+        #(2.0 * SPLIT_STEP);
+        split_hold = 0;
+        shadow_rst_n = 0;
+        #(SPLIT_STEP);
+        split_differ = port_difference();
+        force_port(split_mask & split_differ);
+        split_done = 1;
+      end
+    end
+  end
+`endif
+
+  always @(negedge clk) begin
+    if (alarm_map === 1'b1 && last_alarm_map !== 1'b1) begin
+      alarm_map_rise = cycle;
+    end
+    last_alarm_map = alarm_map;
+  end
+
   // apb held quiet while presetn is low
   always @(posedge pclk) begin
     if (apb_reset_watch && !presetn) begin
@@ -2252,6 +2853,8 @@ module xc_core_tb;
       "counters": bench::run_counters();
       "edges": bench::run_edges();
       "faults": bench::run_faults();
+      "refusals": bench::run_refusals();
+      "reset_split": bench::run_reset_split();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_cycles(LATENCY + 4);

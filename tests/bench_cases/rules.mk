@@ -1,4 +1,6 @@
 # the testbench on copies of the RTL, each damaged by one case, must fail each run for the reason given
+# reset_split forces registers inside the APB port, which the design's bench may not do, so its case builds the
+# bench with BENCH_INSIDE defined
 .PHONY: bench-cases
 
 bench_case = THREADS=$(THREADS) tests/bench_cases/run.sh $(1) $(2) $(3) '$(4)'
@@ -11,3 +13,5 @@ bench-cases: tests/bench_cases/run.sh tb/xc_core_tb.sv $(wildcard rtl/*.sv)
 	$(call bench_case,arming_late,xc_control.sv,edges,slot 0 egress 0 is)
 	$(call bench_case,cancel_loses_completion,xc_control.sv,edges,after a cancel on the edge where the fill completes: STATUS is)
 	$(call bench_case,cancel_loses_flip,xc_settings_read.sv,edges,slot 40 egress 0 is)
+	VERILATOR='verilator -DBENCH_INSIDE' $(call bench_case,ready_first_stage,xc_apb_port.sv,reset_split,ID read after the core reset not answered within)
+	$(call bench_case,refusal_stale,xc_control.sv,refusals,commit performed on edge F + 1 was refused)
