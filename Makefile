@@ -33,7 +33,7 @@ SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
 all: place-slice slice-views check-slice
 
-ci: model-check derate-check function-slice function-core bench-cases synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
+ci: model-check derate-check function-slice function-core bench-cases reset-split synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
 
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
@@ -43,6 +43,7 @@ include tests/idle_power/rules.mk
 include tests/flat_timing/rules.mk
 include tests/multicycle/rules.mk
 include tests/bench_cases/rules.mk
+include tests/reset_split/rules.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v
@@ -238,6 +239,7 @@ SIGNOFF_STEPS = \
 	"$(SIGNOFF) run signoff/xc_core.toml -j $(THREADS)" \
 	"$(MAKE) check-core-routed" \
 	"$(MAKE) reset-sim" \
+	"$(MAKE) reset-split" \
 	"$(MAKE) multicycle-proof" \
 	"$(MAKE) scan-sim" \
 	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \
