@@ -80,6 +80,14 @@ module xc_core_tb;
   localparam bit SPLIT_FORCES = 0;
 `endif
 
+  // pclk stop
+  localparam int STOP_PHASES = 8;
+  localparam int STOP_RESET = 20;
+  localparam int STOP_IN_RESET = 10;
+  localparam int STOP_SHORT_WAIT = 3;
+  localparam int STOP_LONG_WAIT = 100;
+  localparam int STOP_WORD = 150;
+
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 0;
@@ -820,12 +828,18 @@ module xc_core_tb;
     // an access left unanswered after limit access-phase edges is abandoned with answered 0
     static task apb_access(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input int limit, output logic [31:0] read_data, output bit error, output bit answered);
+      @(negedge pclk);
+      apb_access_now(write, address, data, strobe, limit, read_data, error, answered);
+    endtask
+
+    // setup phase driven at once, so pclk must be low and more than 1 ns from its next rising edge
+    static task apb_access_now(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               input int limit, output logic [31:0] read_data, output bit error, output bit answered);
       int waited;
       read_data = '0;
       error = 1;
       answered = 0;
       apb_aborted = 0;
-      @(negedge pclk);
       apb_psel = 1;
       apb_penable = 0;
       apb_pwrite = write;
@@ -2405,6 +2419,126 @@ module xc_core_tb;
       expect_alarm(32'h0, "after the refusal run");
     endtask
 
+    // A map write whose setup phase is on the first rising pclk edge after pclk was held low across a core reset.
+    // restart is the clk cycle, counted from the fall of rst_n, whose falling edge comes just before that pclk edge,
+    // and phase places the pclk edge in eighths of a clk period after the next rising clk edge.
+    static task stopped_reset(input int word, input int restart, input int phase);
+      int fall;
+      int rise;
+      int setup_cycle;
+      int stopped_edges;
+      longint restart_ps;
+      longint stretch_ps;
+      real now;
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] data;
+      bit error;
+      bit answered;
+      bit in_reset;
+      string what;
+      string outcome;
+      in_reset = restart < STOP_RESET;
+      old_value = map_shadow[word];
+      new_value = ~old_value;
+      if (in_reset) begin
+        what = $sformatf("map write at the pclk restart in a core reset, phase %0d", phase);
+      end else begin
+        what = $sformatf("map write at the pclk restart %0d clk cycles after rst_n rose, phase %0d", restart - STOP_RESET,
+                         phase);
+      end
+
+      // stop planned on a rising pclk edge with the bridge idle
+      repeat (6) @(posedge pclk);
+      fall = cycle + 4;
+      rise = fall + STOP_RESET;
+      setup_cycle = fall + restart;
+      restart_ps = longint'((2 * setup_cycle + 1) * clk_period * 500.0 + (phase + 0.5) * clk_period * 1000.0 / STOP_PHASES);
+      // $realtime is copied to a real first, since this simulator truncates it to whole nanoseconds inside the cast
+      now = $realtime;
+      stretch_ps = restart_ps - longint'(now * 1000.0) - longint'(pclk_period * 1000.0);
+      pclk_stretch = real'(stretch_ps) / 1000.0;
+      @(negedge pclk);
+      stopped_edges = pclk_edges;
+
+      // core reset and access
+      fork
+        begin
+          wait_until(fall);
+          alarm_watch = 0;
+          rst_n = 0;
+          reset_model();
+          wait_until(rise);
+          rst_n = 1;
+        end
+        begin
+          wait_until(setup_cycle);
+          if (pclk_edges != stopped_edges) begin
+            $display("BENCH FAIL bench: pclk ran during its stop");
+            $finish;
+          end
+          apb_access_now(1, map_address(word), new_value, 4'hF, ANSWER_CYCLES, data, error, answered);
+        end
+      join
+      expect_take(setup_cycle + 1);
+      if (!answered) begin
+        fail($sformatf("%s not answered within %0d pclk cycles", what, ANSWER_CYCLES));
+      end else if (in_reset && !error) begin
+        fail($sformatf("%s answered without PSLVERR", what));
+      end
+
+      // word read past the window, then a normal write and read back
+      wait_until(rise + 3);
+      repeat (3) @(posedge pclk);
+      reg_read(map_address(word), data);
+      outcome = "OKAY";
+      if (!answered) begin
+        outcome = "no answer";
+      end else if (error) begin
+        outcome = "PSLVERR";
+      end
+      if (data === new_value) begin
+        outcome = {outcome, ", written"};
+      end else if (data === old_value) begin
+        outcome = {outcome, ", unchanged"};
+      end else begin
+        outcome = {outcome, ", damaged"};
+      end
+      note($sformatf("%s: %s (map word %0d)", what, outcome, word));
+      if (answered && error && data === new_value) begin
+        fail($sformatf("%s: answered with PSLVERR but performed, map word %0d went from %h to %h", what, word,
+                       old_value, data));
+      end else if (answered && error && data !== old_value) begin
+        fail($sformatf("%s: answered with PSLVERR, map word %0d went from %h to %h", what, word, old_value, data));
+      end else if (answered && !error && data !== new_value) begin
+        fail($sformatf("%s: answered OKAY, map word %0d is %h, not %h", what, word, data, new_value));
+      end
+      map_shadow[word] = data;
+      write_map_word(word, {new_value[15:0], new_value[31:16]});
+      expect_map(word, word);
+      alarm_watch = 1;
+    endtask
+
+    static task run_pclk_stop();
+      int index;
+      int word;
+      watchdog_cycles = 40000;
+      power_on();
+      load_case("identity", index);
+      load_map(index);
+
+      word = STOP_WORD;
+      for (int phase = 0; phase < STOP_PHASES; phase++) begin
+        stopped_reset(word, STOP_IN_RESET, phase);
+        stopped_reset(word + 1, STOP_RESET + STOP_SHORT_WAIT, phase);
+        stopped_reset(word + 2, STOP_RESET + STOP_LONG_WAIT, phase);
+        word += 3;
+      end
+      expect_map(0, MAP_WORDS - 1);
+      expect_status(32'hFFFF_FFFF, 32'h0, "after the pclk stop run");
+      expect_alarm(32'h0, "after the pclk stop run");
+    endtask
+
     static function string port_names(input logic [PORT_REGISTERS-1:0] mask);
       string text;
       text = "";
@@ -2854,6 +2988,7 @@ module xc_core_tb;
       "edges": bench::run_edges();
       "faults": bench::run_faults();
       "refusals": bench::run_refusals();
+      "pclk_stop": bench::run_pclk_stop();
       "reset_split": bench::run_reset_split();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase

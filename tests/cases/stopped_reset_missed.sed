@@ -1,0 +1,1 @@
+s/request <= ready_caught;/request <= 1'b1;/
