@@ -417,3 +417,43 @@ that covers it.
        commit 8ccd20c with an empty build folder, and its records land in a
        later commit that changes no flow input.
      - Run 24.
+
+Bridge review
+-------------
+
+A read of the APB bridge of release 1.1 against the interface found two
+faults that zero-delay simulation cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - The pin ``rst_n`` cleared both flops of the ``core_ready``
+       synchroniser, whose output fed the ``pclk`` state machine as data. A
+       clear in the setup window of a ``pclk`` edge could leave ``request``
+       high with the port back in IDLE, and the ``clk`` side, which leaves a
+       core reset waiting for the request to fall, never answered again.
+     - serious
+     - The pin clears only the first stage of ``u_ready_sync``, and the
+       state machine reads the second. ``request`` also reads the first
+       stage, so that an access set up on the first edge after a ``pclk``
+       stop that spans a core reset is not passed to the ``clk`` side.
+     - ``reset_split`` (every disagreement of the port's registers on the
+       edge of the clear forced in turn, ``make reset-split``) and its bench
+       case ``ready_first_stage``; ``pclk_stop`` (a map write on the first
+       edge after a stop that spans a core reset) and its bench case
+       ``stopped_reset_missed``.
+   * - B2
+     - A commit or map write was refused from ``fill_busy | swap_armed`` as
+       they stood one edge before it was performed, so one performed on the
+       edge after a flip or an error stop was refused.
+     - minor
+     - ``xc_control`` gives the refusal as the deciding edge leaves the
+       state (``commands_refused``).
+     - ``refusals`` and its bench case ``refusal_stale``.
