@@ -70,8 +70,7 @@ set presetn_sync [get_pins {u_apb_port.u_reset_sync.first_reg/RESET_B u_apb_port
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports rst_n] -to $rst_n_sync
 set_max_delay 12.86 -ignore_clock_latency -from [get_ports presetn] -to $presetn_sync
 # rst_n enters clk through the core reset synchroniser, whose first stage resolves the sample. On pclk it clears
-# the first stage of the core_ready synchroniser alone: the state machine reads its second stage, which has no
-# clear, and request, whose one load is the request synchroniser on clk, is the only other reader of the first.
+# the first stage of the core_ready synchroniser alone, whose second stage, without a clear, resolves the clear.
 # At the release that first stage samples the synchronised core reset, which is still low for two clk edges,
 # so it stays low whether or not removal is met. Neither hold nor removal is checked
 set_false_path -hold -from [get_ports rst_n]
@@ -84,6 +83,11 @@ set request [get_pins u_apb_port.request_reg/CLK]
 set request_sync [get_pins u_apb_core.u_request_sync.first_reg/D]
 set_max_delay 12.86 -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
+# core_ready level into its two-stage synchroniser
+set port_ready [get_pins u_apb_port.u_ready_sync.q_reg/CLK]
+set port_ready_sync [get_pins u_apb_core.u_port_ready_sync.first_reg/D]
+set_max_delay 12.86 -ignore_clock_latency -from $port_ready -to $port_ready_sync
+set_false_path -hold -from $port_ready -to $port_ready_sync
 # holding registers, stable from before the request until the acknowledge
 set holding [get_pins {u_apb_port.address*_reg/CLK u_apb_port.write_reg/CLK u_apb_port.write_data*_reg/CLK u_apb_port.strobe*_reg/CLK}]
 set_max_delay 12.86 -ignore_clock_latency -from $holding -to [get_clocks clk]

@@ -654,7 +654,10 @@ detailed_placement
 # registers on branch nets
 # the tree builder hung u_engine.word[65]_reg on a net of the engine tree's third level beside eleven buffers,
 # 0.26 ns ahead of the other engine registers and with a 0.26 ns slew at the slow corner on the placement estimate
-# (trial of run 22), so a register on a net that also drives clock buffers moves to the nearest leaf of its tree
+# (trial of run 22), so a register on a net that also drives clock buffers moves to the nearest leaf of its tree.
+# the tree builder also hung six spine registers straight on a second-level buffer, over a net 720 um wide,
+# with a 201 ps slew at the typical corner (run 25), so a register more than 150 um from a driver above the
+# leaves also moves, when a leaf of its tree is nearer
 proc tree_root {inst} {
     for {set depth 0} {$depth < 12} {incr depth} {
         if {[regexp {^(clk_drive_\w+|pclk_\w+)$} [$inst getName]]} {
@@ -667,6 +670,16 @@ proc tree_root {inst} {
         set inst [[[$input getNet] getFirstOutput] getInst]
     }
     return ""
+}
+proc far_registers {iterms x y distance} {
+    set far {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        if {abs($ix - $x) + abs($iy - $y) > $distance} {
+            lappend far $iterm
+        }
+    }
+    return $far
 }
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -688,8 +701,14 @@ foreach net [$block getNets] {
             incr buffers
         }
     }
-    if {$buffers == 0 || [llength $registers] == 0} continue
+    if {[llength $registers] == 0} continue
     set root [tree_root [$driver getInst]]
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far_distance [expr {150 * $dbu}]
+    if {$buffers == 0} {
+        set registers [far_registers $registers $driver_x $driver_y $far_distance]
+        if {[llength $registers] == 0 || ![dict exists $leaves $root]} continue
+    }
     if {![dict exists $leaves $root]} {
         error "no leaf of the tree of $root for the registers on [$net getName]"
     }
@@ -705,6 +724,7 @@ foreach net [$block getNets] {
                 set nearest $leaf
             }
         }
+        if {$buffers == 0 && $shortest >= abs($driver_x - $x) + abs($driver_y - $y)} continue
         $iterm disconnect
         $iterm connect [[$nearest findITerm X] getNet]
         lappend moved "[pin_name $iterm] to [$nearest getName]"

@@ -2,6 +2,7 @@ module xc_apb_core (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        request,
+  input  logic        port_ready,
   input  logic [9:0]  address,
   input  logic        write,
   input  logic [31:0] write_data,
@@ -53,6 +54,8 @@ module xc_apb_core (
 
   state_t state;
   logic request_seen;
+  logic port_ready_seen;
+  logic port_reset_seen;
   logic request_dropped;
   logic [2:0] step;
   logic access_write;
@@ -66,6 +69,19 @@ module xc_apb_core (
     .reset_n (reset_n),
     .d       (request),
     .q       (request_seen)
+  );
+
+  // after a core reset the pclk side may not have seen it yet, if pclk stood still meanwhile,
+  // and would pass on one more access that it then answers with PSLVERR. So no access is
+  // taken until core_ready from the pclk side has been seen low
+  xc_sync #(
+    .RESET_VALUE (1'b1),
+    .ASYNC_RESET (1'b0)
+  ) u_port_ready_sync (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .d       (port_ready),
+    .q       (port_ready_seen)
   );
 
   // address decode
@@ -93,6 +109,7 @@ module xc_apb_core (
       response_data <= '0;
       response_error <= 1'b0;
       request_dropped <= 1'b0;
+      port_reset_seen <= 1'b0;
       step <= '0;
       access_write <= 1'b0;
       counter_partition <= '0;
@@ -119,7 +136,10 @@ module xc_apb_core (
 
       case (state)
         WAIT_LOW: begin
-          if (!request_seen) begin
+          if (!port_ready_seen) begin
+            port_reset_seen <= 1'b1;
+          end
+          if (!request_seen && (port_reset_seen || !port_ready_seen)) begin
             state <= IDLE;
           end
         end

@@ -12,6 +12,7 @@ module xc_apb_port (
   output logic        pready,
   output logic        pslverr,
   output logic        request,
+  output logic        core_ready,
   output logic [9:0]  address,
   output logic        write,
   output logic [31:0] write_data,
@@ -31,8 +32,6 @@ module xc_apb_port (
   state_t state;
   logic apb_reset_n;
   logic ack_seen;
-  logic ready_caught;
-  logic core_ready;
 
   xc_reset_sync u_reset_sync (
     .clk        (pclk),
@@ -51,15 +50,10 @@ module xc_apb_port (
     .q       (ack_seen)
   );
 
-  // the state machine reads core_ready. ready_caught, cleared at once by rst_n, is read
-  // as data only by core_ready and by request, whose one load is the request
-  // synchroniser on clk, so a disagreement between the two on the edge of the clear
-  // ends in PSLVERR one or two edges later either way
   xc_ready_sync u_ready_sync (
     .clk     (pclk),
     .clear_n (rst_n),
     .d       (core_reset_n),
-    .first   (ready_caught),
     .q       (core_ready)
   );
 
@@ -89,10 +83,8 @@ module xc_apb_port (
       prdata <= '0;
       case (state)
         IDLE: begin
-          // ready_caught keeps the request low if a core reset came while pclk stood still,
-          // since core_ready may not have seen it yet
           if (psel && core_ready) begin
-            request <= ready_caught;
+            request <= 1'b1;
             state <= REQUEST;
           end else if (psel) begin
             pready <= 1'b1;

@@ -42,6 +42,7 @@ module xc_core (
   logic page;
   logic fill_busy;
   logic swap_armed;
+  logic port_ready;
   logic commands_refused;
   logic command_commit;
   logic command_cancel;
@@ -117,6 +118,7 @@ module xc_core (
     .pready         (apb_pready),
     .pslverr        (apb_pslverr),
     .request        (request),
+    .core_ready     (port_ready),
     .address        (request_address),
     .write          (request_write),
     .write_data     (request_data),
@@ -130,6 +132,7 @@ module xc_core (
     .clk            (clk),
     .reset_n        (core_reset_n),
     .request        (request),
+    .port_ready     (port_ready),
     .address        (request_address),
     .write          (request_write),
     .write_data     (request_data),

@@ -1,15 +1,13 @@
-// core_ready on pclk: two stages behind the synchronised core reset. The first is also
-// cleared at once by the pin rst_n, so that a core reset is seen however slowly pclk runs,
-// and even if pclk stops meanwhile. That clear is asynchronous to pclk, so the first stage
-// is a synchroniser stage for the assertion and the second, which takes no clear, gives
-// the state machine a settled value; on the release both stages resolve the sample
+// the first stage is also cleared at once by the pin rst_n, so that a core reset is seen
+// however slowly pclk runs, and the second, which takes no clear, resolves that clear
 module xc_ready_sync (
   input  logic clk,
   input  logic clear_n,
   input  logic d,
-  output logic first,
   output logic q
 );
+
+  logic first;
 
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin

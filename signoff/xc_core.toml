@@ -79,7 +79,7 @@ reason = "the SRAM Liberty limits every input to 0.04 ns, which no cell of the l
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset enters its domains only through synchronisers: rst_n through the core reset synchroniser on clk, and on pclk through the clear of the first stage of the core_ready synchroniser, which the state machine reads only through the second stage and which request, whose one load is the request synchroniser on clk, is the only other register to read; presetn through its own synchroniser on pclk"
+reason = "each reset enters its domains only through two-stage synchronisers: rst_n through the core reset synchroniser on clk and the clear of the first stage of the core_ready synchroniser on pclk, whose second stage has no clear; presetn through its own synchroniser on pclk"
 
 [[crossing]]
 scheme = "other"
@@ -94,13 +94,18 @@ reason = "request level from the APB side into the two-stage request synchronise
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_apb_port.u_ready_sync.q_reg"]
+reason = "core_ready level from the APB side into the two-stage synchroniser on clk, which the core side waits on after a core reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_apb_core.ack_reg"]
 reason = "acknowledge level from the core side into the two-stage acknowledge synchroniser on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.q_reg"]
-reason = "synchronised core reset into the two-stage core_ready synchroniser on pclk, whose second stage the state machine reads"
+reason = "synchronised core reset into the two-stage core_ready synchroniser on pclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,3 +1,2 @@
-s/\.first   (ready_caught),/.first   (core_ready),/
-s/\.q       (core_ready)/.q       ()/
-s/request <= ready_caught;/request <= 1'b1;/
+s/^  always_ff @(posedge clk) begin$/  always_comb begin/
+s/^    q <= first;$/    q = first;/
