@@ -441,9 +441,10 @@ faults that zero-delay simulation cannot show.
        core reset waiting for the request to fall, never answered again.
      - serious
      - The pin clears only the first stage of ``u_ready_sync``, and the
-       state machine reads the second. ``request`` also reads the first
-       stage, so that an access set up on the first edge after a ``pclk``
-       stop that spans a core reset is not passed to the ``clk`` side.
+       state machine reads the second. After a core reset the ``clk`` side
+       takes no access until it has seen ``core_ready`` low, so that an
+       access set up on the first edge after a ``pclk`` stop that spans the
+       reset is not performed.
      - ``reset_split`` (every disagreement of the port's registers on the
        edge of the clear forced in turn, ``make reset-split``) and its bench
        case ``ready_first_stage``; ``pclk_stop`` (a map write on the first

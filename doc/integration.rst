@@ -819,9 +819,11 @@ Resets
        pin falls
      - ``core_ready`` rises two ``pclk`` edges after the synchronised core
        reset rises
-     - the APB state machine through ``core_ready``. The first flop also
-       holds a new request low, so that an access set up on the first edge
-       after a ``pclk`` stop that spans a core reset is not passed on
+     - the APB state machine through ``core_ready``. After a core reset the
+       core side takes no access until it has seen ``core_ready`` low
+       through ``u_apb_core.u_port_ready_sync``, so that an access set up on
+       the first edge after a ``pclk`` stop that spans the reset is not
+       performed
    * - ``presetn``
      - ``u_apb_port.u_reset_sync``, two flops on ``pclk`` with asynchronous
        clear
@@ -838,11 +840,10 @@ each pin to its synchronisers alone: from ``rst_n`` to
 ``u_apb_port.u_ready_sync.first_reg/RESET_B``, and from ``presetn`` to the
 ``RESET_B`` pins of ``u_apb_port.u_reset_sync``. Without those end points the
 bound would also end at the antenna diodes on the ``rst_n`` net. The clear of
-``u_ready_sync.first_reg`` is asynchronous to ``pclk``, so only
-``core_ready`` and ``request`` read that flop, and the one load of
-``request`` is the request synchroniser on ``clk``. When the pin rises, that
-flop samples the synchronised core reset, which is still low for two ``clk``
-edges, so it stays low whether or not removal is met.
+``u_ready_sync.first_reg`` is asynchronous to ``pclk``, so its one load is the
+second stage. When the pin rises, that flop samples the synchronised core
+reset, which is still low for two ``clk`` edges, so it stays low whether or
+not removal is met.
 
 The APB accesses around a core reset behave as the Pikake-XC switch core
 interface gives under Resets. The map is not reset, so software writes all
@@ -860,10 +861,11 @@ Scan
 In shift mode ``scan_en`` is 1, both clocks run at 20 MHz (50 ns) and the root
 gates pass ``clk`` through their test enable. Each chain holds registers of one
 clock only. The engine's gated flops share the top's ``clk`` chains without
-lockup latches, because every one of them takes the rising edge. The ten
-synchroniser flops (``u_apb_core.u_request_sync`` and ``u_core_reset_sync`` on
-``clk``, ``u_apb_port.u_ack_sync``, ``u_ready_sync`` and ``u_reset_sync`` on
-``pclk``) are plain flops and on no chain.
+lockup latches, because every one of them takes the rising edge. The twelve
+synchroniser flops (``u_apb_core.u_request_sync``,
+``u_apb_core.u_port_ready_sync`` and ``u_core_reset_sync`` on ``clk``,
+``u_apb_port.u_ack_sync``, ``u_ready_sync`` and ``u_reset_sync`` on ``pclk``)
+are plain flops and on no chain.
 
 .. list-table:: Scan chains, run 20
    :header-rows: 1

@@ -325,7 +325,8 @@ asynchronously and released through a two-stage synchroniser on ``pclk``.
 The APB side learns of a core reset through a two-stage synchroniser on
 ``pclk`` behind the synchronised core reset. ``rst_n`` also clears its first
 stage at once, so that a core reset is seen however slowly ``pclk`` runs, and
-the APB state machine reads only the second stage.
+the APB state machine reads only the second stage. After a core reset the core
+side takes no access until it has seen that second stage low.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both clocks
 run at 20 MHz, and the root clock gates pass the clock through their test
