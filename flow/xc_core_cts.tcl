@@ -654,10 +654,7 @@ detailed_placement
 # registers on branch nets
 # the tree builder hung u_engine.word[65]_reg on a net of the engine tree's third level beside eleven buffers,
 # 0.26 ns ahead of the other engine registers and with a 0.26 ns slew at the slow corner on the placement estimate
-# (trial of run 22), so a register on a net that also drives clock buffers moves to the nearest leaf of its tree.
-# the tree builder also hung six spine registers straight on a second-level buffer, over a net 720 um wide,
-# with a 201 ps slew at the typical corner (run 25), so a register more than 150 um from a driver above the
-# leaves also moves, when a leaf of its tree is nearer
+# (trial of run 22), so a register on a net that also drives clock buffers moves to the nearest leaf of its tree
 proc tree_root {inst} {
     for {set depth 0} {$depth < 12} {incr depth} {
         if {[regexp {^(clk_drive_\w+|pclk_\w+)$} [$inst getName]]} {
@@ -670,16 +667,6 @@ proc tree_root {inst} {
         set inst [[[$input getNet] getFirstOutput] getInst]
     }
     return ""
-}
-proc far_registers {iterms x y distance} {
-    set far {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] ix iy
-        if {abs($ix - $x) + abs($iy - $y) > $distance} {
-            lappend far $iterm
-        }
-    }
-    return $far
 }
 set leaves [dict create]
 foreach inst [$block getInsts] {
@@ -701,14 +688,8 @@ foreach net [$block getNets] {
             incr buffers
         }
     }
-    if {[llength $registers] == 0} continue
+    if {$buffers == 0 || [llength $registers] == 0} continue
     set root [tree_root [$driver getInst]]
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    set far_distance [expr {150 * $dbu}]
-    if {$buffers == 0} {
-        set registers [far_registers $registers $driver_x $driver_y $far_distance]
-        if {[llength $registers] == 0 || ![dict exists $leaves $root]} continue
-    }
     if {![dict exists $leaves $root]} {
         error "no leaf of the tree of $root for the registers on [$net getName]"
     }
@@ -724,13 +705,77 @@ foreach net [$block getNets] {
                 set nearest $leaf
             }
         }
-        if {$buffers == 0 && $shortest >= abs($driver_x - $x) + abs($driver_y - $y)} continue
         $iterm disconnect
         $iterm connect [[$nearest findITerm X] getNet]
         lappend moved "[pin_name $iterm] to [$nearest getName]"
     }
 }
 puts "registers moved from branch nets to leaves: [llength $moved] [join $moved {, }]"
+
+# far register groups
+# the tree builder hangs registers that no cluster takes straight on the net of their tree's last buffer, and in
+# run 25 six spine registers spread over 720 um of one such net reached a 201 ps clock slew at the typical corner.
+# registers more than 250 um from the driver of a net without buffers get a buffer of their own beside them,
+# one for each group within 250 um
+set far_distance [expr {250 * $dbu}]
+set far_groups {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set far {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+            incr buffers
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_distance} {
+            lappend far $iterm
+        }
+    }
+    if {$buffers > 0 || [llength $far] == 0} continue
+
+    set group_count 0
+    while {[llength $far] > 0} {
+        lassign [[[lindex $far 0] getInst] getLocation] seed_x seed_y
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_distance} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name [$net getName]_far_$group_count
+        incr group_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clkbuf_$name]
+        set group_net [odb::dbNet_create $block ${name}_out]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $group_net
+        }
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend far_groups "[$buffer getName] [llength $group]"
+    }
+}
+puts "far register groups: [llength $far_groups] [join $far_groups {, }]"
 
 # sram leaf drivers
 # each sram clock pin gets a leaf buffer of its own beside it, on the net that feeds the leaf of its nearest
