@@ -7,7 +7,10 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-The reference pins, clock latency, shift mode, top port and partition port
+The APB bridge's reset circuit and refusal described here are those of the
+current RTL, which no signed-off top has yet been built from (see the open
+items). Every layout figure is that of an earlier run. The reference pins,
+clock latency, shift mode, top port and partition port
 tables are those of run 24 (release 1.1), written by flat timing's table
 script from that run's views; the prose around them still quotes run 22
 where it names a run. The other figures are those of run 22, which rebuilt
@@ -1269,6 +1272,12 @@ The project's flat timing reads the two levels the same way.
 
 Open items
 ----------
+
+The top built from the current RTL has not passed its sign-off. Runs 25 to 27
+rebuilt it on an unchanged partition, and each missed at least the clock slew
+limit of 150 ps at the typical corner on a few spine registers that the tree
+builder hangs on one wide net (201 ps in run 25). The run records give the
+figures, and ``signoff/pending`` lists each miss.
 
 Both levels give SIGNOFF PASS in run 22. ``xc_slice`` passes 29 checks on the
 layout of run 17, and ``xc_core`` passes 31, antenna, clocks, electrical, drc,

@@ -87,3 +87,85 @@ APB read into ``u_apb_core.response_data[21]``, an estimate), hold +0.120 ns
 at the fast corner, ``rst_n`` recovery +1.659 ns, 0 DRC, LVS and antenna
 clean, power 172.06 mW (an estimate). Its make signoff was stopped during
 the own scripts once the causes above were known.
+
+Run 26
+------
+
+``make signoff THREADS=8`` on run 25's build at commit a92795e, with the top
+rebuilt from synthesis at commit 03a96dc through placement (the first start,
+stopped in global routing once its tree step was seen to move nothing) and
+from the tree step at a92795e. The tree step gave five far register groups a
+``clkbuf_8`` each (spine 5 registers, west 8, 2 and 1, east 1). Before the
+repair stage the top had setup +0.055 ns at the slow corner, 93 slew pins at
+the slow corner and 6 antenna nets, one of them a clock leaf
+(``clknet_3_6_0_clk_drive_south_out`` at ``u_settings_read.capture[31]_reg``).
+The repair stage fixed the signal nets, but its routing moved the engine's
+branch wire ``clk_branch_engine_0_out`` and took 34 ps of setup slack, so it
+refused and the routed database went on unrepaired:
+
+::
+
+    clock tree wires changed by the repair: clk_branch_engine_0_out
+    setup slack at the slow corner fell by 34 ps, from 0.055 to 0.021 ns, more than 20 ps
+
+The partition's sign-off passed again (29 checks). The top's failed five:
+
+::
+
+    FAIL  antenna      6 nets break an antenna rule: net4295 on met3 at u_settings0.u_sram/addr0[4]
+                       (ratio 7976.80, at most 6425.36), net4455 on met3 at u_map.u_sram/csb1, ...
+    FAIL  electrical   slew/func/ss_100C_1v60: 93 pins over; worst u_settings0.u_sram/addr0[5] 0.6429 ns
+    FAIL  clocks       slew/func/tt_025C_1v80: 161.87 ps (at most 150), u_settings_read.capture_valid_reg/CLK;
+                       2 of 1347 pins over
+    FAIL  drc          rule/npc.2: 1 at (959.64, 1282.72) in xc_core
+    FAIL  record       exceptions: 36, recorded as 32; setup_slack_ns: 0.056645, recorded as 0.43839
+
+The crossings check passed (12 of 12) with the core side's wait. The far
+register buffers left the spine slew over the limit and changed the routing
+enough to defeat the repair stage, so they were taken out again (commit
+2e1296c). The npc.2 marker came back in run 27 without them, so it is not
+theirs.
+
+Run 27
+------
+
+The top from its tree step on run 26's placement, with the tree step of runs
+24 and 25 (commit 2e1296c), ``make final-core THREADS=6`` in a copy of run
+26's build folder, then ``signoff run signoff/xc_core.toml -j 6``. Before
+the repair stage the top had setup -0.023 ns at the slow corner, 178 slew
+pins and 8 antenna nets; the repair stage was accepted and left 4 slew pins
+and no antenna net. The sign-off failed five checks:
+
+::
+
+    FAIL  electrical   slew/func/ss_100C_1v60: 4 pins over; worst _11628_/B2 0.544 ns (at most 0.5),
+                       u_slice1/counter_data[9] 0.544 ns
+    FAIL  slack        setup/func/ss_100C_1v60: -0.021302 ns, rst_n to u_core_reset_sync.first_reg/D;
+                       1 of 5409 endpoints miss
+    FAIL  clocks       slew/func/tt_025C_1v80: 167.63 ps (at most 150), u_settings_read.slot[3]_reg/CLK;
+                       7 of 1347 pins over
+    FAIL  drc          rule/npc.2: 1 at (959.64, 1282.72) in xc_core
+    FAIL  record       setup_slack_ns: -0.021302, recorded as 0.43839
+
+Antenna, crossings (12 of 12), bench (16 of 16), gatesim (24 of 24), LVS,
+IR drop and mutants passed; hold +0.098 ns at the fast corner, power
+171.74 mW (an estimate). ``make signoff``'s own scripts were not run on run
+27. On run 26's databases, at the same RTL, the four-state reset simulation,
+the reset split run, the multicycle proof and the scan shift through 4 and 20
+chains passed, and ``make check-core-routed`` failed on the tree layers
+(``clk_branch_engine_0_out`` 670.29 um below met4); views, flat timing and the
+idle power ratio were not run.
+
+Open
+----
+
+- The top with the bridge corrections is not signed off. The spine net's
+  clock slew, the ``rst_n`` bound, four slew pins and the npc.2 marker of run
+  27 stand in ``signoff/pending``; the next work is the spine tree's
+  clustering and the ``rst_n`` path into the west strip.
+- ``htree_layers`` (H3) and the tap spread's cause (H4), as in release 1.1.
+- The bench's placed accesses round ``$realtime`` to whole nanoseconds in
+  ``place_take`` and ``run_edges`` (their 4 ns margin covers it), and
+  ``pclk_stop`` tries a map write with all strobes at the nominal 40 ns only.
+- ``make ci`` passed from a clean clone with an empty ``HOME`` at commit
+  2e1296c on 4 threads in 13 min 42 s.

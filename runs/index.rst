@@ -85,9 +85,20 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 24    xc_slice cts        n/r      n/r        n/r     1          n/a    n/r              016-release-1.1.rst
 24    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          016-release-1.1.rst
 24    xc_core  signoff    +0.438   0.00       +0.155  n/r        0      188,282          016-release-1.1.rst
+25    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          017-release-1.2.rst
+25    xc_core  eco        +0.294   0.00       +0.120  n/r        0      n/r              017-release-1.2.rst
+25    xc_core  signoff    +0.294   0.00       +0.120  n/r        0      188,145          017-release-1.2.rst
+26    xc_core  eco        +0.055   0.00       +0.109  n/r        0      n/r              017-release-1.2.rst
+26    xc_core  signoff    +0.057   0.00       +0.109  n/r        1      186,600          017-release-1.2.rst
+27    xc_core  eco        -0.023   -0.023     +0.098  n/r        0      n/r              017-release-1.2.rst
+27    xc_core  signoff    -0.021   -0.021     +0.098  n/r        1      188,110          017-release-1.2.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
+Runs 25 to 27 carry the APB bridge corrections on run 25's partition, which
+is run 24's; none passes the top's sign-off (failing checks in the record).
+Run 26's eco row is the routed top before its refused repair stage, which it
+kept.
 Run 24 is release 1.1, ``make signoff THREADS=8`` from a clean clone at
 commit 8ccd20c; its cts row gives global routing's overflow, its top area is
 the sign-off's cell area.

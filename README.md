@@ -11,22 +11,24 @@ The block is built in sky130hd as four hardened byte-slice partitions
 
 ![Routed top level, run 24 (release 1.1): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-**Release 1.1** is run 24: one `make signoff THREADS=8` from a clean clone at
-commit 8ccd20c with an empty build folder (3 h 24 min), with the records
-landed after it in commit b589789, which changes no flow input. On that build
-`signoff run --release` gives SIGNOFF PASS for the partition `xc_slice` (29
-checks) and the top `xc_core` (31 checks). It carries the hand-off
-corrections of release 1.0 (rows H1 to H11 of the review table): view SDCs
-that stand alone, antenna areas in the top's abstract, SRAM derates derived
-from the kit, a repair stage that refuses to move a tree wire or give away
-slack, frozen outlines, the partition's minimum port budgets by source and its
-scan enable timed in shift mode behind a tree of 85 buffers. Within
-`make signoff` the partition's record check failed against release 1.0's
-figures until `signoff run --record` renewed them, and the top's levels check
-with it; every own script passed but the tree layer check of
-`make check-core-routed`, listed in `signoff/pending` (`htree_layers`). The
-picture above is run 24's GDS, drawn by `make pictures` on its build. The
-run record is `runs/016-release-1.1.rst`.
+**Release 1.2 is not signed off.** It corrects two faults of the APB bridge
+(rows B1 and B2 of the review table): a core reset now reaches the `pclk`
+state machine only through a synchroniser stage, and the core side takes no
+access after a core reset until the `pclk` side has seen it; a commit or map
+write is refused from the state that the deciding `clk` edge leaves. The
+partition is unchanged: run 25 rebuilt it from a clean clone, and its
+sign-off gave SIGNOFF PASS (29 checks) with every recorded figure of run 24.
+The top was rebuilt three times on that partition (runs 25 to 27, record
+`runs/017-release-1.2.rst`), and none passed the top's sign-off: run 25 failed
+the crossing rule that the first fix then broke, and the clock slew of one
+spine net; run 26 tried a buffer for far clock registers, which made things
+worse and was taken out; run 27 is the tree step of runs 24 and 25 with the
+final RTL, and it fails five checks: the clock slew of that spine net
+(167.63 ps against 150 ps at the typical corner), setup -0.021 ns on the
+`rst_n` bound into `u_core_reset_sync`, four slew pins at the slow corner, one
+npc.2 marker and the record. These stand in `signoff/pending`. The picture above and the
+tables below are still those of release 1.1 (run 24), which remains the last
+signed-off layout, at the RTL before these corrections.
 
 | Run 24 | Limit | Measured | Source |
 |---|---|---|---|
@@ -119,10 +121,12 @@ levels, the testbench on copies of the RTL that cases in `tests/cases/`
 damage (each must fail for its reason), synthesis of both levels, the
 partition flow through placement and the top flow through placement with their floorplan and scan checks and
 damaged cases, the early sign-off of both levels, the four-state reset
-simulation, the formal proof behind the counter read's multicycle path (with a
-case that must fail) and the partition scan shift simulation. `.ci/run` installs what
-it needs and calls it. From a clean clone, with an empty `HOME`, it passed
-in 11 min 18 s on 4 threads (commit 8ccd20c).
+simulation, the bridge's reset split run (`make reset-split`, built apart
+because it forces registers inside the APB port), the formal proof behind the
+counter read's multicycle path (with a case that must fail) and the partition
+scan shift simulation. `.ci/run` installs what it needs and calls it. From a
+clean clone, with an empty `HOME`, it passed in 13 min 42 s on 4 threads
+(commit 2e1296c), beside a layout run on 6 threads.
 
 ## Building
 
@@ -214,11 +218,12 @@ final step of that level.
 | Area | State |
 |---|---|
 | Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 22's figures |
-| RTL, both levels | frozen at commit bf49012 (the last change to `rtl/`, declared in the commit "RTL freeze"); the bench's ten runs pass at RTL and on both levels' final netlists (run 22) |
+| RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed once in the APB bridge at commit ae112b4 (review rows B1 and B2); the bench's twelve runs pass at RTL, and the reset split run passes in its own build |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
 | Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22), and at this commit 30 checks (run 23b) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
+| Release 1.2 | not signed off: the partition passes (run 25); the top with the bridge corrections misses its sign-off in runs 25 to 27, see the release paragraph above and `signoff/pending` |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
