@@ -712,6 +712,77 @@ foreach net [$block getNets] {
 }
 puts "registers moved from branch nets to leaves: [llength $moved] [join $moved {, }]"
 
+# wide leaf nets
+# the tree builder clusters a tree's registers only when it has many: the engine's 892 were clustered and the
+# regions' 29 to 155 were not, so a region's H-tree stops at up to 15 registers a leaf net wherever they lie.
+# In run 25 one such net of the spine tree ran from x = 872 to 1,594 um and gave 201 ps of clock slew at the
+# typical corner. A buffer for the registers over 250 um from the driver (run 26) left those near it on the wide
+# net, at 161.87 ps. So a leaf net whose pins span more than 300 um, half perimeter, has all its registers split
+# into groups of at most 100 um by 100 um, each behind a clkbuf_8 at its centre, and the leaf buffer drives
+# only those buffers
+proc span_of {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set group_count 0
+set wide_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_\d} [[$driver getInst] getName]]} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+            incr buffers
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend registers [list [um $x] [um $y] $iterm]
+    }
+    if {$buffers > 0 || [llength $registers] == 0} continue
+    lassign [[$driver getInst] getLocation] x y
+    lassign [span_of [concat $registers [list [list [um $x] [um $y]]]]] width height
+    if {$width + $height <= 300} continue
+    set registers [lsort -real -index [expr {$width >= $height ? 0 : 1}] $registers]
+    set groups {}
+    set group {}
+    foreach register $registers {
+        if {[llength $group] > 0} {
+            lassign [span_of [concat $group [list $register]]] group_width group_height
+            if {$group_width > 100 || $group_height > 100} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $register
+    }
+    lappend groups $group
+    foreach group $groups {
+        set name clkbuf_group_$group_count
+        incr group_count
+        set buffer [odb::dbInst_create $block $group_master $name]
+        set group_net [odb::dbNet_create $block ${name}_out]
+        $group_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $group_net
+        foreach register $group {
+            [lindex $register 2] disconnect
+            [lindex $register 2] connect $group_net
+        }
+        set centre_x [expr {[::tcl::mathop::+ {*}[lmap register $group {lindex $register 0}]] / [llength $group]}]
+        set centre_y [expr {[::tcl::mathop::+ {*}[lmap register $group {lindex $register 1}]] / [llength $group]}]
+        $buffer setLocation [expr {round($centre_x * $dbu)}] [expr {round($centre_y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+    }
+    lappend wide_nets [format "%s (%.0f um, %d registers in %d groups)" [$net getName] [expr {$width + $height}] \
+        [llength $registers] [llength $groups]]
+}
+puts "wide leaf nets split: [llength $wide_nets] [join $wide_nets {, }]"
+
 # sram leaf drivers
 # each sram clock pin gets a leaf buffer of its own beside it, on the net that feeds the leaf of its nearest
 # register, so that it lands at the register's arrival instead of one buffer later

@@ -86,6 +86,8 @@ foreach net [$block getNets] {
     }
 }
 puts "h-tree load diodes: $tree_diodes"
+# conb_1 beside some cells breaks npc.2, and the padding lives in the session, so each stage sets it again
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
 

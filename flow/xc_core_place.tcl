@@ -24,6 +24,27 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # placed for wire length and repaired after
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 
+# core reset synchroniser at the rst_n pin
+# the rst_n bound of one clk period starts from the pin's input budget of 6.4 ns after the mean clock arrival,
+# which leaves about 1.7 ns at the slow corner for the wire to the first stage. Placed for the fan-out of the
+# synchronised reset, the first stage sat beside the spine 540 um from the pin, and the routed top of run 27
+# missed the bound by 0.021 ns there. The pin's input buffer and both stages move to the west strip beside
+# the pin; the synchronised reset is a clk path of a full cycle to the spine
+set block [ord::get_db_block]
+set strip_x [expr {([[$block getCoreArea] xMin] + [[[$block findInst u_slice0] getBBox] xMin]) / 2}]
+set rst_pin [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+set rst_buffer [lindex [[[$block findBTerm rst_n] getNet] getITerms] 0]
+if {[[$rst_buffer getMTerm] getName] ne "A" || [llength [[$rst_buffer getNet] getITerms]] != 1} {
+    error "rst_n does not end at a single input buffer"
+}
+set step [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach inst [list [$rst_buffer getInst] [$block findInst u_core_reset_sync.first_reg] [$block findInst u_core_reset_sync.q_reg]] \
+        offset {0 1 2} {
+    $inst setLocation [expr {$strip_x - [[$inst getMaster] getWidth] / 2}] [expr {[$rst_pin yCenter] + ($offset - 1) * $step}]
+    $inst setPlacementStatus PLACED
+    puts "[$inst getName] moved to the west strip"
+}
+
 # scan chains by location
 # every chain runs nearest neighbour from its scan_in pin, and its scan_out buffer takes the last flop in place
 # of the tie cell
