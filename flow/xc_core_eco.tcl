@@ -452,9 +452,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # repair spaces its buffers along the steiner tree of the pins, which runs straight across partitions and
     # srams, so its buffers land off the wire, and the routed wire may go round through a band at several times
     # the length that repair assumed
+    # repair also misses nets that the router lengthened: in the trial of run 28 three o21ai_4 in the west
+    # channel drove 0.04 to 0.05 pF into a single buffer 120 um away (0.51 to 0.57 ns at the slow corner)
+    # through five rounds, so every net over a limit with 100 um of wire or more takes the repeater
     dict for {name timer_name} $violator_nets {
         set net [$block findNet $name]
-        if {[wire_length $net] < 300 * $dbu} continue
+        if {[wire_length $net] < 100 * $dbu} continue
         lassign [halfway $net] point far
         if {$point eq ""} continue
         lassign $far x1 y1 distance

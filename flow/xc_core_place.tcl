@@ -24,26 +24,32 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # placed for wire length and repaired after
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 
-# core reset synchroniser at the rst_n pin
+# core reset synchroniser in the west strip
 # the rst_n bound of one clk period starts from the pin's input budget of 6.4 ns after the mean clock arrival,
 # which leaves about 1.7 ns at the slow corner for the wire to the first stage. Placed for the fan-out of the
 # synchronised reset, the first stage sat beside the spine 540 um from the pin, and the routed top of run 27
-# missed the bound by 0.021 ns there. The pin's input buffer and both stages move to the west strip beside
-# the pin; the synchronised reset is a clk path of a full cycle to the spine
+# missed the bound by 0.021 ns there. So the pin's input buffer stays at the pin, and both stages go to the
+# north end of the west strip, 520 um up the strip from the pin. The strip's tree reaches registers there from
+# a tap in the north band; with the stages beside the pin its tap fell in the west channel, and its drive net
+# crossed slices 0 and 1 with a slew of 0.60 ns at the slow corner (trial of run 28)
 set block [ord::get_db_block]
 set strip_x [expr {([[$block getCoreArea] xMin] + [[[$block findInst u_slice0] getBBox] xMin]) / 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_top [expr {[[[$block findInst u_slice0] getBBox] yMax] - 3 * $row_height}]
 set rst_pin [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
 set rst_buffer [lindex [[[$block findBTerm rst_n] getNet] getITerms] 0]
 if {[[$rst_buffer getMTerm] getName] ne "A" || [llength [[$rst_buffer getNet] getITerms]] != 1} {
     error "rst_n does not end at a single input buffer"
 }
-set step [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-foreach inst [list [$rst_buffer getInst] [$block findInst u_core_reset_sync.first_reg] [$block findInst u_core_reset_sync.q_reg]] \
-        offset {0 1 2} {
-    $inst setLocation [expr {$strip_x - [[$inst getMaster] getWidth] / 2}] [expr {[$rst_pin yCenter] + ($offset - 1) * $step}]
+set rst_buffer [$rst_buffer getInst]
+$rst_buffer setLocation [expr {$strip_x - [[$rst_buffer getMaster] getWidth] / 2}] [$rst_pin yCenter]
+$rst_buffer setPlacementStatus PLACED
+foreach name {u_core_reset_sync.first_reg u_core_reset_sync.q_reg} offset {0 2} {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$strip_x - [[$inst getMaster] getWidth] / 2}] [expr {$strip_top - $offset * $row_height}]
     $inst setPlacementStatus PLACED
-    puts "[$inst getName] moved to the west strip"
 }
+puts "rst_n input buffer [$rst_buffer getName] at the pin, core reset synchroniser at the north end of the west strip"
 
 # scan chains by location
 # every chain runs nearest neighbour from its scan_in pin, and its scan_out buffer takes the last flop in place

@@ -16,8 +16,8 @@ set twins {
 }
 
 # synchronisers stay plain flops and off the chains
-# these are u_apb_core.u_request_sync and u_core_reset_sync on clk, and u_apb_port.u_ack_sync, u_ready_sync
-# and u_reset_sync on pclk
+# these are u_apb_core.u_request_sync, u_apb_core.u_port_ready_sync and u_core_reset_sync on clk, and
+# u_apb_port.u_ack_sync, u_ready_sync and u_reset_sync on pclk
 # a first stage on a chain would shift a possibly metastable capture into the next flop, and a scan multiplexer
 # in front of a second stage takes resolution time from the pair
 set flops 0
