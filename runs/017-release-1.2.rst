@@ -156,6 +156,60 @@ chains passed, and ``make check-core-routed`` failed on the tree layers
 (``clk_branch_engine_0_out`` 670.29 um below met4); views, flat timing and the
 idle power ratio were not run.
 
+Trials of run 28
+----------------
+
+The machine was replaced before run 28, so no earlier build was at hand.
+While the partition was rebuilt, the top was tried in a build folder of its
+own, on the partition's placement views and on timing views written from the
+partition's tree step with placement parasitics (latency 1.982 ns slow, 0.805
+ns fast, against 2.197 and 0.838 ns for the routed partition of run 24), and
+on pin antenna areas from the partition's placed DEF. Those views are not the
+routed partition's, so the trials judge the top's own closure and no
+sign-off figure.
+
+The causes found in run 27's layout and the trials:
+
+- The ``rst_n`` bound of 12.86 ns starts from the pin's 6.4 ns input budget
+  after the mean clock arrival at the reference register (about 4.7 ns at
+  the slow corner), so the wire from the pin to
+  ``u_core_reset_sync.first_reg/D`` has about 1.7 ns. On a placement with
+  run 27's flow, the placer put both stages beside the spine at x = 537 um,
+  for the fan-out of the synchronised reset, 540 um across slices 0 and 1
+  from the pin.
+- The tree builder clustered only the engine's 892 registers; each region's
+  H-tree stops at up to 15 registers a leaf net wherever they lie. On the
+  trial's tree step one spine leaf net ran 640 um
+  (``clknet_2_1_0_clk_drive_spine_out``, 7 registers, from x = 1,003 to
+  1,602 um), and three more ran 312 to 375 um.
+- The global-route stage legalised without the ``conb_1`` padding. The npc.2
+  marker of runs 26 and 27 was not traced to its cells, since neither
+  layout was at hand.
+
+Trial 28a (commit 2d24458): both synchroniser stages and the ``rst_n`` input
+buffer beside the pin, each leaf net whose pins span more than 300 um split
+into groups of at most 100 by 100 um behind a ``clkbuf_8`` (four nets, 11
+groups), and the padding in the global-route stage. Routed and repaired, with
+extraction by the kit's rules: ``rst_n`` bound +0.99 ns at the slow corner,
+worst clock-pin slew 108.5 ps at the typical corner. But the strip's tree
+could only be reached from a tap in the west channel, 508 um from its two
+registers, and its drive net ``clk_drive_strip_out`` crossed slices 0 and 1
+with 13 antenna diodes and 0.60 ns of slew at the slow corner. Three
+``o21ai_4`` in the west channel kept 0.51 to 0.57 ns through five repair
+rounds, each driving about 0.045 pF into one buffer 120 um away, which
+repair does not see on its estimate and the halfway repeater (from 300 um of
+wire) did not take.
+
+Trial 28b (commit 49c3b81): the stages at the north end of the west strip,
+whose tap the tree step finds in the north band 110 um away as in runs 22
+and 24, with the input buffer still at the pin, and the halfway repeater from
+100 um of wire. After the repair stage (four rounds, 36, 4, 1 and 0 nets):
+setup +0.354 ns at the slow corner, hold +0.169 ns at the fast corner, no
+slew, capacitance or antenna item and no router marker in the stage's own
+report; ``rst_n`` bound +0.82 ns and ``u_ready_sync`` clear +0.58 ns at the
+slow corner, worst clock-pin slew 107.4 ps at the typical corner, on the
+trial views.
+
 Open
 ----
 
