@@ -1,9 +1,10 @@
-Release 1.2, runs 25 and 26
-===========================
+Release 1.2, runs 25 to 28
+==========================
 
-Run 26 is release 1.2. Runs 25 and 26 rebuild both levels after two changes
-to the APB bridge (rows B1 and B2 of the review table), which reached the
-top's RTL, constraints and sign-off configuration but no partition input.
+Runs 25 to 28 rebuild both levels after two changes to the APB bridge (rows
+B1 and B2 of the review table), which reached the top's RTL, constraints and
+sign-off configuration but no partition input. No top of these runs has
+passed its sign-off, so release 1.2 is not made.
 
 Cause and fix
 -------------
@@ -210,9 +211,27 @@ report; ``rst_n`` bound +0.82 ns and ``u_ready_sync`` clear +0.58 ns at the
 slow corner, worst clock-pin slew 107.4 ps at the typical corner, on the
 trial views.
 
+Run 28
+------
+
+``make final-slice THREADS=8`` from a clean clone at commit 4b79aa3, whose
+partition inputs are those of release 1.1, on a machine shared with the two
+trials and ``make ci``: 5 h 21 min from synthesis to GDS and views (the log's
+first and last lines). Its antenna rounds repaired 359, 67, 10 and 3 nets
+with 527, 109, 14 and 8 diodes; runs 24 and 25 ended after the third round,
+so this partition differs from theirs and is not known to match release
+1.1's recorded figures. Its sign-off was not run. The top was placed at
+commit 49c3b81 in the same build folder (``make place-core THREADS=8``); its
+tree step and later stages were not run.
+
 Open
 ----
 
+- Run 28 stands at the routed partition and the placed top. Next: the
+  partition's sign-off (its record check shows whether the fourth antenna
+  round changed any figure), then the top from its tree step at commit
+  49c3b81, its sign-off with ``--record`` and ``--release``, the own scripts,
+  the pictures and the integration tables.
 - The top with the bridge corrections is not signed off. The spine net's
   clock slew, the ``rst_n`` bound, four slew pins and the npc.2 marker of run
   27 stand in ``signoff/pending``; the next work is the spine tree's
@@ -222,4 +241,4 @@ Open
   ``place_take`` and ``run_edges`` (their 4 ns margin covers it), and
   ``pclk_stop`` tries a map write with all strobes at the nominal 40 ns only.
 - ``make ci`` passed from a clean clone with an empty ``HOME`` at commit
-  2e1296c on 4 threads in 13 min 42 s.
+  49c3b81 on 4 threads in 22 min 53 s, beside the partition's route.

@@ -92,6 +92,8 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 26    xc_core  signoff    +0.057   0.00       +0.109  n/r        1      186,600          017-release-1.2.rst
 27    xc_core  eco        -0.023   -0.023     +0.098  n/r        0      n/r              017-release-1.2.rst
 27    xc_core  signoff    -0.021   -0.021     +0.098  n/r        1      188,110          017-release-1.2.rst
+28a   xc_core  eco        +0.210   0.00       +0.155  n/r        0      n/r              017-release-1.2.rst
+28b   xc_core  eco        +0.354   0.00       +0.169  n/r        0      n/r              017-release-1.2.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -123,6 +125,9 @@ not kept (drc failed on one npc.2 marker). Run 17e is the repair stage on run
 extraction, and its sign-off row a run of the timing, antenna, drc and LVS
 checks alone. Runs 20a and 20b are trials of the new tree on run 17's
 partition views; run 20a's sign-off row is a run of the timing checks alone.
+Rows 28a and 28b are trials of the top on timing views written from the
+partition's tree step, from the repair stage's own report; they are no
+sign-off.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
 shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
 build folder; its eco row is the repair stage's own report. Runs 22a and 22b

@@ -19,16 +19,28 @@ write is refused from the state that the deciding `clk` edge leaves. The
 partition is unchanged: run 25 rebuilt it from a clean clone, and its
 sign-off gave SIGNOFF PASS (29 checks) with every recorded figure of run 24.
 The top was rebuilt three times on that partition (runs 25 to 27, record
-`runs/017-release-1.2.rst`), and none passed the top's sign-off: run 25 failed
-the crossing rule that the first fix then broke, and the clock slew of one
-spine net; run 26 tried a buffer for far clock registers, which made things
-worse and was taken out; run 27 is the tree step of runs 24 and 25 with the
-final RTL, and it fails five checks: the clock slew of that spine net
-(167.63 ps against 150 ps at the typical corner), setup -0.021 ns on the
-`rst_n` bound into `u_core_reset_sync`, four slew pins at the slow corner, one
-npc.2 marker and the record. These stand in `signoff/pending`. The picture above and the
-tables below are still those of release 1.1 (run 24), which remains the last
-signed-off layout, at the RTL before these corrections.
+`runs/017-release-1.2.rst`), and none passed the top's sign-off; run 27 fails
+five checks: the clock slew of one spine leaf net (167.63 ps against 150 ps
+at the typical corner), setup -0.021 ns on the `rst_n` bound into
+`u_core_reset_sync`, four slew pins at the slow corner, one npc.2 marker and
+the record. These stand in `signoff/pending`.
+
+The top flow at commit 49c3b81 places the core reset synchroniser at the
+north end of the west strip with the `rst_n` input buffer at its pin, splits
+each region leaf net wider than 300 um into groups behind a `clkbuf_8`, sets
+the `conb_1` padding in the global-route stage, and gives a repeater to every
+net over a limit with 100 um of wire or more after routing. Its trial 28b, on
+trial views of the partition written from the partition's tree step, left no
+slew, capacitance or antenna item and no router marker after the repair
+stage, with the `rst_n` bound at +0.82 ns and the worst clock-pin slew at
+107.4 ps (own extraction by the kit's rules, not a sign-off). In run 28,
+`make final-slice THREADS=8` from a clean clone at commit 4b79aa3 built the
+partition to GDS and views in 5 h 21 min beside the trials, with a fourth
+antenna round (3 nets, 8 diodes) that runs 24 and 25 did not have, so it is
+not known to equal release 1.1's partition; neither its sign-off nor the
+top's back end was run. The picture above and the table below are still those of release
+1.1 (run 24), which remains the last signed-off layout, at the RTL before
+these corrections.
 
 | Run 24 | Limit | Measured | Source |
 |---|---|---|---|
@@ -125,8 +137,9 @@ simulation, the bridge's reset split run (`make reset-split`, built apart
 because it forces registers inside the APB port), the formal proof behind the
 counter read's multicycle path (with a case that must fail) and the partition
 scan shift simulation. `.ci/run` installs what it needs and calls it. From a
-clean clone, with an empty `HOME`, it passed in 13 min 42 s on 4 threads
-(commit 2e1296c), beside a layout run on 6 threads.
+clean clone, with an empty `HOME`, it passed in 22 min 53 s on 4 threads
+(commit 49c3b81, whose flow is this commit's), beside a partition route on 8
+threads.
 
 ## Building
 
@@ -223,7 +236,7 @@ final step of that level.
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
 | Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22), and at this commit 30 checks (run 23b) |
 | Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
-| Release 1.2 | not signed off: the partition passes (run 25); the top with the bridge corrections misses its sign-off in runs 25 to 27, see the release paragraph above and `signoff/pending` |
+| Release 1.2 | not signed off: the partition passes (run 25); the top with the bridge corrections misses its sign-off in runs 25 to 27; the flow of commit 49c3b81 closes the top's own figures in trial 28b on trial partition views and has not been signed off, see the release paragraph above and `signoff/pending` |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
