@@ -7,23 +7,20 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-The APB bridge's reset circuit and refusal described here are those of the
-current RTL, which no signed-off top has yet been built from (see the open
-items). Every layout figure is that of an earlier run. The reference pins,
-clock latency, shift mode, top port and partition port
-tables are those of run 24 (release 1.1), written by flat timing's table
-script from that run's views; the prose around them still quotes run 22
-where it names a run. The other figures are those of run 22, which rebuilt
-both levels from a clean
-checkout (commit 1271aaa), and each table names its run. The partition came
-out identical to runs 17 and 20, with the same final database, DEF and
-netlist, so its layout is that of run 17 and its own figures, measured again
-in run 22, are unchanged. The top's floorplan, placement, pins, supply grid
-and scan chains are also the same as in run 20. The tables of these and of
-the partition's own figures keep run 20's name. Run 22 changed the top's
-clock tree, its routing and the repair stage after routing. The SRAMs have a
-typical-only timing view, so a figure that rests on it is marked as an
-estimate.
+This is release 1.2, run 28, which rebuilt both levels from a clean checkout
+and gives SIGNOFF PASS at both levels with the release bars. Each table names
+the run whose layout it was measured on. The static drop and power, scan
+chain, reference pin, clock latency, shift mode, top port and partition port
+tables are those of run 28; the last five are written by flat timing's table
+script from that run's hand-off views. The outline, placement, pin,
+partition pin and supply grid tables keep run 20's name: the floorplan
+scripts, pin places and grid have not changed since, and the outlines were
+fixed to those sites and rows. The clock pin, branch wire, H-tree and region
+tap tables are those of run 22, whose tree construction the top flow of run
+28 keeps; run 28 adds the split of wide region leaf nets described under
+Clocks, and its tap arrivals are in the clock latency table. The partition's
+budget table keeps run 20's name. The SRAMs have a typical-only timing view,
+so a figure that rests on it is marked as an estimate.
 
 Outline
 -------
@@ -376,7 +373,7 @@ for the top and 1% for a partition, the ``ir_drop_pct`` of each level's
 sign-off limits, so that the drop from the ring to a partition cell stays
 within 3%.
 
-.. list-table:: Static drop and power, run 22
+.. list-table:: Static drop and power, run 28
    :header-rows: 1
 
    * - Level
@@ -387,35 +384,35 @@ within 3%.
    * - ``xc_slice``
      - ``VPWR``
      - 1%
-     - 0.006% (0.105 mV)
-     - ``clkbuf_leaf_263_clk`` (42.32, 51.68)
+     - 0.007% (0.126 mV)
+     - ``ANTENNA_490`` (5.98, 8.16)
    * - ``xc_slice``
      - ``VGND``
      - 1%
-     - 0.006% (0.103 mV)
-     - ``input522`` (157.78, 21.76)
+     - 0.005% (0.098 mV)
+     - ``align3_q[277]_reg`` (217.81, 184.96)
    * - ``xc_core``
      - ``VDD``
      - 2%
-     - 0.49% (8.82 mV), estimate
+     - 0.49% (8.85 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
    * - ``xc_core``
      - ``VSS``
      - 2%
-     - 0.49% (8.75 mV), estimate
+     - 0.49% (8.78 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
 
 The drop was computed from the power of the workload run at the typical
-corner. A partition takes 24.18 mW. In run 22 the top takes 171.7 mW, an
-estimate, of which 96.7 mW are the four partitions, 61.8 mW the six SRAMs
-(13.8 mW from their Liberty and 8 mW each that the sign-off limits add) and
-13.2 mW the top's own cells.
+corner. A partition takes 24.29 mW. In run 28 the top takes 172.1 mW, an
+estimate, of which 97.2 mW are the four partitions, 61.9 mW the six SRAMs
+(13.9 mW from their Liberty and 8 mW each that the sign-off limits add) and
+13.0 mW the top's own cells.
 
 While the core is idle, the root gates stop the partition clocks. The idle
-power bench of run 22, on the netlists and typical parasitics of both levels
-from the hand-off views, gives 199.3 mW for the standard cells at full load,
-11.5 mW once traffic stops after a commit (5.79%) and 11.6 mW after a core
-reset (5.80%), within the target of at most 15%. The SRAMs (9.67 mW
+power bench of run 28, on the netlists and typical parasitics of both levels
+from the hand-off views, gives 199.7 mW for the standard cells at full load,
+11.9 mW once traffic stops after a commit (5.96%) and 11.9 mW after a core
+reset (5.97%), within the target of at most 15%. The SRAMs (9.67 mW
 in every window) are not counted in those figures.
 
 Clocks
@@ -640,6 +637,15 @@ the rest of the west region. A register that the tree builder hangs on a net
 that also drives clock buffers is moved to the nearest leaf of its tree
 (``u_engine.word[65]_reg`` in run 22).
 
+The tree builder stops a small region tree at leaves of a few sinks however
+far apart they lie. So once the trees are built, each region leaf net whose
+pins span more than 300 um, half the perimeter of their box, has its
+registers split into groups of at most 100 by 100 um, each behind a
+``clkbuf_8`` (``clkbuf_group_N``) beside the group and driven from that leaf
+net. In run 28 four leaf nets were split, of the east, spine and west
+regions, spanning 312 to 640 um, with 5 to 11 registers in 2 or 3 groups
+each (tree step's log).
+
 On the placement estimate of the tree step, the mean arrival of every region
 and far branch lies between 4.518 and 4.653 ns at the slow corner, against
 4.571 ns at the partitions' registers, and between 1.825 and 1.941 ns
@@ -691,7 +697,7 @@ run 22 at all three corners, with the view SDCs and the reset bounds given in
 Resets. The latency figures are those of func mode, and shift mode uses the
 same tree.
 
-.. list-table:: Reference pins of the port budgets, run 24
+.. list-table:: Reference pins of the port budgets, run 28
    :header-rows: 1
 
    * - Clock
@@ -699,15 +705,15 @@ same tree.
      - Typical
      - Fast
    * - ``clk``
-     - ``u_engine.count[3]_reg/CLK``
-     - ``u_engine.forward[157]_reg/CLK``
-     - ``u_engine.target[64]_reg/CLK``
+     - ``u_engine.inverse[25]_reg/CLK``
+     - ``u_settings_read.capture[128]_reg/CLK``
+     - ``u_control.alarm[9]_reg/CLK``
    * - ``pclk``
-     - ``u_apb_port.write_data[7]_reg/CLK``
-     - ``u_apb_port.write_data[7]_reg/CLK``
-     - ``u_apb_port.write_data[7]_reg/CLK``
+     - ``u_apb_port.write_data[8]_reg/CLK``
+     - ``u_apb_port.write_data[8]_reg/CLK``
+     - ``u_apb_port.write_data[8]_reg/CLK``
 
-.. list-table:: Clock latency, func mode, flat timing, run 24 (ns)
+.. list-table:: Clock latency, func mode, flat timing, run 28 (ns)
    :header-rows: 1
 
    * - Figure
@@ -716,69 +722,69 @@ same tree.
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's own registers
-     - 4.745
-     - 2.625
-     - 1.746
+     - 4.645
+     - 2.572
+     - 1.713
      -
    * - ``clk`` at the reference pin of the port budgets
-     - 4.745
-     - 2.625
-     - 1.746
+     - 4.646
+     - 2.572
+     - 1.713
      -
    * - ``pclk``, mean arrival at the top's own registers
-     - 1.344
-     - 0.742
-     - 0.496
+     - 1.305
+     - 0.722
+     - 0.483
      -
    * - ``pclk`` at the reference pin of the port budgets
-     - 1.351
-     - 0.746
-     - 0.497
+     - 1.300
+     - 0.720
+     - 0.481
      -
    * - ``clk`` at the four partition taps
-     - 2.739 to 2.831
-     - 1.488 to 1.543
-     - 0.986 to 1.020
+     - 2.667 to 2.766
+     - 1.451 to 1.510
+     - 0.960 to 1.000
      -
    * - ``clk`` at the seven region taps
-     - 2.745 to 2.816
-     - 1.518 to 1.557
-     - 1.003 to 1.037
+     - 2.662 to 2.766
+     - 1.461 to 1.524
+     - 0.969 to 1.013
      -
    * - tap spread over the eleven taps
-     - 0.092
-     - 0.069
-     - 0.051
+     - 0.104
+     - 0.073
+     - 0.053
      - 0.150
    * - partition's mean latency from its clock pin to its registers
-     - 2.197
-     - 1.248
-     - 0.838
+     - 2.203
+     - 1.250
+     - 0.839
      -
    * - ``clk`` at the top's registers
-     - 4.732 to 5.110
-     - 2.635 to 2.824
-     - 1.755 to 1.875
+     - 4.660 to 5.181
+     - 2.577 to 2.871
+     - 1.716 to 1.914
      -
    * - ``clk`` at the partitions' registers
-     - 4.791 to 5.163
-     - 2.651 to 2.870
-     - 1.767 to 1.911
+     - 4.724 to 5.114
+     - 2.615 to 2.845
+     - 1.742 to 1.895
      -
    * - ``clk`` at the SRAM clock pins, estimate
-     - 4.715 to 5.047
-     - 2.623 to 2.785
-     - 1.747 to 1.847
+     - 4.641 to 4.897
+     - 2.555 to 2.704
+     - 1.700 to 1.807
      -
    * - insertion delay, the latest register
-     - 5.163
-     - 2.870
-     - 1.911
+     - 5.181
+     - 2.871
+     - 1.914
      - 6.0
    * - flat skew over every ``clk`` register and SRAM clock pin, estimate
-     - 0.448
-     - 0.247
-     - 0.164
+     - 0.540
+     - 0.316
+     - 0.214
      - 0.8
 
 The mean arrival and the arrival at the reference pins lie midway between
@@ -848,6 +854,12 @@ second stage. When the pin rises, that flop samples the synchronised core
 reset, which is still low for two ``clk`` edges, so it stays low whether or
 not removal is met.
 
+The flow places ``u_core_reset_sync`` at the north end of the west strip and
+the ``rst_n`` input buffer beside its pin. In run 28 the bound to
+``u_core_reset_sync.first_reg/D`` has +0.653 ns of slack at the slow corner,
+and the recovery check from ``rst_n`` at ``u_ready_sync.first_reg/RESET_B``
++0.437 ns.
+
 The APB accesses around a core reset behave as the Pikake-XC switch core
 interface gives under Resets. The map is not reset, so software writes all
 384 map words before the first commit. After a core reset both pages are
@@ -870,7 +882,7 @@ synchroniser flops (``u_apb_core.u_request_sync``,
 ``u_apb_port.u_ack_sync``, ``u_ready_sync`` and ``u_reset_sync`` on ``pclk``)
 are plain flops and on no chain.
 
-.. list-table:: Scan chains, run 20
+.. list-table:: Scan chains, run 28
    :header-rows: 1
 
    * - Chains
@@ -888,80 +900,88 @@ are plain flops and on no chain.
        ``scan_out[4N + c]`` on the north edge directly above it
    * - 16
      - ``clk``
-     - 416
-     - ``scan_in[16]``, west edge, then ``u_apb_core.map_write_data[22]_reg``
-     - ``u_control.slice_clock_enable_reg``, then ``scan_out[16]``, west edge
+     - 417
+     - ``scan_in[16]``, west edge, then ``u_apb_core.map_address[2]_reg``
+     - ``u_settings_read.capture[87]_reg``, then ``scan_out[16]``, west edge
    * - 17
      - ``clk``
-     - 416
-     - ``scan_in[17]``, west edge, then ``u_apb_core.alarm_clear[5]_reg``
-     - ``u_engine.count[2]_reg``, then ``scan_out[17]``, west edge
+     - 417
+     - ``scan_in[17]``, west edge, then ``u_apb_core.alarm_clear[0]_reg``
+     - ``u_settings_read.capture[156]_reg``, then ``scan_out[17]``, west edge
    * - 18
      - ``clk``
-     - 416
-     - ``scan_in[18]``, west edge, then ``u_control.alarm[0]_reg``
-     - ``u_settings_read.capture[153]_reg``, then ``scan_out[18]``, west edge
+     - 415
+     - ``scan_in[18]``, west edge, then ``u_apb_core.alarm_clear[4]_reg``
+     - ``u_engine.inverse[114]_reg``, then ``scan_out[18]``, west edge
    * - 19
      - ``pclk``
      - 86
-     - ``scan_in[19]``, west edge, then ``u_apb_port.write_reg``
-     - ``u_apb_port.state[2]_reg``, then ``scan_out[19]``, west edge
+     - ``scan_in[19]``, west edge, then ``u_apb_port.address[2]_reg``
+     - ``u_apb_port.prdata[14]_reg``, then ``scan_out[19]``, west edge
 
 Chains 16 to 18 take the top's ``clk`` flops in three bands from south to
 north, each in nearest-neighbour order from its pin, and chain 19 takes the
-APB side's flops. The 20 chains hold 21,430 flops, 5,024 in each partition
-and 1,334 in the top. In run 22 a shift of 1,320 bits through all 20 chains
+APB side's flops. The 20 chains hold 21,431 flops, 5,024 in each partition
+and 1,335 in the top. In run 28 a shift of 1,320 bits through all 20 chains
 at once on the final databases of both levels passed.
 
 The top's shift SDC holds only the root gates' test enables and times
 ``scan_en`` as an input with the shift budget of the other ports (see Port
 budgets), so its fan-out to every scan enable of both levels is timed in the
 flat timing. The table below is written by ``tests/flat_timing/tables.py``
-from the flat timing of run 22's views.
+from the flat timing of run 28's views.
 
-.. list-table:: Shift mode, flat timing, run 24 (ns)
+.. list-table:: Shift mode, flat timing, run 28 (ns)
    :header-rows: 1
-
-.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 24 (ns)
-   :header-rows: 1
-
 
    * - Figure
      - Slow
      - Typical
      - Fast
    * - setup slack, worst
-     - +0.438
-     - +3.093
-     - +4.215
+     - +0.437
+     - +3.096
+     - +4.224
    * - hold slack, worst
      - +0.528
      - +0.215
      - +0.100
    * - ``scan_en``, setup slack
-     - +17.945
-     - +23.085
-     - +25.231
+     - +19.247
+     - +23.756
+     - +25.675
    * - ``scan_en``, hold slack
-     - +2.498
-     - +1.362
-     - +0.864
+     - +1.889
+     - +1.002
+     - +0.621
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.622 / +1.212
-     - +28.124 / +0.549
-     - +28.653 / +0.344
+     - +26.680 / +1.150
+     - +28.153 / +0.516
+     - +28.671 / +0.323
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.478 / +1.214
-     - +27.338 / +0.570
-     - +28.107 / +0.358
+     - +25.370 / +1.232
+     - +27.287 / +0.583
+     - +28.077 / +0.367
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +27.304 / +1.385
-     - +28.426 / +0.693
-     - +28.878 / +0.425
+     - +27.246 / +1.412
+     - +28.394 / +0.709
+     - +28.857 / +0.433
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +25.508 / +2.117
-     - +27.349 / +1.080
-     - +28.083 / +0.675
+     - +24.531 / +2.270
+     - +26.879 / +1.167
+     - +27.862 / +0.727
+
+.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 28 (ns)
+   :header-rows: 1
+
+   * - Corner
+     - From the partition's mean clock
+   * - slow
+     - +2.969
+   * - typical
+     - +1.697
+   * - fast
+     - +1.127
 
 The worst setup path of shift mode at the slow corner runs from ``scan_en``
 to a scan enable in the north part of slice 2
@@ -982,12 +1002,12 @@ shift mode every port of both levels has 20 ns (0 ns minimum), and the resets
 keep 6.4 ns.
 
 The slacks below were timed by port group in the flat timing of the hand-off
-views of run 22, in func mode with both clocks propagated, and written by
+views of run 28, in func mode with both clocks propagated, and written by
 ``tests/flat_timing/tables.py``. A path through a partition pin also crosses
 the top's wiring, so its slack shows whether the split between the two
 budgets holds.
 
-.. list-table:: Top ports, func mode, flat timing, run 24
+.. list-table:: Top ports, func mode, flat timing, run 28
    :header-rows: 1
 
    * - Ports
@@ -1000,74 +1020,74 @@ budgets holds.
      - ``clk``
      - 6.4
      - 0.0
-     - +2.663 / +4.362 / +4.976
-     - +1.019 / +0.454 / +0.283
+     - +2.705 / +4.387 / +4.991
+     - +0.986 / +0.432 / +0.270
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +2.394 / +4.359 / +5.179
-     - +1.604 / +0.862 / +0.553
+     - +1.522 / +3.921 / +4.925
+     - +1.695 / +0.940 / +0.573
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.438 / +3.093 / +4.215
+     - +0.437 / +3.096 / +4.224
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.903 / +4.948 / +5.365
-     - +1.332 / +0.660 / +0.402
+     - +3.838 / +4.915 / +5.343
+     - +1.375 / +0.681 / +0.414
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.432 / +5.716 / +6.265
-     - +1.498 / +0.818 / +0.531
+     - +4.465 / +5.742 / +6.282
+     - +1.767 / +0.957 / +0.621
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +14.016 / +17.324 / +18.864
-     - +1.465 / +0.677 / +0.423
+     - +14.570 / +17.647 / +19.047
+     - +1.474 / +0.683 / +0.427
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
-     - +19.896 / +20.750 / +21.056
-     - +0.951 / +0.458 / +0.275
+     - +18.966 / +20.200 / +20.682
+     - +0.962 / +0.463 / +0.280
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.239 / +5.762 / +5.981
+     - +5.290 / +5.789 / +5.998
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.083 / +4.584 / +5.113
-     - +1.212 / +0.549 / +0.344
+     - +3.140 / +4.613 / +5.131
+     - +1.150 / +0.516 / +0.323
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.938 / +3.798 / +4.567
-     - +1.214 / +0.570 / +0.358
+     - +1.831 / +3.747 / +4.537
+     - +1.232 / +0.583 / +0.367
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.764 / +4.886 / +5.338
-     - +1.385 / +0.693 / +0.425
+     - +3.706 / +4.854 / +5.317
+     - +1.412 / +0.709 / +0.433
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.968 / +3.808 / +4.543
-     - +2.117 / +1.080 / +0.675
+     - +0.991 / +3.339 / +4.322
+     - +2.270 / +1.167 / +0.727
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row is the recovery check of
@@ -1081,7 +1101,7 @@ fast, an estimate). The paths that start or end at an SRAM have a worst setup
 slack of +1.202 ns and a worst hold slack of +0.602 ns at the slow corner in
 func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
 
-.. list-table:: Partition ports, func mode, flat timing, run 24
+.. list-table:: Partition ports, func mode, flat timing, run 28
    :header-rows: 1
 
    * - Partition pins
@@ -1095,64 +1115,64 @@ func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
      - 8.0
      - -0.20
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.663 / +4.362 / +4.976
-     - +1.019 / +0.454 / +0.283
-     - -0.030 / -0.032 / -0.023
+     - +2.705 / +4.387 / +4.991
+     - +0.986 / +0.432 / +0.270
+     - -0.079 / -0.060 / -0.041
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.0
      - capture register at the SRAM read port, across the die in one cycle
-     - +6.535 / +9.369 / +10.530
-     - +1.738 / +0.888 / +0.552
-     - +0.846 / +0.452 / +0.289
+     - +6.838 / +9.484 / +10.527
+     - +1.749 / +0.894 / +0.557
+     - +0.825 / +0.436 / +0.281
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +6.259 / +9.216 / +10.418
-     - +1.694 / +0.789 / +0.480
-     - +0.583 / +0.276 / +0.164
+     - +6.164 / +9.159 / +10.376
+     - +1.675 / +0.782 / +0.480
+     - +0.569 / +0.277 / +0.167
    * - ``rst_n``
      - 8.0
      - 0.0
      - top register in the west strip
-     - +1.188 / +6.396 / +8.569
-     - +6.191 / +3.339 / +2.196
-     - +5.573 / +3.045 / +2.020
+     - +1.136 / +6.378 / +8.586
+     - +7.844 / +4.227 / +2.758
+     - +7.232 / +3.937 / +2.584
    * - ``egress_data``
      - 8.0
      - 0.0
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.903 / +4.948 / +5.365
-     - +1.332 / +0.660 / +0.402
+     - +3.838 / +4.915 / +5.343
+     - +1.375 / +0.681 / +0.414
      - output
    * - ``counter_data``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +4.700 / +8.386 / +9.970
-     - +2.590 / +1.272 / +0.758
+     - +5.876 / +9.028 / +10.382
+     - +2.499 / +1.221 / +0.720
      - output
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +3.374 / +7.665 / +9.402
-     - +2.409 / +1.187 / +0.706
+     - +3.455 / +7.703 / +9.440
+     - +2.530 / +1.260 / +0.745
      - output
    * - ``scan_in``
      - 8.0
      - -0.20
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.083 / +4.584 / +5.113
-     - +1.212 / +0.549 / +0.344
-     - -0.020 / -0.029 / -0.021
+     - +3.140 / +4.613 / +5.131
+     - +1.150 / +0.516 / +0.323
+     - -0.078 / -0.060 / -0.041
    * - ``scan_out``
      - 8.0
      - 0.0
      - top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget
-     - +3.764 / +4.886 / +5.338
-     - +1.385 / +0.693 / +0.425
+     - +3.706 / +4.854 / +5.317
+     - +1.412 / +0.709 / +0.433
      - output
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
@@ -1245,7 +1265,7 @@ can be read without the sign-off's procedures. ``make views`` refuses a view
 SDC that holds any other command, then times each level's final database with
 each view SDC in a session that has none of those procedures. Its worst setup
 and hold slack must equal those of the committed SDC, read the sign-off's way
-in the same session, within 1 ps. On the databases of run 22 all 24 figures
+in the same session, within 1 ps. On the databases of run 28 all 24 figures
 of both levels agree to within 0.001 ps.
 
 For timing across both levels, read both netlists and link the top, then read
@@ -1273,37 +1293,30 @@ The project's flat timing reads the two levels the same way.
 Open items
 ----------
 
-The top built from the current RTL has not passed its sign-off. Runs 25 to 27
-rebuilt it on an unchanged partition, and each missed at least the clock slew
-limit of 150 ps at the typical corner on a few spine registers that the tree
-builder hangs on one wide net (201 ps in run 25). The run records give the
-figures, and ``signoff/pending`` lists each miss.
+Both levels give SIGNOFF PASS in run 28 with the release bars: ``xc_slice``
+passes 29 checks and ``xc_core`` 31 checks, antenna, clocks,
+electrical, drc, LVS, IR drop and levels among them. The top's antenna check
+gives each partition input pin the gate and diode area of the partition's own
+cells on its net, as the partition's abstract does (see Views), so the via4
+drop onto each partition clock pin is judged against the gate of the
+``clkbuf_16`` behind it. The top's repair stage after routing converged in
+its fourth round, with no pin over a slew or capacitance limit, no antenna
+net and no router marker at its last extraction. The GDS stream fills each
+nitride poly cut gap under 0.27 um that two abutting cells bound, as the
+kit's rule asks (one on the top of run 28, none in the partition). Flat
+timing across both levels passes setup, hold, tap spread, insertion delay and
+flat skew at both corners in both modes (see Clocks, Scan and Port budgets).
 
-Both levels give SIGNOFF PASS in run 22. ``xc_slice`` passes 29 checks on the
-layout of run 17, and ``xc_core`` passes 31, antenna, clocks, electrical, drc,
-LVS, IR drop and levels among them. The top's antenna check gives each
-partition input pin the gate and diode area of the partition's own cells on
-its net, as the partition's abstract does (see Views), so the via4 drop onto
-each partition clock pin is judged against the gate of the ``clkbuf_16``
-behind it. The top's repair stage after routing converged in its third
-round, with no pin over a slew or capacitance limit, no antenna net and no
-router marker at its last extraction. Flat timing across both levels passes
-setup, hold, tap spread, insertion delay and flat skew at both corners in
-both modes (see Clocks, Scan and Port budgets).
+One item of the project's own checks is open, and it does not bear on
+integration: 7 of the 45 H-tree nets run more than 15 um a pin below met4
+(up to 609.86 um, ``clk_branch_engine_0_out``), because three or four tree
+wires share each branch row and the met5 gap between straps holds three
+tracks. The tap spread that the tree is built for is met (104 ps at the slow
+corner against 150 ps). The sign-off's pending list holds that item, the
+testbench's known gap and the mutants that no port can show, which are listed
+below with the reason for each.
 
-The reset bounds were given their end points after run 22 (see Resets). The
-sign-off's timing checks (parasitics, electrical, slack, corners, clocks,
-exceptions, constrained and sdc) were run again on the databases of run 22
-with that SDC and pass, with no unconstrained endpoint. Its worst setup slack
-is now +0.636 ns at the slow corner in both modes, the ``rst_n`` bound at
-``u_apb_port.u_ready_sync.q_reg/RESET_B``, against +0.447 ns in run 22, and
-the hold slacks are unchanged. The rest of the sign-off was not run again.
-
-No item that bears on integration is open. The sign-off's pending list holds
-only the testbench's known gap and the mutants that no port can show, which
-are listed below with the reason for each.
-
-.. list-table:: Open items, run 22
+.. list-table:: Open items, run 28
    :header-rows: 1
 
    * - Pending row
@@ -1334,3 +1347,9 @@ are listed below with the reason for each.
        keeps it open through the fill busy terms anyway. As with
        ``mutant_engine_busy_stuck``, an idle engine with a running clock
        changes no port.
+   * - ``htree_layers``
+     - 7 of 45 H-tree nets run more than 15 um a pin below met4 on the routed
+       top, up to 609.86 um (``clk_branch_engine_0_out``); found by ``make
+       check-core-routed``, not by the sign-off. Three or four tree wires
+       share each branch row, whose met5 gap between straps holds three
+       tracks, so the detailed router lays some on met3.

@@ -3,8 +3,10 @@ Release 1.2, runs 25 to 28
 
 Runs 25 to 28 rebuild both levels after two changes to the APB bridge (rows
 B1 and B2 of the review table), which reached the top's RTL, constraints and
-sign-off configuration but no partition input. No top of these runs has
-passed its sign-off, so release 1.2 is not made.
+sign-off configuration but no partition input. Runs 25 to 27 missed the
+top's sign-off; run 28, with the top flow of commit 49c3b81 and the GDS
+stream of commit 2095fd8, passes the sign-off of both levels with the
+release bars, and is release 1.2.
 
 Cause and fix
 -------------
@@ -214,31 +216,92 @@ trial views.
 Run 28
 ------
 
-``make final-slice THREADS=8`` from a clean clone at commit 4b79aa3, whose
-partition inputs are those of release 1.1, on a machine shared with the two
-trials and ``make ci``: 5 h 21 min from synthesis to GDS and views (the log's
-first and last lines). Its antenna rounds repaired 359, 67, 10 and 3 nets
-with 527, 109, 14 and 8 diodes; runs 24 and 25 ended after the third round,
-so this partition differs from theirs and is not known to match release
-1.1's recorded figures. Its sign-off was not run. The top was placed at
-commit 49c3b81 in the same build folder (``make place-core THREADS=8``); its
-tree step and later stages were not run.
+Partition: ``make final-slice THREADS=8`` from a clean clone at commit
+4b79aa3, whose partition inputs are those of release 1.1, on a machine
+shared with the two trials and ``make ci``: 5 h 21 min from synthesis to GDS
+and views (the log's first and last lines). Its antenna rounds repaired 359,
+67, 10 and 3 nets with 527, 109, 14 and 8 diodes; runs 24 and 25 ended after
+the third round. ``signoff run signoff/xc_slice.toml -j 4`` then gave SIGNOFF
+PASS (29 checks) in 21 min, with a record check of 17 of 17 figures equal to
+release 1.1's: setup +1.562 ns, hold +0.098 ns, 200,734 um2 of cells, 24.29
+mW. The fourth round changed no recorded figure.
+
+Top, in the same build folder: ``make place-core THREADS=8`` at commit
+49c3b81, then ``make final-core THREADS=8`` from the tree step at commit
+ff0e633, whose flow is that of 49c3b81: 63 min to GDS. Global routing after
+its repair: setup +0.292 ns, hold +0.190 ns, total overflow 34 in the final
+congestion report. Detailed routing ended with 0 violations. The repair stage
+after routing took four rounds (35, 1, 0 and 0 nets over a limit; 6, 7, 2
+and 0 gates over the antenna ratio) and ended at setup +0.361 ns, hold
++0.166 ns.
+
+``signoff run signoff/xc_core.toml -j 8 --record`` on that top passed every
+check but the pending rows of the earlier runs: clocks (worst clock-pin slew
+100.32 ps at the typical corner, 0 of 1,347 over), slack, electrical (0 pins
+over; worst slew 0.424 ns at an SRAM address pin at the slow corner) and
+antenna all passed, so their rows had nothing left to hold. The drc check
+still found the npc.2 marker at (959.64, 1282.72). It lies between an
+``o21ai_1`` and an ``and2_0`` that abut in a row: each cell's npc rises above
+the shared strip beside the boundary, 0.16 um apart, which the kit's deck
+counts as a spacing between two cells' shapes. The kit's rule asks for such
+npc to be merged, and the kit's Magic technology bridges npc gaps of 0.27 um
+when it writes GDS; the DEF stream took each cell's npc as drawn. Commit
+2095fd8 makes ``flow/merge_gds.py`` fill each npc gap under 0.27 um that the
+npc of two or more cell instances bound, outside the SRAMs and partitions: one
+bridge on this top, at the marker, and none on the partition, whose stream
+compares equal to the one before. ``signoff run --only drc`` on the new GDS
+found no marker (31 min, the partition checked inside).
+
+The record run wrote the top's figures to ``runs/signoff.csv``: setup +0.361
+ns (an SRAM read, an estimate), hold +0.166 ns, 188,417 um2 of cells,
+1,606,900 um of wire, 172.06 mW (an estimate), 36 exceptions and 584
+excepted endpoints. The ``rst_n`` bound to ``u_core_reset_sync.first_reg/D``
+has +0.653 ns at the slow corner (shift mode), and the recovery check from
+``rst_n`` to ``u_apb_port.u_ready_sync.first_reg/RESET_B`` +0.437 ns. IR drop
+is 0.491% (8.85 mV) on VDD, an estimate, as the SRAMs' power is.
+
+With the pending rows removed and the record renewed (commit ad06e39),
+``signoff run --release`` ran at that commit on run 28's databases:
+``signoff/xc_slice.toml -j 4`` in 21 min and ``signoff/xc_core.toml -j 12``
+in 25 min, the top after the partition, since the top's LVS takes the
+partition as clean only from a passing sign-off of its current GDS (a first
+top run beside the partition's stopped on that, and was run again). The
+verdict lines::
+
+    SIGNOFF PASS xc_slice: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 1497 s
+    PASS  lvs          12 of 12 items passed, 934 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS xc_core: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make views`` then copied the new GDS of both levels into the views; the
+other views, and their SDC comparison of the first views run (24 figures of
+both levels within 0.001 ps), had no changed input and were not redone.
+
+The project's own scripts ran one by one on run 28's final databases, the
+steps of ``make signoff`` after the two sign-offs, on 4 threads: the reset
+simulation, the reset split run, the multicycle proof, the partition's and the
+top's scan shift (every chain), the views, flat timing and the idle power
+ratio all passed, each with its damaged case failing as it must.
+``make check-core-routed`` fails as in release 1.1: 7 of 45 h-tree nets run
+more than 15 um a pin below met4, up to 609.86 um (``clk_branch_engine_0_out``).
+Flat timing, both modes: setup +0.361 ns (func, an SRAM read, an estimate)
+and +0.437 ns (shift) at the slow corner, hold +0.100 ns at the fast corner;
+tap spread 104 ps slow (``clk_tap_south`` 2.662 to ``u_slice1`` and
+``clk_tap_strip`` 2.766 ns) and 53 ps fast; insertion delay 5.181 ns slow and
+1.914 ns fast; flat skew 0.540 ns slow and 0.214 ns fast (estimates, set by an
+SRAM clock pin); hold buffers 0.42% of the top's cell area and 1.56% of the
+partition's. Idle power ratio 5.96% after a commit and 5.97% after a reset.
 
 Open
 ----
 
-- Run 28 stands at the routed partition and the placed top. Next: the
-  partition's sign-off (its record check shows whether the fourth antenna
-  round changed any figure), then the top from its tree step at commit
-  49c3b81, its sign-off with ``--record`` and ``--release``, the own scripts,
-  the pictures and the integration tables.
-- The top with the bridge corrections is not signed off. The spine net's
-  clock slew, the ``rst_n`` bound, four slew pins and the npc.2 marker of run
-  27 stand in ``signoff/pending``; the next work is the spine tree's
-  clustering and the ``rst_n`` path into the west strip.
 - ``htree_layers`` (H3) and the tap spread's cause (H4), as in release 1.1.
 - The bench's placed accesses round ``$realtime`` to whole nanoseconds in
   ``place_take`` and ``run_edges`` (their 4 ns margin covers it), and
   ``pclk_stop`` tries a map write with all strobes at the nominal 40 ns only.
+- ``make signoff`` as one target was not run on run 28: its steps were run
+  one by one, the partition's sign-off beside the top's back end.
 - ``make ci`` passed from a clean clone with an empty ``HOME`` at commit
-  49c3b81 on 4 threads in 22 min 53 s, beside the partition's route.
+  49c3b81 on 4 threads in 22 min 53 s, beside the partition's route; it was
+  not run again after the GDS stream change, which no step of it uses.

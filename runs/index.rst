@@ -94,6 +94,10 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 27    xc_core  signoff    -0.021   -0.021     +0.098  n/r        1      188,110          017-release-1.2.rst
 28a   xc_core  eco        +0.210   0.00       +0.155  n/r        0      n/r              017-release-1.2.rst
 28b   xc_core  eco        +0.354   0.00       +0.169  n/r        0      n/r              017-release-1.2.rst
+28    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          017-release-1.2.rst
+28    xc_core  groute     +0.292   0.00       +0.190  34         n/a    n/r              017-release-1.2.rst
+28    xc_core  eco        +0.361   0.00       +0.166  n/r        0      n/r              017-release-1.2.rst
+28    xc_core  signoff    +0.361   0.00       +0.166  n/r        0      188,417          017-release-1.2.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -127,7 +131,10 @@ checks alone. Runs 20a and 20b are trials of the new tree on run 17's
 partition views; run 20a's sign-off row is a run of the timing checks alone.
 Rows 28a and 28b are trials of the top on timing views written from the
 partition's tree step, from the repair stage's own report; they are no
-sign-off.
+sign-off. Run 28 is release 1.2: its partition was built from a clean clone,
+and its top in the same build folder; the top's signoff row is that of its
+record run, and its DRC figure that of the drc check on the GDS of commit
+2095fd8.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
 shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
 build folder; its eco row is the repair stage's own report. Runs 22a and 22b

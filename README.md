@@ -9,94 +9,75 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 24 (release 1.1): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 28 (release 1.2): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-**Release 1.2 is not signed off.** It corrects two faults of the APB bridge
-(rows B1 and B2 of the review table): a core reset now reaches the `pclk`
-state machine only through a synchroniser stage, and the core side takes no
-access after a core reset until the `pclk` side has seen it; a commit or map
-write is refused from the state that the deciding `clk` edge leaves. The
-partition is unchanged: run 25 rebuilt it from a clean clone, and its
-sign-off gave SIGNOFF PASS (29 checks) with every recorded figure of run 24.
-The top was rebuilt three times on that partition (runs 25 to 27, record
-`runs/017-release-1.2.rst`), and none passed the top's sign-off; run 27 fails
-five checks: the clock slew of one spine leaf net (167.63 ps against 150 ps
-at the typical corner), setup -0.021 ns on the `rst_n` bound into
-`u_core_reset_sync`, four slew pins at the slow corner, one npc.2 marker and
-the record. These stand in `signoff/pending`.
+**Release 1.2 is run 28.** It corrects two faults of the APB bridge (rows B1
+and B2 of the review table): a core reset now reaches the `pclk` state
+machine only through a synchroniser stage, and the core side takes no access
+after a core reset until the `pclk` side has seen it; a commit or map write
+is refused from the state that the deciding `clk` edge leaves. The partition
+was rebuilt from a clean clone, and its sign-off matched every recorded
+figure of release 1.1. The top was built with the flow of commit 49c3b81 and
+the GDS stream of commit 2095fd8, which fills npc gaps under 0.27 um between
+abutting cells as the kit's rule asks. `signoff run --release` gives SIGNOFF
+PASS for the partition and the top (29 and 31 checks). The project's own
+scripts pass, except the tree-layer check below, which stands in
+`signoff/pending`. The record is `runs/017-release-1.2.rst`.
 
-The top flow at commit 49c3b81 places the core reset synchroniser at the
-north end of the west strip with the `rst_n` input buffer at its pin, splits
-each region leaf net wider than 300 um into groups behind a `clkbuf_8`, sets
-the `conb_1` padding in the global-route stage, and gives a repeater to every
-net over a limit with 100 um of wire or more after routing. Its trial 28b, on
-trial views of the partition written from the partition's tree step, left no
-slew, capacitance or antenna item and no router marker after the repair
-stage, with the `rst_n` bound at +0.82 ns and the worst clock-pin slew at
-107.4 ps (own extraction by the kit's rules, not a sign-off). In run 28,
-`make final-slice THREADS=8` from a clean clone at commit 4b79aa3 built the
-partition to GDS and views in 5 h 21 min beside the trials, with a fourth
-antenna round (3 nets, 8 diodes) that runs 24 and 25 did not have, so it is
-not known to equal release 1.1's partition; neither its sign-off nor the
-top's back end was run. The picture above and the table below are still those of release
-1.1 (run 24), which remains the last signed-off layout, at the RTL before
-these corrections.
-
-| Run 24 | Limit | Measured | Source |
+| Run 28 | Limit | Measured | Source |
 |---|---|---|---|
 | Partition setup, ss / hold, ff | slack >= 0 | +1.562 ns / +0.098 ns | sign-off |
-| Top setup, ss, top alone | slack >= 0 | +0.438 ns (`rst_n` recovery; worst register path +0.516 ns, an SRAM read, an estimate) | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.155 ns | sign-off |
-| Clock slew | 150 ps at typical | worst 117.3 ps | sign-off |
-| Antenna, slew, capacitance | kit and SDC limits | 0 over | sign-off |
-| IR drop, top power | 2% | 0.491%; 171.9 mW (an estimate) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.438 ns, +0.516 ns register to register (an estimate) | flat timing |
+| Top setup, ss, top alone | slack >= 0 | +0.361 ns (an SRAM read, an estimate); `rst_n` bound +0.653 ns, `rst_n` recovery +0.437 ns | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.166 ns | sign-off |
+| Clock slew | 150 ps at typical | worst 100.3 ps (top), 103.9 ps (partition) | sign-off |
+| Antenna, slew, capacitance, DRC | kit and SDC limits | 0 over, 0 markers | sign-off |
+| IR drop, top power | 2% | 0.491%; 172.1 mW (an estimate) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.361 ns func (an SRAM read, an estimate), +0.437 ns shift | flat timing |
 | Hold, ff, flat across both levels | slack >= 0 | +0.100 ns | flat timing |
-| Tap spread | 150 ps | 92 ps slow (`u_slice2` 2.739 to `u_slice1` 2.831 ns), 51 ps fast | flat timing |
-| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.163 ns, 0.448 ns slow (skew an estimate) | flat timing |
-| Hold buffers | under 8% | top 0.43%, partition 1.56% | flat timing |
-| Idle power ratio | at most 15% | 5.91% by commit, 5.92% by reset | idle power |
-| Tree wires below met4 | 15 um a pin | 6 of 45 nets over, up to 592.90 um: **fails** | `make check-core-routed` |
+| Tap spread | 150 ps | 104 ps slow (`clk_tap_south` 2.662 to `u_slice1` 2.766 ns), 53 ps fast | flat timing |
+| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.181 ns, 0.540 ns slow (skew an estimate) | flat timing |
+| Hold buffers | under 8% | top 0.42%, partition 1.56% | flat timing |
+| Idle power ratio | at most 15% | 5.96% by commit, 5.97% by reset | idle power |
+| Tree wires below met4 | 15 um a pin | 7 of 45 nets over, up to 609.86 um: **fails** | `make check-core-routed` |
 
 ## Targets and measured results
 
-Figures are those of run 22 (commit 1271aaa, `make signoff THREADS=8` from a
-clean clone); the record is `runs/014-far-branches-clean-signoff.rst`, and
-`runs/` holds the earlier ones. Timing after routing is on extracted
+Figures are those of run 28 (release 1.2); the record is
+`runs/017-release-1.2.rst`, and `runs/` holds the earlier ones. Timing after routing is on extracted
 parasitics. The SRAMs have a typical-only timing model, so every timing
 figure on an SRAM path is an estimate, and so is the top's power.
 
-| Target | Limit | Measured in run 22 | Source |
+| Target | Limit | Measured in run 28 | Source |
 |---|---|---|---|
 | Throughput | 32 words per cycle | 32 | `signoff run`, bench, workload |
 | Port-to-port latency | 13 cycles, equal for all | 13 | same |
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
-| Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,973 placed | sign-off |
-| Top own cells | 15,000 (twice the first synthesis) | 7,377 at synthesis, 7,331 logic, 16,979 placed | sign-off |
-| Partition utilization | 48% | 47.9% at the floorplan, 54.9% of the core after routing (203,808 um2 of 371,466 um2) | floorplan check, sign-off |
+| Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,832 in the final database without tap, decap and fill cells | sign-off, views |
+| Top own cells | 15,000 (twice the first synthesis) | 7,437 at synthesis, 7,391 logic, 16,816 in the final database without tap, decap and fill cells | sign-off, views |
+| Partition utilization | 48% | 47.9% at the floorplan, 54.0% of the core after routing (200,734 um2 of 371,466 um2) | floorplan check, sign-off |
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | floorplan check |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | sign-off |
 | Partition outline | at most 392,840 um2 | 228.16 x 1,721.76 um, 392,837 um2 | sign-off |
 | Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | sign-off |
-| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.872 ns (both modes) | sign-off |
-| Partition hold, ff | slack >= 0 | +0.074 ns (both modes) | sign-off |
-| Top setup, ss, top alone | slack >= 0 | +0.447 ns (both modes) | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.140 ns (both modes) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.319 ns (both modes) | flat timing |
-| Hold, ff, flat across both levels | slack >= 0 | +0.104 ns (both modes), every top-to-partition path closed | flat timing |
-| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 133 ps slow, 64 ps fast | flat timing |
-| Insertion delay | at most 6.0 ns | 5.080 ns slow, 1.891 ns fast | flat timing |
-| Flat skew | at most 0.8 ns | 0.478 ns slow, 0.197 ns fast | flat timing |
-| Hold buffers | under 8% of cell area | partition 1.20%, top 1.78% (final databases) | flat timing |
-| Idle power ratio | at most 15% | 5.79% by commit, 5.80% by reset (typical cells and typical extracted wires of the views) | idle power |
-| Partition power | | 24.2 mW at the workload, typical corner | sign-off |
-| Top power | | 171.7 mW at the workload, with the partitions and six SRAMs at 8 mW each; an estimate | sign-off |
-| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.8 mV), partition 0.006% (static) | sign-off |
+| Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.562 ns (both modes) | sign-off |
+| Partition hold, ff | slack >= 0 | +0.098 ns (both modes) | sign-off |
+| Top setup, ss, top alone | slack >= 0 | +0.361 ns func (an SRAM read, an estimate), +0.653 ns shift (the `rst_n` bound) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.166 ns (both modes) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.361 ns func (an SRAM read, an estimate), +0.437 ns shift | flat timing |
+| Hold, ff, flat across both levels | slack >= 0 | +0.100 ns (both modes), every top-to-partition path closed | flat timing |
+| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 104 ps slow, 53 ps fast | flat timing |
+| Insertion delay | at most 6.0 ns | 5.181 ns slow, 1.914 ns fast | flat timing |
+| Flat skew | at most 0.8 ns | 0.540 ns slow, 0.214 ns fast (estimates: an SRAM clock pin sets each) | flat timing |
+| Hold buffers | under 8% of cell area | partition 1.56%, top 0.42% (final databases) | flat timing |
+| Idle power ratio | at most 15% | 5.96% by commit, 5.97% by reset (typical cells and typical extracted wires of the views) | idle power |
+| Partition power | | 24.29 mW at the workload, typical corner | sign-off |
+| Top power | | 172.1 mW at the workload, each partition counted with the 24.29 mW of its own run and each SRAM with its Liberty power and the 8 mW that the sign-off limits add; an estimate | sign-off |
+| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.85 mV), partition 0.007% (static) | sign-off |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at both levels and every corner | sign-off |
-| Clock slew | 150 ps at typical | partition 0 pins over; top 0 of 1,344 pins over, worst 117.6 ps | sign-off |
+| Clock slew | 150 ps at typical | partition 0 of 5,024 pins over, worst 103.9 ps; top 0 of 1,347 pins over, worst 100.3 ps | sign-off |
 | Antenna | kit rules | 0 nets at both levels | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | sign-off |
-| Coverage | 90% lines and branches | 99.1% lines, 97.9% branches | sign-off |
+| Coverage | 90% lines and branches | top 98.5% lines, 97.5% branches; partition 100% and 100% | sign-off |
 
 ## Layout of the repository
 
@@ -105,7 +86,7 @@ figure on an SRAM path is an estimate, and so is the top's power.
 | `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 22, with the view SDCs and tables of this commit) |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 28) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -162,16 +143,18 @@ the hand-off views, flat timing with the clock measurements on those views,
 and the idle power ratio. Each step runs even when an earlier one fails, and
 the target fails if any did.
 
-Run 22 was built in a fresh clone with an empty build folder, on 8 threads.
-`make final-slice` ran first, at commit 0292e21, whose partition inputs are
-those of the final commit: the partition took 100 min and came out bit for
-bit as run 17's (md5 of its final database, DEF, netlist, abstract and timing
-views). `make signoff` then ran at commit fce3c69, with commit 1271aaa (the
-recorded sign-off figures and the run record, no flow input) pulled in while
-the top was routing: the top took 24 min from synthesis to GDS, and the whole
-target 51 min 01 s. Every step passed. The top's layout is bit for bit that of
-trial 22b, whose `signoff run --record` wrote the figures in
-`runs/signoff.csv`.
+Run 28 was built in a fresh clone with an empty build folder, on 8 threads.
+`make final-slice` ran at commit 4b79aa3, whose partition inputs are those of
+this commit, and took 5 h 21 min on a shared machine; the partition's
+`signoff run` matched every figure recorded for release 1.1. In the same
+build folder, `make place-core` ran at commit 49c3b81 and `make final-core`
+at commit ff0e633, whose flow is that of 49c3b81 (63 min from the tree step
+to GDS). The GDS of both levels was then streamed again by `make final-core`
+with the `flow/merge_gds.py` of commit 2095fd8, which is this commit's. The steps of
+`make signoff` after the layout were run one by one on those databases, the
+sign-offs with `--record` and then `--release`; `make signoff` as one target
+was not run on this release. Every step passed but `make check-core-routed`
+(see Status).
 
 ## Hand-off views
 
@@ -230,13 +213,13 @@ final step of that level.
 
 | Area | State |
 |---|---|
-| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 22's figures |
+| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 28's figures |
 | RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed once in the APB bridge at commit ae112b4 (review rows B1 and B2); the bench's twelve runs pass at RTL, and the reset split run passes in its own build |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
-| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks (run 22) |
-| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS; whole sign-off SIGNOFF PASS, 31 checks (run 22), and at this commit 30 checks (run 23b) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 22) |
-| Release 1.2 | not signed off: the partition passes (run 25); the top with the bridge corrections misses its sign-off in runs 25 to 27; the flow of commit 49c3b81 closes the top's own figures in trial 28b on trial partition views and has not been signed off, see the release paragraph above and `signoff/pending` |
+| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 28) |
+| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 28) |
+| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 28); the check of the H-tree's layers after routing fails (7 of 45 nets, `htree_layers` in `signoff/pending`) |
+| Release 1.2 | commit ad06e39, run 28: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (the GDS copied again after the npc fill) |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
 
