@@ -303,5 +303,5 @@ Open
 - ``make signoff`` as one target was not run on run 28: its steps were run
   one by one, the partition's sign-off beside the top's back end.
 - ``make ci`` passed from a clean clone with an empty ``HOME`` at commit
-  49c3b81 on 4 threads in 22 min 53 s, beside the partition's route; it was
-  not run again after the GDS stream change, which no step of it uses.
+  49c3b81 on 4 threads in 22 min 53 s, beside the partition's route, and at
+  commit 2eb5b54 (release 1.2's documents) in 31 min 35 s.

@@ -118,9 +118,8 @@ simulation, the bridge's reset split run (`make reset-split`, built apart
 because it forces registers inside the APB port), the formal proof behind the
 counter read's multicycle path (with a case that must fail) and the partition
 scan shift simulation. `.ci/run` installs what it needs and calls it. From a
-clean clone, with an empty `HOME`, it passed in 22 min 53 s on 4 threads
-(commit 49c3b81, whose flow is this commit's), beside a partition route on 8
-threads.
+clean clone, with an empty `HOME`, it passed in 31 min 35 s on 4 threads
+(commit 2eb5b54, whose inputs are this commit's).
 
 ## Building
 
