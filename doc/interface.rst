@@ -313,8 +313,8 @@ Port                 Dir   Width  Edge         Description
 ``counter_select``   in    6      north        0-31 port counter, 32 settings counter
 ``counter_clear``    in    1      north        clear the selected counter
 ``counter_data``     out   16     north        selected counter
-``alarm_settings``   out   1      north        a settings parity error in this cycle
-``alarm_parity``     out   1      north        an egress parity error in this cycle
+``alarm_settings``   out   1      north        a settings parity error was found (timing below)
+``alarm_parity``     out   1      north        an egress parity error was found (timing below)
 ``scan_en``          in    1      south        scan shift enable
 ``scan_in``          in    4      south        scan chain inputs
 ``scan_out``         out   4      north        scan chain outputs
