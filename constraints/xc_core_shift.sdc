@@ -83,7 +83,9 @@ set request [get_pins u_apb_port.request_reg/CLK]
 set request_sync [get_pins u_apb_core.u_request_sync.first_reg/D]
 set_max_delay 12.86 -ignore_clock_latency -from $request -to $request_sync
 set_false_path -hold -from $request -to $request_sync
-# core_ready level into its two-stage synchroniser
+# core_ready level into its two-stage synchroniser. After a core reset the core side waits three clk edges past
+# the first that shows core_ready low before it reads the request low, which covers the two synchronisers
+# resolving up to three edges apart under their bounds
 set port_ready [get_pins u_apb_port.u_ready_sync.q_reg/CLK]
 set port_ready_sync [get_pins u_apb_core.u_port_ready_sync.first_reg/D]
 set_max_delay 12.86 -ignore_clock_latency -from $port_ready -to $port_ready_sync
@@ -99,7 +101,7 @@ set ack [get_pins u_apb_core.ack_reg/CLK]
 set ack_sync [get_pins u_apb_port.u_ack_sync.first_reg/D]
 set_max_delay 12.86 -ignore_clock_latency -from $ack -to $ack_sync
 set_false_path -hold -from $ack -to $ack_sync
-# read data and error, stable from before the acknowledge until the request falls
+# read data and error, stable from before the acknowledge until the request falls, and kept through a core reset
 set response [get_pins {u_apb_core.response_data*_reg/CLK u_apb_core.response_error_reg/CLK}]
 set response_capture [get_pins {u_apb_port.prdata*_reg/D u_apb_port.pslverr_reg/D}]
 set_max_delay 12.86 -ignore_clock_latency -from $response -to $response_capture

@@ -830,9 +830,13 @@ Resets
        reset rises
      - the APB state machine through ``core_ready``. After a core reset the
        core side takes no access until it has seen ``core_ready`` low
-       through ``u_apb_core.u_port_ready_sync``, so that an access set up on
-       the first edge after a ``pclk`` stop that spans the reset is not
-       performed
+       through ``u_apb_core.u_port_ready_sync`` and then, three ``clk``
+       edges on or later, the request low, so that an access set up on the
+       first edge after a ``pclk`` stop that spans the reset is not
+       performed, however the two synchronisers resolve. The core reset
+       leaves the answer registers (``response_data``, ``response_error``)
+       as they are, so an access answered before the reset acted ends with
+       its own answer or with PSLVERR
    * - ``presetn``
      - ``u_apb_port.u_reset_sync``, two flops on ``pclk`` with asynchronous
        clear

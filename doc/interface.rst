@@ -284,10 +284,12 @@ A core reset (``rst_n`` low) alone:
 * leaves the map as it is; a map write in progress is performed completely
   or not at all;
 * makes every APB access that starts, or is waiting, while the core is in
-  reset end with PSLVERR. An access whose setup phase begins more than
-  3 ``clk`` cycles and then 3 ``pclk`` cycles after ``rst_n`` rises is
-  performed normally; one that begins earlier may be answered with PSLVERR and
-  then changes nothing.
+  reset end with PSLVERR, but for one whose answer the ``clk`` side gave
+  before the reset acted: that one may instead end with that answer, unchanged,
+  on the first ``pclk`` edge after ``rst_n`` falls. An access whose setup phase
+  begins more than 3 ``clk`` cycles and then 3 ``pclk`` cycles after ``rst_n``
+  rises is performed normally; one that begins earlier may be answered with
+  PSLVERR and then changes nothing.
 
 An APB reset (``presetn`` low) alone:
 

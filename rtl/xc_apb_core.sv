@@ -55,7 +55,7 @@ module xc_apb_core (
   state_t state;
   logic request_seen;
   logic port_ready_seen;
-  logic port_reset_seen;
+  logic [2:0] port_reset_seen;
   logic request_dropped;
   logic [2:0] step;
   logic access_write;
@@ -73,7 +73,8 @@ module xc_apb_core (
 
   // after a core reset the pclk side may not have seen it yet, if pclk stood still meanwhile,
   // and would pass on one more access that it then answers with PSLVERR. So no access is
-  // taken until core_ready from the pclk side has been seen low
+  // taken until core_ready from the pclk side has been seen low, and then the request has been
+  // seen low (WAIT_LOW below)
   xc_sync #(
     .RESET_VALUE (1'b1),
     .ASYNC_RESET (1'b0)
@@ -101,15 +102,16 @@ module xc_apb_core (
 
   // an APB reset can drop the request and reload the holding registers while an access
   // runs here. they are read only in the cycle that starts an access, and an access whose
-  // request fell meanwhile ends without an acknowledge
+  // request fell meanwhile ends without an acknowledge. response_data and response_error
+  // keep their value through a core reset: the pclk side may still take an answer given
+  // before the reset acted, up to its first edge after rst_n falls, and must then get that
+  // answer unchanged
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state <= WAIT_LOW;
       ack <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
       request_dropped <= 1'b0;
-      port_reset_seen <= 1'b0;
+      port_reset_seen <= '0;
       step <= '0;
       access_write <= 1'b0;
       counter_partition <= '0;
@@ -135,11 +137,19 @@ module xc_apb_core (
       end
 
       case (state)
+        // request and core_ready leave the pclk side as registers and cross through synchronisers of
+        // their own, each within its 12.86 ns bound and with a first stage that may resolve one edge
+        // late, so two changes launched on one pclk edge reach the second stages at most three clk
+        // edges apart. A request that the pclk side raised before it saw the reset, and will refuse,
+        // is therefore seen by the third edge after the first that shows core_ready low, and the wait
+        // goes on until it has fallen. Two pclk periods (80 ns or more) separate that fall from the
+        // first request raised after the reset, so the wait ends between the two
         WAIT_LOW: begin
           if (!port_ready_seen) begin
-            port_reset_seen <= 1'b1;
+            port_reset_seen[0] <= 1'b1;
           end
-          if (!request_seen && (port_reset_seen || !port_ready_seen)) begin
+          port_reset_seen[2:1] <= port_reset_seen[1:0];
+          if (!request_seen && port_reset_seen[2]) begin
             state <= IDLE;
           end
         end

@@ -95,7 +95,7 @@ reason = "request level from the APB side into the two-stage request synchronise
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_port.u_ready_sync.q_reg"]
-reason = "core_ready level from the APB side into the two-stage synchroniser on clk, which the core side waits on after a core reset"
+reason = "core_ready level from the APB side into the two-stage synchroniser on clk; after a core reset the core side waits for it low and then, three clk edges on or later, for the request low, so that the two synchronisers may resolve up to three edges apart"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,7 +115,7 @@ reason = "holding registers, loaded before the request rises and stable until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_core.response_data*", "u_apb_core.response_error_reg"]
-reason = "read data and error, loaded before the acknowledge rises and stable until the request falls, so the APB side captures them only after the acknowledge synchroniser"
+reason = "read data and error, loaded before the acknowledge rises and stable until the request falls, a core reset included, so the APB side captures them only after the acknowledge synchroniser"
 
 # inputs that the design does not read
 [[allow]]
