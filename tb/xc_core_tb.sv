@@ -88,6 +88,29 @@ module xc_core_tb;
   localparam int STOP_LONG_WAIT = 100;
   localparam int STOP_WORD = 150;
 
+  // reset answer sweep
+  localparam int ID_READ = 0;
+  localparam int MAP_READ = 1;
+  localparam int COUNTER_READ = 2;
+  localparam int REFUSED_WRITE = 3;
+  localparam int ENDED_PSLVERR = 0;
+  localparam int ENDED_BEFORE = 1;
+  localparam int ENDED_FIRST = 2;
+  localparam int ENDED_WRONG = 3;
+  localparam int ANSWER_PHASES = 2;
+  localparam int ANSWER_RESET = 20;
+  localparam int ANSWER_WORD = 60;
+  localparam int REFUSED_WORD = 61;
+  localparam int ANSWER_PORT = 3;
+  localparam int ANSWER_ERRORS = 12;
+  localparam real ANSWER_STEP = 0.25;
+  // fall offsets end in 0.125 or 0.625 ns, which keeps every fall off the clk and pclk edges
+  localparam real FALL_FIRST = 0.125;
+  // each counter trial needs a fill and a page flip first, about 9400 clk cycles, so the counter read is swept
+  // in coarser steps over the last pclk period of the access alone
+  localparam real COUNTER_STEP = 0.5;
+  localparam real COUNTER_LEAD = 4.0;
+
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 0;
@@ -262,6 +285,12 @@ module xc_core_tb;
   logic [PORT_REGISTERS-1:0] split_before = '0;
   logic [PORT_REGISTERS-1:0] split_differ = '0;
 
+  // fall of rst_n placed from the pclk edge that samples a setup phase
+  int fall_countdown = 0;
+  real fall_offset = 0.0;
+  bit fall_done = 0;
+  int fall_edges = 0;
+
   // edges of frame starts and map alarms
   int frame_word = NONE;
   int alarm_map_rise = NONE;
@@ -288,6 +317,8 @@ module xc_core_tb;
   int pclk_edges = 0;
   bit apb_taken = 0;
   int apb_take_cycle = 0;
+  int apb_take_edges = 0;
+  int apb_answer_edges = 0;
   int frame_after_take = NONE;
 
   // map
@@ -873,6 +904,7 @@ module xc_core_tb;
         return;
       end
       answered = 1;
+      apb_answer_edges = pclk_edges;
       read_data = apb_prdata;
       error = apb_pslverr;
       apb_end = cycle;
@@ -2697,6 +2729,223 @@ module xc_core_tb;
       port_lockstep();
     endtask
 
+    static function string answer_kind(input int kind);
+      case (kind)
+        ID_READ: return "ID read";
+        MAP_READ: return "map read";
+        COUNTER_READ: return "counter read";
+        default: return "refused map write";
+      endcase
+    endfunction
+
+    // The next rising pclk edge lands phase + 0.5 eighths of a clk period after a rising clk edge, with the bridge
+    // idle. Returns at the falling pclk edge before it.
+    static task place_setup(input int phase);
+      int setup_cycle;
+      longint setup_ps;
+      longint stretch_ps;
+      real now;
+      // the pclk side is ready 4 pclk cycles after an answer
+      repeat (4) @(posedge pclk);
+      setup_cycle = cycle + 5;
+      setup_ps = longint'((2 * setup_cycle + 1) * clk_period * 500.0 + (phase + 0.5) * clk_period * 1000.0 / STOP_PHASES);
+      now = $realtime;
+      stretch_ps = setup_ps - longint'(now * 1000.0) - longint'(pclk_period * 1000.0);
+      if (stretch_ps < 0) begin
+        $display("BENCH FAIL bench: setup edge at %0d ps is too close, now at %0.3f ns", setup_ps, now);
+        $finish;
+      end
+      pclk_stretch = real'(stretch_ps) / 1000.0;
+      @(negedge pclk);
+    endtask
+
+    // access of one kind and the answer it must give, a refused write's being the map word it leaves unchanged
+    static task answer_prepare(input int kind, output logic [11:0] address, output logic [31:0] expected,
+                               output logic [31:0] write_data);
+      int count;
+      write_data = '0;
+      case (kind)
+        ID_READ: begin
+          address = ID_ADDRESS;
+          expected = ID_VALUE;
+        end
+        MAP_READ: begin
+          address = map_address(ANSWER_WORD);
+          expected = map_shadow[ANSWER_WORD];
+        end
+        COUNTER_READ: begin
+          fill_and_swap(map_case);
+          inject(ANSWER_PORT, 4'b0001, ANSWER_ERRORS);
+          wait_cycles(ANSWER_ERRORS + 2 * LATENCY);
+          count = 0;
+          address = counter_address(0, 0);
+          for (int port = 0; port < PORTS; port++) begin
+            if (expected_count[0][port] > count) begin
+              count = expected_count[0][port];
+              address = counter_address(0, port);
+            end
+          end
+          if (count == 0) begin
+            fail("bench: no counter of partition 0 counted the injected parity errors");
+          end
+          expected = 32'(count);
+        end
+        default: begin
+          commit_map();
+          address = map_address(REFUSED_WORD);
+          expected = map_shadow[REFUSED_WORD];
+          write_data = ~expected;
+        end
+      endcase
+    endtask
+
+    // pclk edge, counted from the setup edge, on which the access ends without a core reset
+    static task answer_reference(input int kind, input int phase, output int end_edge);
+      logic [11:0] address;
+      logic [31:0] expected;
+      logic [31:0] write_data;
+      logic [31:0] data;
+      bit error;
+      bit answered;
+      answer_prepare(kind, address, expected, write_data);
+      place_setup(phase);
+      apb_access_now(kind == REFUSED_WRITE, address, write_data, 4'hF, ANSWER_CYCLES, data, error, answered);
+      end_edge = apb_answer_edges - apb_take_edges;
+      if (!answered) begin
+        fail($sformatf("%s without a core reset not answered within %0d pclk cycles", answer_kind(kind), ANSWER_CYCLES));
+        end_edge = 3;
+      end else if (kind == REFUSED_WRITE && !error) begin
+        fail("refused map write without a core reset ended without PSLVERR");
+      end else if (kind != REFUSED_WRITE && (error || data !== expected)) begin
+        fail($sformatf("%s without a core reset: PSLVERR %0d, data %h, expected %h", answer_kind(kind), error, data,
+                       expected));
+      end
+      note($sformatf("%s, phase %0d: answered on pclk edge %0d after the setup edge", answer_kind(kind), phase, end_edge));
+      core_reset(ANSWER_RESET);
+      if (kind == REFUSED_WRITE) begin
+        expect_map(REFUSED_WORD, REFUSED_WORD);
+      end
+    endtask
+
+    // One access with rst_n falling offset ns after the pclk edge that samples its setup phase. It must end with
+    // PSLVERR, or with its own answer on or before the first pclk edge after the fall. The core reset is then
+    // completed, so that every trial starts from the same state.
+    static task answer_trial(input int kind, input int phase, input real offset, output int outcome);
+      logic [11:0] address;
+      logic [31:0] expected;
+      logic [31:0] write_data;
+      logic [31:0] data;
+      bit error;
+      bit answered;
+      int after;
+      string what;
+      what = $sformatf("%s with rst_n falling %0.3f ns after the setup edge, phase %0d", answer_kind(kind), offset, phase);
+      answer_prepare(kind, address, expected, write_data);
+      place_setup(phase);
+      fall_done = 0;
+      fall_offset = offset;
+      fall_countdown = 1;
+      apb_access_now(kind == REFUSED_WRITE, address, write_data, 4'hF, ANSWER_CYCLES, data, error, answered);
+      while (!fall_done) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+      after = apb_answer_edges - fall_edges;
+
+      outcome = ENDED_WRONG;
+      if (!answered) begin
+        fail($sformatf("%s: not answered within %0d pclk cycles", what, ANSWER_CYCLES));
+      end else if (error) begin
+        outcome = ENDED_PSLVERR;
+      end else if (kind == REFUSED_WRITE) begin
+        fail($sformatf("%s: ended without PSLVERR on pclk edge %0d after the fall", what, after));
+      end else if (after > 1) begin
+        fail($sformatf("%s: ended without PSLVERR on pclk edge %0d after the fall, data %h", what, after, data));
+      end else if (data !== expected) begin
+        fail($sformatf("%s: ended without PSLVERR and with data %h in place of %h", what, data, expected));
+      end else begin
+        outcome = after > 0 ? ENDED_FIRST : ENDED_BEFORE;
+      end
+
+      wait_until(reset_fall + ANSWER_RESET);
+      rst_n = 1;
+      wait_cycles(16);
+      alarm_watch = 1;
+      if (kind == REFUSED_WRITE) begin
+        reg_read(address, data);
+        if (data !== expected) begin
+          fail($sformatf("%s: map word %0d went from %h to %h", what, REFUSED_WORD, expected, data));
+          map_shadow[REFUSED_WORD] = data;
+        end
+      end
+    endtask
+
+    static task answer_sweep(input int kind, input int phase);
+      int end_edge;
+      int outcome;
+      int trials;
+      int count [4];
+      real first;
+      real last;
+      real step;
+      real offset;
+      real wrong_first;
+      real wrong_last;
+      answer_reference(kind, phase, end_edge);
+      step = ANSWER_STEP;
+      first = FALL_FIRST;
+      if (kind == COUNTER_READ) begin
+        step = COUNTER_STEP;
+        first = (end_edge - 1) * pclk_period - COUNTER_LEAD + FALL_FIRST;
+      end
+      last = end_edge * pclk_period + 1.0;
+      count = '{0, 0, 0, 0};
+      trials = 0;
+      offset = first;
+      wrong_first = 0.0;
+      wrong_last = 0.0;
+      while (offset < last) begin
+        answer_trial(kind, phase, offset, outcome);
+        if (outcome == ENDED_WRONG && count[ENDED_WRONG] == 0) begin
+          wrong_first = offset;
+        end
+        if (outcome == ENDED_WRONG) begin
+          wrong_last = offset;
+        end
+        count[outcome]++;
+        trials++;
+        offset = first + trials * step;
+      end
+      note($sformatf("%s, phase %0d: %0d fall times from %0.3f to %0.3f ns: %0d PSLVERR, %0d answered before the fall, %0d on the first pclk edge after it, %0d wrong",
+                     answer_kind(kind), phase, trials, first, offset - step, count[ENDED_PSLVERR], count[ENDED_BEFORE],
+                     count[ENDED_FIRST], count[ENDED_WRONG]));
+      if (count[ENDED_WRONG] != 0) begin
+        note($sformatf("%s, phase %0d: wrong outcomes for falls from %0.3f to %0.3f ns", answer_kind(kind), phase,
+                       wrong_first, wrong_last));
+      end
+    endtask
+
+    static task run_reset_answer();
+      int index;
+      watchdog_cycles = 1500000;
+      power_on();
+      load_case("identity", index);
+      load_map(index);
+      if (map_shadow[ANSWER_WORD] == '0) begin
+        fail($sformatf("bench: map word %0d of %s is 0, so a cleared answer would pass for it", ANSWER_WORD, case_name[index]));
+      end
+
+      for (int phase = 0; phase < STOP_PHASES; phase += STOP_PHASES / ANSWER_PHASES) begin
+        answer_sweep(ID_READ, phase);
+        answer_sweep(MAP_READ, phase);
+        answer_sweep(REFUSED_WRITE, phase);
+      end
+      answer_sweep(COUNTER_READ, 0);
+      expect_map(0, MAP_WORDS - 1);
+      expect_status(32'hFFFF_FFFF, 32'h0, "after the reset answer run");
+      expect_alarm(32'h0, "after the reset answer run");
+    endtask
+
     static task finish_bench();
       running = 0;
       if (errors == 0) begin
@@ -2754,6 +3003,7 @@ module xc_core_tb;
     if (apb_psel && !apb_taken) begin
       apb_taken = 1;
       apb_take_cycle = cycle;
+      apb_take_edges = pclk_edges;
       if (frame_after_take != NONE) begin
         next_frame = cycle + frame_after_take;
         frame_after_take = NONE;
@@ -2952,6 +3202,23 @@ module xc_core_tb;
   end
 `endif
 
+  // rst_n is set from module code at the planned instant, since a change made in a class method would reach the
+  // design only at the port copy's next whole nanosecond
+  always @(posedge pclk) begin
+    if (fall_countdown > 0) begin
+      fall_countdown--;
+      if (fall_countdown == 0) begin
+        #(fall_offset);
+        alarm_watch = 0;
+        rst_n = 0;
+        dut_rst_n = 0;
+        bench::reset_model();
+        fall_edges = pclk_edges;
+        fall_done = 1;
+      end
+    end
+  end
+
   always @(negedge clk) begin
     if (alarm_map === 1'b1 && last_alarm_map !== 1'b1) begin
       alarm_map_rise = cycle;
@@ -2990,6 +3257,7 @@ module xc_core_tb;
       "refusals": bench::run_refusals();
       "pclk_stop": bench::run_pclk_stop();
       "reset_split": bench::run_reset_split();
+      "reset_answer": bench::run_reset_answer();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_cycles(LATENCY + 4);
