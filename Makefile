@@ -33,7 +33,7 @@ SLICE_SDC = constraints/xc_slice_func.sdc constraints/xc_slice_shift.sdc
 
 all: place-slice slice-views check-slice
 
-ci: model-check derate-check function-slice function-core bench-cases reset-split synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
+ci: model-check derate-check function-slice function-core bench-cases reset-split reset-skew synth-core gpl-slice check-slice-gpl check-cases early-slice place-core check-core early-core reset-sim multicycle-proof scan-sim
 
 include flow/xc_core.mk
 include flow/xc_slice_back.mk
@@ -44,6 +44,7 @@ include tests/flat_timing/rules.mk
 include tests/multicycle/rules.mk
 include tests/bench_cases/rules.mk
 include tests/reset_split/rules.mk
+include tests/reset_skew/rules.mk
 
 # synthesis
 synth-slice: $(SLICE)/1_synth.v
@@ -240,6 +241,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) check-core-routed" \
 	"$(MAKE) reset-sim" \
 	"$(MAKE) reset-split" \
+	"$(MAKE) reset-skew" \
 	"$(MAKE) multicycle-proof" \
 	"$(MAKE) scan-sim" \
 	"$(MAKE) scan-sim-top SCAN_TOP_DATABASE=$(BUILD)/xc_core/final.odb SCAN_SLICE_DATABASE=$(SLICE)/final.odb" \

@@ -111,6 +111,16 @@ module xc_core_tb;
   localparam real COUNTER_STEP = 0.5;
   localparam real COUNTER_LEAD = 4.0;
 
+  // reset skew
+  localparam int COMMIT_WRITE = 0;
+  localparam int MAP_WRITE = 1;
+  localparam int ALARM_CLEAR = 2;
+  localparam int COUNTER_CLEAR = 3;
+  localparam int SKEW_DELAYS = 3;
+  localparam int SKEW_WAIT = 30;
+  localparam int SKEW_WORD = 300;
+  localparam int SKEW_SETTLE = 8;
+
   logic clk = 0;
   logic pclk = 0;
   logic rst_n = 0;
@@ -290,6 +300,13 @@ module xc_core_tb;
   real fall_offset = 0.0;
   bit fall_done = 0;
   int fall_edges = 0;
+
+  // request synchroniser held back, and the core side's outputs seen meanwhile
+  int skew_delay = 0;
+  bit skew_armed = 0;
+  bit skew_held = 0;
+  bit skew_watch = 0;
+  logic [5:0] skew_seen = '0;
 
   // edges of frame starts and map alarms
   int frame_word = NONE;
@@ -2946,6 +2963,200 @@ module xc_core_tb;
       expect_alarm(32'h0, "after the reset answer run");
     endtask
 
+    static function string skew_kind(input int kind);
+      case (kind)
+        COMMIT_WRITE: return "commit";
+        MAP_WRITE: return "map write";
+        ALARM_CLEAR: return "ALARM clear";
+        default: return "counter clear";
+      endcase
+    endfunction
+
+    static function string seen_names(input logic [5:0] seen);
+      string text;
+      string names [6];
+      names = '{"command_commit", "command_cancel", "alarm_clear", "counter_access", "counter_clear", "map select"};
+      text = "";
+      for (int index = 0; index < 6; index++) begin
+        if (seen[index]) begin
+          text = text == "" ? names[index] : {text, " ", names[index]};
+        end
+      end
+      return text == "" ? "nothing" : text;
+    endfunction
+
+    static task skew_access(input int kind, output bit write, output logic [11:0] address, output logic [31:0] data);
+      write = 1;
+      case (kind)
+        COMMIT_WRITE: begin
+          address = CONTROL_ADDRESS;
+          data = COMMIT;
+        end
+        MAP_WRITE: begin
+          address = map_address(SKEW_WORD);
+          data = ~map_shadow[SKEW_WORD];
+        end
+        ALARM_CLEAR: begin
+          address = ALARM_ADDRESS;
+          data = ALARM_DEFINED;
+        end
+        default: begin
+          address = counter_address(1, 5);
+          data = '0;
+        end
+      endcase
+    endtask
+
+    // core side outputs that perform each kind: command_commit, map select, alarm_clear, counter_clear
+    static function logic [5:0] skew_effect(input int kind);
+      case (kind)
+        COMMIT_WRITE: return 6'b000001;
+        MAP_WRITE: return 6'b100000;
+        ALARM_CLEAR: return 6'b000100;
+        default: return 6'b010000;
+      endcase
+    endfunction
+
+    // A write set up on the first rising pclk edge P1 after pclk was held low across a core reset, SKEW_WAIT clk
+    // cycles after rst_n rose. The pclk side still reads core_ready high and raises the request on P1, while
+    // core_ready falls on the same edge. The first stage of the request synchroniser is held at its old value for
+    // delay clk edges after P1, so the request reaches the core side that much later than core_ready. The core
+    // reset clears every alarm and counter and pclk cannot run an access before P1, so an ALARM or counter clear
+    // performed by mistake is seen on the core side's outputs alone.
+    static task skew_trial(input int kind, input int delay, input int phase, output bit wrong);
+      int fall;
+      int rise;
+      int setup_cycle;
+      int stopped_edges;
+      longint restart_ps;
+      longint stretch_ps;
+      real now;
+      logic [11:0] address;
+      logic [31:0] write_data;
+      logic [31:0] data;
+      logic [31:0] status;
+      bit write;
+      bit error;
+      bit answered;
+      string what;
+      what = $sformatf("%s at the pclk restart after a core reset with the request %0d clk edges late in phase %0d",
+                       skew_kind(kind), delay, phase);
+      skew_access(kind, write, address, write_data);
+
+      // stop planned on a rising pclk edge with the bridge idle
+      repeat (6) @(posedge pclk);
+      fall = cycle + 4;
+      rise = fall + STOP_RESET;
+      setup_cycle = rise + SKEW_WAIT;
+      restart_ps = longint'((2 * setup_cycle + 1) * clk_period * 500.0 + (phase + 0.5) * clk_period * 1000.0 / STOP_PHASES);
+      now = $realtime;
+      stretch_ps = restart_ps - longint'(now * 1000.0) - longint'(pclk_period * 1000.0);
+      pclk_stretch = real'(stretch_ps) / 1000.0;
+      @(negedge pclk);
+      stopped_edges = pclk_edges;
+
+      // core reset and access
+      fork
+        begin
+          wait_until(fall);
+          alarm_watch = 0;
+          rst_n = 0;
+          reset_model();
+          wait_until(rise);
+          rst_n = 1;
+        end
+        begin
+          wait_until(setup_cycle);
+          if (pclk_edges != stopped_edges) begin
+            $display("BENCH FAIL bench: pclk ran during its stop");
+            $finish;
+          end
+          skew_seen = '0;
+          skew_held = 0;
+          skew_watch = 1;
+          skew_delay = delay;
+          skew_armed = 1;
+          apb_access_now(write, address, write_data, 4'hF, ANSWER_CYCLES, data, error, answered);
+        end
+      join
+      expect_take(setup_cycle + 1);
+      wait_cycles(SKEW_SETTLE);
+      skew_watch = 0;
+      wrong = !answered || !error || skew_seen != '0;
+      if (delay > 0 && !skew_held) begin
+        fail($sformatf("bench: %s: the request synchroniser was not held", what));
+      end
+      if (!answered) begin
+        fail($sformatf("%s: not answered within %0d pclk cycles", what, ANSWER_CYCLES));
+      end else if (!error) begin
+        fail($sformatf("%s: answered without PSLVERR, core side drove %s", what, seen_names(skew_seen)));
+      end else if (skew_seen != '0) begin
+        fail($sformatf("%s: answered with PSLVERR but performed, core side drove %s", what, seen_names(skew_seen)));
+      end
+
+      // nothing left behind, then the same access performed normally
+      repeat (3) @(posedge pclk);
+      read_status(status);
+      if (status[FILL_BUSY]) begin
+        fail($sformatf("%s: a fill runs after the refused access", what));
+      end
+      if (kind == MAP_WRITE) begin
+        reg_read(address, data);
+        if (data !== map_shadow[SKEW_WORD]) begin
+          fail($sformatf("%s: map word %0d went from %h to %h", what, SKEW_WORD, map_shadow[SKEW_WORD], data));
+          map_shadow[SKEW_WORD] = data;
+        end
+      end
+      skew_seen = '0;
+      skew_watch = 1;
+      apb_transfer(write, address, write_data, 4'hF, data, error);
+      wait_cycles(SKEW_SETTLE);
+      skew_watch = 0;
+      if (error) begin
+        fail($sformatf("%s: the next %s was answered with PSLVERR", what, skew_kind(kind)));
+      end else if ((skew_seen & skew_effect(kind)) != skew_effect(kind)) begin
+        fail($sformatf("%s: the next %s was answered OKAY, core side drove %s", what, skew_kind(kind),
+                       seen_names(skew_seen)));
+      end
+      if (kind == MAP_WRITE && !error) begin
+        map_shadow[SKEW_WORD] = write_data;
+        expect_map(SKEW_WORD, SKEW_WORD);
+      end
+      if (kind == COMMIT_WRITE) begin
+        reg_write(CONTROL_ADDRESS, CANCEL);
+      end
+      alarm_watch = 1;
+    endtask
+
+    static task run_reset_skew();
+      int index;
+      int wrong_phases;
+      bit wrong;
+      watchdog_cycles = 80000;
+      power_on();
+      if (!SPLIT_FORCES) begin
+        fail("bench: reset_skew holds the request synchroniser inside the APB core and needs the bench built with BENCH_INSIDE defined");
+        return;
+      end
+      load_case("identity", index);
+      load_map(index);
+
+      for (int kind = COMMIT_WRITE; kind <= COUNTER_CLEAR; kind++) begin
+        for (int delay = 0; delay < SKEW_DELAYS; delay++) begin
+          wrong_phases = 0;
+          for (int phase = 0; phase < STOP_PHASES; phase++) begin
+            skew_trial(kind, delay, phase, wrong);
+            wrong_phases += wrong;
+          end
+          note($sformatf("%s at the pclk restart, request %0d clk edges late: %0d of %0d phases not refused cleanly",
+                         skew_kind(kind), delay, wrong_phases, STOP_PHASES));
+        end
+      end
+      expect_map(0, MAP_WORDS - 1);
+      expect_status(32'hFFFF_FFFF, 32'h0, "after the reset skew run");
+      expect_alarm(32'h0, "after the reset skew run");
+    endtask
+
     static task finish_bench();
       running = 0;
       if (errors == 0) begin
@@ -3219,6 +3430,30 @@ module xc_core_tb;
     end
   end
 
+  // The request synchroniser and the core side's outputs are inside the design, so this part too is built only
+  // with BENCH_INSIDE defined.
+`ifdef BENCH_INSIDE
+  always @(posedge pclk) begin
+    if (skew_armed) begin
+      skew_armed = 0;
+      if (skew_delay > 0) begin
+        force dut.u_apb_core.u_request_sync.first = 1'b0;
+        skew_held = 1;
+        repeat (skew_delay) @(posedge clk);
+        #(SPLIT_STEP);
+        release dut.u_apb_core.u_request_sync.first;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (skew_watch) begin
+      skew_seen |= {!dut.u_apb_core.map_select_n, |dut.u_apb_core.counter_clear, dut.u_apb_core.counter_access,
+                    |dut.u_apb_core.alarm_clear, dut.u_apb_core.command_cancel, dut.u_apb_core.command_commit};
+    end
+  end
+`endif
+
   always @(negedge clk) begin
     if (alarm_map === 1'b1 && last_alarm_map !== 1'b1) begin
       alarm_map_rise = cycle;
@@ -3258,6 +3493,7 @@ module xc_core_tb;
       "pclk_stop": bench::run_pclk_stop();
       "reset_split": bench::run_reset_split();
       "reset_answer": bench::run_reset_answer();
+      "reset_skew": bench::run_reset_skew();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     bench::wait_cycles(LATENCY + 4);
