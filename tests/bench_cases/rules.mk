@@ -1,6 +1,6 @@
 # the testbench on copies of the RTL, each damaged by one case, must fail each run for the reason given
-# reset_split forces registers inside the APB port, which the design's bench may not do, so its case builds the
-# bench with BENCH_INSIDE defined
+# reset_split and reset_skew force registers inside the design, which the design's bench may not do, so their
+# cases build the bench with BENCH_INSIDE defined
 .PHONY: bench-cases
 
 bench_case = THREADS=$(THREADS) tests/bench_cases/run.sh $(1) $(2) $(3) '$(4)'
@@ -16,3 +16,5 @@ bench-cases: tests/bench_cases/run.sh tb/xc_core_tb.sv $(wildcard rtl/*.sv)
 	VERILATOR='verilator -DBENCH_INSIDE' $(call bench_case,ready_first_stage,xc_ready_sync.sv,reset_split,ID read after the core reset not answered within)
 	$(call bench_case,refusal_stale,xc_control.sv,refusals,commit performed on edge F + 1 was refused)
 	$(call bench_case,stopped_reset_missed,xc_apb_core.sv,pclk_stop,answered with PSLVERR but performed)
+	$(call bench_case,answer_cleared,xc_apb_core.sv,reset_answer,without PSLVERR and with data 00000000 in place of 58430001)
+	VERILATOR='verilator -DBENCH_INSIDE' $(call bench_case,skew_wait_short,xc_apb_core.sv,reset_skew,request 2 clk edges late in phase 0: answered with PSLVERR but performed)
