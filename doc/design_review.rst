@@ -421,8 +421,9 @@ that covers it.
 Bridge review
 -------------
 
-A read of the APB bridge of release 1.1 against the interface found two
-faults that zero-delay simulation cannot show.
+Reads of the APB bridge against the interface found four faults that
+zero-delay simulation cannot show, B1 and B2 in release 1.1 and B3 and B4 in
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -458,3 +459,31 @@ faults that zero-delay simulation cannot show.
      - ``xc_control`` gives the refusal as the deciding edge leaves the
        state (``commands_refused``).
      - ``refusals`` and its bench case ``refusal_stale``.
+   * - B3
+     - A core reset cleared ``response_data`` and ``response_error`` on the
+       ``clk`` side while the ``pclk`` side, which sees the reset through one
+       synchroniser stage, could still take them with the acknowledge seen
+       high on its first edge after ``rst_n`` fell. An ID, map or counter
+       read could end with PSLVERR 0 and data 0, and a refused map write
+       with PSLVERR 0.
+     - serious
+     - The two answer registers take no reset. The Resets rule of the
+       interface states that an access answered before the reset acted may
+       end with that answer on the first ``pclk`` edge after ``rst_n`` falls.
+     - ``reset_answer`` (the fall of ``rst_n`` swept across the answer of
+       each access kind) and its bench case ``answer_cleared``.
+   * - B4
+     - After a core reset the ``clk`` side left WAIT_LOW on the first edge
+       that showed ``core_ready`` low with the request low. The two levels
+       cross through separate synchronisers, so a request raised on the first
+       ``pclk`` edge after a stop that spans the reset could be seen one or
+       two edges after ``core_ready``'s fall, then performed and answered
+       with PSLVERR.
+     - serious
+     - WAIT_LOW ends only on an edge three or more past the first that shows
+       ``core_ready`` low, with the request low. Two changes launched on one
+       ``pclk`` edge reach the second stages at most three ``clk`` edges
+       apart under their 12.86 ns bounds.
+     - ``reset_skew`` (``make reset-skew``, the request synchroniser's first
+       stage held 0 to 2 edges late at eight ``pclk`` phases) and its bench
+       case ``skew_wait_short``.
