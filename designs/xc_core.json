@@ -67,7 +67,6 @@
       "+test=edges",
       "+test=refusals",
       "+test=pclk_stop",
-      "+test=reset_answer",
       "+test=faults +sram_fault=u_settings0:5:65:40000:40480,u_settings0:22:72:41000:41480,u_settings1:2:79:42000:42480,u_settings1:14:86:43000:43480,u_settings1:25:93:44000:44480,u_settings2:6:100:45000:45480,u_settings2:19:107:46000:46480,u_settings3:3:66:47000:47480,u_settings3:15:73:48000:48480,u_settings3:24:80:49000:49480,u_settings4:4:87:50000:50480,u_settings4:17:94:51000:51480,u_settings2:28:101:52000:52480,u_settings0:29:108:53000:53480,u_settings1:30:67:54000:54480,u_settings2:31:74:55000:55480,u_settings3:29:81:56000:56480,u_settings4:25:88:57000:57480,u_settings4:31:95:58000:58480,u_settings3:10:64:65000:130600,u_settings1:8:84:133600:143600"
     ]
   },

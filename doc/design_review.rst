@@ -471,7 +471,8 @@ release 1.2.
        interface states that an access answered before the reset acted may
        end with that answer on the first ``pclk`` edge after ``rst_n`` falls.
      - ``reset_answer`` (the fall of ``rst_n`` swept across the answer of
-       each access kind) and its bench case ``answer_cleared``.
+       each access kind), the second part of the ``resets`` run, and its
+       bench case ``answer_cleared``.
    * - B4
      - After a core reset the ``clk`` side left WAIT_LOW on the first edge
        that showed ``core_ready`` low with the request low. The two levels

@@ -3484,7 +3484,11 @@ module xc_core_tb;
       "engine": bench::run_engine();
       "swap": bench::run_swap();
       "errors": bench::run_errors();
-      "resets": bench::run_resets();
+      "resets": begin
+        bench::run_resets();
+        bench::core_reset(20);
+        bench::run_reset_answer();
+      end
       "frames": bench::run_frames();
       "counters": bench::run_counters();
       "edges": bench::run_edges();
