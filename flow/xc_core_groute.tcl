@@ -109,6 +109,8 @@ set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.1
 set_global_routing_layer_adjustment met5 0.0
+source [file dirname [info script]]/htree_guides.tcl
+htree_reserve
 tap_pins disconnect
 global_route -congestion_iterations 30 -allow_congestion
 tap_pins connect
@@ -162,7 +164,6 @@ foreach corner {slow fast} {
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap} -digits 3
 
 # h-tree guides
-source [file dirname [info script]]/htree_guides.tcl
 puts "h-tree nets guided: [htree_guides]"
 
 # pclk feed

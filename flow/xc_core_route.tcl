@@ -18,6 +18,9 @@ detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -dro
 # the partitions' clock pins leave their nets meanwhile, since the global router cannot reach them (GRT-0232)
 if {[drt::detailed_route_num_drvs] < 20 && [check_antennas] > 0} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    source [file dirname [info script]]/htree_guides.tcl
+    htree_reserve
     set taps {}
     for {set slice 0} {$slice < 4} {incr slice} {
         set pin [$block findITerm u_slice$slice/clk]
@@ -31,8 +34,6 @@ if {[drt::detailed_route_num_drvs] < 20 && [check_antennas] > 0} {
     global_connect
     # the antenna round writes fresh global routes for every net, and the h-tree's would let detailed routing
     # lay its wires on met3: the first wires of four region branches took 81 to 584 um of met3 in run 22
-    set dbu [$block getDbUnitsPerMicron]
-    source [file dirname [info script]]/htree_guides.tcl
     puts "h-tree nets guided again: [htree_guides]"
     detailed_route -output_drc $reports/7_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 }
