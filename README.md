@@ -114,8 +114,9 @@ levels, the testbench on copies of the RTL that cases in `tests/cases/`
 damage (each must fail for its reason), synthesis of both levels, the
 partition flow through placement and the top flow through placement with their floorplan and scan checks and
 damaged cases, the early sign-off of both levels, the four-state reset
-simulation, the bridge's reset split run (`make reset-split`, built apart
-because it forces registers inside the APB port), the formal proof behind the
+simulation, the bridge's reset split and reset skew runs (`make reset-split`
+and `make reset-skew`, built apart because they force registers inside the
+bridge), the formal proof behind the
 counter read's multicycle path (with a case that must fail) and the partition
 scan shift simulation. `.ci/run` installs what it needs and calls it. From a
 clean clone, with an empty `HOME`, it passed in 31 min 35 s on 4 threads
@@ -213,7 +214,7 @@ final step of that level.
 | Area | State |
 |---|---|
 | Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 28's figures |
-| RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed once in the APB bridge at commit ae112b4 (review rows B1 and B2); the bench's twelve runs pass at RTL, and the reset split run passes in its own build |
+| RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed in the APB bridge at commits ae112b4 (review rows B1 and B2) and 35d3a16 (rows B3 and B4); the bench's twelve runs pass at RTL, and the reset split and reset skew runs pass in their own builds |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 28) |
 | Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 28) |
