@@ -413,12 +413,14 @@ proc signal_antenna_gates {} {
 }
 
 # slew, capacitance and antennas on signal nets
-# each round is judged on a fresh extraction and on the routed wires, and another follows while the count of
-# nets and gates to repair falls
+# each round is judged on a fresh extraction and on the routed wires, and another follows until nothing is left
+# to repair or the count of nets and gates has not fallen in two rounds: in run 29 the third round's reroute
+# put one net over a limit as it cleared another, and a stop at the first round without progress left both
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set repeater 0
 set markers [router_markers $reports/7_route_drc.rpt]
 set last inf
+set stalls 0
 set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 6}]
 for {set round 1} {$round <= $rounds} {incr round} {
     set violator_nets [signal_violator_nets]
@@ -439,8 +441,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set count [expr {[dict size $violator_nets] + [llength $gates]}]
     puts "round $round: signal nets over a limit [dict size $violator_nets], gates over the antenna ratio [llength $gates]"
-    if {$count == 0 || $count >= $last} break
-    set last $count
+    if {$count == 0} break
+    if {$count >= $last} {
+        incr stalls
+        if {$stalls >= 2} break
+    }
+    set last [expr {min($last, $count)}]
 
     set state [snapshot]
     global_route -start_incremental
@@ -457,6 +463,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # through five rounds, so every net over a limit with 100 um of wire or more takes the repeater
     dict for {name timer_name} $violator_nets {
         set net [$block findNet $name]
+
+        # a register keeps its size, so a register over a limit gets a buf_8 beside it for all its loads: in run 29
+        # a halfway repeater each round left u_apb_port.state[1]_reg's sdfrtp_2 at 0.56 ns
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+            set box [[$driver getInst] getBBox]
+            set point [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+            puts [format "buffer beside register %s at %.2f %.2f um" [[$driver getInst] getName] {*}$point]
+            insert_buffer -net $timer_name -load_pins [get_pins -of_objects [get_nets $timer_name] -filter "direction == input"] \
+                -buffer_cell sky130_fd_sc_hd__buf_8 -location $point \
+                -buffer_name eco_repeater_$repeater -net_name eco_repeater_$repeater
+            incr repeater
+            continue
+        }
+
         if {[wire_length $net] < 100 * $dbu} continue
         lassign [halfway $net] point far
         if {$point eq ""} continue
