@@ -321,14 +321,15 @@ that covers it.
      - serious
      - The guides are laid again after that round and ahead of the repair
        stage's detailed route, and the far split carries a first leg for
-       each leaf. ``check-core-routed`` holds every tree wire to 15 um a
-       pin below met4 on the final database. Open: the met5 straps leave
-       three tracks between them and three or four tree wires share each
-       branch row, so some legs still fall to met3. Lanes of their own for
-       the region branches cleared them but moved slice 1's first wire to
-       met1 and broke the tap spread (run 23 record).
+       each leaf. The met5 straps lie on the met5 tracks, which leaves three
+       usable tracks in each gap between them (two when they lay 0.34 um off
+       the grid), each met5 leg's guide spans five gcells with the met4
+       guides at its ends across the same rows, and the global router gives
+       signals no met5 capacity along those rows. ``check-core-routed``
+       holds every tree wire to 15 um a pin below met4 on the final
+       database, and passes from run 29 on.
      - ``check-core-routed`` and its case with one tree wire moved to met3
-       (run 23b), listed in ``signoff/pending`` while it fails.
+       (run 23b).
    * - H4
      - The tap spread of run 22 was 133 ps against 150 ps. Slice 1's two
        branch wires carried 44 and 24 fF more than those of slice 2, its
