@@ -469,7 +469,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set driver [$net getFirstOutput]
         if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
             set box [[$driver getInst] getBBox]
-            set point [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
             puts [format "buffer beside register %s at %.2f %.2f um" [[$driver getInst] getName] {*}$point]
             insert_buffer -net $timer_name -load_pins [get_pins -of_objects [get_nets $timer_name] -filter "direction == input"] \
                 -buffer_cell sky130_fd_sc_hd__buf_8 -location $point \
