@@ -341,7 +341,10 @@ that covers it.
        met4-met5 clock layers (global routing did not converge) could be
        kept; the report stage now lists every tap at both corners on
        extracted parasitics. Run 23b reads 109 ps slow and 57 ps fast, run
-       24 92 ps and 51 ps.
+       24 92 ps and 51 ps, run 28 104 ps and 53 ps. Run 29, with every tree
+       wire on met4 and met5, reads 181 ps slow (``clk_tap_north`` 2.597 ns
+       to ``clk_tap_strip`` 2.778 ns) and 57 ps fast, over the target at the
+       slow corner (``tap_spread`` in ``signoff/pending``).
      - Flat timing and the report stage's tap list (runs 23b and 24).
    * - H5
      - The repair stage took a round when the worst slack did not go

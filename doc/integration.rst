@@ -7,20 +7,21 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-This is release 1.2, run 28, which rebuilt both levels from a clean checkout
-and gives SIGNOFF PASS at both levels with the release bars. Each table names
-the run whose layout it was measured on. The static drop and power, scan
+This is release 1.3, run 29, which rebuilt both levels from an empty build
+folder and gives SIGNOFF PASS at both levels with the release bars. Each table
+names the run whose layout it was measured on. The static drop and power, scan
 chain, reference pin, clock latency, shift mode, top port and partition port
-tables are those of run 28; the last five are written by flat timing's table
+tables are those of run 29; the last five are written by flat timing's table
 script from that run's hand-off views. The outline, placement, pin,
-partition pin and supply grid tables keep run 20's name: the floorplan
-scripts, pin places and grid have not changed since, and the outlines were
-fixed to those sites and rows. The clock pin, branch wire, H-tree and region
+and partition pin tables keep run 20's name: the floorplan
+scripts and pin places have not changed since, and the outlines were fixed
+to those sites and rows. The supply grid table is run 29's, which moved the
+top's met5 straps 0.34 um south onto the met5 routing tracks. The clock pin, branch wire, H-tree and region
 tap tables are those of run 22, whose tree construction the top flow of run
-28 keeps; run 28 adds the split of wide region leaf nets described under
-Clocks, and its tap arrivals are in the clock latency table. The partition's
-budget table keeps run 20's name. The SRAMs have a typical-only timing view,
-so a figure that rests on it is marked as an estimate.
+29 keeps; run 28 added the split of wide region leaf nets described under
+Clocks, and run 29's tap arrivals are in the clock latency table. The
+partition's budget table keeps run 20's name. The SRAMs have a typical-only
+timing view, so a figure that rests on it is marked as an estimate.
 
 Outline
 -------
@@ -318,7 +319,7 @@ The top's supplies are ``VDD`` and ``VSS``. The partitions (``VPWR``,
 pin shapes (its two horizontal ring sides and 67 horizontal straps across the
 core).
 
-.. list-table:: Supply grid, run 20
+.. list-table:: Supply grid, run 29
    :header-rows: 1
 
    * - Level
@@ -334,10 +335,11 @@ core).
      -
    * - ``xc_core``
      - met5
-     - horizontal straps, pins of the block (the lowest ``VSS`` strap from
-       y 31.84, the lowest ``VDD`` strap from y 45.44)
+     - horizontal straps on the met5 tracks, pins of the block (the lowest
+       ``VSS`` strap from y 31.50, the lowest ``VDD`` strap from y 45.10)
      - 1.6
-     - 27.2 for each net, the nets alternating every 13.6
+     - 27.2 for each net, the nets alternating every 13.6, offset 13.26 from
+       the core edge
    * - ``xc_core``
      - met4
      - vertical straps
@@ -373,7 +375,7 @@ for the top and 1% for a partition, the ``ir_drop_pct`` of each level's
 sign-off limits, so that the drop from the ring to a partition cell stays
 within 3%.
 
-.. list-table:: Static drop and power, run 28
+.. list-table:: Static drop and power, run 29
    :header-rows: 1
 
    * - Level
@@ -394,25 +396,25 @@ within 3%.
    * - ``xc_core``
      - ``VDD``
      - 2%
-     - 0.49% (8.85 mV), estimate
+     - 0.49% (8.82 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
    * - ``xc_core``
      - ``VSS``
      - 2%
-     - 0.49% (8.78 mV), estimate
+     - 0.49% (8.77 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
 
 The drop was computed from the power of the workload run at the typical
-corner. A partition takes 24.29 mW. In run 28 the top takes 172.1 mW, an
-estimate, of which 97.2 mW are the four partitions, 61.9 mW the six SRAMs
-(13.9 mW from their Liberty and 8 mW each that the sign-off limits add) and
+corner. A partition takes 24.29 mW. In run 29 the top takes 171.9 mW, an
+estimate, of which 97.1 mW are the four partitions, 61.8 mW the six SRAMs
+(13.8 mW from their Liberty and 8 mW each that the sign-off limits add) and
 13.0 mW the top's own cells.
 
 While the core is idle, the root gates stop the partition clocks. The idle
-power bench of run 28, on the netlists and typical parasitics of both levels
-from the hand-off views, gives 199.7 mW for the standard cells at full load,
-11.9 mW once traffic stops after a commit (5.96%) and 11.9 mW after a core
-reset (5.97%), within the target of at most 15%. The SRAMs (9.67 mW
+power bench of run 29, on the netlists and typical parasitics of both levels
+from the hand-off views, gives 199.6 mW for the standard cells at full load,
+11.9 mW once traffic stops after a commit (5.94%) and 11.9 mW after a core
+reset (5.95%), within the target of at most 15%. The SRAMs (9.67 mW
 in every window) are not counted in those figures.
 
 Clocks
@@ -642,9 +644,9 @@ far apart they lie. So once the trees are built, each region leaf net whose
 pins span more than 300 um, half the perimeter of their box, has its
 registers split into groups of at most 100 by 100 um, each behind a
 ``clkbuf_8`` (``clkbuf_group_N``) beside the group and driven from that leaf
-net. In run 28 four leaf nets were split, of the east, spine and west
-regions, spanning 312 to 640 um, with 5 to 11 registers in 2 or 3 groups
-each (tree step's log).
+net. In run 29 two leaf nets were split, of the east and west regions,
+spanning 568 and 304 um, with 6 and 7 registers in 2 groups each (tree
+step's log).
 
 On the placement estimate of the tree step, the mean arrival of every region
 and far branch lies between 4.518 and 4.653 ns at the slow corner, against
@@ -697,7 +699,7 @@ run 22 at all three corners, with the view SDCs and the reset bounds given in
 Resets. The latency figures are those of func mode, and shift mode uses the
 same tree.
 
-.. list-table:: Reference pins of the port budgets, run 28
+.. list-table:: Reference pins of the port budgets, run 29
    :header-rows: 1
 
    * - Clock
@@ -705,15 +707,15 @@ same tree.
      - Typical
      - Fast
    * - ``clk``
-     - ``u_engine.inverse[25]_reg/CLK``
-     - ``u_settings_read.capture[128]_reg/CLK``
-     - ``u_control.alarm[9]_reg/CLK``
+     - ``u_engine.inverse[34]_reg/CLK``
+     - ``u_apb_core.map_write_data[23]_reg/CLK``
+     - ``u_engine.mismatch_seen[28]_reg/CLK``
    * - ``pclk``
-     - ``u_apb_port.write_data[8]_reg/CLK``
-     - ``u_apb_port.write_data[8]_reg/CLK``
-     - ``u_apb_port.write_data[8]_reg/CLK``
+     - ``u_apb_port.strobe[1]_reg/CLK``
+     - ``u_apb_port.write_reg/CLK``
+     - ``u_apb_port.strobe[1]_reg/CLK``
 
-.. list-table:: Clock latency, func mode, flat timing, run 28 (ns)
+.. list-table:: Clock latency, func mode, flat timing, run 29 (ns)
    :header-rows: 1
 
    * - Figure
@@ -722,69 +724,69 @@ same tree.
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's own registers
-     - 4.645
-     - 2.572
-     - 1.713
+     - 4.605
+     - 2.541
+     - 1.693
      -
    * - ``clk`` at the reference pin of the port budgets
-     - 4.646
-     - 2.572
-     - 1.713
+     - 4.605
+     - 2.541
+     - 1.693
      -
    * - ``pclk``, mean arrival at the top's own registers
-     - 1.305
-     - 0.722
-     - 0.483
+     - 1.409
+     - 0.777
+     - 0.513
      -
    * - ``pclk`` at the reference pin of the port budgets
-     - 1.300
-     - 0.720
-     - 0.481
+     - 1.418
+     - 0.783
+     - 0.517
      -
    * - ``clk`` at the four partition taps
-     - 2.667 to 2.766
-     - 1.451 to 1.510
-     - 0.960 to 1.000
+     - 2.680 to 2.744
+     - 1.454 to 1.501
+     - 0.962 to 0.995
      -
    * - ``clk`` at the seven region taps
-     - 2.662 to 2.766
-     - 1.461 to 1.524
-     - 0.969 to 1.013
+     - 2.597 to 2.778
+     - 1.433 to 1.530
+     - 0.961 to 1.018
      -
    * - tap spread over the eleven taps
-     - 0.104
-     - 0.073
-     - 0.053
+     - 0.181
+     - 0.098
+     - 0.057
      - 0.150
    * - partition's mean latency from its clock pin to its registers
-     - 2.203
-     - 1.250
-     - 0.839
+     - 2.199
+     - 1.248
+     - 0.838
      -
    * - ``clk`` at the top's registers
-     - 4.660 to 5.181
-     - 2.577 to 2.871
-     - 1.716 to 1.914
+     - 4.662 to 5.101
+     - 2.570 to 2.830
+     - 1.712 to 1.889
      -
    * - ``clk`` at the partitions' registers
-     - 4.724 to 5.114
-     - 2.615 to 2.845
-     - 1.742 to 1.895
+     - 4.735 to 5.082
+     - 2.618 to 2.831
+     - 1.744 to 1.887
      -
    * - ``clk`` at the SRAM clock pins, estimate
-     - 4.641 to 4.897
-     - 2.555 to 2.704
-     - 1.700 to 1.807
+     - 4.612 to 4.964
+     - 2.541 to 2.714
+     - 1.690 to 1.807
      -
    * - insertion delay, the latest register
-     - 5.181
-     - 2.871
-     - 1.914
+     - 5.101
+     - 2.831
+     - 1.889
      - 6.0
    * - flat skew over every ``clk`` register and SRAM clock pin, estimate
-     - 0.540
-     - 0.316
-     - 0.214
+     - 0.490
+     - 0.290
+     - 0.199
      - 0.8
 
 The mean arrival and the arrival at the reference pins lie midway between
@@ -794,14 +796,13 @@ mean arrival is judged by the top's sign-off (at most 0.5 ns for ``clk`` and
 1.2 ns for ``pclk`` in func mode) and is not part of the views.
 
 At the slow corner the six region taps, behind the ``buf_8`` and ``buf_4``
-heads, arrive at 2.731 to 2.842 ns and the five taps behind root gates at
-2.709 to 2.829 ns. The earliest tap is ``u_slice2/clk`` and the latest
-``clk_tap_strip``. The flat skew at both corners runs from
-``u_settings2.u_sram/clk1``, an SRAM clock pin and therefore an estimate, to
-the latest register, which lies in slice 1 (``u_slice1/align1_q[212]_reg``
-at the slow corner, ``u_slice1/ingress_q[228]_reg`` at the fast corner). Over
-the registers alone the slow corner spans 0.422 ns, from
-``u_settings_read.capture[69]_reg`` at 4.658 ns to 5.080 ns.
+heads, arrive at 2.597 to 2.778 ns and the five taps behind root gates at
+2.674 to 2.744 ns. The earliest tap is ``clk_tap_north`` and the latest
+``clk_tap_strip``, 181 ps apart, which misses the 150 ps target (see Open
+items); at the fast corner the spread is 57 ps. The flat skew at both corners
+runs from ``u_settings2.u_sram/clk1``, an SRAM clock pin and therefore an
+estimate, to the latest register, ``u_apb_core.alarm_clear[9]_reg``. Over
+the registers alone the slow corner spans 0.439 ns, from 4.662 to 5.101 ns.
 
 Resets
 ------
@@ -859,10 +860,10 @@ reset, which is still low for two ``clk`` edges, so it stays low whether or
 not removal is met.
 
 The flow places ``u_core_reset_sync`` at the north end of the west strip and
-the ``rst_n`` input buffer beside its pin. In run 28 the bound to
-``u_core_reset_sync.first_reg/D`` has +0.653 ns of slack at the slow corner,
+the ``rst_n`` input buffer beside its pin. In run 29 the bound to
+``u_core_reset_sync.first_reg/D`` has +0.675 ns of slack at the slow corner,
 and the recovery check from ``rst_n`` at ``u_ready_sync.first_reg/RESET_B``
-+0.437 ns.
++1.695 ns.
 
 The APB accesses around a core reset behave as the Pikake-XC switch core
 interface gives under Resets. The map is not reset, so software writes all
@@ -886,7 +887,7 @@ synchroniser flops (``u_apb_core.u_request_sync``,
 ``u_apb_port.u_ack_sync``, ``u_ready_sync`` and ``u_reset_sync`` on ``pclk``)
 are plain flops and on no chain.
 
-.. list-table:: Scan chains, run 28
+.. list-table:: Scan chains, run 29
    :header-rows: 1
 
    * - Chains
@@ -905,37 +906,37 @@ are plain flops and on no chain.
    * - 16
      - ``clk``
      - 417
-     - ``scan_in[16]``, west edge, then ``u_apb_core.map_address[2]_reg``
-     - ``u_settings_read.capture[87]_reg``, then ``scan_out[16]``, west edge
+     - ``scan_in[16]``, west edge, then ``u_apb_core.map_write_data[25]_reg``
+     - ``u_apb_core.map_write_data[19]_reg``, then ``scan_out[16]``, west edge
    * - 17
      - ``clk``
      - 417
-     - ``scan_in[17]``, west edge, then ``u_apb_core.alarm_clear[0]_reg``
-     - ``u_settings_read.capture[156]_reg``, then ``scan_out[17]``, west edge
+     - ``scan_in[17]``, west edge, then ``u_apb_core.alarm_clear[9]_reg``
+     - ``u_apb_core.response_data[16]_reg``, then ``scan_out[17]``, west edge
    * - 18
      - ``clk``
-     - 415
-     - ``scan_in[18]``, west edge, then ``u_apb_core.alarm_clear[4]_reg``
-     - ``u_engine.inverse[114]_reg``, then ``scan_out[18]``, west edge
+     - 417
+     - ``scan_in[18]``, west edge, then ``u_control.alarm[5]_reg``
+     - ``u_apb_core.counter_clear[1]_reg``, then ``scan_out[18]``, west edge
    * - 19
      - ``pclk``
      - 86
-     - ``scan_in[19]``, west edge, then ``u_apb_port.address[2]_reg``
-     - ``u_apb_port.prdata[14]_reg``, then ``scan_out[19]``, west edge
+     - ``scan_in[19]``, west edge, then ``u_apb_port.address[0]_reg``
+     - ``u_apb_port.address[1]_reg``, then ``scan_out[19]``, west edge
 
 Chains 16 to 18 take the top's ``clk`` flops in three bands from south to
 north, each in nearest-neighbour order from its pin, and chain 19 takes the
-APB side's flops. The 20 chains hold 21,431 flops, 5,024 in each partition
-and 1,335 in the top. In run 28 a shift of 1,320 bits through all 20 chains
+APB side's flops. The 20 chains hold 21,433 flops, 5,024 in each partition
+and 1,337 in the top. In run 29 a shift of 1,320 bits through all 20 chains
 at once on the final databases of both levels passed.
 
 The top's shift SDC holds only the root gates' test enables and times
 ``scan_en`` as an input with the shift budget of the other ports (see Port
 budgets), so its fan-out to every scan enable of both levels is timed in the
 flat timing. The table below is written by ``tests/flat_timing/tables.py``
-from the flat timing of run 28's views.
+from the flat timing of run 29's views.
 
-.. list-table:: Shift mode, flat timing, run 28 (ns)
+.. list-table:: Shift mode, flat timing, run 29 (ns)
    :header-rows: 1
 
    * - Figure
@@ -943,49 +944,49 @@ from the flat timing of run 28's views.
      - Typical
      - Fast
    * - setup slack, worst
-     - +0.437
-     - +3.096
-     - +4.224
+     - +0.675
+     - +3.306
+     - +4.361
    * - hold slack, worst
      - +0.528
      - +0.215
      - +0.100
    * - ``scan_en``, setup slack
-     - +19.247
-     - +23.756
-     - +25.675
+     - +18.616
+     - +23.384
+     - +25.416
    * - ``scan_en``, hold slack
-     - +1.889
-     - +1.002
-     - +0.621
+     - +2.221
+     - +1.247
+     - +0.840
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.680 / +1.150
-     - +28.153 / +0.516
-     - +28.671 / +0.323
+     - +26.718 / +1.174
+     - +28.181 / +0.520
+     - +28.687 / +0.323
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.370 / +1.232
-     - +27.287 / +0.583
-     - +28.077 / +0.367
+     - +25.726 / +1.212
+     - +27.484 / +0.576
+     - +28.203 / +0.364
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +27.246 / +1.412
-     - +28.394 / +0.709
-     - +28.857 / +0.433
+     - +27.232 / +1.468
+     - +28.374 / +0.744
+     - +28.844 / +0.455
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +24.531 / +2.270
-     - +26.879 / +1.167
-     - +27.862 / +0.727
+     - +25.669 / +1.613
+     - +27.565 / +0.833
+     - +28.240 / +0.517
 
-.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 28 (ns)
+.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 29 (ns)
    :header-rows: 1
 
    * - Corner
      - From the partition's mean clock
    * - slow
-     - +2.969
+     - +3.176
    * - typical
-     - +1.697
+     - +1.817
    * - fast
-     - +1.127
+     - +1.261
 
 The worst setup path of shift mode at the slow corner runs from ``scan_en``
 to a scan enable in the north part of slice 2
@@ -1006,12 +1007,12 @@ shift mode every port of both levels has 20 ns (0 ns minimum), and the resets
 keep 6.4 ns.
 
 The slacks below were timed by port group in the flat timing of the hand-off
-views of run 28, in func mode with both clocks propagated, and written by
+views of run 29, in func mode with both clocks propagated, and written by
 ``tests/flat_timing/tables.py``. A path through a partition pin also crosses
 the top's wiring, so its slack shows whether the split between the two
 budgets holds.
 
-.. list-table:: Top ports, func mode, flat timing, run 28
+.. list-table:: Top ports, func mode, flat timing, run 29
    :header-rows: 1
 
    * - Ports
@@ -1024,74 +1025,74 @@ budgets holds.
      - ``clk``
      - 6.4
      - 0.0
-     - +2.705 / +4.387 / +4.991
-     - +0.986 / +0.432 / +0.270
+     - +2.739 / +4.406 / +5.005
+     - +0.983 / +0.421 / +0.262
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +1.522 / +3.921 / +4.925
-     - +1.695 / +0.940 / +0.573
+     - +1.088 / +3.661 / +4.749
+     - +1.787 / +0.984 / +0.606
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.437 / +3.096 / +4.224
+     - +0.675 / +3.306 / +4.361
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.838 / +4.915 / +5.343
-     - +1.375 / +0.681 / +0.414
+     - +3.826 / +4.895 / +5.332
+     - +1.421 / +0.712 / +0.432
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.465 / +5.742 / +6.282
-     - +1.767 / +0.957 / +0.621
+     - +4.635 / +5.901 / +6.427
+     - +1.694 / +0.919 / +0.594
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +14.570 / +17.647 / +19.047
-     - +1.474 / +0.683 / +0.427
+     - +16.488 / +18.711 / +19.840
+     - +1.449 / +0.675 / +0.424
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
-     - +18.966 / +20.200 / +20.682
-     - +0.962 / +0.463 / +0.280
+     - +20.035 / +20.818 / +21.100
+     - +0.915 / +0.440 / +0.263
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.290 / +5.789 / +5.998
+     - +5.173 / +5.726 / +5.962
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.140 / +4.613 / +5.131
-     - +1.150 / +0.516 / +0.323
+     - +3.178 / +4.641 / +5.147
+     - +1.174 / +0.520 / +0.323
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +1.831 / +3.747 / +4.537
-     - +1.232 / +0.583 / +0.367
+     - +2.186 / +3.944 / +4.663
+     - +1.212 / +0.576 / +0.364
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.706 / +4.854 / +5.317
-     - +1.412 / +0.709 / +0.433
+     - +3.692 / +4.834 / +5.304
+     - +1.468 / +0.744 / +0.455
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +0.991 / +3.339 / +4.322
-     - +2.270 / +1.167 / +0.727
+     - +2.324 / +4.025 / +4.700
+     - +1.613 / +0.833 / +0.517
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row is the recovery check of
@@ -1105,7 +1106,7 @@ fast, an estimate). The paths that start or end at an SRAM have a worst setup
 slack of +1.202 ns and a worst hold slack of +0.602 ns at the slow corner in
 func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
 
-.. list-table:: Partition ports, func mode, flat timing, run 28
+.. list-table:: Partition ports, func mode, flat timing, run 29
    :header-rows: 1
 
    * - Partition pins
@@ -1119,64 +1120,64 @@ func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
      - 8.0
      - -0.20
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.705 / +4.387 / +4.991
-     - +0.986 / +0.432 / +0.270
-     - -0.079 / -0.060 / -0.041
+     - +2.739 / +4.406 / +5.005
+     - +0.983 / +0.421 / +0.262
+     - -0.089 / -0.077 / -0.052
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.0
      - capture register at the SRAM read port, across the die in one cycle
-     - +6.838 / +9.484 / +10.527
-     - +1.749 / +0.894 / +0.557
-     - +0.825 / +0.436 / +0.281
+     - +5.873 / +8.992 / +10.252
+     - +1.732 / +0.897 / +0.564
+     - +0.914 / +0.482 / +0.312
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +6.164 / +9.159 / +10.376
-     - +1.675 / +0.782 / +0.480
-     - +0.569 / +0.277 / +0.167
+     - +6.262 / +9.218 / +10.419
+     - +1.714 / +0.787 / +0.480
+     - +0.604 / +0.280 / +0.166
    * - ``rst_n``
      - 8.0
      - 0.0
      - top register in the west strip
-     - +1.136 / +6.378 / +8.586
-     - +7.844 / +4.227 / +2.758
-     - +7.232 / +3.937 / +2.584
+     - +1.044 / +6.286 / +8.489
+     - +7.952 / +4.336 / +2.863
+     - +7.335 / +4.043 / +2.687
    * - ``egress_data``
      - 8.0
      - 0.0
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.838 / +4.915 / +5.343
-     - +1.375 / +0.681 / +0.414
+     - +3.826 / +4.895 / +5.332
+     - +1.421 / +0.712 / +0.432
      - output
    * - ``counter_data``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +5.876 / +9.028 / +10.382
-     - +2.499 / +1.221 / +0.720
+     - +3.337 / +7.689 / +9.566
+     - +2.692 / +1.285 / +0.748
      - output
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +3.455 / +7.703 / +9.440
-     - +2.530 / +1.260 / +0.745
+     - +3.394 / +7.665 / +9.408
+     - +2.277 / +1.126 / +0.663
      - output
    * - ``scan_in``
      - 8.0
      - -0.20
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.140 / +4.613 / +5.131
-     - +1.150 / +0.516 / +0.323
-     - -0.078 / -0.060 / -0.041
+     - +3.178 / +4.641 / +5.147
+     - +1.174 / +0.520 / +0.323
+     - -0.086 / -0.075 / -0.051
    * - ``scan_out``
      - 8.0
      - 0.0
      - top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget
-     - +3.706 / +4.854 / +5.317
-     - +1.412 / +0.709 / +0.433
+     - +3.692 / +4.834 / +5.304
+     - +1.468 / +0.744 / +0.455
      - output
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
@@ -1269,7 +1270,7 @@ can be read without the sign-off's procedures. ``make views`` refuses a view
 SDC that holds any other command, then times each level's final database with
 each view SDC in a session that has none of those procedures. Its worst setup
 and hold slack must equal those of the committed SDC, read the sign-off's way
-in the same session, within 1 ps. On the databases of run 28 all 24 figures
+in the same session, within 1 ps. On the databases of run 29 all 24 figures
 of both levels agree to within 0.001 ps.
 
 For timing across both levels, read both netlists and link the top, then read
@@ -1297,7 +1298,7 @@ The project's flat timing reads the two levels the same way.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in run 28 with the release bars: ``xc_slice``
+Both levels give SIGNOFF PASS in run 29 with the release bars: ``xc_slice``
 passes 29 checks and ``xc_core`` 31 checks, antenna, clocks,
 electrical, drc, LVS, IR drop and levels among them. The top's antenna check
 gives each partition input pin the gate and diode area of the partition's own
@@ -1307,20 +1308,20 @@ drop onto each partition clock pin is judged against the gate of the
 its fourth round, with no pin over a slew or capacitance limit, no antenna
 net and no router marker at its last extraction. The GDS stream fills each
 nitride poly cut gap under 0.27 um that two abutting cells bound, as the
-kit's rule asks (one on the top of run 28, none in the partition). Flat
-timing across both levels passes setup, hold, tap spread, insertion delay and
-flat skew at both corners in both modes (see Clocks, Scan and Port budgets).
+kit's rule asks (one on the top of run 29, none in the partition). Flat
+timing across both levels passes setup, hold, insertion delay and flat skew
+at both corners in both modes, and the tap spread at the fast corner (see
+Clocks, Scan and Port budgets).
 
-One item of the project's own checks is open, and it does not bear on
-integration: 7 of the 45 H-tree nets run more than 15 um a pin below met4
-(up to 609.86 um, ``clk_branch_engine_0_out``), because three or four tree
-wires share each branch row and the met5 gap between straps holds three
-tracks. The tap spread that the tree is built for is met (104 ps at the slow
-corner against 150 ps). The sign-off's pending list holds that item, the
-testbench's known gap and the mutants that no port can show, which are listed
-below with the reason for each.
+One item of the project's own checks is open: the tap spread at the slow
+corner is 181 ps against 150 ps (``clk_tap_north`` 2.597 ns to
+``clk_tap_strip`` 2.778 ns). It bears on integration only through the flat
+skew, which stays within its limit (0.490 ns against 0.8 ns), and every
+setup and hold check across both levels passes. The sign-off's pending list
+holds that item, the testbench's known gap and the mutants that no port can
+show, which are listed below with the reason for each.
 
-.. list-table:: Open items, run 28
+.. list-table:: Open items, run 29
    :header-rows: 1
 
    * - Pending row
@@ -1351,9 +1352,9 @@ below with the reason for each.
        keeps it open through the fill busy terms anyway. As with
        ``mutant_engine_busy_stuck``, an idle engine with a running clock
        changes no port.
-   * - ``htree_layers``
-     - 7 of 45 H-tree nets run more than 15 um a pin below met4 on the routed
-       top, up to 609.86 um (``clk_branch_engine_0_out``); found by ``make
-       check-core-routed``, not by the sign-off. Three or four tree wires
-       share each branch row, whose met5 gap between straps holds three
-       tracks, so the detailed router lays some on met3.
+   * - ``tap_spread``
+     - The tap arrivals of the routed top spread 181 ps at the slow corner
+       against 150 ps, found by flat timing, not by the sign-off; 57 ps at
+       the fast corner. Run 29 laid every tree wire on met4 and met5, where
+       run 28 had up to 610 um of some branch wires on met3, and the
+       branches' match cells were not retuned for that.
