@@ -126,7 +126,11 @@ $(CORE_DIR)/reports/7_eco_%_slow.txt $(CORE_DIR)/reports/7_eco_%_fast.txt: $(cal
 		$(call stamp,constraints/xc_core_%.sdc) $(CORE_DIR)/7_eco.odb
 	STAGE=7_eco MODE=$* $(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_eco_$*.log flow/xc_core_report.tcl
 
-$(CORE_DIR)/final.odb $(CORE_DIR)/final.def $(CORE_DIR)/final.v &: $(call stamp,flow/xc_core_finish.tcl) $(CORE_DIR)/7_eco.odb
+# the north branch's match cell resized on the repaired top, for the tap spread
+$(CORE_DIR)/7_tap.odb: $(call stamp,flow/xc_core_tap.tcl) $(call stamp,flow/htree_guides.tcl) $(CORE_DIR)/7_eco.odb
+	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_tap.log flow/xc_core_tap.tcl
+
+$(CORE_DIR)/final.odb $(CORE_DIR)/final.def $(CORE_DIR)/final.v &: $(call stamp,flow/xc_core_finish.tcl) $(CORE_DIR)/7_tap.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/final.log flow/xc_core_finish.tcl
 
 $(CORE_DIR)/final.gds: $(call stamp,flow/merge_gds.py) $(CORE_DIR)/final.def $(BUILD)/xc_slice/final.gds

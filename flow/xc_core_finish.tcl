@@ -1,6 +1,6 @@
 source [file dirname [info script]]/xc_core_load.tcl
 
-read_db $core_dir/7_eco.odb
+read_db $core_dir/7_tap.odb
 set block [ord::get_db_block]
 
 # fill
