@@ -342,9 +342,10 @@ that covers it.
        kept; the report stage now lists every tap at both corners on
        extracted parasitics. Run 23b reads 109 ps slow and 57 ps fast, run
        24 92 ps and 51 ps, run 28 104 ps and 53 ps. Run 29, with every tree
-       wire on met4 and met5, reads 181 ps slow (``clk_tap_north`` 2.597 ns
-       to ``clk_tap_strip`` 2.778 ns) and 57 ps fast, over the target at the
-       slow corner (``tap_spread`` in ``signoff/pending``).
+       wire on met4 and met5, read 181 ps slow (``clk_tap_north`` 2.597 ns
+       to ``clk_tap_strip`` 2.778 ns), and a tap stage after the repair
+       stage gives the north branch's second match cell a ``buf_2``, which
+       leaves 123 ps slow and 56 ps fast.
      - Flat timing and the report stage's tap list (runs 23b and 24).
    * - H5
      - The repair stage took a round when the worst slack did not go

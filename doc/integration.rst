@@ -707,12 +707,12 @@ same tree.
      - Typical
      - Fast
    * - ``clk``
-     - ``u_engine.inverse[34]_reg/CLK``
-     - ``u_apb_core.map_write_data[23]_reg/CLK``
-     - ``u_engine.mismatch_seen[28]_reg/CLK``
+     - ``u_engine.inverse[136]_reg/CLK``
+     - ``u_settings_read.check_page_n_reg/CLK``
+     - ``u_engine.mismatch_seen[1]_reg/CLK``
    * - ``pclk``
      - ``u_apb_port.strobe[1]_reg/CLK``
-     - ``u_apb_port.write_reg/CLK``
+     - ``u_apb_port.strobe[1]_reg/CLK``
      - ``u_apb_port.strobe[1]_reg/CLK``
 
 .. list-table:: Clock latency, func mode, flat timing, run 29 (ns)
@@ -724,17 +724,17 @@ same tree.
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's own registers
-     - 4.605
-     - 2.541
-     - 1.693
+     - 4.610
+     - 2.544
+     - 1.695
      -
    * - ``clk`` at the reference pin of the port budgets
-     - 4.605
-     - 2.541
-     - 1.693
+     - 4.610
+     - 2.543
+     - 1.695
      -
    * - ``pclk``, mean arrival at the top's own registers
-     - 1.409
+     - 1.410
      - 0.777
      - 0.513
      -
@@ -749,14 +749,14 @@ same tree.
      - 0.962 to 0.995
      -
    * - ``clk`` at the seven region taps
-     - 2.597 to 2.778
-     - 1.433 to 1.530
-     - 0.961 to 1.018
+     - 2.655 to 2.778
+     - 1.452 to 1.531
+     - 0.962 to 1.018
      -
    * - tap spread over the eleven taps
-     - 0.181
-     - 0.098
-     - 0.057
+     - 0.123
+     - 0.079
+     - 0.056
      - 0.150
    * - partition's mean latency from its clock pin to its registers
      - 2.199
@@ -770,11 +770,11 @@ same tree.
      -
    * - ``clk`` at the partitions' registers
      - 4.735 to 5.082
-     - 2.618 to 2.831
+     - 2.619 to 2.831
      - 1.744 to 1.887
      -
    * - ``clk`` at the SRAM clock pins, estimate
-     - 4.612 to 4.964
+     - 4.612 to 4.965
      - 2.541 to 2.714
      - 1.690 to 1.807
      -
@@ -796,10 +796,13 @@ mean arrival is judged by the top's sign-off (at most 0.5 ns for ``clk`` and
 1.2 ns for ``pclk`` in func mode) and is not part of the views.
 
 At the slow corner the six region taps, behind the ``buf_8`` and ``buf_4``
-heads, arrive at 2.597 to 2.778 ns and the five taps behind root gates at
-2.674 to 2.744 ns. The earliest tap is ``clk_tap_north`` and the latest
-``clk_tap_strip``, 181 ps apart, which misses the 150 ps target (see Open
-items); at the fast corner the spread is 57 ps. The flat skew at both corners
+heads, arrive at 2.655 to 2.778 ns and the five taps behind root gates at
+2.675 to 2.744 ns. The earliest tap is ``clk_tap_south`` and the latest
+``clk_tap_strip``, 123 ps apart; at the fast corner the spread is 56 ps.
+With every tree wire on met4 and met5 the north tap arrived 0.181 ns before
+``clk_tap_strip``, so the tap stage after the repair stage gives the north
+branch's second match cell (``clk_match_north_b``) a ``buf_2`` in place of
+its ``buf_4``, 0.096 ns later at ``clk_tap_north`` (2.693 ns). The flat skew at both corners
 runs from ``u_settings2.u_sram/clk1``, an SRAM clock pin and therefore an
 estimate, to the latest register, ``u_apb_core.alarm_clear[9]_reg``. Over
 the registers alone the slow corner spans 0.439 ns, from 4.662 to 5.101 ns.
@@ -861,9 +864,9 @@ not removal is met.
 
 The flow places ``u_core_reset_sync`` at the north end of the west strip and
 the ``rst_n`` input buffer beside its pin. In run 29 the bound to
-``u_core_reset_sync.first_reg/D`` has +0.675 ns of slack at the slow corner,
+``u_core_reset_sync.first_reg/D`` has +0.669 ns of slack at the slow corner,
 and the recovery check from ``rst_n`` at ``u_ready_sync.first_reg/RESET_B``
-+1.695 ns.
++1.690 ns.
 
 The APB accesses around a core reset behave as the Pikake-XC switch core
 interface gives under Resets. The map is not reset, so software writes all
@@ -944,37 +947,37 @@ from the flat timing of run 29's views.
      - Typical
      - Fast
    * - setup slack, worst
-     - +0.675
-     - +3.306
-     - +4.361
+     - +0.669
+     - +3.304
+     - +4.359
    * - hold slack, worst
      - +0.528
      - +0.215
      - +0.100
    * - ``scan_en``, setup slack
-     - +18.616
-     - +23.384
-     - +25.416
+     - +18.611
+     - +23.382
+     - +25.414
    * - ``scan_en``, hold slack
-     - +2.221
-     - +1.247
-     - +0.840
+     - +2.225
+     - +1.249
+     - +0.841
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.718 / +1.174
-     - +28.181 / +0.520
-     - +28.687 / +0.323
+     - +26.713 / +1.179
+     - +28.179 / +0.522
+     - +28.685 / +0.324
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.726 / +1.212
-     - +27.484 / +0.576
-     - +28.203 / +0.364
+     - +25.721 / +1.212
+     - +27.482 / +0.576
+     - +28.201 / +0.364
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +27.232 / +1.468
-     - +28.374 / +0.744
-     - +28.844 / +0.455
+     - +27.237 / +1.464
+     - +28.376 / +0.742
+     - +28.846 / +0.454
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +25.669 / +1.613
-     - +27.565 / +0.833
-     - +28.240 / +0.517
+     - +25.669 / +1.608
+     - +27.568 / +0.831
+     - +28.242 / +0.515
 
 .. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 29 (ns)
    :header-rows: 1
@@ -982,11 +985,11 @@ from the flat timing of run 29's views.
    * - Corner
      - From the partition's mean clock
    * - slow
-     - +3.176
+     - +3.180
    * - typical
-     - +1.817
+     - +1.819
    * - fast
-     - +1.261
+     - +1.263
 
 The worst setup path of shift mode at the slow corner runs from ``scan_en``
 to a scan enable in the north part of slice 2
@@ -1025,32 +1028,32 @@ budgets holds.
      - ``clk``
      - 6.4
      - 0.0
-     - +2.739 / +4.406 / +5.005
-     - +0.983 / +0.421 / +0.262
+     - +2.734 / +4.404 / +5.003
+     - +0.988 / +0.423 / +0.264
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +1.088 / +3.661 / +4.749
-     - +1.787 / +0.984 / +0.606
+     - +1.083 / +3.659 / +4.747
+     - +1.792 / +0.986 / +0.607
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.675 / +3.306 / +4.361
+     - +0.669 / +3.304 / +4.359
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.826 / +4.895 / +5.332
-     - +1.421 / +0.712 / +0.432
+     - +3.832 / +4.897 / +5.333
+     - +1.416 / +0.710 / +0.431
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.635 / +5.901 / +6.427
-     - +1.694 / +0.919 / +0.594
+     - +4.640 / +5.904 / +6.428
+     - +1.690 / +0.917 / +0.592
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
@@ -1067,32 +1070,32 @@ budgets holds.
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.173 / +5.726 / +5.962
+     - +5.172 / +5.726 / +5.961
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.178 / +4.641 / +5.147
-     - +1.174 / +0.520 / +0.323
+     - +3.173 / +4.639 / +5.145
+     - +1.179 / +0.522 / +0.324
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +2.186 / +3.944 / +4.663
+     - +2.181 / +3.942 / +4.661
      - +1.212 / +0.576 / +0.364
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.692 / +4.834 / +5.304
-     - +1.468 / +0.744 / +0.455
+     - +3.697 / +4.836 / +5.306
+     - +1.464 / +0.742 / +0.454
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +2.324 / +4.025 / +4.700
-     - +1.613 / +0.833 / +0.517
+     - +2.329 / +4.028 / +4.702
+     - +1.608 / +0.831 / +0.515
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row is the recovery check of
@@ -1120,21 +1123,21 @@ func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
      - 8.0
      - -0.20
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.739 / +4.406 / +5.005
-     - +0.983 / +0.421 / +0.262
-     - -0.089 / -0.077 / -0.052
+     - +2.734 / +4.404 / +5.003
+     - +0.988 / +0.423 / +0.264
+     - -0.085 / -0.075 / -0.051
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.0
      - capture register at the SRAM read port, across the die in one cycle
-     - +5.873 / +8.992 / +10.252
-     - +1.732 / +0.897 / +0.564
-     - +0.914 / +0.482 / +0.312
+     - +5.874 / +8.992 / +10.252
+     - +1.732 / +0.908 / +0.570
+     - +0.914 / +0.481 / +0.312
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +6.262 / +9.218 / +10.419
+     - +6.260 / +9.217 / +10.419
      - +1.714 / +0.787 / +0.480
      - +0.604 / +0.280 / +0.166
    * - ``rst_n``
@@ -1148,8 +1151,8 @@ func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
      - 8.0
      - 0.0
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.826 / +4.895 / +5.332
-     - +1.421 / +0.712 / +0.432
+     - +3.832 / +4.897 / +5.333
+     - +1.416 / +0.710 / +0.431
      - output
    * - ``counter_data``
      - 8.0
@@ -1169,15 +1172,15 @@ func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
      - 8.0
      - -0.20
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.178 / +4.641 / +5.147
-     - +1.174 / +0.520 / +0.323
-     - -0.086 / -0.075 / -0.051
+     - +3.173 / +4.639 / +5.145
+     - +1.179 / +0.522 / +0.324
+     - -0.081 / -0.073 / -0.049
    * - ``scan_out``
      - 8.0
      - 0.0
      - top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget
-     - +3.692 / +4.834 / +5.304
-     - +1.468 / +0.744 / +0.455
+     - +3.697 / +4.836 / +5.306
+     - +1.464 / +0.742 / +0.454
      - output
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
@@ -1309,17 +1312,11 @@ its fourth round, with no pin over a slew or capacitance limit, no antenna
 net and no router marker at its last extraction. The GDS stream fills each
 nitride poly cut gap under 0.27 um that two abutting cells bound, as the
 kit's rule asks (one on the top of run 29, none in the partition). Flat
-timing across both levels passes setup, hold, insertion delay and flat skew
-at both corners in both modes, and the tap spread at the fast corner (see
-Clocks, Scan and Port budgets).
+timing across both levels passes setup, hold, tap spread, insertion delay and
+flat skew at both corners in both modes (see Clocks, Scan and Port budgets).
 
-One item of the project's own checks is open: the tap spread at the slow
-corner is 181 ps against 150 ps (``clk_tap_north`` 2.597 ns to
-``clk_tap_strip`` 2.778 ns). It bears on integration only through the flat
-skew, which stays within its limit (0.490 ns against 0.8 ns), and every
-setup and hold check across both levels passes. The sign-off's pending list
-holds that item, the testbench's known gap and the mutants that no port can
-show, which are listed below with the reason for each.
+The sign-off's pending list holds the testbench's known gap and the mutants
+that no port can show, which are listed below with the reason for each.
 
 .. list-table:: Open items, run 29
    :header-rows: 1
@@ -1352,9 +1349,3 @@ show, which are listed below with the reason for each.
        keeps it open through the fill busy terms anyway. As with
        ``mutant_engine_busy_stuck``, an idle engine with a running clock
        changes no port.
-   * - ``tap_spread``
-     - The tap arrivals of the routed top spread 181 ps at the slow corner
-       against 150 ps, found by flat timing, not by the sign-off; 57 ps at
-       the fast corner. Run 29 laid every tree wire on met4 and met5, where
-       run 28 had up to 610 um of some branch wires on met3, and the
-       branches' match cells were not retuned for that.

@@ -104,7 +104,7 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 29    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          018-release-1.3.rst
 29    xc_core  groute     -0.303   0.00       +0.193  0          n/a    n/r              018-release-1.3.rst
 29    xc_core  eco        +0.662   0.00       +0.158  n/r        0      n/r              018-release-1.3.rst
-29    xc_core  signoff    +0.662   0.00       +0.158  n/r        0      186,274          018-release-1.3.rst
+29    xc_core  signoff    +0.662   0.00       +0.158  n/r        0      186,271          018-release-1.3.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -147,7 +147,8 @@ partition's tree step, from the global-route stage's and the repair stage's
 own reports; they are no sign-off. Run 29 is release 1.3: its partition was
 built in an empty build folder and its top in the same folder; the top's
 groute row is that stage's estimate on global routes, whose worst path is the
-``rst_n`` bound, and its signoff row that of its record run.
+``rst_n`` bound, and its signoff row that of the record run after the tap
+stage.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
 shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
 build folder; its eco row is the repair stage's own report. Runs 22a and 22b

@@ -9,51 +9,49 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 28 (release 1.2): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 29 (release 1.3): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-**Release 1.2 is run 28.** It corrects two faults of the APB bridge (rows B1
-and B2 of the review table): a core reset now reaches the `pclk` state
-machine only through a synchroniser stage, and the core side takes no access
-after a core reset until the `pclk` side has seen it; a commit or map write
-is refused from the state that the deciding `clk` edge leaves. The partition
-was rebuilt from a clean clone, and its sign-off matched every recorded
-figure of release 1.1. The top was built with the flow of commit 49c3b81 and
-the GDS stream of commit 2095fd8, which fills npc gaps under 0.27 um between
-abutting cells as the kit's rule asks. `signoff run --release` gives SIGNOFF
-PASS for the partition and the top (29 and 31 checks). The project's own
-scripts pass, except the tree-layer check below, which stands in
-`signoff/pending`. The record is `runs/017-release-1.2.rst`.
+**Release 1.3 is run 29.** The APB bridge keeps its answer registers
+through a core reset, and after a core reset it takes no access until three
+`clk` edges past the first that shows `core_ready` low (rows B3 and B4 of the
+review table). The top's met5 straps lie on the met5 routing tracks, and the
+H-tree's guides and the global router keep the tracks along the tree's rows
+for the tree, so every tree wire runs within 15 um a pin of met4 and met5.
+The partition was rebuilt in an empty build folder, and its sign-off matched
+every recorded figure of release 1.2. `signoff run --release` gives SIGNOFF
+PASS for the partition and the top (29 and 31 checks), and the project's own
+scripts pass. The record is `runs/018-release-1.3.rst`.
 
-| Run 28 | Limit | Measured | Source |
+| Run 29 | Limit | Measured | Source |
 |---|---|---|---|
 | Partition setup, ss / hold, ff | slack >= 0 | +1.562 ns / +0.098 ns | sign-off |
-| Top setup, ss, top alone | slack >= 0 | +0.361 ns (an SRAM read, an estimate); `rst_n` bound +0.653 ns, `rst_n` recovery +0.437 ns | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.166 ns | sign-off |
-| Clock slew | 150 ps at typical | worst 100.3 ps (top), 103.9 ps (partition) | sign-off |
+| Top setup, ss, top alone | slack >= 0 | +0.662 ns (an SRAM read, an estimate); `rst_n` bound +0.669 ns, `rst_n` recovery +1.690 ns | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.158 ns | sign-off |
+| Clock slew | 150 ps at typical | worst 101.9 ps (top), 103.9 ps (partition) | sign-off |
 | Antenna, slew, capacitance, DRC | kit and SDC limits | 0 over, 0 markers | sign-off |
-| IR drop, top power | 2% | 0.491%; 172.1 mW (an estimate) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.361 ns func (an SRAM read, an estimate), +0.437 ns shift | flat timing |
+| IR drop, top power | 2% | 0.490%; 171.9 mW (an estimate) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.662 ns func (an SRAM read, an estimate), +0.669 ns shift | flat timing |
 | Hold, ff, flat across both levels | slack >= 0 | +0.100 ns | flat timing |
-| Tap spread | 150 ps | 104 ps slow (`clk_tap_south` 2.662 to `u_slice1` 2.766 ns), 53 ps fast | flat timing |
-| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.181 ns, 0.540 ns slow (skew an estimate) | flat timing |
-| Hold buffers | under 8% | top 0.42%, partition 1.56% | flat timing |
-| Idle power ratio | at most 15% | 5.96% by commit, 5.97% by reset | idle power |
-| Tree wires below met4 | 15 um a pin | 7 of 45 nets over, up to 609.86 um: **fails** | `make check-core-routed` |
+| Tap spread | 150 ps | 123 ps slow (`clk_tap_south` 2.655 to `clk_tap_strip` 2.778 ns), 56 ps fast | flat timing |
+| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.101 ns, 0.490 ns slow (skew an estimate) | flat timing |
+| Hold buffers | under 8% | top 0.48%, partition 1.56% | flat timing |
+| Idle power ratio | at most 15% | 5.94% by commit, 5.95% by reset | idle power |
+| Tree wires below met4 | 15 um a pin | 0 of 45 nets over; closest `clk_match_spine_a_out`, 9.54 um of its 30 um | `make check-core-routed` |
 
 ## Targets and measured results
 
-Figures are those of run 28 (release 1.2); the record is
-`runs/017-release-1.2.rst`, and `runs/` holds the earlier ones. Timing after routing is on extracted
+Figures are those of run 29 (release 1.3); the record is
+`runs/018-release-1.3.rst`, and `runs/` holds the earlier ones. Timing after routing is on extracted
 parasitics. The SRAMs have a typical-only timing model, so every timing
 figure on an SRAM path is an estimate, and so is the top's power.
 
-| Target | Limit | Measured in run 28 | Source |
+| Target | Limit | Measured in run 29 | Source |
 |---|---|---|---|
 | Throughput | 32 words per cycle | 32 | `signoff run`, bench, workload |
 | Port-to-port latency | 13 cycles, equal for all | 13 | same |
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
 | Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,832 in the final database without tap, decap and fill cells | sign-off, views |
-| Top own cells | 15,000 (twice the first synthesis) | 7,437 at synthesis, 7,391 logic, 16,816 in the final database without tap, decap and fill cells | sign-off, views |
+| Top own cells | 15,000 (twice the first synthesis) | 7,320 at synthesis, 7,274 logic, 16,600 in the final database without tap, decap and fill cells | sign-off, views |
 | Partition utilization | 48% | 47.9% at the floorplan, 54.0% of the core after routing (200,734 um2 of 371,466 um2) | floorplan check, sign-off |
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | floorplan check |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | sign-off |
@@ -61,20 +59,20 @@ figure on an SRAM path is an estimate, and so is the top's power.
 | Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | sign-off |
 | Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.562 ns (both modes) | sign-off |
 | Partition hold, ff | slack >= 0 | +0.098 ns (both modes) | sign-off |
-| Top setup, ss, top alone | slack >= 0 | +0.361 ns func (an SRAM read, an estimate), +0.653 ns shift (the `rst_n` bound) | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.166 ns (both modes) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.361 ns func (an SRAM read, an estimate), +0.437 ns shift | flat timing |
+| Top setup, ss, top alone | slack >= 0 | +0.662 ns func (an SRAM read, an estimate), +0.669 ns shift (the `rst_n` bound) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.158 ns (both modes) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.662 ns func (an SRAM read, an estimate), +0.669 ns shift | flat timing |
 | Hold, ff, flat across both levels | slack >= 0 | +0.100 ns (both modes), every top-to-partition path closed | flat timing |
-| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 104 ps slow, 53 ps fast | flat timing |
-| Insertion delay | at most 6.0 ns | 5.181 ns slow, 1.914 ns fast | flat timing |
-| Flat skew | at most 0.8 ns | 0.540 ns slow, 0.214 ns fast (estimates: an SRAM clock pin sets each) | flat timing |
-| Hold buffers | under 8% of cell area | partition 1.56%, top 0.42% (final databases) | flat timing |
-| Idle power ratio | at most 15% | 5.96% by commit, 5.97% by reset (typical cells and typical extracted wires of the views) | idle power |
+| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 123 ps slow, 56 ps fast | flat timing |
+| Insertion delay | at most 6.0 ns | 5.101 ns slow, 1.889 ns fast | flat timing |
+| Flat skew | at most 0.8 ns | 0.490 ns slow, 0.199 ns fast (estimates: an SRAM clock pin sets each) | flat timing |
+| Hold buffers | under 8% of cell area | partition 1.56%, top 0.48% (final databases) | flat timing |
+| Idle power ratio | at most 15% | 5.94% by commit, 5.95% by reset (typical cells and typical extracted wires of the views) | idle power |
 | Partition power | | 24.29 mW at the workload, typical corner | sign-off |
-| Top power | | 172.1 mW at the workload, each partition counted with the 24.29 mW of its own run and each SRAM with its Liberty power and the 8 mW that the sign-off limits add; an estimate | sign-off |
-| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.85 mV), partition 0.007% (static) | sign-off |
+| Top power | | 171.9 mW at the workload, each partition counted with the 24.29 mW of its own run and each SRAM with its Liberty power and the 8 mW that the sign-off limits add; an estimate | sign-off |
+| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.82 mV), partition 0.007% (static) | sign-off |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at both levels and every corner | sign-off |
-| Clock slew | 150 ps at typical | partition 0 of 5,024 pins over, worst 103.9 ps; top 0 of 1,347 pins over, worst 100.3 ps | sign-off |
+| Clock slew | 150 ps at typical | partition 0 of 5,024 pins over, worst 103.9 ps; top 0 of 1,349 pins over, worst 101.9 ps | sign-off |
 | Antenna | kit rules | 0 nets at both levels | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | sign-off |
 | Coverage | 90% lines and branches | top 98.5% lines, 97.5% branches; partition 100% and 100% | sign-off |
@@ -86,7 +84,7 @@ figure on an SRAM path is an estimate, and so is the top's power.
 | `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 28) |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 29) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -119,8 +117,9 @@ and `make reset-skew`, built apart because they force registers inside the
 bridge), the formal proof behind the
 counter read's multicycle path (with a case that must fail) and the partition
 scan shift simulation. `.ci/run` installs what it needs and calls it. From a
-clean clone, with an empty `HOME`, it passed in 31 min 35 s on 4 threads
-(commit 2eb5b54, whose inputs are this commit's).
+clean clone, with an empty `HOME`, it passed in 20 min 53 s on 4 threads
+(commit 43f6763; the commits after it change documents, the sign-off record
+and one row of the pending list).
 
 ## Building
 
@@ -143,18 +142,19 @@ the hand-off views, flat timing with the clock measurements on those views,
 and the idle power ratio. Each step runs even when an earlier one fails, and
 the target fails if any did.
 
-Run 28 was built in a fresh clone with an empty build folder, on 8 threads.
-`make final-slice` ran at commit 4b79aa3, whose partition inputs are those of
-this commit, and took 5 h 21 min on a shared machine; the partition's
-`signoff run` matched every figure recorded for release 1.1. In the same
-build folder, `make place-core` ran at commit 49c3b81 and `make final-core`
-at commit ff0e633, whose flow is that of 49c3b81 (63 min from the tree step
-to GDS). The GDS of both levels was then streamed again by `make final-core`
-with the `flow/merge_gds.py` of commit 2095fd8, which is this commit's. The steps of
-`make signoff` after the layout were run one by one on those databases, the
-sign-offs with `--record` and then `--release`; `make signoff` as one target
-was not run on this release. Every step passed but `make check-core-routed`
-(see Status).
+Run 29 was built in a fresh worktree with an empty build folder. `make
+final-slice THREADS=8` ran at commit d7c8b33, whose partition inputs are
+those of this commit, and took 3 h 17 min on a shared machine; the
+partition's `signoff run --release` matched every figure recorded for release
+1.2. In the same build folder, `make place-core` ran at commit 35d3a16 (4
+threads) and again from the power grid at commit 7e99772 (5 threads), `make
+final-core THREADS=8` at 7e99772 through routing, `make final-core
+THREADS=14` at commit 63b281c from the repair stage to GDS, and, in a copy of
+that build folder, `make final-core THREADS=8` at commit 43f6763, whose flow
+is this commit's, from the tap stage to GDS. The steps of `make signoff`
+after the layout were run one by one on those databases, the top's sign-off
+with `--record` and then `--release`; `make signoff` as one target was not
+run on this release. Every step passed.
 
 ## Hand-off views
 
@@ -213,12 +213,13 @@ final step of that level.
 
 | Area | State |
 |---|---|
-| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 28's figures |
+| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 29's figures |
 | RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed in the APB bridge at commits ae112b4 (review rows B1 and B2) and 35d3a16 (rows B3 and B4); the bench's twelve runs pass at RTL, and the reset split and reset skew runs pass in their own builds |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
-| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 28) |
-| Top flow | H-tree by geometry with eleven named taps and far branches, routing with no router marker, repair stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 28) |
-| Own scripts | floorplan and scan check, four-state reset simulation, multicycle proof, scan shift through every chain of both levels, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 28); the check of the H-tree's layers after routing fails (7 of 45 nets, `htree_layers` in `signoff/pending`) |
+| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 29) |
+| Top flow | met5 straps on the routing tracks, H-tree by geometry with eleven named taps and far branches and its rows kept from signals on met5, routing with no router marker, repair stage and tap stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 29) |
+| Own scripts | floorplan and scan check, four-state reset simulation, reset split and reset skew runs, multicycle proof, scan shift through every chain of both levels, the H-tree's layers after routing, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 29) |
+| Release 1.3 | commit 87e43d0, run 29: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
 | Release 1.2 | commit ad06e39, run 28: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (the GDS copied again after the npc fill) |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
