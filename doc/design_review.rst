@@ -473,8 +473,8 @@ release 1.2.
        with PSLVERR 0.
      - serious
      - The two answer registers take no reset. The Resets rule of the
-       interface states that an access answered before the reset acted may
-       end with that answer on the first ``pclk`` edge after ``rst_n`` falls.
+       interface specification states when an access answered before the
+       reset acted may end with that answer.
      - ``reset_answer`` (the fall of ``rst_n`` swept across the answer of
        each access kind), the second part of the ``resets`` run, and its
        bench case ``answer_cleared``.

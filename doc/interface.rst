@@ -286,10 +286,10 @@ A core reset (``rst_n`` low) alone:
 * makes every APB access that starts, or is waiting, while the core is in
   reset end with PSLVERR, but for one whose answer the ``clk`` side gave
   before the reset acted: that one may instead end with that answer, unchanged,
-  on the first ``pclk`` edge after ``rst_n`` falls. An access whose setup phase
-  begins more than 3 ``clk`` cycles and then 3 ``pclk`` cycles after ``rst_n``
-  rises is performed normally; one that begins earlier may be answered with
-  PSLVERR and then changes nothing.
+  with ``apb_pready`` rising on the first ``pclk`` edge after ``rst_n`` falls.
+  An access whose setup phase begins more than 3 ``clk`` cycles and then 3
+  ``pclk`` cycles after ``rst_n`` rises is performed normally; one that begins
+  earlier may be answered with PSLVERR and then changes nothing.
 
 An APB reset (``presetn`` low) alone:
 

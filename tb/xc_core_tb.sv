@@ -2845,8 +2845,8 @@ module xc_core_tb;
     endtask
 
     // One access with rst_n falling offset ns after the pclk edge that samples its setup phase. It must end with
-    // PSLVERR, or with its own answer on or before the first pclk edge after the fall. The core reset is then
-    // completed, so that every trial starts from the same state.
+    // PSLVERR, or with its own answer and apb_pready rising on or before the first pclk edge after the fall. The
+    // core reset is then completed, so that every trial starts from the same state.
     static task answer_trial(input int kind, input int phase, input real offset, output int outcome);
       logic [11:0] address;
       logic [31:0] expected;
