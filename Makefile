@@ -190,10 +190,12 @@ model-check:
 	python3 model/make_cases.py
 	git diff --exit-code -- tests/cases
 
-# the sram derates of both top sdcs equal to their generator's output, after a copy of the functional sdc
-# with its late delay derate set back to 1.10 has been refused
+# the sram derates and clock pin uncertainties of both top sdcs equal to their generator's output, after a
+# copy of the functional sdc with its late delay derate set back to 1.10, and a copy of the shift sdc without
+# the setup uncertainty of the sram clock pins, have been refused
 DERATE_CHECK = python3 flow/sram_derates.py --check
 DERATE_CASE = $(BUILD)/derate_check/sram_derate_changed
+UNCERTAINTY_CASE = $(BUILD)/derate_check/sram_setup_uncertainty_dropped
 
 derate-check:
 	mkdir -p $(dir $(DERATE_CASE))
@@ -203,6 +205,12 @@ derate-check:
 	fi; \
 	grep -F 'FAIL: $(DERATE_CASE).sdc: -late -cell_delay sram derate is 1.10, the generator gives' $(DERATE_CASE).log \
 		|| { echo "the changed sram derate failed without its late delay derate"; exit 1; }
+	sed -f tests/cases/sram_setup_uncertainty_dropped.sed constraints/xc_core_shift.sdc > $(UNCERTAINTY_CASE).sdc
+	if $(DERATE_CHECK) $(UNCERTAINTY_CASE).sdc > $(UNCERTAINTY_CASE).log; then \
+		echo "an sram clock pin uncertainty without its setup figure was accepted"; exit 1; \
+	fi; \
+	grep -F 'FAIL: $(UNCERTAINTY_CASE).sdc: no sram setup uncertainty, the generator gives 0.40' $(UNCERTAINTY_CASE).log \
+		|| { echo "the dropped setup uncertainty failed without its reason"; exit 1; }
 	$(DERATE_CHECK) constraints/xc_core_func.sdc constraints/xc_core_shift.sdc
 
 # sign-off function checks at both levels

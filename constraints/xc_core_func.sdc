@@ -15,10 +15,12 @@ set_timing_derate -late -net_delay 1.05
 # from the fast corner, and both apply at every corner, since the flow times both corners in one session.
 # The early check derate stays at 1.0, below which the sign-off takes it for help although the srams' hold
 # margin is negative, and the hold uncertainty of their clock pins carries what the derived 0.52 would add.
+# A clock pin's own uncertainty replaces the clock's for both checks, so the setup figure is restated there.
 set_timing_derate -early -cell_delay 0.42 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_delay 2.73 [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_check 1.00 [get_lib_cells */sky130_sram_*]
 set_timing_derate -late -cell_check 2.41 [get_lib_cells */sky130_sram_*]
+set_clock_uncertainty -setup 0.40 [get_pins {u_*.u_sram/clk0 u_*.u_sram/clk1}]
 set_clock_uncertainty -hold 0.08 [get_pins {u_*.u_sram/clk0 u_*.u_sram/clk1}]
 
 # scan_en is held low in functional mode; the shift mode times its fan-out to every scan enable

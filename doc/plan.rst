@@ -565,9 +565,12 @@ The sign-off takes an early check derate below 1 for help, whatever the sign
 of the margin, so the SDC keeps 1.0 there. The SRAM clock pins get a hold
 uncertainty of 0.08 ns in place of the clock's 0.05 ns, which carries the
 0.027 ns by which the derived 0.52 would make the SRAMs' -0.056 ns hold margin
-stricter. The flow's derate generator prints the ratios, the derates and that
-uncertainty from the kit's Liberty files alone, and ``make derate-check`` fails
-when either top SDC differs from it.
+stricter. A clock pin's own uncertainty replaces its clock's for both checks,
+and OpenSTA gives a check that the pin leaves unset no uncertainty at all, so
+the SRAM clock pins also carry the clocks' setup uncertainty of 0.4 ns. The
+flow's derate generator prints the ratios, the derates and both uncertainties
+from the kit's Liberty files alone, and ``make derate-check`` fails when either
+top SDC differs from it.
 
 The derates move only the paths through an SRAM. Flat timing of the run 22
 layout gives these worst slacks, in ns, and those of SRAM paths are

@@ -17,9 +17,12 @@ TYPICAL_ONLY_EARLY = 0.90
 # of the sram clock pins carries the difference on the srams' own hold margin
 SIGNOFF_EARLY_CHECK = 1.00
 HOLD_UNCERTAINTY = 0.05
+# a clock pin's own uncertainty replaces its clock's for both checks, and a check that the pin leaves unset
+# gets none, so the sram clock pins restate the clocks' setup uncertainty beside their own hold uncertainty
+SETUP_UNCERTAINTY = 0.40
 SRAM_LIBS = ["sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", "sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"]
 UNCERTAINTY_LINE = re.compile(
-    r"^\s*set_clock_uncertainty\s+-hold\s+(\S+)\s+\[get_pins \{u_\*\.u_sram/clk0 u_\*\.u_sram/clk1\}\]\s*$")
+    r"^\s*set_clock_uncertainty\s+-(setup|hold)\s+(\S+)\s+\[get_pins \{u_\*\.u_sram/clk0 u_\*\.u_sram/clk1\}\]\s*$")
 
 # stages of the worst sram paths of run 22 in flat timing, each at the typical, slow and fast corner
 # delay arcs: cell, input, output, output edge, then input slew (ns) and load (pF) at each corner
@@ -245,8 +248,11 @@ def derive(folder):
     margin = sram_hold_margin(folder.parent.parent / "sky130_sram_macros/lib")
     shortfall = abs(margin) * (derates["early", "cell_check"] - derived["early", "cell_check"])
     uncertainty = math.ceil(round((HOLD_UNCERTAINTY + shortfall) * 100, 6)) / 100
+    lines.append(f"set_clock_uncertainty -setup {SETUP_UNCERTAINTY:.2f} [get_pins {{u_*.u_sram/clk0 u_*.u_sram/clk1}}]"
+                 f"  ;# the clocks' setup uncertainty")
     lines.append(f"set_clock_uncertainty -hold {uncertainty:.2f} [get_pins {{u_*.u_sram/clk0 u_*.u_sram/clk1}}]"
                  f"  ;# sram hold margin {margin:.3f} ns")
+    derates["setup", "uncertainty"] = SETUP_UNCERTAINTY
     derates["hold", "uncertainty"] = uncertainty
     return derates, lines
 
@@ -256,10 +262,10 @@ def compare(path, derates):
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if "set_clock_uncertainty" in line and "u_sram" in line:
             match = UNCERTAINTY_LINE.match(line)
-            if not match or ("hold", "uncertainty") in found:
-                print(f"FAIL: {path}:{number}: unparsed or second sram hold uncertainty: {line.strip()}")
+            if not match or (match.group(1), "uncertainty") in found:
+                print(f"FAIL: {path}:{number}: unparsed or second sram clock pin uncertainty: {line.strip()}")
                 return False
-            found["hold", "uncertainty"] = float(match.group(1))
+            found[match.group(1), "uncertainty"] = float(match.group(2))
             continue
         if "set_timing_derate" not in line or "sky130_sram_" not in line:
             continue
@@ -274,7 +280,7 @@ def compare(path, derates):
         found[key] = float(match.group(3))
     passed = True
     for (side, kind), value in derates.items():
-        name = "sram hold uncertainty" if kind == "uncertainty" else f"-{side} -{kind} sram derate"
+        name = f"sram {side} uncertainty" if kind == "uncertainty" else f"-{side} -{kind} sram derate"
         if (side, kind) not in found:
             print(f"FAIL: {path}: no {name}, the generator gives {value:.2f}")
             passed = False
