@@ -134,12 +134,12 @@ check-cases: $(SLICE)/4_place_global.odb $(BUILD)/xc_core/3_pdn.odb
 	$(call refuse,$(CASE_DIR)/xc_core_egress_pin_moved.odb,CHECK_UTILIZATION=44,pin egress_data[13] is not above u_slice1)
 	$(call refuse,$(CASE_DIR)/xc_core_scan_pin_west.odb,CHECK_UTILIZATION=44,pin scan_out[9] is on the west edge, not north)
 	$(call refuse,$(BUILD)/xc_core/3_pdn.odb,CHECK_FEEDS=tests/cases/xc_core_feed_off_ring.toml,VDD feed point met5 250.00 14.54 is not on the core ring)
-	if python3 flow/slice_pin_antenna.py tests/cases/slice_pin_antenna_floating.def \
+	if python3 flow/slice_pin_antenna.py tests/cases/slice_pin_antenna_floating.def $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/slice_pin_antenna_floating.txt \
 		> $(CASE_DIR)/slice_pin_antenna_floating.log 2>&1; then echo "a partition input without a gate was accepted"; exit 1; fi
 	grep -F 'input pin floating_in reaches no gate' $(CASE_DIR)/slice_pin_antenna_floating.log
 	if python3 flow/core_pin_antenna.py tests/cases/core_pin_antenna_floating.def tests/cases/core_pin_antenna_slice.txt \
-		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/core_pin_antenna_floating.txt \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(CASE_DIR)/core_pin_antenna_floating.txt \
 		> $(CASE_DIR)/core_pin_antenna_floating.log 2>&1; then echo "a top input without a gate was accepted"; exit 1; fi
 	grep -F 'input pin ingress_data[0] reaches no gate inside the top' $(CASE_DIR)/core_pin_antenna_floating.log
 	mkdir -p $(CASE_DIR)/floorplan/xc_slice $(CASE_DIR)/floorplan/xc_core

@@ -1,16 +1,22 @@
-"""Antenna model of the partition's input pins, from its routed DEF and the cell library's LEF.
+"""Antenna model of the partition's input pins, from its routed DEF, the technology LEF and the cell LEFs.
 
 For each input pin of xc_slice this writes the gate area and the diode area of the cells on the pin's net
-inside the partition, and the length of the partition's own wire on that net. The top's global route step
-gives each partition input pin that gate and diode area, so that the top's antenna check counts its wires
-against the gates that they charge; the partition's own check has judged its wires already.
+inside the partition, the length of the partition's own wire on that net, the gate area that the top may
+count its own wires against, and the side area of the partition's wire on each of met1 to met4.
 
-    python3 flow/slice_pin_antenna.py FINAL.def CELLS.lef [CELLS.lef ...] OUT.txt
+A wire of the top that lands on a partition pin joins the partition's wire on the same layers, so in the
+merged layout the two add up against the partition's gates. The top's check sees only its own wires, so the
+top's global route step gives each partition input the gate area less what the partition's wire already
+takes on its worst layer from met2 up (the pins are on met2): gate - side / limit, with the limit of the
+technology LEF's side-area ratio at the pin's diode area, and never below a twentieth of the gate area.
+
+    python3 flow/slice_pin_antenna.py FINAL.def TECH.lef CELLS.lef [CELLS.lef ...] OUT.txt
     python3 flow/slice_pin_antenna.py --lef AREAS.txt ABSTRACT.lef OUT.lef
 
-A pin whose net reaches no gate, a net statement that can't be read, or a cell without a LEF macro stops the
-script with an error. The second form writes the areas into each input pin of the partition's abstract, for
-the hand-off views; an input pin of the abstract without an area, or an area without a pin, is an error.
+A pin whose net reaches no gate, a net statement or wire that can't be read, a routing layer without its
+thickness or side-area ratio, or a cell without a LEF macro stops the script with an error. The second form
+writes the gate, diode and partial metal side areas into each input pin of the partition's abstract, for the
+hand-off views; an input pin of the abstract without an area, or an area without a pin, is an error.
 """
 import re
 import sys
@@ -35,6 +41,78 @@ def lef_areas(paths):
                     pin = None
                 elif words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and macro and pin:
                     areas[(macro, pin)][0 if words[0] == "ANTENNAGATEAREA" else 1] += float(words[1])
+    return areas
+
+
+LAYERS = ("met1", "met2", "met3", "met4")
+PIN_LAYER = "met2"
+
+
+def tech_layers(paths, names=LAYERS):
+    """{layer: (thickness, default width, side-area ratio table)} of the named routing layers"""
+    layers = {}
+    for path in paths:
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace("(", " ").replace(")", " ").split()
+                if not words:
+                    continue
+                if words[0] == "LAYER" and len(words) == 2:
+                    layer = words[1] if words[1] in names else None
+                    if layer:
+                        layers[layer] = {}
+                elif words[0] == "END" and words[1:2] == [layer]:
+                    layer = None
+                elif layer and words[0] in ("THICKNESS", "WIDTH") and words[0] not in layers[layer]:
+                    layers[layer][words[0]] = float(words[1])
+                elif layer and words[0] == "ANTENNADIFFSIDEAREARATIO" and words[1] == "PWL":
+                    values = [float(word) for word in words[2:] if word != ";"]
+                    layers[layer]["PWL"] = list(zip(values[0::2], values[1::2]))
+    for layer in names:
+        if layer not in layers or set(layers[layer]) != {"THICKNESS", "WIDTH", "PWL"}:
+            sys.exit("error: layer %s has no thickness, width and side-area ratio in %s" % (layer, " ".join(paths)))
+    return {layer: (values["THICKNESS"], values["WIDTH"], values["PWL"]) for layer, values in layers.items()}
+
+
+def ratio_limit(table, diff):
+    """side-area ratio limit at a diode area, linear between the table's points"""
+    if diff <= table[0][0]:
+        return table[0][1]
+    for (low_area, low_ratio), (high_area, high_ratio) in zip(table, table[1:]):
+        if diff <= high_area:
+            return low_ratio + (high_ratio - low_ratio) * (diff - low_area) / (high_area - low_area)
+    return table[-1][1]
+
+
+def side_areas(statement, units, layers):
+    """{layer: side area in um2} of a net statement's routed wires and patches"""
+    areas = dict.fromkeys(layers, 0.0)
+    match = re.search(r"\+ ROUTED\b", statement)
+    if not match:
+        return areas
+    for segment in re.split(r"\bNEW\b", statement[match.end():]):
+        words = segment.split()
+        if not words:
+            continue
+        layer = words[0]
+        if layer not in layers:
+            sys.exit("error: wire on layer %s in %s" % (layer, statement[:100]))
+        thickness, width = layers[layer][0], layers[layer][1]
+        body = segment.split("+", 1)[0]
+        for rect in re.findall(r"RECT \( (\S+) (\S+) (\S+) (\S+) \)", body):
+            x1, y1, x2, y2 = (float(value) / units for value in rect)
+            areas[layer] += 2 * (abs(x2 - x1) + abs(y2 - y1)) * thickness
+        body = re.sub(r"RECT \( [^)]* \)", "", body)
+        previous = None
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", body):
+            if previous is None:
+                previous = (float(x), float(y))
+                continue
+            point = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
+            length = (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / units
+            areas[layer] += 2 * (length + width) * thickness
+            previous = point
     return areas
 
 
@@ -63,8 +141,10 @@ def annotate(areas_path, lef_path, out_path):
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            pin, gate, diff, _length = line.split()
-            areas[pin] = (float(gate), float(diff))
+            words = line.split()
+            if len(words) != 5 + len(LAYERS):
+                sys.exit("error: unread line in %s: %s" % (areas_path, line.strip()))
+            areas[words[0]] = (float(words[1]), float(words[2]), [float(word) for word in words[5:]])
     written = set()
     pin = None
     direction = None
@@ -83,10 +163,13 @@ def annotate(areas_path, lef_path, out_path):
                 if pin not in areas:
                     sys.exit("error: input pin %s of %s has no antenna area in %s" % (pin, lef_path, areas_path))
                 indent = line[:len(line) - len(line.lstrip())]
-                gate, diff = areas[pin]
+                gate, diff, sides = areas[pin]
                 out.append("%sANTENNAGATEAREA %.4f ;\n" % (indent, gate))
                 if diff > 0:
                     out.append("%sANTENNADIFFAREA %.4f ;\n" % (indent, diff))
+                for layer, side in zip(LAYERS, sides):
+                    if side > 0:
+                        out.append("%sANTENNAPARTIALMETALSIDEAREA %.4f LAYER %s ;\n" % (indent, side, layer))
                 written.add(pin)
     missing = sorted(set(areas) - written)
     if missing:
@@ -104,6 +187,7 @@ def main(argv):
         sys.exit(__doc__)
     def_path, lef_paths, out_path = argv[1], argv[2:-1], argv[-1]
     areas = lef_areas(lef_paths)
+    layers = tech_layers(lef_paths)
     with open(def_path) as handle:
         lines = handle.readlines()
     units = None
@@ -145,6 +229,7 @@ def main(argv):
             gate_area, diff_area = areas[(master_of[inst], pin)]
             gate += gate_area
             diff += diff_area
+        sides = side_areas(statement, units, layers)
         # wire length of the routed segments: points ( x y ) with * for a repeated coordinate
         length = 0.0
         routed = statement.split(" + ", 1)[1] if " + " in statement else ""
@@ -159,18 +244,29 @@ def main(argv):
                 length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
                 previous = point
         for pin in pins:
-            rows[pin] = (gate, diff, length / units)
+            rows[pin] = (gate, diff, length / units, sides)
+    floored = 0
     with open(out_path, "w") as out:
         out.write("# generated by flow/slice_pin_antenna.py from %s: input pin, gate area and diode area (um2) of the\n"
-                  "# partition's cells on its net, and the partition's own wire on that net (um)\n" % def_path)
+                  "# partition's cells on its net, the partition's own wire on that net (um), the gate area left for\n"
+                  "# the top's wires (um2), and the side area of the partition's wire on %s (um2)\n"
+                  % (def_path, ", ".join(LAYERS)))
         for pin in sorted(inputs):
             if pin not in rows:
                 sys.exit("error: input pin %s has no net in %s" % (pin, def_path))
-            gate, diff, length = rows[pin]
+            gate, diff, length, sides = rows[pin]
             if gate <= 0.0:
                 sys.exit("error: input pin %s reaches no gate inside the partition" % pin)
-            out.write("%s %.4f %.4f %.1f\n" % (pin, gate, diff, length))
-    print("pin antenna areas of %d input pins written to %s" % (len(inputs), out_path))
+            taken = max(sides[layer] / ratio_limit(layers[layer][2], diff)
+                        for layer in LAYERS[LAYERS.index(PIN_LAYER):])
+            top_gate = gate - taken
+            if top_gate < gate / 20:
+                top_gate = gate / 20
+                floored += 1
+            out.write("%s %.4f %.4f %.1f %.4f %s\n" % (pin, gate, diff, length, top_gate,
+                                                      " ".join("%.3f" % sides[layer] for layer in LAYERS)))
+    print("pin antenna areas of %d input pins written to %s, %d held at a twentieth of their gate area"
+          % (len(inputs), out_path, floored))
 
 
 if __name__ == "__main__":

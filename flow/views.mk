@@ -34,7 +34,7 @@ $(VIEWS_SLICE)/xc_slice.v: $(VIEWS_FINAL_SLICE)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# the abstract with the gate and diode area behind each input pin
+# the abstract with the gate, diode and own wire side area behind each input pin
 $(VIEWS_SLICE)/xc_slice.lef: $(call stamp,flow/slice_pin_antenna.py) $(VIEWS_FINAL_SLICE)/final/xc_slice.lef \
 		$(VIEWS_FINAL_SLICE)/final/xc_slice_pin_antenna.txt
 	mkdir -p $(@D)
@@ -70,7 +70,7 @@ $(VIEWS_FINAL_CORE)/xc_core_abstract.lef: $(call stamp,flow/xc_core_abstract.tcl
 # synthesis leaves these ports without a load, because the APB port ignores bits 1:0 of the byte address
 # and does not need apb_penable, so they reach no gate and carry no area
 VIEWS_OPEN_PORTS = apb_paddr[0] apb_paddr[1] apb_penable
-VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+VIEWS_CELL_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 

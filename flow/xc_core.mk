@@ -73,9 +73,10 @@ $(CORE_DIR)/6_1_cts.odb: $(call stamp,flow/xc_core_cts.tcl) $(call stamp,flow/xc
 $(CORE_DIR)/6_cts.odb: $(call stamp,flow/xc_core_cts_shift.tcl) $(call stamp,constraints/xc_core_shift.sdc) $(CORE_DIR)/6_1_cts.odb
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/6_2_cts_shift.log flow/xc_core_cts_shift.tcl
 
-# gate and diode area behind each partition input, from the routed partition
+# gate, diode and wire area behind each partition input, from the routed partition
 $(SLICE_FINAL)/xc_slice_pin_antenna.txt: $(call stamp,flow/slice_pin_antenna.py) $(BUILD)/xc_slice/final.def
-	python3 flow/slice_pin_antenna.py $(BUILD)/xc_slice/final.def $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $@
+	python3 flow/slice_pin_antenna.py $(BUILD)/xc_slice/final.def $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+		$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $@
 
 $(CORE_DIR)/7_1_groute.odb: $(call stamp,flow/xc_core_groute.tcl) $(call stamp,flow/htree_guides.tcl) $(CORE_DIR)/6_cts.odb $(SLICE_FINAL)/xc_slice_pin_antenna.txt
 	$(CORE_BACK_RUN) -log $(CORE_DIR)/logs/7_1_groute.log flow/xc_core_groute.tcl

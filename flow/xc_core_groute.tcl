@@ -18,12 +18,17 @@ file mkdir $reports
 # a partition input takes the gate and diode area of the partition's own cells on its net, from the routed
 # partition (flow/slice_pin_antenna.py); with a default of 0.06 um2 in run 21 a single via4 onto a partition
 # clock pin read 10.67 against 6.00, where the clkbuf_16 behind the pin has 0.852 um2 of gate
+# the gate area is less what the partition's own wire takes of the ratio on its worst layer, since a top wire
+# on the pin adds to that wire in the merged layout, which this check does not see
 set channel [open $slice_dir/xc_slice_pin_antenna.txt]
 set slice_pin_areas [dict create]
 foreach line [split [read $channel] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    lassign $line pin gate diff length
-    dict set slice_pin_areas $pin [list $gate $diff]
+    if {[llength $line] != 9} {
+        error "unread line in $slice_dir/xc_slice_pin_antenna.txt: $line"
+    }
+    lassign $line pin gate diff length top_gate
+    dict set slice_pin_areas $pin [list $top_gate $diff]
 }
 close $channel
 foreach mterm [[[ord::get_db] findMaster xc_slice] getMTerms] {
