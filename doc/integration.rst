@@ -1231,8 +1231,9 @@ Views
      - Corners or modes
    * - GDS
      -
-   * - LEF abstract (outline, pins, obstructions; the partition's input
-       pins with the gate and diode area of its own cells on their nets)
+   * - LEF abstract (outline, pins, obstructions; each input pin of the
+       partition and each signal pin of the top with the gate, diode and
+       partial metal side area behind it)
      -
    * - Liberty
      - slow (``ss_100C_1v60``), typical (``tt_025C_1v80``), fast
@@ -1247,15 +1248,21 @@ Views
 
 The partition's abstract gives each input pin ``ANTENNAGATEAREA`` and, where
 the partition has a diode on the pin's net, ``ANTENNADIFFAREA``, from its
-routed layout (``flow/slice_pin_antenna.py``); the top's antenna check reads
-the same areas. The partition's own wires on those nets, judged by its own
-antenna check, are not in the abstract: the longest is 157 um
-(``ingress_data[35]``, with a diode on it). The top's abstract gives each
-signal pin the gate and diode area behind it in the routed top, with a
-partition's own area where a port feeds a partition pin directly
-(``flow/core_pin_antenna.py``); an output pin carries the diode area of its
-driver and of any diode on its net. Three ports reach no cell after
-synthesis (``apb_paddr[1:0]`` and ``apb_penable``) and carry no area.
+routed layout (``flow/slice_pin_antenna.py``). Each input pin also carries the
+side area of the partition's own wire on its net as
+``ANTENNAPARTIALMETALSIDEAREA`` on each of met1 to met4, because a wire that
+lands on the met2 pin joins that wire in the merged layout and both charge the
+same gates. The top's antenna check gives each partition input the gate area
+less the share of the ratio that the partition's wire takes on its worst
+layer from met2 up, at the limit that the pin's diode area gives, and never
+less than a twentieth of the gate area. The top's abstract gives each signal
+pin the gate and diode area behind it in the routed top, with a partition's
+own area where a port feeds a partition pin directly
+(``flow/core_pin_antenna.py``), and the side area of the top's own wire on
+each of met1 to met5, with the partition's wire added where the port feeds a
+partition pin. An output pin carries the diode area of its driver and of any
+diode on its net. Three ports reach no cell after synthesis
+(``apb_paddr[1:0]`` and ``apb_penable``) and carry no area.
 
 The top's GDS, as the flow merges it, contains the layouts of the partitions,
 the SRAMs and the standard cells. Any view of the top that

@@ -173,7 +173,7 @@ or `fast`, and `MODE` for `func` or `shift`.
 | File | Contents | Partition | Top |
 |---|---|---|---|
 | `LEVEL.gds` | layout | copy of `final.gds` | copy of `final.gds` |
-| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed), with the gate and diode area of the partition's cells behind each input pin (`flow/slice_pin_antenna.py`) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed), with the gate and diode area behind each signal pin in the routed top, a partition's own where a port feeds a partition pin (`flow/core_pin_antenna.py`) |
+| `LEVEL.lef` | abstract with signal pins, power pins and obstructions | the abstract that the final step writes (VPWR and VGND on met4, met1 to met4 obstructed), with the gate and diode area of the partition's cells and the side area of its own wire on met1 to met4 behind each input pin (`flow/slice_pin_antenna.py`) | `write_abstract_lef` on `final.odb`, `flow/xc_core_abstract.tcl` (VDD and VSS on met5, met1 to met5 obstructed), with the gate and diode area behind each signal pin in the routed top, a partition's own where a port feeds a partition pin, and the side area of the wire behind each pin on met1 to met5 (`flow/core_pin_antenna.py`) |
 | `LEVEL.v` | gate-level netlist without fill, tap and decap cells | copy of `final.v` | copy of `final.v`, with the four partitions and six SRAMs as instances |
 | `LEVEL_CORNER.lib` | timing model, each corner written in an OpenROAD session of its own from that corner's extraction | the routed timing views, `flow/xc_slice_final_views.tcl` | `write_timing_model` with the partition's model of the same corner, `flow/xc_core_final_views.tcl` (slow and fast are estimates) |
 | `LEVEL_CORNER.spef` | parasitics extracted with the kit's rules for the corner (`extract_corner`, `flow/extraction.tcl`) | the routed timing views | `flow/xc_core_extract.tcl` |
