@@ -8,7 +8,7 @@ A wire of the top that lands on a partition pin joins the partition's wire on th
 merged layout the two add up against the partition's gates. The top's check sees only its own wires, so the
 top's global route step gives each partition input the gate area less what the partition's wire already
 takes on its worst layer from met2 up (the pins are on met2): gate - side / limit, with the limit of the
-technology LEF's side-area ratio at the pin's diode area, and never below a twentieth of the gate area.
+technology LEF's side-area ratio at the pin's diode area, and never below a hundredth of the gate area.
 
     python3 flow/slice_pin_antenna.py FINAL.def TECH.lef CELLS.lef [CELLS.lef ...] OUT.txt
     python3 flow/slice_pin_antenna.py --lef AREAS.txt ABSTRACT.lef OUT.lef
@@ -96,6 +96,9 @@ def side_areas(statement, units, layers):
         if not words:
             continue
         layer = words[0]
+        # pin access wires on li1 lie below every pin and join no wire across the boundary
+        if layer == "li1":
+            continue
         if layer not in layers:
             sys.exit("error: wire on layer %s in %s" % (layer, statement[:100]))
         thickness, width = layers[layer][0], layers[layer][1]
@@ -260,12 +263,12 @@ def main(argv):
             taken = max(sides[layer] / ratio_limit(layers[layer][2], diff)
                         for layer in LAYERS[LAYERS.index(PIN_LAYER):])
             top_gate = gate - taken
-            if top_gate < gate / 20:
-                top_gate = gate / 20
+            if top_gate < gate / 100:
+                top_gate = gate / 100
                 floored += 1
             out.write("%s %.4f %.4f %.1f %.4f %s\n" % (pin, gate, diff, length, top_gate,
                                                       " ".join("%.3f" % sides[layer] for layer in LAYERS)))
-    print("pin antenna areas of %d input pins written to %s, %d held at a twentieth of their gate area"
+    print("pin antenna areas of %d input pins written to %s, %d held at a hundredth of their gate area"
           % (len(inputs), out_path, floored))
 
 
