@@ -32,9 +32,9 @@ def slice_areas(path):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
-            if len(words) != 9:
+            if len(words) != 10:
                 sys.exit("error: unread line in %s: %s" % (path, line.strip()))
-            areas[words[0]] = (float(words[1]), float(words[2]), dict(zip(LAYERS, map(float, words[5:]))))
+            areas[words[0]] = (float(words[1]), float(words[2]), dict(zip(LAYERS, map(float, words[6:]))))
     if not areas:
         sys.exit("error: no pin in " + path)
     return areas

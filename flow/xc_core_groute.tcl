@@ -22,13 +22,17 @@ file mkdir $reports
 # on the pin adds to that wire in the merged layout, which this check does not see
 set channel [open $slice_dir/xc_slice_pin_antenna.txt]
 set slice_pin_areas [dict create]
+set pin_diodes {}
 foreach line [split [read $channel] \n] {
     if {[string match #* $line] || [string trim $line] eq ""} continue
-    if {[llength $line] != 9} {
+    if {[llength $line] != 10} {
         error "unread line in $slice_dir/xc_slice_pin_antenna.txt: $line"
     }
-    lassign $line pin gate diff length top_gate
+    lassign $line pin gate diff length top_gate diode
     dict set slice_pin_areas $pin [list $top_gate $diff]
+    if {$diode} {
+        lappend pin_diodes $pin
+    }
 }
 close $channel
 foreach mterm [[[ord::get_db] findMaster xc_slice] getMTerms] {
@@ -91,6 +95,31 @@ foreach net [$block getNets] {
     }
 }
 puts "h-tree load diodes: $tree_diodes"
+
+# a diode beside each partition input whose own wire leaves no room for a top wire, one row outside the
+# partition's edge, so that the router joins it to the pin on met1 or met2
+set pin_diode_count 0
+for {set slice 0} {$slice < 4} {incr slice} {
+    set outline [[$block findInst u_slice$slice] getBBox]
+    foreach pin $pin_diodes {
+        set iterm [$block findITerm u_slice$slice/$pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {([$box yMin] + [$box yMax]) / 2 < ([$outline yMin] + [$outline yMax]) / 2} {
+            set y [expr {[$outline yMin] - 2 * 2720}]
+        } else {
+            set y [expr {[$outline yMax] + 2720}]
+        }
+        set diode [odb::dbInst_create $block $diode_master pin_diode_$pin_diode_count]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        incr pin_diode_count
+    }
+}
+puts "partition input diodes: $pin_diode_count"
 # conb_1 beside some cells breaks npc.2, and the padding lives in the session, so each stage sets it again
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
