@@ -1310,11 +1310,17 @@ Open items
 
 Both levels give SIGNOFF PASS in run 29 with the release bars: ``xc_slice``
 passes 29 checks and ``xc_core`` 31 checks, antenna, clocks,
-electrical, drc, LVS, IR drop and levels among them. The top's antenna check
-gives each partition input pin the gate and diode area of the partition's own
-cells on its net, as the partition's abstract does (see Views), so the via4
-drop onto each partition clock pin is judged against the gate of the
-``clkbuf_16`` behind it. The top's repair stage after routing converged in
+electrical, drc, LVS, IR drop and levels among them. The top's antenna check of
+run 29 gave each partition input pin the whole gate and diode area of the
+partition's own cells on its net, so the via4 drop onto each partition clock
+pin is judged against the gate of the ``clkbuf_16`` behind it. The partition's
+own wire on those nets was not counted, and in the merged GDS of run 29 two
+nets into ``u_slice3`` break the side-area ratio: ``ingress_data[60]`` (534 on
+met2) and ``ingress_data[183]`` (467 on met3), against 400. The flow now
+counts that wire (see Views), but the top has not been rebuilt with it. The
+top SDCs of run 29 gave the SRAM clock pins a hold uncertainty alone, so their
+setup checks had none; the SDCs now give both, and run 29's layout was not
+timed again with them. The top's repair stage after routing converged in
 its fourth round, with no pin over a slew or capacitance limit, no antenna
 net and no router marker at its last extraction. The GDS stream fills each
 nitride poly cut gap under 0.27 um that two abutting cells bound, as the

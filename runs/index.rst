@@ -105,6 +105,10 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 29    xc_core  groute     -0.303   0.00       +0.193  0          n/a    n/r              018-release-1.3.rst
 29    xc_core  eco        +0.662   0.00       +0.158  n/r        0      n/r              018-release-1.3.rst
 29    xc_core  signoff    +0.662   0.00       +0.158  n/r        0      186,271          018-release-1.3.rst
+30    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          019-antenna-partition-boundary.rst
+30a   xc_core  groute     -0.305   0.00       +0.193  n/r        n/a    n/r              019-antenna-partition-boundary.rst
+30b   xc_core  groute     +0.110   0.00       +0.199  n/r        n/a    n/r              019-antenna-partition-boundary.rst
+30b   xc_core  eco        +0.625   0.00       +0.173  n/r        0      n/r              019-antenna-partition-boundary.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -149,6 +153,10 @@ built in an empty build folder and its top in the same folder; the top's
 groute row is that stage's estimate on global routes, whose worst path is the
 ``rst_n`` bound, and its signoff row that of the record run after the tap
 stage.
+Run 30 rebuilt the partition in an empty build folder, and its signoff row
+is that of its release run. Rows 30a and 30b are the top's global-route and
+repair stages' own reports; the repair stage of 30b refused its result for a
+moved tree wire, so run 30's top has no sign-off.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
 shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
 build folder; its eco row is the repair stage's own report. Runs 22a and 22b

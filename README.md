@@ -117,9 +117,9 @@ and `make reset-skew`, built apart because they force registers inside the
 bridge), the formal proof behind the
 counter read's multicycle path (with a case that must fail) and the partition
 scan shift simulation. `.ci/run` installs what it needs and calls it. From a
-clean clone, with an empty `HOME`, it passed in 20 min 53 s on 4 threads
-(commit 43f6763; the commits after it change documents, the sign-off record
-and one row of the pending list).
+clean clone, with an empty `HOME`, it passed in 20 min 11 s on 4 threads
+(commit aa9de61; the commits after it change the partition pins' antenna
+model, the top's global route step and documents).
 
 ## Building
 
@@ -215,14 +215,40 @@ final step of that level.
 |---|---|
 | Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 29's figures |
 | RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed in the APB bridge at commits ae112b4 (review rows B1 and B2) and 35d3a16 (rows B3 and B4); the bench's twelve runs pass at RTL, and the reset split and reset skew runs pass in their own builds |
-| Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
+| Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates and the SRAM clock pins' setup and hold uncertainty from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 29) |
-| Top flow | met5 straps on the routing tracks, H-tree by geometry with eleven named taps and far branches and its rows kept from signals on met5, routing with no router marker, repair stage and tap stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 29) |
+| Top flow | met5 straps on the routing tracks, H-tree by geometry with eleven named taps and far branches and its rows kept from signals on met5, routing with no router marker, repair stage and tap stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 29). The antenna model of the partition inputs changed after release 1.3, and the top was not rebuilt with it (run 30, see Known issues) |
 | Own scripts | floorplan and scan check, four-state reset simulation, reset split and reset skew runs, multicycle proof, scan shift through every chain of both levels, the H-tree's layers after routing, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 29) |
 | Release 1.3 | commit 87e43d0, run 29: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
 | Release 1.2 | commit ad06e39, run 28: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (the GDS copied again after the npc fill) |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
 | Release 1.0 | commit 1271aaa, the design of run 22: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (run 22) |
+
+## Known issues
+
+These break the kit's rules or the project's own limits, and the sign-off
+command does not show them.
+
+- **Antennas across the partition boundary.** The GDS of release 1.3 breaks
+  the side-area ratio on two nets, measured with the metal and gates inside
+  the partitions: `u_slice3/ingress_data[60]` (net `net367`), 534 on met2,
+  and `u_slice3/ingress_data[183]` (net `net924`), 467 on met3, against 400.
+  The top's antenna check saw its own wire against the whole gate area behind
+  the pin. The flow now gives each partition input the gate area less what
+  the partition's own wire takes of the ratio, with a diode beside the pins
+  where it takes nine tenths or more. Run 30's repair stage reached no
+  antenna net, no slew or capacitance miss and no router marker on that
+  model, but refused its result because the router had moved the tree wire
+  `slice_clk[2]` by 2.7 um, so the top has not been rebuilt or signed off
+  with it (`runs/019-antenna-partition-boundary.rst`). The merged GDS has not
+  been measured again.
+- **xc_core:sdc:uncertainty/func** and **xc_core:sdc:uncertainty/shift**.
+  Release 1.3 gave `u_map.u_sram/clk0`, `u_map.u_sram/clk1`,
+  `u_settings0.u_sram/clk0` and the other nine SRAM clock pins a hold
+  uncertainty alone, which left their setup checks with none. Both SDCs now
+  give those pins `-setup 0.40` and `-hold 0.08`. Release 1.3's layout was
+  not timed again with them. On run 30's placed top the worst setup path into
+  an SRAM pin has +6.82 ns with the 0.4 ns.
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
