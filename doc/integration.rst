@@ -1255,7 +1255,10 @@ lands on the met2 pin joins that wire in the merged layout and both charge the
 same gates. The top's antenna check gives each partition input the gate area
 less the share of the ratio that the partition's wire takes on its worst
 layer from met2 up, at the limit that the pin's diode area gives, and never
-less than a hundredth of the gate area. The top's abstract gives each signal
+less than a hundredth of the gate area. Where the partition's wire takes nine
+tenths of the ratio or more (14 input pins), the top places a diode one row
+outside the partition's edge beside the pin, and the share is figured with
+that diode's area. The top's abstract gives each signal
 pin the gate and diode area behind it in the routed top, with a partition's
 own area where a port feeds a partition pin directly
 (``flow/core_pin_antenna.py``), and the side area of the top's own wire on
