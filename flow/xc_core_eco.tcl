@@ -295,7 +295,9 @@ proc reroute {before} {
     # the global router would otherwise rip up and reroute untouched nets round the full partition columns
     global_route -end_incremental -allow_congestion
     htree_guides
+    set held [hold_tree_wires $::tree_nets]
     detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
+    release_tree_wires $held
 }
 
 # the point of a routed wire about halfway from its driver to its farthest load, and that load's place and
@@ -388,7 +390,8 @@ dict for {name net} $clock_nets {
 
 # h-tree wires
 # the tree step laid and matched the wires from the trunk to the taps and those of the far branches on its
-# guides, so a round that moves one is refused; the region trees below the taps may move
+# guides; the router works with them held (hold_tree_wires), and a round that moves one is still refused; the
+# region trees below the taps may move
 source [file dirname [info script]]/clock_tree_nets.tcl
 set tree_nets [dict create]
 foreach net [htree_nets $block] {
@@ -400,6 +403,109 @@ dict for {name net} $tree_nets {
     }
 }
 puts "tree nets whose wires must stay: [dict size $tree_nets]"
+
+# h-tree wires held while the router works
+# the router rips up and reroutes every net in a region that it repairs, whatever the wire's type or the net's
+# dont_touch, so it can move a tree wire beside a partition clock pin. Shapes of a special net are fixed
+# obstacles to it, but the router crashes on a special net with instance pins (in updateDbAccessPoints) and on
+# a port without a net (in processBTermsAboveTopLayer). So each tree net's
+# shapes are copied to a special net of their own, its wire is taken off it and kept aside, its cell pins are
+# taken off it and its port is put on a net of its own, which leaves the router nothing of it to route; after
+# detailed_route the pins, the port and the kept wire are put back and the special net is removed. A tree cell
+# is dont_touch here, which bars any change to its pins, so that is lifted around each one
+proc hold_tree_wires {tree_nets} {
+    set block [ord::get_db_block]
+    set held {}
+    dict for {name net} $tree_nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "tree net $name has no wire to hold"
+        }
+        set holder [odb::dbNet_create $block "held_wire_[$net getId]"]
+        $holder setSpecial
+        set swire [odb::dbSWire_create $holder ROUTED]
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set item [odb::dbWirePathShape]
+        set count 0
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                set point [$item cget -point]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {$via eq "NULL"} {
+                        error "tree net $name has a via without a master"
+                    }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    set w [expr {[$shape xMax] - [$shape xMin]}]
+                    set h [expr {[$shape yMax] - [$shape yMin]}]
+                    odb::dbSBox_create $swire [$item cget -layer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                        NONE [expr {$w >= $h ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}] [expr {min($w, $h)}]
+                }
+                incr count
+            }
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        set touch [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set iterms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set inst_touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            $inst setDoNotTouch $inst_touch
+            lappend iterms $iterm
+        }
+        set bterms {}
+        foreach bterm [$net getBTerms] {
+            set port_net [odb::dbNet_create $block "held_port_[$bterm getId]"]
+            $bterm connect $port_net
+            lappend bterms $bterm $port_net
+        }
+        $wire detach
+        lappend held [list $net $wire $holder $count $iterms $bterms $touch]
+    }
+    return $held
+}
+
+proc release_tree_wires {held} {
+    foreach entry $held {
+        lassign $entry net wire holder count iterms bterms touch
+        set boxes 0
+        foreach swire [$holder getSWires] {
+            incr boxes [llength [$swire getWires]]
+        }
+        odb::dbNet_destroy $holder
+        if {$boxes != $count} {
+            error "tree net [$net getName] held $count shapes and gives back $boxes"
+        }
+        if {[$net getWire] ne "NULL"} {
+            error "the router gave tree net [$net getName] a wire of its own"
+        }
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            set inst_touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm connect $net
+            $inst setDoNotTouch $inst_touch
+        }
+        foreach {bterm port_net} $bterms {
+            $bterm connect $net
+            odb::dbNet_destroy $port_net
+        }
+        $wire attach $net
+        $net setDoNotTouch $touch
+    }
+}
 
 # gates over the antenna ratio on signal nets
 proc signal_antenna_gates {} {
