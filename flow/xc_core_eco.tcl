@@ -293,7 +293,24 @@ proc reroute {before} {
     puts "cells changed: [expr {[llength [$block getInsts]] - [dict size $before]}] new, nets rerouted: [dict size $touched]"
 
     # the global router would otherwise rip up and reroute untouched nets round the full partition columns
+    # an incremental global route after a round with held tree wires drops the wires of clk_root_0_out, engine_clk
+    # and slice_clk, so the tree's wires are kept off their nets while it runs
+    set kept {}
+    dict for {name net} $::tree_nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "tree net $name has no wire ahead of the global route"
+        }
+        $wire detach
+        lappend kept $net $wire
+    }
     global_route -end_incremental -allow_congestion
+    foreach {net wire} $kept {
+        if {[$net getWire] ne "NULL"} {
+            error "the global router gave tree net [$net getName] a wire of its own"
+        }
+        $wire attach $net
+    }
     htree_guides
     set held [hold_tree_wires $::tree_nets]
     detailed_route -output_drc $::reports/7_eco_drc.rpt -verbose 1
@@ -411,7 +428,8 @@ puts "tree nets whose wires must stay: [dict size $tree_nets]"
 # a port without a net (in processBTermsAboveTopLayer). So each tree net's
 # shapes are copied to a special net of their own, its wire is taken off it and kept aside, its cell pins are
 # taken off it and its port is put on a net of its own, which leaves the router nothing of it to route; after
-# detailed_route the pins, the port and the kept wire are put back and the special net is removed. A tree cell
+# detailed_route the pins, the port, the kept wire and the guides are put back and the special net is removed.
+# A net left without guides loses its wire at the next incremental global route. A tree cell
 # is dont_touch here, which bars any change to its pins, so that is lifted around each one
 proc hold_tree_wires {tree_nets} {
     set block [ord::get_db_block]
@@ -451,7 +469,11 @@ proc hold_tree_wires {tree_nets} {
                 incr count
             }
         }
+        set guides {}
         foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
             odb::dbGuide_destroy $guide
         }
         set touch [$net isDoNotTouch]
@@ -472,14 +494,14 @@ proc hold_tree_wires {tree_nets} {
             lappend bterms $bterm $port_net
         }
         $wire detach
-        lappend held [list $net $wire $holder $count $iterms $bterms $touch]
+        lappend held [list $net $wire $holder $count $iterms $bterms $touch $guides]
     }
     return $held
 }
 
 proc release_tree_wires {held} {
     foreach entry $held {
-        lassign $entry net wire holder count iterms bterms touch
+        lassign $entry net wire holder count iterms bterms touch guides
         set boxes 0
         foreach swire [$holder getSWires] {
             incr boxes [llength [$swire getWires]]
@@ -503,6 +525,12 @@ proc release_tree_wires {held} {
             odb::dbNet_destroy $port_net
         }
         $wire attach $net
+        foreach entry $guides {
+            lassign $entry layer via_layer x0 y0 x1 y1 congested jumper to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
         $net setDoNotTouch $touch
     }
 }
