@@ -7,19 +7,20 @@ macro. Ports and registers are described in the Pikake-XC switch core
 interface, and the structure and the derivation of the sizes and budgets in
 the Pikake-XC switch core specification.
 
-This is release 1.3, run 29, which rebuilt both levels from an empty build
+This is release 1.4, run 31, which rebuilt both levels from an empty build
 folder and gives SIGNOFF PASS at both levels with the release bars. Each table
-names the run whose layout it was measured on. The static drop and power, scan
-chain, reference pin, clock latency, shift mode, top port and partition port
-tables are those of run 29; the last five are written by flat timing's table
-script from that run's hand-off views. The outline, placement, pin,
+names the run whose layout it was measured on. The static drop and power,
+reference pin, clock latency, shift mode, top port, partition port and
+``scan_en`` tables are those of run 31; the last six are written by flat
+timing's table script from that run's hand-off views. The scan chain table is
+run 29's, and run 31's chains have the same lengths. The outline, placement, pin,
 and partition pin tables keep run 20's name: the floorplan
 scripts and pin places have not changed since, and the outlines were fixed
 to those sites and rows. The supply grid table is run 29's, which moved the
 top's met5 straps 0.34 um south onto the met5 routing tracks. The clock pin, branch wire, H-tree and region
 tap tables are those of run 22, whose tree construction the top flow of run
-29 keeps; run 28 added the split of wide region leaf nets described under
-Clocks, and run 29's tap arrivals are in the clock latency table. The
+31 keeps; run 28 added the split of wide region leaf nets described under
+Clocks, and run 31's tap arrivals are in the clock latency table. The
 partition's budget table keeps run 20's name. The SRAMs have a typical-only
 timing view, so a figure that rests on it is marked as an estimate.
 
@@ -375,7 +376,7 @@ for the top and 1% for a partition, the ``ir_drop_pct`` of each level's
 sign-off limits, so that the drop from the ring to a partition cell stays
 within 3%.
 
-.. list-table:: Static drop and power, run 29
+.. list-table:: Static drop and power, run 31
    :header-rows: 1
 
    * - Level
@@ -396,7 +397,7 @@ within 3%.
    * - ``xc_core``
      - ``VDD``
      - 2%
-     - 0.49% (8.82 mV), estimate
+     - 0.49% (8.81 mV), estimate
      - ``u_map.u_sram`` (943.23, 931.03)
    * - ``xc_core``
      - ``VSS``
@@ -405,16 +406,16 @@ within 3%.
      - ``u_map.u_sram`` (943.23, 931.03)
 
 The drop was computed from the power of the workload run at the typical
-corner. A partition takes 24.29 mW. In run 29 the top takes 171.9 mW, an
+corner. A partition takes 24.29 mW. In run 31 the top takes 172.0 mW, an
 estimate, of which 97.1 mW are the four partitions, 61.8 mW the six SRAMs
 (13.8 mW from their Liberty and 8 mW each that the sign-off limits add) and
-13.0 mW the top's own cells.
+the remaining 13.1 mW the top's own cells.
 
 While the core is idle, the root gates stop the partition clocks. The idle
-power bench of run 29, on the netlists and typical parasitics of both levels
-from the hand-off views, gives 199.6 mW for the standard cells at full load,
-11.9 mW once traffic stops after a commit (5.94%) and 11.9 mW after a core
-reset (5.95%), within the target of at most 15%. The SRAMs (9.67 mW
+power bench of run 31, on the netlists and typical parasitics of both levels
+from the hand-off views, gives 199.7 mW for the standard cells at full load,
+11.9 mW once traffic stops after a commit (5.97%) and 11.9 mW after a core
+reset (5.97%), within the target of at most 15%. The SRAMs (9.67 mW
 in every window) are not counted in those figures.
 
 Clocks
@@ -644,7 +645,7 @@ far apart they lie. So once the trees are built, each region leaf net whose
 pins span more than 300 um, half the perimeter of their box, has its
 registers split into groups of at most 100 by 100 um, each behind a
 ``clkbuf_8`` (``clkbuf_group_N``) beside the group and driven from that leaf
-net. In run 29 two leaf nets were split, of the east and west regions,
+net. In run 31 two leaf nets were split, of the east and west regions,
 spanning 568 and 304 um, with 6 and 7 registers in 2 groups each (tree
 step's log).
 
@@ -699,7 +700,7 @@ run 22 at all three corners, with the view SDCs and the reset bounds given in
 Resets. The latency figures are those of func mode, and shift mode uses the
 same tree.
 
-.. list-table:: Reference pins of the port budgets, run 29
+.. list-table:: Reference pins of the port budgets, run 31
    :header-rows: 1
 
    * - Clock
@@ -707,15 +708,15 @@ same tree.
      - Typical
      - Fast
    * - ``clk``
-     - ``u_engine.inverse[136]_reg/CLK``
-     - ``u_settings_read.check_page_n_reg/CLK``
-     - ``u_engine.mismatch_seen[1]_reg/CLK``
+     - ``u_engine.free[28]_reg/CLK``
+     - ``u_engine.count[1]_reg/CLK``
+     - ``u_engine.inverse[17]_reg/CLK``
    * - ``pclk``
-     - ``u_apb_port.strobe[1]_reg/CLK``
-     - ``u_apb_port.strobe[1]_reg/CLK``
-     - ``u_apb_port.strobe[1]_reg/CLK``
+     - ``u_apb_port.write_data[4]_reg/CLK``
+     - ``u_apb_port.write_data[4]_reg/CLK``
+     - ``u_apb_port.write_data[4]_reg/CLK``
 
-.. list-table:: Clock latency, func mode, flat timing, run 29 (ns)
+.. list-table:: Clock latency, func mode, flat timing, run 31 (ns)
    :header-rows: 1
 
    * - Figure
@@ -724,39 +725,39 @@ same tree.
      - Fast
      - Limit
    * - ``clk``, mean arrival at the top's own registers
-     - 4.610
-     - 2.544
-     - 1.695
+     - 4.641
+     - 2.563
+     - 1.709
      -
    * - ``clk`` at the reference pin of the port budgets
-     - 4.610
-     - 2.543
-     - 1.695
+     - 4.641
+     - 2.563
+     - 1.709
      -
    * - ``pclk``, mean arrival at the top's own registers
-     - 1.410
-     - 0.777
-     - 0.513
+     - 1.371
+     - 0.756
+     - 0.501
      -
    * - ``pclk`` at the reference pin of the port budgets
-     - 1.418
-     - 0.783
-     - 0.517
+     - 1.378
+     - 0.761
+     - 0.505
      -
    * - ``clk`` at the four partition taps
-     - 2.680 to 2.744
-     - 1.454 to 1.501
-     - 0.962 to 0.995
+     - 2.675 to 2.751
+     - 1.452 to 1.505
+     - 0.960 to 0.997
      -
    * - ``clk`` at the seven region taps
-     - 2.655 to 2.778
-     - 1.452 to 1.531
-     - 0.962 to 1.018
+     - 2.641 to 2.755
+     - 1.452 to 1.520
+     - 0.962 to 1.013
      -
    * - tap spread over the eleven taps
-     - 0.123
-     - 0.079
-     - 0.056
+     - 0.113
+     - 0.069
+     - 0.053
      - 0.150
    * - partition's mean latency from its clock pin to its registers
      - 2.199
@@ -764,29 +765,29 @@ same tree.
      - 0.838
      -
    * - ``clk`` at the top's registers
-     - 4.662 to 5.101
-     - 2.570 to 2.830
-     - 1.712 to 1.889
+     - 4.650 to 5.066
+     - 2.564 to 2.813
+     - 1.708 to 1.880
      -
    * - ``clk`` at the partitions' registers
-     - 4.735 to 5.082
-     - 2.619 to 2.831
-     - 1.744 to 1.887
+     - 4.729 to 5.088
+     - 2.616 to 2.834
+     - 1.742 to 1.889
      -
    * - ``clk`` at the SRAM clock pins, estimate
-     - 4.612 to 4.965
-     - 2.541 to 2.714
-     - 1.690 to 1.807
+     - 4.600 to 4.966
+     - 2.535 to 2.718
+     - 1.687 to 1.801
      -
    * - insertion delay, the latest register
-     - 5.101
-     - 2.831
+     - 5.088
+     - 2.834
      - 1.889
      - 6.0
    * - flat skew over every ``clk`` register and SRAM clock pin, estimate
-     - 0.490
-     - 0.290
-     - 0.199
+     - 0.489
+     - 0.299
+     - 0.202
      - 0.8
 
 The mean arrival and the arrival at the reference pins lie midway between
@@ -863,10 +864,10 @@ reset, which is still low for two ``clk`` edges, so it stays low whether or
 not removal is met.
 
 The flow places ``u_core_reset_sync`` at the north end of the west strip and
-the ``rst_n`` input buffer beside its pin. In run 29 the bound to
-``u_core_reset_sync.first_reg/D`` has +0.669 ns of slack at the slow corner,
+the ``rst_n`` input buffer beside its pin. In run 31 the bound to
+``u_core_reset_sync.first_reg/D`` has +0.655 ns of slack at the slow corner,
 and the recovery check from ``rst_n`` at ``u_ready_sync.first_reg/RESET_B``
-+1.690 ns.
++1.680 ns.
 
 The APB accesses around a core reset behave as the Pikake-XC switch core
 interface gives under Resets. The map is not reset, so software writes all
@@ -930,16 +931,16 @@ are plain flops and on no chain.
 Chains 16 to 18 take the top's ``clk`` flops in three bands from south to
 north, each in nearest-neighbour order from its pin, and chain 19 takes the
 APB side's flops. The 20 chains hold 21,433 flops, 5,024 in each partition
-and 1,337 in the top. In run 29 a shift of 1,320 bits through all 20 chains
+and 1,337 in the top. In run 31 a shift of 1,320 bits through all 20 chains
 at once on the final databases of both levels passed.
 
 The top's shift SDC holds only the root gates' test enables and times
 ``scan_en`` as an input with the shift budget of the other ports (see Port
 budgets), so its fan-out to every scan enable of both levels is timed in the
 flat timing. The table below is written by ``tests/flat_timing/tables.py``
-from the flat timing of run 29's views.
+from the flat timing of run 31's views.
 
-.. list-table:: Shift mode, flat timing, run 29 (ns)
+.. list-table:: Shift mode, flat timing, run 31 (ns)
    :header-rows: 1
 
    * - Figure
@@ -947,49 +948,49 @@ from the flat timing of run 29's views.
      - Typical
      - Fast
    * - setup slack, worst
-     - +0.669
-     - +3.304
-     - +4.359
+     - +0.655
+     - +3.299
+     - +4.358
    * - hold slack, worst
      - +0.528
      - +0.215
      - +0.100
    * - ``scan_en``, setup slack
-     - +18.611
-     - +23.382
-     - +25.414
+     - +18.522
+     - +23.374
+     - +25.385
    * - ``scan_en``, hold slack
-     - +2.225
-     - +1.249
-     - +0.841
+     - +2.411
+     - +1.371
+     - +0.877
    * - ``scan_in[0]`` to ``[15]``, setup / hold slack
-     - +26.713 / +1.179
-     - +28.179 / +0.522
-     - +28.685 / +0.324
+     - +26.674 / +1.198
+     - +28.157 / +0.531
+     - +28.669 / +0.333
    * - ``scan_in[16]`` to ``[19]``, setup / hold slack
-     - +25.721 / +1.212
-     - +27.482 / +0.576
-     - +28.201 / +0.364
+     - +25.492 / +1.204
+     - +27.348 / +0.570
+     - +28.115 / +0.361
    * - ``scan_out[0]`` to ``[15]``, setup / hold slack
-     - +27.237 / +1.464
-     - +28.376 / +0.742
-     - +28.846 / +0.454
+     - +27.268 / +1.426
+     - +28.397 / +0.720
+     - +28.860 / +0.437
    * - ``scan_out[16]`` to ``[19]``, setup / hold slack
-     - +25.669 / +1.608
-     - +27.568 / +0.831
-     - +28.242 / +0.515
+     - +25.691 / +1.543
+     - +27.538 / +0.794
+     - +28.242 / +0.490
 
-.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 29 (ns)
+.. list-table:: Earliest ``scan_en`` at the partitions, shift mode, flat timing, run 31 (ns)
    :header-rows: 1
 
    * - Corner
      - From the partition's mean clock
    * - slow
-     - +3.180
+     - +3.341
    * - typical
-     - +1.819
+     - +1.940
    * - fast
-     - +1.263
+     - +1.327
 
 The worst setup path of shift mode at the slow corner runs from ``scan_en``
 to a scan enable in the north part of slice 2
@@ -1010,12 +1011,12 @@ shift mode every port of both levels has 20 ns (0 ns minimum), and the resets
 keep 6.4 ns.
 
 The slacks below were timed by port group in the flat timing of the hand-off
-views of run 29, in func mode with both clocks propagated, and written by
+views of run 31, in func mode with both clocks propagated, and written by
 ``tests/flat_timing/tables.py``. A path through a partition pin also crosses
 the top's wiring, so its slack shows whether the split between the two
 budgets holds.
 
-.. list-table:: Top ports, func mode, flat timing, run 29
+.. list-table:: Top ports, func mode, flat timing, run 31
    :header-rows: 1
 
    * - Ports
@@ -1028,74 +1029,74 @@ budgets holds.
      - ``clk``
      - 6.4
      - 0.0
-     - +2.734 / +4.404 / +5.003
-     - +0.988 / +0.423 / +0.264
+     - +2.696 / +4.384 / +4.987
+     - +0.993 / +0.429 / +0.270
    * - ``frame_start`` (in)
      - ``clk``
      - 5.8
      - 0.0
-     - +1.083 / +3.659 / +4.747
-     - +1.792 / +0.986 / +0.607
+     - +1.050 / +3.623 / +4.728
+     - +1.866 / +1.031 / +0.620
    * - ``rst_n`` (in)
      - ``clk``
      - 6.4, bound 12.86
      - not checked
-     - +0.669 / +3.304 / +4.359
+     - +0.655 / +3.299 / +4.358
      - not checked
    * - ``egress_data`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.832 / +4.897 / +5.333
-     - +1.416 / +0.710 / +0.431
+     - +3.859 / +4.915 / +5.346
+     - +1.379 / +0.689 / +0.416
    * - ``alarm_*`` (out)
      - ``clk``
      - 5.1
      - 0.0
-     - +4.640 / +5.904 / +6.428
-     - +1.690 / +0.917 / +0.592
+     - +4.740 / +5.956 / +6.456
+     - +1.288 / +0.696 / +0.447
    * - ``apb_*`` inputs
      - ``pclk``
      - 18.0
      - 0.0
-     - +16.488 / +18.711 / +19.840
-     - +1.449 / +0.675 / +0.424
+     - +16.660 / +18.827 / +19.899
+     - +1.451 / +0.676 / +0.425
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` (out)
      - ``pclk``
      - 18.0
      - 0.0
-     - +20.035 / +20.818 / +21.100
-     - +0.915 / +0.440 / +0.263
+     - +20.038 / +20.814 / +21.096
+     - +0.903 / +0.433 / +0.258
    * - ``presetn`` (in)
      - ``pclk``
      - 6.4, bound 12.86
      - not checked
-     - +5.172 / +5.726 / +5.961
+     - +5.225 / +5.753 / +5.977
      - not checked
    * - ``scan_in[0]`` to ``[15]`` (in)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.173 / +4.639 / +5.145
-     - +1.179 / +0.522 / +0.324
+     - +3.134 / +4.617 / +5.129
+     - +1.198 / +0.531 / +0.333
    * - ``scan_in[16]`` to ``[19]`` (in)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +2.181 / +3.942 / +4.661
-     - +1.212 / +0.576 / +0.364
+     - +1.952 / +3.808 / +4.575
+     - +1.204 / +0.570 / +0.361
    * - ``scan_out[0]`` to ``[15]`` (out)
      - ``clk``
      - 6.4
      - 0.0
-     - +3.697 / +4.836 / +5.306
-     - +1.464 / +0.742 / +0.454
+     - +3.728 / +4.857 / +5.320
+     - +1.426 / +0.720 / +0.437
    * - ``scan_out[16]`` to ``[19]`` (out)
      - ``clk``, ``pclk`` (19)
      - 6.4
      - 0.0
-     - +2.329 / +4.028 / +4.702
-     - +1.608 / +0.831 / +0.515
+     - +2.199 / +3.998 / +4.702
+     - +1.543 / +0.794 / +0.490
 
 ``scan_en`` is held at 0 by case analysis in func mode, so it has no path
 there. The ``rst_n`` row is the recovery check of
@@ -1109,7 +1110,7 @@ fast, an estimate). The paths that start or end at an SRAM have a worst setup
 slack of +1.202 ns and a worst hold slack of +0.602 ns at the slow corner in
 func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
 
-.. list-table:: Partition ports, func mode, flat timing, run 29
+.. list-table:: Partition ports, func mode, flat timing, run 31
    :header-rows: 1
 
    * - Partition pins
@@ -1123,64 +1124,64 @@ func mode, and +4.062 ns and +0.197 ns at the fast corner, all estimates.
      - 8.0
      - -0.20
      - top ingress budget 6.4 ns plus 1.6 ns from die edge to partition edge
-     - +2.734 / +4.404 / +5.003
-     - +0.988 / +0.423 / +0.264
-     - -0.085 / -0.075 / -0.051
+     - +2.696 / +4.384 / +4.987
+     - +0.993 / +0.429 / +0.270
+     - -0.061 / -0.058 / -0.038
    * - ``settings_data``, ``settings_valid``
      - 8.0
      - 0.0
      - capture register at the SRAM read port, across the die in one cycle
-     - +5.874 / +8.992 / +10.252
-     - +1.732 / +0.908 / +0.570
-     - +0.914 / +0.481 / +0.312
+     - +5.933 / +9.030 / +10.268
+     - +1.722 / +0.882 / +0.552
+     - +0.848 / +0.446 / +0.287
    * - ``counter_select``, ``counter_clear``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +6.260 / +9.217 / +10.419
-     - +1.714 / +0.787 / +0.480
-     - +0.604 / +0.280 / +0.166
+     - +6.262 / +9.217 / +10.419
+     - +1.695 / +0.779 / +0.475
+     - +0.586 / +0.272 / +0.162
    * - ``rst_n``
      - 8.0
      - 0.0
      - top register in the west strip
-     - +1.044 / +6.286 / +8.489
-     - +7.952 / +4.336 / +2.863
-     - +7.335 / +4.043 / +2.687
+     - +1.195 / +6.369 / +8.537
+     - +7.860 / +4.288 / +2.828
+     - +7.243 / +3.995 / +2.652
    * - ``egress_data``
      - 8.0
      - 0.0
      - 1.6 ns of top wiring ahead of the 6.4 ns egress budget
-     - +3.832 / +4.897 / +5.333
-     - +1.416 / +0.710 / +0.431
+     - +3.859 / +4.915 / +5.346
+     - +1.379 / +0.689 / +0.416
      - output
    * - ``counter_data``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +3.337 / +7.689 / +9.566
-     - +2.692 / +1.285 / +0.748
+     - +3.274 / +7.663 / +9.547
+     - +2.742 / +1.309 / +0.761
      - output
    * - ``alarm_settings``, ``alarm_parity``
      - 8.0
      - 0.0
      - top registers in the spine
-     - +3.394 / +7.665 / +9.408
-     - +2.277 / +1.126 / +0.663
+     - +3.375 / +7.658 / +9.403
+     - +2.279 / +1.127 / +0.661
      - output
    * - ``scan_in``
      - 8.0
      - -0.20
      - top pin on the south edge below the partition pin, about 75 um of wire
-     - +3.173 / +4.639 / +5.145
-     - +1.179 / +0.522 / +0.324
-     - -0.081 / -0.073 / -0.049
+     - +3.134 / +4.617 / +5.129
+     - +1.198 / +0.531 / +0.333
+     - -0.037 / -0.047 / -0.032
    * - ``scan_out``
      - 8.0
      - 0.0
      - top pin on the north edge above the partition pin, about 75 um of wire ahead of the test output's 6.4 ns budget
-     - +3.697 / +4.836 / +5.306
-     - +1.464 / +0.742 / +0.454
+     - +3.728 / +4.857 / +5.320
+     - +1.426 / +0.720 / +0.437
      - output
 
 The partition alone meets its budgets. Its own sign-off, with the budgets
@@ -1283,7 +1284,7 @@ can be read without the sign-off's procedures. ``make views`` refuses a view
 SDC that holds any other command, then times each level's final database with
 each view SDC in a session that has none of those procedures. Its worst setup
 and hold slack must equal those of the committed SDC, read the sign-off's way
-in the same session, within 1 ps. On the databases of run 29 all 24 figures
+in the same session, within 1 ps. On the databases of run 31 all 24 figures
 of both levels agree to within 0.001 ps.
 
 For timing across both levels, read both netlists and link the top, then read
@@ -1311,30 +1312,32 @@ The project's flat timing reads the two levels the same way.
 Open items
 ----------
 
-Both levels give SIGNOFF PASS in run 29 with the release bars: ``xc_slice``
-passes 29 checks and ``xc_core`` 31 checks, antenna, clocks,
-electrical, drc, LVS, IR drop and levels among them. The top's antenna check of
-run 29 gave each partition input pin the whole gate and diode area of the
-partition's own cells on its net, so the via4 drop onto each partition clock
-pin is judged against the gate of the ``clkbuf_16`` behind it. The partition's
-own wire on those nets was not counted, and in the merged GDS of run 29 two
-nets into ``u_slice3`` break the side-area ratio: ``ingress_data[60]`` (534 on
-met2) and ``ingress_data[183]`` (467 on met3), against 400. The flow now
-counts that wire (see Views), but the top has not been rebuilt with it. The
-top SDCs of run 29 gave the SRAM clock pins a hold uncertainty alone, so their
-setup checks had none; the SDCs now give both, and run 29's layout was not
-timed again with them. The top's repair stage after routing converged in
-its fourth round, with no pin over a slew or capacitance limit, no antenna
-net and no router marker at its last extraction. The GDS stream fills each
-nitride poly cut gap under 0.27 um that two abutting cells bound, as the
-kit's rule asks (one on the top of run 29, none in the partition). Flat
-timing across both levels passes setup, hold, tap spread, insertion delay and
-flat skew at both corners in both modes (see Clocks, Scan and Port budgets).
+Both levels give SIGNOFF PASS in run 31 with the release bars: ``xc_slice``
+passes 29 checks and ``xc_core`` 31 checks, antenna, clocks, electrical, drc,
+LVS, IR drop and levels among them. The top's antenna check gives each
+partition input the partition's gate area less what the partition's own wire
+on that net takes of the side-area ratio, and a diode stands beside each
+input where that wire takes nine tenths or more (see Views). The top SDCs
+give the SRAM clock pins both a setup and a hold uncertainty. The top's
+repair stage after routing converged in its fourth round, with no pin over a
+slew or capacitance limit, no antenna net, no router marker and no H-tree
+wire moved at its last extraction. The GDS stream fills each nitride poly cut
+gap under 0.27 um that two abutting cells bound, as the kit's rule asks (one
+on the top of run 31, none in the partition). Flat timing across both levels
+passes setup, hold, tap spread, insertion delay and flat skew at both corners
+in both modes (see Clocks, Scan and Port budgets).
+
+No flat antenna measurement of the merged GDS was run. For the two nets into
+``u_slice3`` that broke the side-area ratio in the merged GDS of release 1.3,
+the top's wire on run 31 added to the partition's own share gives 525.5 on
+met2 for ``ingress_data[60]``, whose driver is joined on met1 (limit 2956),
+and 398.0 on met3 and 431.9 on met4 for ``ingress_data[183]``, whose diode
+beside the pin is joined (limits 2774 and 3130). These are estimates.
 
 The sign-off's pending list holds the testbench's known gap and the mutants
 that no port can show, which are listed below with the reason for each.
 
-.. list-table:: Open items, run 29
+.. list-table:: Open items, run 31
    :header-rows: 1
 
    * - Pending row

@@ -109,6 +109,10 @@ Run   Level    Stage      WNS      TNS        Hold    Overflow   DRC    Area (um
 30a   xc_core  groute     -0.305   0.00       +0.193  n/r        n/a    n/r              019-antenna-partition-boundary.rst
 30b   xc_core  groute     +0.110   0.00       +0.199  n/r        n/a    n/r              019-antenna-partition-boundary.rst
 30b   xc_core  eco        +0.625   0.00       +0.173  n/r        0      n/r              019-antenna-partition-boundary.rst
+31    xc_slice signoff    +1.562   0.00       +0.098  n/r        0      200,734          020-held-tree-wires.rst
+31    xc_core  groute     +0.110   0.00       +0.199  n/r        n/a    n/r              020-held-tree-wires.rst
+31    xc_core  eco        +0.623   0.00       +0.174  n/r        0      n/r              020-held-tree-wires.rst
+31    xc_core  signoff    +0.623   0.00       +0.174  n/r        0      188,029          020-held-tree-wires.rst
 ===== ======== ========== ======== ========== ======= ========== ====== ================ ==================================
 
 Top areas are its own cells with taps, without the SRAMs and partitions.
@@ -157,6 +161,9 @@ Run 30 rebuilt the partition in an empty build folder, and its signoff row
 is that of its release run. Rows 30a and 30b are the top's global-route and
 repair stages' own reports; the repair stage of 30b refused its result for a
 moved tree wire, so run 30's top has no sign-off.
+Run 31 rebuilt both levels in an empty build folder. Its groute row is the
+global-route stage's estimate, its eco row the repair stage's own report,
+and its signoff rows those of the release runs.
 Run 20 is the top from a clean clone on run 17's partition, whose inputs it
 shares. Run 21 rebuilt the top from its tree step in a copy of run 20's
 build folder; its eco row is the repair stage's own report. Runs 22a and 22b

@@ -9,49 +9,49 @@ settings, and a hitless page swap at frame start puts a new map into service.
 The block is built in sky130hd as four hardened byte-slice partitions
 (`xc_slice`) and a top level (`xc_core`) with six SRAMs.
 
-![Routed top level, run 29 (release 1.3): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
+![Routed top level, run 31 (release 1.4): met1 blue, met2 red, met3 green, met4 yellow, met5 purple, over the partitions and SRAMs (drawn from the GDS by make pictures)](runs/xc_core_final.png)
 
-**Release 1.3 is run 29.** The APB bridge keeps its answer registers
-through a core reset, and after a core reset it takes no access until three
-`clk` edges past the first that shows `core_ready` low (rows B3 and B4 of the
-review table). The top's met5 straps lie on the met5 routing tracks, and the
-H-tree's guides and the global router keep the tracks along the tree's rows
-for the tree, so every tree wire runs within 15 um a pin of met4 and met5.
-The partition was rebuilt in an empty build folder, and its sign-off matched
-every recorded figure of release 1.2. `signoff run --release` gives SIGNOFF
-PASS for the partition and the top (29 and 31 checks), and the project's own
-scripts pass. The record is `runs/018-release-1.3.rst`.
+**Release 1.4 is run 31.** The top's antenna check gives each partition
+input the partition's gate area less what the partition's own wire on that
+net takes of the side-area ratio, and a diode stands beside the 14 inputs of
+each partition whose own wire takes nine tenths or more. Both top SDCs give
+the SRAM clock pins a setup and a hold uncertainty. The repair stage holds
+the H-tree's wires while the router repairs the nets around them. Both levels
+were rebuilt in an empty build folder, and the partition matched every
+recorded figure of release 1.3. `signoff run --release` gives SIGNOFF PASS
+for the partition and the top (29 and 31 checks), and the project's own
+scripts pass. The record is `runs/020-held-tree-wires.rst`.
 
-| Run 29 | Limit | Measured | Source |
+| Run 31 | Limit | Measured | Source |
 |---|---|---|---|
 | Partition setup, ss / hold, ff | slack >= 0 | +1.562 ns / +0.098 ns | sign-off |
-| Top setup, ss, top alone | slack >= 0 | +0.662 ns (an SRAM read, an estimate); `rst_n` bound +0.669 ns, `rst_n` recovery +1.690 ns | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.158 ns | sign-off |
-| Clock slew | 150 ps at typical | worst 101.9 ps (top), 103.9 ps (partition) | sign-off |
+| Top setup, ss, top alone | slack >= 0 | +0.623 ns (an SRAM read, an estimate); `rst_n` bound +0.655 ns, `rst_n` recovery +1.680 ns | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.174 ns | sign-off |
+| Clock slew | 150 ps at typical | worst 103.3 ps (top), 103.9 ps (partition) | sign-off |
 | Antenna, slew, capacitance, DRC | kit and SDC limits | 0 over, 0 markers | sign-off |
-| IR drop, top power | 2% | 0.490%; 171.9 mW (an estimate) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.662 ns func (an SRAM read, an estimate), +0.669 ns shift | flat timing |
+| IR drop, top power | 2% | 0.490%; 172.0 mW (an estimate) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.623 ns func (an SRAM read, an estimate), +0.655 ns shift | flat timing |
 | Hold, ff, flat across both levels | slack >= 0 | +0.100 ns | flat timing |
-| Tap spread | 150 ps | 123 ps slow (`clk_tap_south` 2.655 to `clk_tap_strip` 2.778 ns), 56 ps fast | flat timing |
-| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.101 ns, 0.490 ns slow (skew an estimate) | flat timing |
+| Tap spread | 150 ps | 113 ps slow (`clk_tap_south` 2.641 to `clk_tap_strip` 2.755 ns), 53 ps fast | flat timing |
+| Insertion delay, flat skew | 6.0 ns, 0.8 ns | 5.088 ns, 0.489 ns slow (skew an estimate) | flat timing |
 | Hold buffers | under 8% | top 0.48%, partition 1.56% | flat timing |
-| Idle power ratio | at most 15% | 5.94% by commit, 5.95% by reset | idle power |
-| Tree wires below met4 | 15 um a pin | 0 of 45 nets over; closest `clk_match_spine_a_out`, 9.54 um of its 30 um | `make check-core-routed` |
+| Idle power ratio | at most 15% | 5.97% by commit, 5.97% by reset | idle power |
+| Tree wires below met4 | 15 um a pin | 0 of 45 nets over; closest `clk_root_0_out`, 121.18 um of its 180 um | `make check-core-routed` |
 
 ## Targets and measured results
 
-Figures are those of run 29 (release 1.3); the record is
-`runs/018-release-1.3.rst`, and `runs/` holds the earlier ones. Timing after routing is on extracted
+Figures are those of run 31 (release 1.4); the record is
+`runs/020-held-tree-wires.rst`, and `runs/` holds the earlier ones. Timing after routing is on extracted
 parasitics. The SRAMs have a typical-only timing model, so every timing
 figure on an SRAM path is an estimate, and so is the top's power.
 
-| Target | Limit | Measured in run 29 | Source |
+| Target | Limit | Measured in run 31 | Source |
 |---|---|---|---|
 | Throughput | 32 words per cycle | 32 | `signoff run`, bench, workload |
 | Port-to-port latency | 13 cycles, equal for all | 13 | same |
 | Engine time per slot | at most 200 cycles | 192 by schedule, 192.83 bracketed from the ports | same, engine |
 | Partition cells | 21,000 (twice the first synthesis) | 10,615 at synthesis, 10,306 logic, 12,832 in the final database without tap, decap and fill cells | sign-off, views |
-| Top own cells | 15,000 (twice the first synthesis) | 7,320 at synthesis, 7,274 logic, 16,600 in the final database without tap, decap and fill cells | sign-off, views |
+| Top own cells | 15,000 (twice the first synthesis) | 7,320 at synthesis, 7,274 logic, 17,241 in the final database without tap, decap and fill cells | sign-off, views |
 | Partition utilization | 48% | 47.9% at the floorplan, 54.0% of the core after routing (200,734 um2 of 371,466 um2) | floorplan check, sign-off |
 | Top utilization | 44% around the SRAMs | 44.0% at the floorplan | floorplan check |
 | Die aspect | about 1.3:1 | 2,430.64 x 1,868.64 um, 1.301:1 | sign-off |
@@ -59,20 +59,20 @@ figure on an SRAM path is an estimate, and so is the top's power.
 | Die outline | at most 4,542,000 um2 | 2,430.64 x 1,868.64 um, 4,541,991 um2 | sign-off |
 | Partition setup, ss 1.60 V 100 C | slack >= 0 | +1.562 ns (both modes) | sign-off |
 | Partition hold, ff | slack >= 0 | +0.098 ns (both modes) | sign-off |
-| Top setup, ss, top alone | slack >= 0 | +0.662 ns func (an SRAM read, an estimate), +0.669 ns shift (the `rst_n` bound) | sign-off |
-| Top hold, ff, top alone | slack >= 0 | +0.158 ns (both modes) | sign-off |
-| Setup, ss, flat across both levels | slack >= 0 | +0.662 ns func (an SRAM read, an estimate), +0.669 ns shift | flat timing |
+| Top setup, ss, top alone | slack >= 0 | +0.623 ns func (an SRAM read, an estimate), +0.655 ns shift (the `rst_n` bound) | sign-off |
+| Top hold, ff, top alone | slack >= 0 | +0.174 ns (both modes) | sign-off |
+| Setup, ss, flat across both levels | slack >= 0 | +0.623 ns func (an SRAM read, an estimate), +0.655 ns shift | flat timing |
 | Hold, ff, flat across both levels | slack >= 0 | +0.100 ns (both modes), every top-to-partition path closed | flat timing |
-| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 123 ps slow, 56 ps fast | flat timing |
-| Insertion delay | at most 6.0 ns | 5.101 ns slow, 1.889 ns fast | flat timing |
-| Flat skew | at most 0.8 ns | 0.490 ns slow, 0.199 ns fast (estimates: an SRAM clock pin sets each) | flat timing |
+| Tap spread | 150 ps over the eleven taps (four partition clock pins, seven `clk_tap_*`) | 113 ps slow, 53 ps fast | flat timing |
+| Insertion delay | at most 6.0 ns | 5.088 ns slow, 1.889 ns fast | flat timing |
+| Flat skew | at most 0.8 ns | 0.489 ns slow, 0.202 ns fast (estimates: an SRAM clock pin sets each) | flat timing |
 | Hold buffers | under 8% of cell area | partition 1.56%, top 0.48% (final databases) | flat timing |
-| Idle power ratio | at most 15% | 5.94% by commit, 5.95% by reset (typical cells and typical extracted wires of the views) | idle power |
+| Idle power ratio | at most 15% | 5.97% by commit, 5.97% by reset (typical cells and typical extracted wires of the views) | idle power |
 | Partition power | | 24.29 mW at the workload, typical corner | sign-off |
-| Top power | | 171.9 mW at the workload, each partition counted with the 24.29 mW of its own run and each SRAM with its Liberty power and the 8 mW that the sign-off limits add; an estimate | sign-off |
-| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.82 mV), partition 0.007% (static) | sign-off |
+| Top power | | 172.0 mW at the workload, each partition counted with the 24.29 mW of its own run and each SRAM with its Liberty power and the 8 mW that the sign-off limits add; an estimate | sign-off |
+| IR drop | top 2%, partition 1% (3% per rail shared) | top 0.49% (8.81 mV), partition 0.007% (static) | sign-off |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at both levels and every corner | sign-off |
-| Clock slew | 150 ps at typical | partition 0 of 5,024 pins over, worst 103.9 ps; top 0 of 1,349 pins over, worst 101.9 ps | sign-off |
+| Clock slew | 150 ps at typical | partition 0 of 5,024 pins over, worst 103.9 ps; top 0 of 1,349 pins over, worst 103.3 ps | sign-off |
 | Antenna | kit rules | 0 nets at both levels | sign-off |
 | Mutants caught | 85% of 30, 70% of 20 control | top 28/30 and 19/20, partition 29/30 and 20/20 | sign-off |
 | Coverage | 90% lines and branches | top 98.5% lines, 97.5% branches; partition 100% and 100% | sign-off |
@@ -84,7 +84,7 @@ figure on an SRAM path is an estimate, and so is the top's power.
 | `doc/plan.rst` | specification: network, pipeline, settings word, engine, clocks, floorplan |
 | `doc/interface.rst` | ports, registers and the outcome where requests meet |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
-| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 29) |
+| `doc/integration.rst` | integration notes for the chip: outline, pins, supplies, clocks, resets, scan, port budgets, views and open items (run 31) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and the generator of `tests/cases/` |
@@ -142,19 +142,16 @@ the hand-off views, flat timing with the clock measurements on those views,
 and the idle power ratio. Each step runs even when an earlier one fails, and
 the target fails if any did.
 
-Run 29 was built in a fresh worktree with an empty build folder. `make
-final-slice THREADS=8` ran at commit d7c8b33, whose partition inputs are
-those of this commit, and took 3 h 17 min on a shared machine; the
-partition's `signoff run --release` matched every figure recorded for release
-1.2. In the same build folder, `make place-core` ran at commit 35d3a16 (4
-threads) and again from the power grid at commit 7e99772 (5 threads), `make
-final-core THREADS=8` at 7e99772 through routing, `make final-core
-THREADS=14` at commit 63b281c from the repair stage to GDS, and, in a copy of
-that build folder, `make final-core THREADS=8` at commit 43f6763, whose flow
-is this commit's, from the tap stage to GDS. The steps of `make signoff`
-after the layout were run one by one on those databases, the top's sign-off
-with `--record` and then `--release`; `make signoff` as one target was not
-run on this release. Every step passed.
+Run 31 was built in an empty build folder. `make final-slice THREADS=8` ran
+at commit 92687a3, whose partition flow is this commit's, and took 2 h 58 min
+with `make place-core THREADS=6` beside it; the partition's `signoff run
+--release` matched every figure recorded for release 1.3. In the same build
+folder `make final-core THREADS=12` ran from the tree step at commit 8ce2cf5,
+and again from the repair stage to GDS at commit 12e7c76, whose flow is this
+commit's. The steps of `make signoff` after the layout were run one by one on
+those databases, the top's sign-off with `--release`, then with `--record`
+and `--release` again; `make signoff` as one target was not run on this
+release. Every step passed.
 
 ## Hand-off views
 
@@ -213,12 +210,13 @@ final step of that level.
 
 | Area | State |
 |---|---|
-| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 29's figures |
+| Specification, interface, review table, integration notes | written; the closure review of run 17 is rows C1 to C9 of the review table; the integration notes give run 31's figures |
 | RTL, both levels | frozen at commit bf49012 ("RTL freeze"), then changed in the APB bridge at commits ae112b4 (review rows B1 and B2) and 35d3a16 (rows B3 and B4); the bench's twelve runs pass at RTL, and the reset split and reset skew runs pass in their own builds |
 | Constraints | `func` and `shift` at both levels; the top's shift mode times `scan_en`; SRAM derates and the SRAM clock pins' setup and hold uncertainty from `flow/sram_derates.py`; the view SDCs resolve the port budgets for each corner |
-| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 29) |
-| Top flow | met5 straps on the routing tracks, H-tree by geometry with eleven named taps and far branches and its rows kept from signals on met5, routing with no router marker, repair stage and tap stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 29). The antenna model of the partition inputs changed after release 1.3, and the top was not rebuilt with it (run 30, see Known issues) |
-| Own scripts | floorplan and scan check, four-state reset simulation, reset split and reset skew runs, multicycle proof, scan shift through every chain of both levels, the H-tree's layers after routing, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 29) |
+| Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 31) |
+| Top flow | met5 straps on the routing tracks, H-tree by geometry with eleven named taps and far branches and its rows kept from signals on met5, routing with no router marker, antenna model of the partition inputs with the partition's own wire and diodes beside its inputs, repair stage with the tree's wires held and tap stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 31) |
+| Own scripts | floorplan and scan check, four-state reset simulation, reset split and reset skew runs, multicycle proof, scan shift through every chain of both levels, the H-tree's layers after routing, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 31) |
+| Release 1.4 | run 31: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
 | Release 1.3 | commit 87e43d0, run 29: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
 | Release 1.2 | commit ad06e39, run 28: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (the GDS copied again after the npc fill) |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
@@ -226,29 +224,29 @@ final step of that level.
 
 ## Known issues
 
-These break the kit's rules or the project's own limits, and the sign-off
-command does not show them.
+None of the layout is known to break the kit's rules or the project's own
+limits where the sign-off command does not look. The following are not
+measured by any check that was run.
 
-- **Antennas across the partition boundary.** The GDS of release 1.3 breaks
-  the side-area ratio on two nets, measured with the metal and gates inside
-  the partitions: `u_slice3/ingress_data[60]` (net `net367`), 534 on met2,
-  and `u_slice3/ingress_data[183]` (net `net924`), 467 on met3, against 400.
-  The top's antenna check saw its own wire against the whole gate area behind
-  the pin. The flow now gives each partition input the gate area less what
-  the partition's own wire takes of the ratio, with a diode beside the pins
-  where it takes nine tenths or more. Run 30's repair stage reached no
-  antenna net, no slew or capacitance miss and no router marker on that
-  model, but refused its result because the router had moved the tree wire
-  `slice_clk[2]` by 2.7 um, so the top has not been rebuilt or signed off
-  with it (`runs/019-antenna-partition-boundary.rst`). The merged GDS has not
-  been measured again.
-- **xc_core:sdc:uncertainty/func** and **xc_core:sdc:uncertainty/shift**.
-  Release 1.3 gave `u_map.u_sram/clk0`, `u_map.u_sram/clk1`,
-  `u_settings0.u_sram/clk0` and the other nine SRAM clock pins a hold
-  uncertainty alone, which left their setup checks with none. Both SDCs now
-  give those pins `-setup 0.40` and `-hold 0.08`. Release 1.3's layout was
-  not timed again with them. On run 30's placed top the worst setup path into
-  an SRAM pin has +6.82 ns with the 0.4 ns.
+- **Antennas across the partition boundary.** The top's antenna check sees
+  the partition's own wire on an input net only through the reduced gate
+  area that the flow gives the pin, and no flat measurement of the merged
+  GDS was run. For the two nets that broke the rule in release 1.3,
+  `check_antennas` on run 31's top with the partition's whole gate area,
+  added to the partition's own share, gives 525.5 on met2 for
+  `u_slice3/ingress_data[60]` (limit 2956, with its driver joined on met1)
+  and 398.0 on met3 and 431.9 on met4 for `u_slice3/ingress_data[183]`
+  (limits 2774 and 3130, with the diode beside the pin). These are
+  estimates (`runs/020-held-tree-wires.rst`).
+- **Antenna model of the partition.** The model counts every wire of the
+  partition on a layer of the input's net, joined to the pin or not, and it
+  takes the top's diode as joined on met1 or met2, which the router decides.
+  The partition's outputs carry no model of their own wire, so a top gate
+  driven from a partition output is checked against the top's wire alone.
+- **Magic's antenna check.** Magic's `antennacheck` on the partition GDS of
+  run 30, whose signed-off figures run 31's partition matched, reported 26 gates over, at most
+  1.054 times the limit, where the sign-off command found none. The cause of
+  the difference was not traced.
 
 Open items stand in `signoff/pending`. The sign-off command accepts one list
 of open items, so the testbench's known gaps and the mutants that no port can
