@@ -216,7 +216,7 @@ final step of that level.
 | Partition flow | to GDS and timing views; whole sign-off SIGNOFF PASS, 29 checks, with the release bars (run 31) |
 | Top flow | met5 straps on the routing tracks, H-tree by geometry with eleven named taps and far branches and its rows kept from signals on met5, routing with no router marker, antenna model of the partition inputs with the partition's own wire and diodes beside its inputs, repair stage with the tree's wires held and tap stage after routing, GDS with npc gaps between abutting cells filled; whole sign-off SIGNOFF PASS, 31 checks, with the release bars (run 31) |
 | Own scripts | floorplan and scan check, four-state reset simulation, reset split and reset skew runs, multicycle proof, scan shift through every chain of both levels, the H-tree's layers after routing, hand-off views, flat timing, hold buffer share and idle power ratio pass (run 31) |
-| Release 1.4 | run 31: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
+| Release 1.4 | commit e815ffb, run 31: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
 | Release 1.3 | commit 87e43d0, run 29: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels |
 | Release 1.2 | commit ad06e39, run 28: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks), and `make views` builds both levels (the GDS copied again after the npc fill) |
 | Release 1.1 | commit 8ccd20c, run 24: `signoff run --release` gives SIGNOFF PASS for the partition (29 checks) and the top (31 checks) on its build at commit b589789, and `make views` builds both levels |
