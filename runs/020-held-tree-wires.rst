@@ -82,7 +82,10 @@ signoff/xc_core.toml --release -j 8`` gave:
     SIGNOFF PASS xc_core: 31 passed; not applicable: frozen, rebuilt, faults
 
 with setup +0.623 ns, hold +0.174 ns, 188,029 um2 of cells and 172.0 mW, an
-estimate since the SRAMs' views are typical only.
+estimate since the SRAMs' views are typical only. In the final database that
+the antenna check reads, every signal input of the partition (444) and of the
+two SRAMs (57 and 59) carries a gate area: the partition's from its model,
+the SRAMs' 0.06 um2.
 
 ========================= ============ ============
 Top                       Release 1.3  Run 31
